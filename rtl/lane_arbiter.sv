@@ -1,0 +1,105 @@
+// Round-robin choice of one sector single or a time marker for each lane slot.
+module lane_arbiter
+  import budgie_pkg::*;
+#(
+  parameter int SECTORS = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         slot,
+  input  logic                         skip,
+  input  logic                         running,
+  input  logic [KEY_W-1:0]             marker_key,
+  input  logic [KEY_W-1:0]             last_key,
+  input  logic                         last_key_valid,
+  input  logic [SECTORS-1:0]           sector_valid,
+  input  logic [SECTORS*SINGLE_W-1:0]  sector_data,
+  output logic [SECTORS-1:0]           take,
+  output logic                         token_valid,
+  output logic [TOKEN_W-1:0]           token,
+  output logic                         late_drop
+);
+
+  localparam int INDEX_W = $clog2(SECTORS);
+
+  logic [INDEX_W-1:0]  last_pick;
+  logic                staged;
+  logic [TOKEN_W-1:0]  staged_token;
+  logic [SECTORS-1:0]  staged_take;
+  logic [INDEX_W-1:0]  staged_index;
+  logic                staged_late;
+
+  logic                prepare;
+  logic                consume;
+  logic                found;
+  logic [INDEX_W-1:0]  pick;
+  logic [SINGLE_W-1:0] pick_single;
+  logic                pick_late;
+
+  // The token is formed in the cycle before the slot so that the lane sees a register.
+  // The skid keeps the single until the slot itself, which keeps a flush count exact.
+  assign prepare = running && !slot && !skip;
+  assign consume = staged && slot;
+
+  // ROUND-ROBIN PICK
+  always_comb begin
+    logic found_after;
+    logic [INDEX_W-1:0] pick_after;
+    logic [INDEX_W-1:0] pick_first;
+    found_after = 1'b0;
+    found = 1'b0;
+    pick_after = '0;
+    pick_first = '0;
+    for (int k = SECTORS - 1; k >= 0; k--) begin
+      if (sector_valid[k]) begin
+        found = 1'b1;
+        pick_first = INDEX_W'(k);
+        if (INDEX_W'(k) > last_pick) begin
+          found_after = 1'b1;
+          pick_after = INDEX_W'(k);
+        end
+      end
+    end
+    pick = found_after ? pick_after : pick_first;
+  end
+
+  assign pick_single = sector_data[pick*SINGLE_W +: SINGLE_W];
+  assign pick_late = last_key_valid && key_before(single_key(pick_single), last_key);
+
+  // STAGED TOKEN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= prepare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      staged_index <= pick;
+      staged_late <= found && pick_late;
+      staged_take <= found ? SECTORS'(1) << pick : '0;
+      if (found && !pick_late) begin
+        staged_token <= {KIND_SINGLE, pick_single};
+      end else begin
+        staged_token <= {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}};
+      end
+    end
+  end
+
+  // POINTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pick <= INDEX_W'(SECTORS - 1);
+    end else if (consume && staged_take != '0) begin
+      last_pick <= staged_index;
+    end
+  end
+
+  assign token_valid = consume;
+  assign token = staged_token;
+  assign take = consume ? staged_take : '0;
+  assign late_drop = consume && staged_late;
+
+endmodule

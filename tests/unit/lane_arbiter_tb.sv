@@ -1,0 +1,148 @@
+module lane_arbiter_tb #(
+  parameter int SECTORS = 8
+);
+  import budgie_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic slot = 1'b0;
+  logic skip = 1'b0;
+  logic running = 1'b0;
+  logic [KEY_W-1:0] marker_key = '0;
+  logic [KEY_W-1:0] last_key = '0;
+  logic last_key_valid = 1'b0;
+  logic [SECTORS-1:0] sector_valid;
+  logic [SECTORS*SINGLE_W-1:0] sector_data;
+  logic [SECTORS-1:0] take;
+  logic token_valid;
+  logic [TOKEN_W-1:0] token;
+  logic late_drop;
+
+  always #4 clk = ~clk;
+
+  lane_arbiter #(.SECTORS(SECTORS)) dut (.*);
+
+  // SECTOR QUEUES
+  logic [SINGLE_W-1:0] sector_queue [SECTORS][$];
+
+  always_comb begin
+    for (int k = 0; k < SECTORS; k++) begin
+      sector_valid[k] = sector_queue[k].size() > 0;
+      sector_data[k*SINGLE_W +: SINGLE_W] = sector_valid[k] ? sector_queue[k][0] : '0;
+    end
+  end
+
+  // REFERENCE
+  int last_pick = SECTORS - 1;
+  bit expect_token = 1'b0;
+  logic [TOKEN_W-1:0] expect_value;
+  int expect_sector;
+  bit expect_late;
+  int errors = 0;
+  int singles = 0;
+  int markers = 0;
+  int lates = 0;
+  int skipped = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      bit consume;
+      consume = expect_token && slot;
+      if (token_valid !== consume) begin
+        $error("token_valid %b, expected %b", token_valid, consume);
+        errors++;
+      end
+      if (consume) begin
+        if (token !== expect_value) begin
+          $error("token %h, expected %h", token, expect_value);
+          errors++;
+        end
+        if (late_drop !== expect_late) begin
+          $error("late_drop %b, expected %b", late_drop, expect_late);
+          errors++;
+        end
+        if (take !== (expect_sector >= 0 ? SECTORS'(1) << expect_sector : '0)) begin
+          $error("take %b, expected sector %0d", take, expect_sector);
+          errors++;
+        end
+        if (expect_sector >= 0) begin
+          void'(sector_queue[expect_sector].pop_front());
+          last_pick = expect_sector;
+        end
+        if (expect_late) lates++;
+        else if (expect_sector >= 0) singles++;
+        else markers++;
+      end else if (take !== '0 || late_drop !== 1'b0) begin
+        $error("take %b or late_drop %b outside a slot", take, late_drop);
+        errors++;
+      end
+
+      // the choice for the next slot, from this cycle's inputs
+      expect_token = running && !slot && !skip;
+      if (running && !slot && skip) skipped++;
+      expect_sector = -1;
+      for (int step = 1; step <= SECTORS; step++) begin
+        int k;
+        k = (last_pick + step) % SECTORS;
+        if (expect_sector < 0 && sector_queue[k].size() > 0) expect_sector = k;
+      end
+      expect_late = 1'b0;
+      if (expect_sector >= 0) begin
+        logic [KEY_W-1:0] key;
+        key = single_key(sector_queue[expect_sector][0]);
+        expect_late = last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000;
+      end
+      if (expect_sector >= 0 && !expect_late) begin
+        expect_value = {KIND_SINGLE, sector_queue[expect_sector][0]};
+      end else begin
+        expect_value = {KIND_MARKER, marker_key, 26'd0};
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    int load;
+    load = 4;
+    seed = 0;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    repeat (2) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    last_key = 34'h3_FFFF_0000;
+    repeat (20000) begin
+      if ($urandom_range(0, 499) == 0) load = $urandom_range(1, 40);
+      @(posedge clk);
+      #1;
+      if ($urandom_range(0, 99) == 0) running = !running;
+      slot = running ? !slot : 1'b0;
+      skip = $urandom_range(0, 7) == 0;
+      marker_key = marker_key + 34'd512;
+      if ($urandom_range(0, 3) == 0) begin
+        last_key = last_key + KEY_W'($urandom_range(0, 400));
+        last_key_valid = $urandom_range(0, 19) != 0;
+      end
+      for (int k = 0; k < SECTORS; k++) begin
+        if (sector_queue[k].size() < 2 && $urandom_range(0, load) == 0) begin
+          logic [KEY_W-1:0] key;
+          key = last_key + KEY_W'($urandom_range(0, 3000)) - KEY_W'(200);
+          sector_queue[k].push_back({key, 26'($urandom)});
+        end
+      end
+    end
+    @(posedge clk);
+    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0) begin
+      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d skipped", singles, markers, lates,
+             skipped);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late, %0d skipped slots", SECTORS,
+               singles, markers, lates, skipped);
+    end else begin
+      $error("FAIL lane_arbiter_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

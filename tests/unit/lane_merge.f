@@ -1,0 +1,3 @@
+rtl/budgie_pkg.sv
+rtl/lane_merge.sv
+tests/unit/lane_merge_tb.sv

@@ -1,0 +1,3 @@
+rtl/budgie_pkg.sv
+rtl/sector_skid.sv
+tests/unit/sector_skid_tb.sv
