@@ -75,7 +75,6 @@ module heap_lane
   logic   emit_token;
   logic   stage_active [0:DEPTH-1];
   node_t  stage_node [0:LATE];
-  token_t candidate [1:FLOP_STAGES-1][0:3];
   token_t raw_left [0:EARLY-1];
   token_t raw_right [0:EARLY-1];
   token_t child_left [0:EARLY-1];
@@ -191,41 +190,10 @@ module heap_lane
     assign result_node[c] = node_t'(node_q);
   end
 
-  // CHILD CANDIDATES
-  // Stages 2 and 3 take the four grandchildren of the node one stage up, registered a cycle
-  // early, and choose between two of them by the last direction bit. No write to those levels
-  // lands in between, and the previous token's write is forwarded below.
-  for (genvar p = 0; p < 4; p++) begin : g_level2
-    assign candidate[1][p] = heap_q[3+p];
-  end
-
-  for (genvar c = 2; c < FLOP_STAGES; c++) begin : g_candidate
-    token_t       level [0:(2 << c) - 1];
-    token_t       candidate_q [0:3];
-    logic [c-2:0] group;
-
-    for (genvar p = 0; p < (2 << c); p++) begin : g_node
-      assign level[p] = heap_q[(2 << c) - 1 + p];
-    end
-    assign group = stage_node[c-1][c-2:0];
-
-    always_ff @(posedge clk) begin
-      if (in_flight[c-1]) begin
-        for (int p = 0; p < 4; p++) begin
-          candidate_q[p] <= level[{group, 2'(p)}];
-        end
-      end
-    end
-
-    for (genvar p = 0; p < 4; p++) begin : g_pick
-      assign candidate[c][p] = candidate_q[p];
-    end
-  end
-
   // FORWARD SELECTS
-  // Which of the four grandchildren of its node one stage up the previous token overwrites is
-  // settled a cycle ahead, so a stage's forward select is one register picked by the last
-  // direction bit rather than a node compare behind that bit.
+  // A stage's children are two of the four grandchildren of the previous stage's node. Which of
+  // the four the previous token writes is registered a cycle ahead, so the forward select is a
+  // register picked by the last direction bit rather than a node compare behind that bit.
   logic take_left [0:EARLY-1];
   logic take_right [0:EARLY-1];
 
@@ -261,8 +229,15 @@ module heap_lane
       assign raw_left[c] = heap_q[1];
       assign raw_right[c] = heap_q[2];
     end else if (c < FLOP_STAGES) begin : g_flop_children
-      assign raw_left[c] = result_dir[c-1] ? candidate[c][2] : candidate[c][0];
-      assign raw_right[c] = result_dir[c-1] ? candidate[c][3] : candidate[c][1];
+      token_t     level [0:(2 << c) - 1];
+      logic [c:0] left_index;
+
+      for (genvar p = 0; p < (2 << c); p++) begin : g_node
+        assign level[p] = heap_q[(2 << c) - 1 + p];
+      end
+      assign left_index = (c + 1)'(stage_node[c] << 1);
+      assign raw_left[c] = level[left_index];
+      assign raw_right[c] = level[left_index | (c + 1)'(1)];
     end else begin : g_bank_children
       assign raw_left[c] = bank_left[c+1];
       assign raw_right[c] = bank_right[c+1];
