@@ -46,24 +46,26 @@ package budgie_pkg;
     return token[TOKEN_W-1:TOKEN_W-2] != KIND_MARKER && token[TOKEN_W-1:TOKEN_W-2] != KIND_SINGLE;
   endfunction
 
+  // Key b - a modulo 2^34 has its top bit set. Written as a comparison of the lower bits, so
+  // synthesis builds a comparator tree rather than a subtractor.
+  function automatic logic key_difference_negative(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
+    return a[KEY_W-1] ^ b[KEY_W-1] ^ (b[KEY_W-2:0] < a[KEY_W-2:0]);
+  endfunction
+
   // Key a is strictly before key b: (b - a) mod 2^34 lies in [1, 2^33).
   function automatic logic key_before(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
-    logic [KEY_W-1:0] difference;
-    difference = b - a;
-    return difference != '0 && !difference[KEY_W-1];
+    return a != b && !key_difference_negative(a, b);
   endfunction
 
   // Token a is at or before token b; EMPTY comes before every other token.
   function automatic logic token_le(input logic [TOKEN_W-1:0] a, input logic [TOKEN_W-1:0] b);
-    logic [KEY_W-1:0] difference;
     if (token_is_empty(a)) begin
       return 1'b1;
     end
     if (token_is_empty(b)) begin
       return 1'b0;
     end
-    difference = token_key(b) - token_key(a);
-    return !difference[KEY_W-1];
+    return !key_difference_negative(token_key(a), token_key(b));
   endfunction
 
 endpackage
