@@ -8,13 +8,13 @@ module sram_64x64 (
   output logic [63:0] rdata
 );
 
-  // Word bits [61:26] (token kind and key) go to the 36 data pins either side of the address pins in
-  // the middle of the macro, so the compare logic at the spine sees them over the shortest wires.
+  // Word bits [61:26] (token kind and key) go to data pins [63:28], the end of the macro that faces
+  // the spine, so the compare logic there sees them over the shortest wires.
   logic [63:0] pin_din;
   logic [63:0] pin_dout;
 
-  assign pin_din = {wdata[11:0], wdata[63:12]};
-  assign rdata = {pin_dout[51:0], pin_dout[63:52]};
+  assign pin_din = {wdata[61:0], wdata[63:62]};
+  assign rdata = {pin_dout[1:0], pin_dout[63:2]};
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),

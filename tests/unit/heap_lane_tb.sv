@@ -308,7 +308,7 @@ module heap_lane_tb;
   // undo the wrapper's pin order
   function automatic token_t word_of(logic [63:0] pins);
     logic [63:0] word;
-    word = {pins[51:0], pins[63:52]};
+    word = {pins[1:0], pins[63:2]};
     return word[61:0];
   endfunction
 
