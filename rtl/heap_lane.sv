@@ -391,11 +391,7 @@ module heap_lane
     assign bank_right[L] = read_data[1][TOKEN_W-1:0];
 
     // one port per bank: reads and writes fall on opposite edges
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n) begin
-        assert (!(read_enable && level_write[L]));
-      end
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && level_write[L]));
   end
 
   // EMIT AND HELD COUNT
