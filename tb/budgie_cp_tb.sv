@@ -1,0 +1,1954 @@
+// Self-checking top-level testbench of the coincidence sorter, one run per +test=NAME.
+`timescale 1ns/1ps
+
+module budgie_cp_tb;
+  import budgie_tb_pkg::*;
+
+  // CLOCK AND RESETS
+  real period_ns;
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.0;
+    end
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // DEVICE UNDER TEST
+  logic [15:0] sl_valid = '0;
+  wire [15:0] sl_ready;
+  logic [959:0] sl_data = '0;
+  wire ev_valid;
+  wire [127:0] ev_data;
+  wire clk_cfg_out;
+  wire [15:0] scan_out;
+  logic [7:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [7:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+
+  budgie_cp dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0),
+    .scan_out(scan_out),
+    .sl_valid(sl_valid),
+    .sl_ready(sl_ready),
+    .sl_data(sl_data),
+    .ev_valid(ev_valid),
+    .ev_data(ev_data),
+    .clk_cfg_out(clk_cfg_out),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  random_source stimulus;
+  int error_count = 0;
+  int revision = 0;
+  longint watchdog_limit = 60000;
+  longint time_offset = 0;
+  int lag_value = LAG_RESET;
+  longint running_cycle = 0;
+  int segment = 0;
+  int event_segment = 0;
+  bit outputs_armed = 1'b0;
+  bit axi_armed = 1'b0;
+  bit accept_forbidden = 1'b1;
+  longint forbid_until = 0;
+  settings_t epoch_settings[$];
+  logic [33:0] epoch_start[$];
+
+  localparam int CHECK_FULL = 0;
+  localparam int CHECK_PREFIX = 1;
+  localparam int CHECK_FLUSH = 2;
+  localparam int DRAIN_MARGIN = 700;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    end
+  endfunction
+
+  function automatic longint time_modulo(longint value);
+    longint result;
+    result = value % TIME_MODULUS;
+    if (result < 0) begin
+      result += TIME_MODULUS;
+    end
+    return result;
+  endfunction
+
+  function automatic longint bench_time();
+    return time_modulo(cycle + time_offset);
+  endfunction
+
+  // LINK STIMULUS
+  logic [59:0] script_data [16][$];
+  int script_tag [16][$];
+  bit [15:0] link_busy = '0;
+  int disorder_low = 0;
+  int disorder_high = 0;
+  longint stale_cycles [16];
+  int delay_period = 0;
+  int delay_cycles = 0;
+  int delay_tag = TAG_NORMAL;
+  int generated [16];
+  bit [15:0] offer_valid = '0;
+  logic [59:0] offer_data [16];
+  int offer_tag [16];
+  bit withdraw_request = 1'b0;
+  bit used_key [logic [33:0]];
+
+  logic [59:0] accepted_data[$];
+  int accepted_sector[$];
+  int accepted_segment[$];
+  int accepted_tag[$];
+  longint accepted_cycle[$];
+  longint accepted_total = 0;
+  longint accepted_lane [2];
+
+  function automatic logic [33:0] fresh_key(longint age_cycles);
+    longint time_value;
+    logic [24:0] coarse;
+    logic [8:0] fine;
+    logic [33:0] key;
+    time_value = time_modulo(bench_time() - age_cycles);
+    coarse = time_value[24:0];
+    do begin
+      fine = 9'(stimulus.below(FINE_BINS));
+      key = {coarse, fine};
+    end while (used_key.exists(key));
+    used_key[key] = 1'b1;
+    return key;
+  endfunction
+
+  // Claims an exact key for a scripted single; a clash with random traffic is a bench error.
+  function automatic logic [33:0] claim_key(logic [33:0] key);
+    if (used_key.exists(key)) begin
+      fail($sformatf("scripted key %h is already in use", key));
+    end
+    used_key[key] = 1'b1;
+    return key;
+  endfunction
+
+  // Draws energy and crystal in a fixed order; argument evaluation order differs between simulators.
+  function automatic logic [59:0] random_single(logic [33:0] key, int module_id);
+    int energy;
+    int crystal;
+    energy = stimulus.below(1024);
+    crystal = stimulus.below(2048);
+    return pack_single(key, energy, crystal, module_id);
+  endfunction
+
+  function automatic logic [59:0] generate_single(int sector, output int tag);
+    longint age;
+    logic [33:0] key;
+    int module_id;
+    age = longint'(stimulus.between(disorder_low, disorder_high));
+    tag = TAG_NORMAL;
+    generated[sector]++;
+    if (delay_period > 0 && generated[sector] % delay_period == 0) begin
+      age = longint'(delay_cycles) + longint'(stimulus.below(16));
+      tag = delay_tag;
+    end
+    if (stale_cycles[sector] != 0) begin
+      age += stale_cycles[sector];
+      tag = TAG_LATE;
+    end
+    key = fresh_key(age);
+    module_id = 2 * sector + stimulus.below(2);
+    return random_single(key, module_id);
+  endfunction
+
+  function automatic void push_script(int sector, logic [59:0] single, int tag);
+    script_data[sector].push_back(single);
+    script_tag[sector].push_back(tag);
+  endfunction
+
+  always @(posedge clk_core) begin
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      if (sl_valid[k] === 1'b1 && sl_ready[k] === 1'b1) begin
+        accepted_data.push_back(offer_data[k]);
+        accepted_sector.push_back(k);
+        accepted_segment.push_back(segment);
+        accepted_tag.push_back(offer_tag[k]);
+        accepted_cycle.push_back(cycle);
+        accepted_total++;
+        accepted_lane[k / 8]++;
+        offer_valid[k] = 1'b0;
+        if (accept_forbidden || cycle < forbid_until) begin
+          fail($sformatf("link %0d transferred a single while no transfer may happen", k));
+        end
+      end
+    end
+
+    if (outputs_armed && $isunknown(sl_ready)) begin
+      fail($sformatf("sl_ready is unknown (%b)", sl_ready));
+    end
+    if (outputs_armed && rst_core_n === 1'b0 && sl_ready !== 16'h0) begin
+      fail($sformatf("sl_ready %h while the core reset is asserted", sl_ready));
+    end
+
+    if (withdraw_request) begin
+      offer_valid = '0;
+      for (int k = 0; k < SECTOR_COUNT; k++) begin
+        script_data[k].delete();
+        script_tag[k].delete();
+      end
+      withdraw_request = 1'b0;
+    end
+
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      if (!offer_valid[k]) begin
+        if (script_data[k].size() != 0) begin
+          offer_data[k] = script_data[k].pop_front();
+          offer_tag[k] = script_tag[k].pop_front();
+          offer_valid[k] = 1'b1;
+        end else if (link_busy[k]) begin
+          offer_data[k] = generate_single(k, offer_tag[k]);
+          offer_valid[k] = 1'b1;
+        end
+      end
+    end
+
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      sl_valid[k] <= offer_valid[k];
+      sl_data[60 * k +: 60] <= offer_valid[k] ? offer_data[k] : 60'h0;
+    end
+  end
+
+  // EVENT MONITOR
+  logic [127:0] seen_data[$];
+  longint seen_cycle[$];
+  int seen_segment[$];
+
+  always @(posedge clk_core) begin
+    if (ev_valid === 1'b1) begin
+      seen_data.push_back(ev_data);
+      seen_cycle.push_back(cycle);
+      seen_segment.push_back(event_segment);
+      if ($isunknown(ev_data)) begin
+        fail("ev_data is unknown while ev_valid is high");
+      end
+      if (rst_core_n === 1'b0) begin
+        fail("ev_valid high while the core reset is asserted");
+      end
+    end
+    if (outputs_armed && ($isunknown(ev_valid) || $isunknown(clk_cfg_out))) begin
+      fail($sformatf("control output unknown: ev_valid %b clk_cfg_out %b", ev_valid, clk_cfg_out));
+    end
+  end
+
+  // AXI PROTOCOL MONITOR
+  int writes_pending = 0;
+  int reads_pending = 0;
+  int cfg_edges = 0;
+  bit last_bvalid_stalled = 1'b0;
+  bit last_rvalid_stalled = 1'b0;
+  logic [1:0] last_bresp;
+  logic [31:0] last_rdata;
+  logic [1:0] last_rresp;
+
+  bit axi_trace = 1'b0;
+
+  always @(posedge clk_cfg_out) begin
+    cfg_edges++;
+    if (axi_trace && rst_cfg_n === 1'b1) begin
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        $display("axi edge %0d cycle %0d: write %h data %h strobe %h accepted", cfg_edges, cycle, s_axi_awaddr,
+                 s_axi_wdata, s_axi_wstrb);
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        $display("axi edge %0d cycle %0d: write response %b", cfg_edges, cycle, s_axi_bresp);
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        $display("axi edge %0d cycle %0d: read %h accepted", cfg_edges, cycle, s_axi_araddr);
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        $display("axi edge %0d cycle %0d: read response %b data %h", cfg_edges, cycle, s_axi_rresp, s_axi_rdata);
+      end
+    end
+    if (rst_cfg_n !== 1'b1) begin
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1 || s_axi_bvalid === 1'b1
+          || s_axi_rvalid === 1'b1) begin
+        fail("an AXI ready or valid output is high while the cfg reset is asserted");
+      end
+      writes_pending = 0;
+      reads_pending = 0;
+      last_bvalid_stalled = 1'b0;
+      last_rvalid_stalled = 1'b0;
+    end else begin
+      if (axi_armed && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+        fail("an AXI ready or valid output is unknown");
+      end
+      if (last_bvalid_stalled && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== last_bresp)) begin
+        fail("write response changed before bready");
+      end
+      if (last_rvalid_stalled && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== last_rdata || s_axi_rresp !== last_rresp)) begin
+        fail("read response changed before rready");
+      end
+      if (s_axi_bvalid === 1'b1) begin
+        if (writes_pending == 0) begin
+          fail("write response without a write");
+        end
+        if (s_axi_bready) begin
+          writes_pending--;
+        end
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        if (reads_pending == 0) begin
+          fail("read response without a read");
+        end
+        if (s_axi_rready) begin
+          reads_pending--;
+        end
+      end
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        if (writes_pending != 0) begin
+          fail("write accepted while a write response is pending");
+        end
+        writes_pending++;
+      end
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready !== s_axi_wready) begin
+        fail("awready and wready differ");
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        if (reads_pending != 0) begin
+          fail("read accepted while a read response is pending");
+        end
+        reads_pending++;
+      end
+      last_bvalid_stalled = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      last_rvalid_stalled = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      last_bresp = s_axi_bresp;
+      last_rdata = s_axi_rdata;
+      last_rresp = s_axi_rresp;
+    end
+  end
+
+  always @(negedge rst_cfg_n) begin
+    writes_pending = 0;
+    reads_pending = 0;
+    last_bvalid_stalled = 1'b0;
+    last_rvalid_stalled = 1'b0;
+  end
+
+  // AXI MASTER
+  // The master changes its outputs 4 ns after a clk_cfg edge and samples the port half a core cycle before the
+  // next one. Verilator runs non-blocking assignments of initial-block tasks as blocking ones, so driving on the
+  // edge itself would race the clocked logic.
+  task automatic cfg_drive_point();
+    @(posedge clk_cfg_out);
+    @(negedge clk_cfg_out);
+  endtask
+
+  // Offers a write and a read together (either may be disabled) and collects both responses.
+  task automatic axi_transfer(input bit do_write, input logic [7:0] write_address, input logic [31:0] write_data,
+                              input logic [3:0] strobe, input bit do_read, input logic [7:0] read_address,
+                              output logic [1:0] write_response, output logic [31:0] read_data,
+                              output logic [1:0] read_response, output int write_edge, output int read_edge);
+    int edges;
+    int read_latency;
+    int write_latency;
+    bit write_open;
+    bit read_open;
+    bit write_accepted;
+    bit read_accepted;
+    bit write_answered;
+    bit read_answered;
+    write_response = 2'bxx;
+    read_response = 2'bxx;
+    read_data = 'x;
+    write_edge = -1;
+    read_edge = -1;
+    read_latency = 0;
+    write_latency = 0;
+    cfg_drive_point();
+    if (do_write) begin
+      s_axi_awaddr = write_address;
+      s_axi_wdata = write_data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end
+    if (do_read) begin
+      s_axi_araddr = read_address;
+      s_axi_arvalid = 1'b1;
+    end
+    write_open = do_write;
+    read_open = do_read;
+    write_answered = !do_write;
+    read_answered = !do_read;
+    edges = 0;
+    while ((!write_answered || !read_answered) && edges < 64) begin
+      @(negedge clk_core);
+      edges++;
+      write_accepted = 1'b0;
+      read_accepted = 1'b0;
+      if (write_open && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        write_accepted = 1'b1;
+        write_edge = edges;
+      end else if (!write_open && !write_answered && s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        write_response = s_axi_bresp;
+        write_answered = 1'b1;
+        write_latency = edges - write_edge;
+      end
+      if (read_open && s_axi_arready === 1'b1) begin
+        read_accepted = 1'b1;
+        read_edge = edges;
+      end else if (!read_open && !read_answered && s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+        read_answered = 1'b1;
+        read_latency = edges - read_edge;
+      end
+      @(negedge clk_cfg_out);
+      if (write_accepted) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        write_open = 1'b0;
+      end
+      if (read_accepted) begin
+        s_axi_arvalid = 1'b0;
+        read_open = 1'b0;
+      end
+    end
+    if (write_open || read_open) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end
+    if (!write_answered) begin
+      fail($sformatf("write to %h %s", write_address, write_edge < 0 ? "not accepted" : "got no response"));
+    end
+    if (!read_answered) begin
+      fail($sformatf("read of %h %s", read_address, read_edge < 0 ? "not accepted" : "got no response"));
+    end
+    // A read beside a write waits for it, so it may take one cycle more.
+    if (read_answered && do_read && read_latency > (do_write ? 4 : 3)) begin
+      fail($sformatf("read of %h answered %0d clk_cfg cycles after acceptance", read_address, read_latency));
+    end
+    if (write_answered && do_write && write_latency > 3) begin
+      fail($sformatf("write to %h answered %0d clk_cfg cycles after acceptance", write_address, write_latency));
+    end
+    if (read_answered && do_read && read_response === RESP_SLVERR && read_data !== 32'h0) begin
+      fail($sformatf("read of %h answered SLVERR with data %h", read_address, read_data));
+    end
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    logic [31:0] unused_data;
+    logic [1:0] unused_response;
+    int write_edge;
+    int read_edge;
+    axi_transfer(1'b1, address, data, strobe, 1'b0, 8'h0, response, unused_data, unused_response, write_edge,
+                 read_edge);
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic [1:0] unused_response;
+    int write_edge;
+    int read_edge;
+    axi_transfer(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, address, unused_response, data, response, write_edge, read_edge);
+  endtask
+
+  task automatic write_expect(input logic [7:0] address, input logic [31:0] data,
+                              input logic [1:0] expected = RESP_OKAY, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== expected) begin
+      fail($sformatf("write %h to %h with strobe %h: response %b, expected %b", data, address, strobe, response,
+                     expected));
+    end
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, input logic [31:0] expected,
+                             input logic [1:0] expected_response = RESP_OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response) begin
+      fail($sformatf("read of %h: response %b, expected %b", address, response, expected_response));
+    end else if (data !== expected) begin
+      fail($sformatf("read of %h: %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic read_value(input logic [7:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("read of %h: response %b", address, response));
+    end
+  endtask
+
+  // COMMON STEPS
+  task automatic settle();
+    @(negedge clk_core);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic power_on();
+    logic [31:0] identity;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    outputs_armed = 1'b1;
+    repeat (8) @(posedge clk_core);
+    settle();
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (6) @(posedge clk_cfg_out);
+    axi_armed = 1'b1;
+    read_value(ADDR_ID, identity);
+    revision = int'(identity[15:8]);
+    wait_core_ready();
+  endtask
+
+  // Polls a core register until the core domain has left reset and answers OKAY.
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic [1:0] response;
+    int attempts;
+    attempts = 0;
+    do begin
+      axi_read(ADDR_CTRL, data, response);
+      attempts++;
+    end while (response !== RESP_OKAY && attempts < 20);
+    if (response !== RESP_OKAY) begin
+      fail("core registers never answered OKAY after reset");
+    end
+  endtask
+
+  task automatic configure(settings_t value);
+    write_expect(ADDR_WINDOW, {20'b0, value.window});
+    write_expect(ADDR_ENERGY, {6'b0, value.energy_high, 6'b0, value.energy_low});
+    write_expect(ADDR_SEPARATION, {27'b0, value.separation});
+    write_expect(ADDR_TOF_SHIFT, {28'b0, value.tof_shift});
+  endtask
+
+  task automatic read_settings_expect(settings_t value);
+    read_expect(ADDR_WINDOW, {20'b0, value.window});
+    read_expect(ADDR_ENERGY, {6'b0, value.energy_high, 6'b0, value.energy_low});
+    read_expect(ADDR_SEPARATION, {27'b0, value.separation});
+    read_expect(ADDR_TOF_SHIFT, {28'b0, value.tof_shift});
+  endtask
+
+  task automatic write_lag(int value);
+    write_expect(ADDR_LAG, 32'(value));
+    lag_value = value;
+  endtask
+
+  // Loads the time base so that it follows the bench time with the new offset, then reads it back.
+  task automatic load_time_base(longint new_offset);
+    logic [31:0] value;
+    logic [31:0] observed;
+    longint expected;
+    longint difference;
+    expected = time_modulo(cycle + new_offset + 6);
+    value = 32'(expected);
+    write_expect(ADDR_TIME_BASE, value);
+    time_offset = new_offset;
+    read_value(ADDR_TIME_BASE, observed);
+    difference = (longint'(observed) - bench_time()) % TIME_MODULUS;
+    if (difference > TIME_MODULUS / 2) begin
+      difference -= TIME_MODULUS;
+    end
+    if (difference < -TIME_MODULUS / 2) begin
+      difference += TIME_MODULUS;
+    end
+    if (difference > 12 || difference < -12) begin
+      fail($sformatf("TIME_BASE reads %0d, bench time %0d", observed, bench_time()));
+    end
+  endtask
+
+  // Sets the run bit and waits for the lanes to run. The lanes may have initialised already after the time
+  // base load, so the polls only show where initialisation was still going on; no link may transfer there.
+  task automatic start_lanes();
+    logic [31:0] data;
+    longint run_cycle;
+    longint initialising_seen;
+    int polls;
+    write_expect(ADDR_CTRL, CTRL_RUN);
+    run_cycle = cycle;
+    accept_forbidden = 1'b0;
+    initialising_seen = -1;
+    polls = 0;
+    do begin
+      read_value(ADDR_CTRL, data);
+      if (data[3]) begin
+        initialising_seen = cycle;
+      end
+      polls++;
+    end while (!data[2] && polls < 200);
+    running_cycle = cycle;
+    if (!data[2]) begin
+      fail("lanes never became ready");
+    end
+    if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
+      fail($sformatf("CTRL %h once running, expected run, time_valid and lanes_ready", data));
+    end
+    foreach (accepted_cycle[i]) begin
+      if (accepted_cycle[i] >= run_cycle && accepted_cycle[i] < initialising_seen - 8) begin
+        fail($sformatf("link %0d transferred at cycle %0d while CTRL still showed the lanes initialising",
+                       accepted_sector[i], accepted_cycle[i]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_links(bit [15:0] mask, int low, int high);
+    settle();
+    disorder_low = low;
+    disorder_high = high;
+    link_busy = mask;
+  endtask
+
+  task automatic stop_links();
+    settle();
+    link_busy = '0;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      bit pending;
+      pending = offer_valid != 0;
+      for (int k = 0; k < SECTOR_COUNT; k++) begin
+        if (script_data[k].size() != 0) begin
+          pending = 1'b1;
+        end
+      end
+      if (!pending) begin
+        return;
+      end
+      @(posedge clk_core);
+    end
+    fail("offered singles were never accepted");
+  endtask
+
+  task automatic withdraw_links();
+    settle();
+    link_busy = '0;
+    withdraw_request = 1'b1;
+    @(posedge clk_core);
+    settle();
+  endtask
+
+  // Idle slots send markers, so the heaps and the window empty after 2,047 slots plus the lag.
+  task automatic drain();
+    stop_links();
+    wait_cycles(2 * HEAP_SLOTS + lag_value + DRAIN_MARGIN);
+  endtask
+
+  task automatic read_counters(output longint values[COUNTERS]);
+    logic [31:0] data;
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_value(counter_address(i), data);
+      values[i] = longint'(data);
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int i = 0; i < COUNTERS; i++) begin
+      write_expect(counter_address(i), 32'h0);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_expect(counter_address(i), 32'h0);
+    end
+  endtask
+
+  task automatic expect_counter(longint values[COUNTERS], int index, longint expected);
+    if (values[index] != expected) begin
+      fail($sformatf("%s reads %0d, expected %0d", counter_name(index), values[index], expected));
+    end
+  endtask
+
+  task automatic wait_for_event(logic [127:0] expected, int timeout);
+    int scanned;
+    longint deadline;
+    scanned = 0;
+    deadline = cycle + longint'(timeout);
+    while (cycle < deadline) begin
+      @(posedge clk_core);
+      while (scanned < seen_data.size()) begin
+        if (seen_data[scanned] == expected) begin
+          return;
+        end
+        scanned++;
+      end
+    end
+    fail($sformatf("expected event never seen: %s", describe_event(expected)));
+  endtask
+
+  // SEGMENT CHECK
+  int missing_index[$];
+  logic [127:0] segment_expected[$];
+
+  task automatic check_segment(int which, int mode, longint singles_in_offset = 0);
+    window_model model;
+    logic [59:0] singles[$];
+    int lanes[$];
+    logic [127:0] seen[$];
+    longint seen_at[$];
+    longint total;
+    longint late [2];
+    longint counters [COUNTERS];
+    int position;
+    int matched;
+    int missing;
+    model = new();
+    total = 0;
+    late[0] = 0;
+    late[1] = 0;
+    foreach (accepted_data[i]) begin
+      if (accepted_segment[i] == which) begin
+        total++;
+        if (accepted_tag[i] == TAG_LATE) begin
+          late[accepted_sector[i] / 8]++;
+        end else begin
+          singles.push_back(accepted_data[i]);
+          lanes.push_back(accepted_sector[i] / 8);
+        end
+      end
+    end
+    foreach (seen_data[i]) begin
+      if (seen_segment[i] == which) begin
+        if (seen_data[i][127] && revision == 0) begin
+          fail($sformatf("delayed flag set in the base revision: %s", describe_event(seen_data[i])));
+        end else if (!seen_data[i][127]) begin
+          seen.push_back(seen_data[i]);
+          seen_at.push_back(seen_cycle[i]);
+        end
+      end
+    end
+
+    model.epoch_settings = epoch_settings;
+    model.epoch_start = epoch_start;
+    model.evaluate(singles, lanes);
+
+    // Seen events in expected order
+    position = 0;
+    matched = 0;
+    missing_index.delete();
+    segment_expected = model.events;
+    foreach (seen[i]) begin
+      int found;
+      found = -1;
+      for (int j = position; j < model.events.size(); j++) begin
+        if (model.events[j] == seen[i]) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("event %0d at cycle %0d not expected here: %s", i, seen_at[i], describe_event(seen[i])));
+        if (position < model.events.size()) begin
+          $display("  next expected: %s", describe_event(model.events[position]));
+        end
+      end else begin
+        for (int j = position; j < found; j++) begin
+          missing_index.push_back(j);
+        end
+        matched++;
+        position = found + 1;
+      end
+    end
+    for (int j = position; j < model.events.size(); j++) begin
+      missing_index.push_back(j);
+    end
+    missing = model.events.size() - matched;
+    $display("segment %0d: %0d singles accepted, %0d late (lane 0 %0d, lane 1 %0d), %0d events expected, %0d seen, %0d not seen, %0d multiples, %0d energy rejects, %0d overflows, peak window occupancy %0d",
+             which, total, late[0] + late[1], late[0], late[1], model.events.size(), seen.size(), missing,
+             model.multiples, model.energy_reject, model.overflow, model.peak_occupancy);
+    if (model.open_at_epoch_change != 0) begin
+      fail("window entries were open where the settings change; the stimulus gap is too short");
+    end
+    if (mode == CHECK_PREFIX) begin
+      return;
+    end
+
+    read_counters(counters);
+    if (mode == CHECK_FULL) begin
+      expect_counter(counters, SINGLES_IN, total - singles_in_offset);
+      expect_counter(counters, LATE_LANE0, late[0]);
+      expect_counter(counters, LATE_LANE1, late[1]);
+      expect_counter(counters, ENERGY_REJECT, longint'(model.energy_reject));
+      expect_counter(counters, WINDOW_OVERFLOW, longint'(model.overflow));
+      expect_counter(counters, MULTIPLES, longint'(model.multiples));
+      expect_counter(counters, EVENTS, longint'(seen.size()));
+      expect_counter(counters, EVENT_DROPS, longint'(missing));
+      expect_counter(counters, FLUSHED, 0);
+      if (revision == 0) begin
+        expect_counter(counters, DELAYED_EVENTS, 0);
+        expect_counter(counters, DELAYED_DROPS, 0);
+      end
+      foreach (missing_index[i]) begin
+        if (i < 8) begin
+          $display("  not seen: %s", describe_event(model.events[missing_index[i]]));
+        end
+      end
+    end else begin
+      // Pair traffic: every accepted single leaves in an event, in a dropped event or by the flush.
+      expect_counter(counters, SINGLES_IN, total);
+      expect_counter(counters, EVENTS, longint'(seen.size()));
+      expect_counter(counters, FLUSHED, total - 2 * (counters[EVENTS] + counters[EVENT_DROPS]));
+      expect_counter(counters, MULTIPLES, 0);
+      expect_counter(counters, ENERGY_REJECT, 0);
+      expect_counter(counters, WINDOW_OVERFLOW, 0);
+      expect_counter(counters, LATE_LANE0, 0);
+      expect_counter(counters, LATE_LANE1, 0);
+      if (counters[FLUSHED] == 0) begin
+        fail("the flush dropped no single, so it was not tested");
+      end
+      if (counters[EVENT_DROPS] > longint'(missing)) begin
+        fail($sformatf("EVENT_DROPS %0d exceeds the %0d expected events not seen", counters[EVENT_DROPS],
+                       missing));
+      end
+      if (model.multiples != 0) begin
+        fail("pair traffic produced multiples in the bench model");
+      end
+      $display("flush: FLUSHED %0d, EVENTS %0d, EVENT_DROPS %0d", counters[FLUSHED], counters[EVENTS],
+               counters[EVENT_DROPS]);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, error_count);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    settings_t settings;
+    longint start_count;
+    longint figure;
+    settings = make_settings(256, 24, 1000, 8, 4);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(0);
+    start_lanes();
+    set_links(16'hFFFF, 0, 60);
+    wait_until(running_cycle + 4700);
+    start_count = accepted_total;
+    wait_cycles(2000);
+    figure = (accepted_total - start_count) * 1000 / 2000;
+    $display("FIGURE singles_per_kcycle %0d", figure);
+    drain();
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: IDLE HALF
+  task automatic run_idle_half();
+    settings_t settings;
+    longint start_count;
+    longint rate;
+    settings = make_settings(256, 0, 1023, 8, 4);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    write_lag(LAG_LARGEST);
+    load_time_base(0);
+    start_lanes();
+    set_links(16'h00FF, 0, 8);
+    wait_until(running_cycle + 4700);
+    start_count = accepted_lane[0];
+    wait_cycles(2000);
+    rate = (accepted_lane[0] - start_count) * 1000 / 2000;
+    $display("busy half at lag %0d: %0d singles per kcycle (full rate 500)", lag_value, rate);
+    if (rate < 495) begin
+      fail($sformatf("busy half took %0d singles per kcycle, below its full rate of 500", rate));
+    end
+    drain();
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: LATE SECTOR
+  task automatic run_late_sector();
+    settings_t settings;
+    longint start_count;
+    longint start_late;
+    longint rate;
+    settings = make_settings(256, 0, 1023, 8, 4);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(0);
+    start_lanes();
+    set_links(16'h00FF, 0, 30);
+
+    // Sector 8 starts once lane 1 has emitted markers, 50 ms (6.25 M cycles) behind and later 100 ms behind,
+    // where the key difference needs its top bits
+    wait_until(running_cycle + 4600);
+    settle();
+    stale_cycles[8] = 6_250_000;
+    link_busy = 16'h01FF;
+    start_count = accepted_lane[0];
+    start_late = accepted_lane[1];
+    wait_cycles(1000);
+    settle();
+    stale_cycles[8] = 12_500_000;
+    wait_cycles(1000);
+    rate = (accepted_lane[0] - start_count) * 1000 / 2000;
+    $display("lane 0 beside a late sector: %0d singles per kcycle (full rate 500); sector 8 sent %0d", rate,
+             accepted_lane[1] - start_late);
+    if (rate < 495) begin
+      fail($sformatf("lane 0 took %0d singles per kcycle beside the late sector, below its full rate of 500", rate));
+    end
+    if (accepted_lane[1] - start_late < 100) begin
+      fail("sector 8 sent too few singles to test the late path");
+    end
+    drain();
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: DISORDER
+  task automatic run_disorder();
+    settings_t settings;
+    int below_count;
+    int above_count;
+    settings = make_settings(640, 10, 1010, 4, 2);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(0);
+    start_lanes();
+
+    // Every 16th single of a link is held back, first below and then above the heap's 4,094 cycles
+    settle();
+    delay_period = 16;
+    delay_cycles = 3600;
+    delay_tag = TAG_NORMAL;
+    set_links(16'hFFFF, 0, 30);
+    wait_until(running_cycle + 4600);
+    settle();
+    delay_cycles = 4700;
+    delay_tag = TAG_LATE;
+    wait_until(running_cycle + 6400);
+    drain();
+    below_count = 0;
+    above_count = 0;
+    foreach (accepted_data[i]) begin
+      longint age;
+      age = time_modulo(accepted_cycle[i] + time_offset - longint'(accepted_data[i][59:35]));
+      if (age > 3000 && age < 4000) begin
+        below_count++;
+      end
+      if (accepted_tag[i] == TAG_LATE) begin
+        above_count++;
+      end
+    end
+    $display("held-back singles: %0d below capacity, %0d above", below_count, above_count);
+    if (below_count < 60 || above_count < 60) begin
+      fail("too few held-back singles to test the heap capacity");
+    end
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: WRAP
+  task automatic run_wrap();
+    settings_t settings;
+    int before_wrap;
+    int after_wrap;
+    settings = make_settings(512, 0, 1023, 8, 5);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+
+    // The 34-bit keys and the 25-bit time base wrap about 2,500 cycles into the traffic
+    load_time_base(TIME_MODULUS - (cycle + 3100));
+    start_lanes();
+    set_links(16'hFFFF, 0, 100);
+    wait_until(running_cycle + 5000);
+    drain();
+    before_wrap = 0;
+    after_wrap = 0;
+    foreach (accepted_data[i]) begin
+      if (accepted_data[i][59:35] > 25'h1FF_F000) begin
+        before_wrap++;
+      end
+      if (accepted_data[i][59:35] < 25'h000_1000) begin
+        after_wrap++;
+      end
+    end
+    $display("singles with keys before the wrap %0d, after it %0d", before_wrap, after_wrap);
+    if (before_wrap < 500 || after_wrap < 500) begin
+      fail("traffic did not cross the key wrap");
+    end
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: CORE RESET
+  task automatic run_core_reset();
+    settings_t settings;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    longint reset_cycle;
+    longint release_cycle;
+    int write_edge;
+    int read_edge;
+    settings = make_settings(384, 20, 1000, 6, 3);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(0);
+    start_lanes();
+    set_links(16'hFFFF, 0, 40);
+    wait_until(running_cycle + 4700);
+    if (seen_data.size() == 0) begin
+      fail("no events before the core reset, so the window was not in traffic");
+    end
+
+    // Core reset alone, links still offering
+    settle();
+    rst_core_n = 1'b0;
+    accept_forbidden = 1'b1;
+    segment = 1;
+    event_segment = 1;
+    reset_cycle = cycle;
+    axi_read(ADDR_CTRL, data, read_response);
+    if (read_response !== RESP_SLVERR) begin
+      fail($sformatf("CTRL read during the core reset: response %b, expected SLVERR", read_response));
+    end
+    write_expect(ADDR_LAG, 32'd5, RESP_SLVERR);
+    axi_read(counter_address(SINGLES_IN), data, read_response);
+    if (read_response !== RESP_SLVERR) begin
+      fail($sformatf("SINGLES_IN read during the core reset: response %b, expected SLVERR", read_response));
+    end
+    read_expect(ADDR_WINDOW, {20'b0, settings.window});
+    wait_until(reset_cycle + 48);
+    settle();
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+
+    // First clk_cfg cycle after the reset: a core write and a core read together
+    axi_transfer(1'b1, ADDR_LAG, 32'd40, 4'hF, 1'b1, ADDR_CTRL, write_response, read_data, read_response,
+                 write_edge, read_edge);
+    if (write_response !== RESP_OKAY) begin
+      fail($sformatf("LAG write in the first cycle after the core reset: response %b, expected OKAY", write_response));
+    end
+    if (read_response !== RESP_OKAY || read_data !== 32'h0) begin
+      fail($sformatf("CTRL read in the first cycle after the core reset: response %b data %h, expected OKAY and 0",
+                     read_response, read_data));
+    end
+    read_expect(ADDR_LAG, 32'd40);
+    read_expect(ADDR_CTRL, 32'h0);
+
+    // The time base counts on from 0 after the reset
+    read_value(ADDR_TIME_BASE, data);
+    if (longint'(data) > cycle - release_cycle || longint'(data) + 12 < cycle - release_cycle) begin
+      fail($sformatf("TIME_BASE reads %0d, %0d cycles after the core reset", data, cycle - release_cycle));
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_expect(counter_address(i), 32'h0);
+    end
+    read_settings_expect(settings);
+    wait_cycles(100);
+
+    // Reload and run
+    write_lag(LAG_RESET);
+    load_time_base(time_offset);
+    start_lanes();
+    wait_until(running_cycle + 1500);
+    drain();
+    check_segment(0, CHECK_PREFIX);
+    check_segment(1, CHECK_FULL);
+  endtask
+
+  // RUN: CFG RESET
+  task automatic run_cfg_reset();
+    settings_t programmed;
+    settings_t restored;
+    logic [59:0] sentinel [2];
+    logic [33:0] base_key;
+    longint now;
+    longint reset_start;
+    longint reset_end;
+    longint count_start;
+    longint count_end;
+    int edges_start;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    int write_edge;
+    int read_edge;
+    programmed = make_settings(320, 40, 980, 10, 5);
+    restored = DEFAULT_SETTINGS;
+    restored.window = 12'd200;
+    power_on();
+    configure(programmed);
+    write_lag(48);
+    load_time_base(0);
+    start_lanes();
+    set_links(16'hFFFF, 0, 20);
+    wait_cycles(1000);
+    stop_links();
+
+    // Sentinel pair, then a quiet gap in which the settings may change
+    settle();
+    now = bench_time();
+    base_key = {now[24:0], 9'd100};
+    sentinel[0] = pack_single(claim_key(base_key), 500, 1, 2);
+    sentinel[1] = pack_single(claim_key(base_key + 34'd200), 500, 2, 18);
+    push_script(1, sentinel[0], TAG_NORMAL);
+    push_script(9, sentinel[1], TAG_NORMAL);
+    epoch_settings = '{programmed, restored};
+    epoch_start = '{base_key + 34'(200 * FINE_BINS)};
+    wait_cycles(400);
+    set_links(16'hFFFF, 0, 20);
+    wait_for_event(make_event(sentinel[0], sentinel[1], int'(programmed.tof_shift)), 6000);
+
+    // Cfg reset alone, asserted late in a core cycle
+    @(posedge clk_core);
+    #(period_ns * 0.98);
+    rst_cfg_n = 1'b0;
+    reset_start = cycle;
+    count_start = accepted_total;
+    edges_start = cfg_edges;
+    cfg_drive_point();
+    s_axi_awaddr = ADDR_TOF_SHIFT;
+    s_axi_wdata = 32'd9;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = ADDR_WINDOW;
+    // Valid is raised on purpose during the reset: nothing may be accepted until the reset has ended.
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    wait_until(reset_start + 24);
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    rst_cfg_n = 1'b1;
+    reset_end = cycle;
+    if (cfg_edges - edges_start < 10) begin
+      fail($sformatf("clk_cfg_out gave %0d edges in 24 core cycles of cfg reset", cfg_edges - edges_start));
+    end
+
+    // First clk_cfg cycle after the reset
+    axi_transfer(1'b1, ADDR_WINDOW, {20'b0, restored.window}, 4'hF, 1'b1, ADDR_ENERGY, write_response, read_data,
+                 read_response, write_edge, read_edge);
+    if (write_response !== RESP_OKAY) begin
+      fail($sformatf("WINDOW write after the cfg reset: response %b", write_response));
+    end
+    if (read_response !== RESP_OKAY || read_data !== 32'h03FF_0000) begin
+      fail($sformatf("ENERGY read after the cfg reset: response %b data %h, expected the reset value", read_response,
+                     read_data));
+    end
+    read_settings_expect(restored);
+    read_expect(ADDR_LAG, 32'd48);
+    wait_until(reset_end + 100);
+    count_end = accepted_total;
+    $display("links took %0d singles in the %0d cycles around the cfg reset", count_end - count_start,
+             cycle - reset_start);
+    if ((count_end - count_start) * 100 < 97 * (cycle - reset_start)) begin
+      fail("link traffic slowed down during the cfg reset");
+    end
+    wait_cycles(500);
+    drain();
+    check_segment(0, CHECK_FULL);
+  endtask
+
+  // RUN: COMMON RESET
+  task automatic run_common_reset();
+    settings_t settings;
+    logic [31:0] data;
+    logic [1:0] response;
+    int edges;
+    int stalled_edges;
+    bit accepted;
+    settings = make_settings(300, 30, 990, 9, 3);
+    power_on();
+    for (int offset = 0; offset < 5; offset++) begin
+      configure(settings);
+      write_lag(50);
+
+      // Write to LAG in flight when both resets fall
+      cfg_drive_point();
+      s_axi_awaddr = ADDR_LAG;
+      s_axi_wdata = 32'(100 + offset);
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      edges = 0;
+      do begin
+        @(negedge clk_core);
+        edges++;
+        accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+        if (!accepted) begin
+          @(negedge clk_cfg_out);
+        end
+      end while (!accepted && edges < 64);
+      if (!accepted) begin
+        fail("LAG write not accepted");
+      end
+      @(posedge clk_cfg_out);
+      repeat (offset) @(posedge clk_core);
+      #(period_ns * 0.3);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      segment++;
+      event_segment++;
+      repeat (3) @(posedge clk_core);
+      edges = cfg_edges;
+      repeat (16) @(posedge clk_core);
+      stalled_edges = cfg_edges - edges;
+      settle();
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      if (stalled_edges != 0) begin
+        fail($sformatf("clk_cfg_out ran (%0d edges) while both resets were low", stalled_edges));
+      end
+
+      // First clk_cfg cycle after the reset: LAG at its reset value, settings too
+      axi_read(ADDR_LAG, data, response);
+      if (response !== RESP_OKAY || data !== 32'(LAG_RESET)) begin
+        fail($sformatf("LAG after a common reset %0d cycles into the write: response %b data %0d, expected %0d",
+                       offset, response, data, LAG_RESET));
+      end
+      read_settings_expect(DEFAULT_SETTINGS);
+      read_expect(ADDR_CTRL, 32'h0);
+    end
+    lag_value = LAG_RESET;
+
+    // Traffic after the last reset
+    epoch_settings = '{DEFAULT_SETTINGS};
+    load_time_base(0);
+    start_lanes();
+    set_links(16'hFFFF, 0, 40);
+    wait_until(running_cycle + 1200);
+    drain();
+    check_segment(segment, CHECK_FULL);
+  endtask
+
+  // RUN: WINDOW CASES
+  logic [59:0] case_singles[$];
+  int case_sectors[$];
+
+  int case_lanes[$];
+
+  // A single of the case table on its module's sector, or on a given sector for a key shared across the lanes.
+  function automatic void case_single(logic [33:0] key, int module_id, int energy = 500, int sector = -1);
+    logic [59:0] single;
+    if (sector < 0) begin
+      sector = module_id / 2;
+      key = claim_key(key);
+    end
+    single = pack_single(key, energy, case_singles.size() % 2048, module_id);
+    case_singles.push_back(single);
+    case_lanes.push_back(sector / 8);
+    push_script(sector, single, TAG_NORMAL);
+  endfunction
+
+  task automatic run_window_cases();
+    settings_t groups [5];
+    logic [33:0] group_key [5];
+    logic [59:0] sentinel [5][2];
+    logic [33:0] slot;
+    longint simultaneous_first;
+    longint simultaneous_last;
+    int simultaneous_seen;
+    int simultaneous_base;
+    window_model check_model;
+    groups[0] = make_settings(256, 100, 900, 8, 4);
+    groups[1] = make_settings(256, 0, 1023, 13, 4);
+    groups[2] = make_settings(4095, 0, 1023, 16, 0);
+    groups[3] = make_settings(256, 0, 1023, 0, 15);
+    groups[4] = make_settings(256, 0, 1023, 20, 4);
+    power_on();
+    configure(groups[0]);
+    load_time_base(0);
+    start_lanes();
+
+    // Groups 400 cycles apart; the settings change in the gap once each group's sentinel event has left
+    epoch_settings = '{groups[0], groups[1], groups[2], groups[3], groups[4]};
+    epoch_start.delete();
+    for (int g = 0; g < 5; g++) begin
+      if (g != 0) begin
+        wait_until(running_cycle + 100 + 400 * g);
+      end
+      settle();
+      group_key[g] = {25'(bench_time() - 8), 9'd160};
+      if (g != 0) begin
+        epoch_start.push_back(group_key[g] - 34'(60 * FINE_BINS));
+      end
+      case (g)
+        0: begin
+          // A tick at the next cycle boundary closes A, then C makes B a multiple: no event
+          slot = group_key[g];
+          case_single(slot, 0);
+          case_single(slot + 192, 16);
+          case_single(slot + 416, 1);
+          // The same with a single X failing separation in place of the tick
+          slot = group_key[g] + 34'(24 * FINE_BINS);
+          case_single(slot, 0);
+          case_single(slot + 192, 16);
+          case_single(slot + 352, 12);
+          case_single(slot + 416, 8);
+          // Pairs with positive and negative TOF
+          slot = group_key[g] + 34'(48 * FINE_BINS);
+          case_single(slot, 3);
+          case_single(slot + 100, 19);
+          slot = group_key[g] + 34'(72 * FINE_BINS);
+          case_single(slot, 20);
+          case_single(slot + 100, 4);
+          // Energy rejects above and below the bounds
+          slot = group_key[g] + 34'(96 * FINE_BINS);
+          case_single(slot, 5, 950);
+          case_single(slot + 50, 21);
+          case_single(slot + 70, 26, 99);
+          // Energies on the bounds
+          slot = group_key[g] + 34'(120 * FINE_BINS);
+          case_single(slot, 6, 100);
+          case_single(slot + 80, 22, 900);
+          // Three mutual partners
+          slot = group_key[g] + 34'(144 * FINE_BINS);
+          case_single(slot, 0);
+          case_single(slot + 60, 10);
+          case_single(slot + 120, 21);
+          // One single with two partners
+          slot = group_key[g] + 34'(168 * FINE_BINS);
+          case_single(slot, 5);
+          case_single(slot + 40, 20);
+          case_single(slot + 90, 22);
+          // Window overflow: 18 singles of one module inside 1 ns
+          slot = group_key[g] + 34'(192 * FINE_BINS);
+          for (int i = 0; i < 18; i++) begin
+            case_single(slot + 34'(3 * i), 7);
+          end
+          // A pair right after the overflow
+          slot = group_key[g] + 34'(216 * FINE_BINS);
+          case_single(slot, 9);
+          case_single(slot + 30, 25);
+          // One key on both lanes
+          slot = claim_key(group_key[g] + 34'(228 * FINE_BINS));
+          case_single(slot, 3, 500, 1);
+          case_single(slot, 19, 500, 9);
+        end
+        1: begin
+          // Eight singles inside 1 ns close together: four events in one cycle
+          simultaneous_base = case_singles.size();
+          slot = group_key[g];
+          case_single(slot, 0);
+          case_single(slot + 8, 16);
+          case_single(slot + 16, 4);
+          case_single(slot + 24, 20);
+          case_single(slot + 32, 8);
+          case_single(slot + 40, 24);
+          case_single(slot + 48, 12);
+          case_single(slot + 56, 28);
+          case_single(slot + 1280, 30);
+          // Separation exactly S and one below
+          slot = group_key[g] + 34'(24 * FINE_BINS);
+          case_single(slot, 1);
+          case_single(slot + 50, 14);
+          slot = group_key[g] + 34'(48 * FINE_BINS);
+          case_single(slot, 3);
+          case_single(slot + 50, 15);
+        end
+        2: begin
+          // Widest window, no TOF shift: saturation, the window edge and S = 16
+          slot = group_key[g];
+          case_single(slot, 1);
+          case_single(slot + 3000, 17);
+          slot = group_key[g] + 34'(24 * FINE_BINS);
+          case_single(slot, 17);
+          case_single(slot + 3000, 1);
+          slot = group_key[g] + 34'(48 * FINE_BINS);
+          case_single(slot, 2);
+          case_single(slot + 4095, 18);
+          slot = group_key[g] + 34'(72 * FINE_BINS);
+          case_single(slot, 3);
+          case_single(slot + 4096, 19);
+          slot = group_key[g] + 34'(96 * FINE_BINS);
+          case_single(slot, 4);
+          case_single(slot + 37, 20);
+          slot = group_key[g] + 34'(120 * FINE_BINS);
+          case_single(slot, 21);
+          case_single(slot + 37, 5);
+          slot = group_key[g] + 34'(144 * FINE_BINS);
+          case_single(slot, 6);
+          case_single(slot + 100, 21);
+        end
+        3: begin
+          // S = 0: one module pairs with itself; largest TOF shift
+          slot = group_key[g];
+          case_single(slot, 9);
+          case_single(slot + 40, 9);
+          slot = group_key[g] + 34'(24 * FINE_BINS);
+          case_single(slot, 9);
+          case_single(slot + 40, 9);
+          case_single(slot + 80, 10);
+          slot = group_key[g] + 34'(48 * FINE_BINS);
+          case_single(slot, 25);
+          case_single(slot + 40, 3);
+          // One module and one key on both lanes: lane 0 leaves the merge first and is the first single
+          slot = claim_key(group_key[g] + 34'(72 * FINE_BINS));
+          case_single(slot, 9, 500, 12);
+          case_single(slot, 9, 500, 4);
+        end
+        default: begin
+          // S above 16 allows no pair, not even the sentinel
+          slot = group_key[g];
+          case_single(slot, 0);
+          case_single(slot + 40, 16);
+        end
+      endcase
+      slot = group_key[g] + 34'(240 * FINE_BINS);
+      sentinel[g][0] = pack_single(claim_key(slot), 500, 3, 2);
+      sentinel[g][1] = pack_single(claim_key(slot + 20), 500, 4, 18);
+      push_script(1, sentinel[g][0], TAG_NORMAL);
+      push_script(9, sentinel[g][1], TAG_NORMAL);
+      case_singles.push_back(sentinel[g][0]);
+      case_lanes.push_back(0);
+      case_singles.push_back(sentinel[g][1]);
+      case_lanes.push_back(1);
+    end
+
+    // The expected totals of the case table guard the bench model itself
+    check_model = new();
+    check_model.epoch_settings = epoch_settings;
+    check_model.epoch_start = epoch_start;
+    check_model.evaluate(case_singles, case_lanes);
+    if (check_model.events.size() != 22 || check_model.multiples != 9 || check_model.energy_reject != 2
+        || check_model.overflow != 2) begin
+      fail($sformatf("bench model gives %0d events, %0d multiples, %0d rejects, %0d overflows for the case table (expected 22, 9, 2, 2)",
+                     check_model.events.size(), check_model.multiples, check_model.energy_reject,
+                     check_model.overflow));
+    end
+
+    // Settings follow the sentinels
+    for (int g = 0; g < 4; g++) begin
+      wait_for_event(make_event(sentinel[g][0], sentinel[g][1], int'(groups[g].tof_shift)), 8000);
+      configure(groups[g + 1]);
+    end
+    drain();
+    check_segment(0, CHECK_FULL);
+
+    // Simultaneous close: the events that left did so within the 6-cycle bound of one close
+    simultaneous_seen = 0;
+    simultaneous_first = -1;
+    simultaneous_last = -1;
+    for (int p = 0; p < 4; p++) begin
+      logic [127:0] expected;
+      int first_index;
+      first_index = simultaneous_base + 2 * p;
+      expected = make_event(case_singles[first_index], case_singles[first_index + 1], 4);
+      foreach (seen_data[i]) begin
+        if (seen_data[i] == expected) begin
+          simultaneous_seen++;
+          if (simultaneous_first < 0 || seen_cycle[i] < simultaneous_first) begin
+            simultaneous_first = seen_cycle[i];
+          end
+          if (seen_cycle[i] > simultaneous_last) begin
+            simultaneous_last = seen_cycle[i];
+          end
+        end
+      end
+    end
+    $display("simultaneous close: %0d of 4 events left, over %0d cycles", simultaneous_seen,
+             simultaneous_last - simultaneous_first + 1);
+    if (simultaneous_seen > 0 && simultaneous_last - simultaneous_first > 5) begin
+      fail("events of one close left more than 6 cycles apart");
+    end
+    foreach (missing_index[i]) begin
+      logic [127:0] dropped;
+      bit simultaneous;
+      dropped = segment_expected[missing_index[i]];
+      simultaneous = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (dropped == make_event(case_singles[simultaneous_base + 2 * p], case_singles[simultaneous_base + 2 * p + 1],
+                                  4)) begin
+          simultaneous = 1'b1;
+        end
+      end
+      if (!simultaneous) begin
+        fail($sformatf("event dropped outside the simultaneous close: %s", describe_event(dropped)));
+      end
+    end
+  endtask
+
+  // RUN: AXI
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] first_time;
+    logic [31:0] second_time;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    logic [31:0] value;
+    longint first_cycle;
+    longint elapsed;
+    longint difference;
+    longint paused_total;
+    int paused_events;
+    int write_edge;
+    int read_edge;
+    int edges;
+    settings_t settings;
+    logic [7:0] unmapped [6];
+    power_on();
+
+    // Identification and reset values
+    read_value(ADDR_ID, data);
+    revision = int'(data[15:8]);
+    $display("ID %h", data);
+    if (data[31:16] !== 16'hBC01 || data[7:0] !== 8'd2 || data[15:8] > 8'd1) begin
+      fail($sformatf("ID reads %h, expected BC01, revision 0 or 1, two lanes", data));
+    end
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_LAG, 32'(LAG_RESET));
+    read_settings_expect(DEFAULT_SETTINGS);
+    read_expect(ADDR_DELAY_OFFSET, revision == 0 ? 32'd0 : 32'd3200);
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_expect(counter_address(i), 32'h0);
+    end
+
+    // Unmapped addresses and partial strobes
+    unmapped = '{8'h24, 8'h30, 8'h3C, 8'h6C, 8'h80, 8'hFC};
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], 32'h0, RESP_SLVERR);
+      write_expect(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    write_expect(ADDR_WINDOW, 32'h123, RESP_SLVERR, 4'h7);
+    write_expect(ADDR_WINDOW, 32'h123, RESP_SLVERR, 4'h0);
+    write_expect(ADDR_WINDOW, 32'h123, RESP_SLVERR, 4'h1);
+    write_expect(ADDR_ENERGY, 32'h0001_0001, RESP_SLVERR, 4'hE);
+    write_expect(ADDR_LAG, 32'h11, RESP_SLVERR, 4'h3);
+    write_expect(ADDR_TIME_BASE, 32'h11, RESP_SLVERR, 4'h8);
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_LAG, 32'(LAG_RESET));
+    read_settings_expect(DEFAULT_SETTINGS);
+
+    // Address bits [1:0] ignored, ID read-only
+    write_expect(ADDR_WINDOW | 8'h2, 32'h0AB);
+    read_expect(ADDR_WINDOW | 8'h3, 32'h0AB);
+    read_expect(ADDR_WINDOW, 32'h0AB);
+    write_expect(ADDR_ID, 32'h0);
+    read_expect(ADDR_ID, data);
+
+    // Read-write fields; reserved bits read as zero
+    for (int round = 0; round < 3; round++) begin
+      value = 32'(stimulus.next());
+      write_expect(ADDR_LAG, value);
+      read_expect(ADDR_LAG, value & 32'h7F);
+      value = 32'(stimulus.next());
+      write_expect(ADDR_WINDOW, value);
+      read_expect(ADDR_WINDOW, value & 32'hFFF);
+      value = 32'(stimulus.next());
+      write_expect(ADDR_ENERGY, value);
+      read_expect(ADDR_ENERGY, value & 32'h03FF_03FF);
+      value = (32'(stimulus.next()) & 32'hFFFF_FFE0) | 32'(stimulus.below(17));
+      write_expect(ADDR_SEPARATION, value);
+      read_expect(ADDR_SEPARATION, value & 32'h1F);
+      value = 32'(stimulus.next());
+      write_expect(ADDR_TOF_SHIFT, value);
+      read_expect(ADDR_TOF_SHIFT, value & 32'hF);
+      value = 32'(stimulus.next());
+      write_expect(ADDR_DELAY_OFFSET, value);
+      read_expect(ADDR_DELAY_OFFSET, revision == 0 ? 32'h0 : value & 32'h1FFF);
+    end
+    write_expect(ADDR_CTRL, 32'hFFFF_FFFE);
+    read_expect(ADDR_CTRL, 32'h0);
+
+    // Read and write of one register accepted together: the read returns the new value
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [7:0] address;
+      logic [31:0] written;
+      address = (pass == 0) ? ADDR_WINDOW : ADDR_LAG;
+      written = (pass == 0) ? 32'h155 : 32'h2A;
+      axi_transfer(1'b1, address, written, 4'hF, 1'b1, address, write_response, data, response, write_edge,
+                   read_edge);
+      if (write_edge != read_edge) begin
+        fail($sformatf("read and write of %h offered together were accepted on edges %0d and %0d", address,
+                       read_edge, write_edge));
+      end
+      if (write_response !== RESP_OKAY || response !== RESP_OKAY || data !== written) begin
+        fail($sformatf("read of %h accepted with its write returned %h (%b), expected the new value %h", address,
+                       data, response, written));
+      end
+    end
+
+    // TIME_BASE read with its load returns the loaded value advanced by at most 8 cycles
+    axi_transfer(1'b1, ADDR_TIME_BASE, 32'h12_3456, 4'hF, 1'b1, ADDR_TIME_BASE, write_response, data, response,
+                 write_edge, read_edge);
+    if (write_edge != read_edge || response !== RESP_OKAY || data < 32'h12_3456 || data > 32'h12_345E) begin
+      fail($sformatf("TIME_BASE read with its load returned %h (%b), accepted on edges %0d and %0d", data, response,
+                     read_edge, write_edge));
+    end
+
+    // Responses held without ready; no second transfer while one is pending
+    cfg_drive_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = ADDR_TOF_SHIFT;
+    s_axi_wdata = 32'd7;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_SEPARATION;
+    s_axi_arvalid = 1'b1;
+    write_edge = -1;
+    read_edge = -1;
+    for (edges = 1; edges <= 16; edges++) begin
+      bit write_seen;
+      bit read_seen;
+      @(negedge clk_core);
+      write_seen = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      read_seen = s_axi_arready === 1'b1;
+      @(negedge clk_cfg_out);
+      if (write_seen) begin
+        if (write_edge >= 0) begin
+          fail("second write accepted while the first response waits for bready");
+        end
+        write_edge = edges;
+        s_axi_wdata = 32'd3;
+      end
+      if (read_seen) begin
+        if (read_edge >= 0) begin
+          fail("second read accepted while the first response waits for rready");
+        end
+        read_edge = edges;
+        s_axi_araddr = ADDR_TOF_SHIFT;
+      end
+    end
+    if (write_edge < 0 || read_edge < 0) begin
+      fail("write or read not accepted with bready and rready low");
+    end
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) begin
+      fail("write or read response not held while ready was low");
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    edges = 0;
+    while ((s_axi_awvalid || s_axi_arvalid) && edges < 32) begin
+      bit write_seen;
+      bit read_seen;
+      @(negedge clk_core);
+      edges++;
+      write_seen = s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      read_seen = s_axi_arvalid && s_axi_arready === 1'b1;
+      @(negedge clk_cfg_out);
+      if (write_seen) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_seen) begin
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    if (s_axi_awvalid || s_axi_arvalid) begin
+      fail("second write or read never accepted after the responses were taken");
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end
+    repeat (6) @(posedge clk_cfg_out);
+    read_expect(ADDR_TOF_SHIFT, 32'd3);
+
+    // Time base and run control
+    settings = make_settings(256, 16, 1008, 8, 4);
+    epoch_settings = '{settings};
+    configure(settings);
+    write_lag(LAG_RESET);
+    load_time_base(0);
+    read_value(ADDR_CTRL, data);
+    if ((data & ~CTRL_INITIALISING) !== CTRL_TIME_VALID) begin
+      fail($sformatf("CTRL %h after the time base load with run clear, expected time_valid alone", data));
+    end
+    read_value(ADDR_TIME_BASE, first_time);
+    first_cycle = cycle;
+    wait_cycles(600);
+    read_value(ADDR_TIME_BASE, second_time);
+    elapsed = cycle - first_cycle;
+    difference = longint'(second_time) - longint'(first_time) - elapsed;
+    if (difference > 4 || difference < -4) begin
+      fail($sformatf("TIME_BASE advanced %0d in %0d cycles", longint'(second_time) - longint'(first_time),
+                     elapsed));
+    end
+    start_lanes();
+    set_links(16'hFFFF, 0, 40);
+    wait_cycles(800);
+
+    // Pause with the counters held
+    write_expect(ADDR_CTRL, 32'h0);
+    settle();
+    forbid_until = cycle + 1_000_000;
+    wait_cycles(8);
+    read_expect(ADDR_CTRL, CTRL_TIME_VALID);
+    paused_total = accepted_total;
+    paused_events = seen_data.size();
+    read_expect(counter_address(SINGLES_IN), 32'(paused_total));
+
+    // Clear SINGLES_IN with a read of it accepted on the same edge
+    axi_transfer(1'b1, counter_address(SINGLES_IN), 32'h0, 4'hF, 1'b1, counter_address(SINGLES_IN),
+                 write_response, data, response, write_edge, read_edge);
+    if (write_edge != read_edge || write_response !== RESP_OKAY || response !== RESP_OKAY || data !== 32'h0) begin
+      fail($sformatf("SINGLES_IN read with its clear returned %0d (%b), accepted on edges %0d and %0d", data,
+                     response, read_edge, write_edge));
+    end
+    read_expect(counter_address(SINGLES_IN), 32'h0);
+    wait_cycles(200);
+    if (accepted_total != paused_total) begin
+      fail("links transferred while the lanes were stopped");
+    end
+
+    $display("events sent while the lanes were stopped: %0d", seen_data.size() - paused_events);
+
+    // Resume without a new init
+    settle();
+    forbid_until = 0;
+    start_lanes();
+    wait_cycles(30);
+    if (accepted_total == paused_total) begin
+      fail("links did not resume after the run bit was set again");
+    end
+    wait_cycles(600);
+    drain();
+    check_segment(0, CHECK_FULL, paused_total);
+  endtask
+
+  // RUN: TIME BASE LOAD
+  int pair_mode = 0;
+  int pair_rate = 0;
+  int pair_index = 0;
+
+  task automatic pair_source();
+    forever begin
+      @(negedge clk_core);
+      if (pair_mode != 0 && stimulus.below(1000) < pair_rate) begin
+        int class_index;
+        int first_sector;
+        int second_sector;
+        logic [33:0] first_key;
+        logic [33:0] second_key;
+        int first_module;
+        int second_module;
+        class_index = pair_index % 16;
+        pair_index++;
+        first_module = class_index;
+        second_module = class_index + 16;
+        if (stimulus.below(2) == 1) begin
+          first_module = class_index + 16;
+          second_module = class_index;
+        end
+        first_sector = first_module / 2;
+        second_sector = second_module / 2;
+        if (pair_mode == 2) begin
+          first_sector = (class_index / 2) % 8;
+          second_sector = (class_index / 2 + 4) % 8;
+        end
+        first_key = fresh_key(longint'(stimulus.below(5)));
+        do begin
+          second_key = first_key + 34'(stimulus.between(1, 200));
+        end while (used_key.exists(second_key));
+        used_key[second_key] = 1'b1;
+        push_script(first_sector, random_single(first_key, first_module), TAG_NORMAL);
+        push_script(second_sector, random_single(second_key, second_module), TAG_NORMAL);
+      end
+    end
+  endtask
+
+  task automatic flush_by_load(longint new_offset, int which);
+    longint load_cycle;
+    longint response_cycle;
+    settle();
+    pair_mode = 0;
+    link_busy = '0;
+    load_cycle = cycle;
+    write_expect(ADDR_TIME_BASE, 32'(time_modulo(cycle + new_offset + 6)));
+    time_offset = new_offset;
+    forbid_until = cycle + 500;
+    response_cycle = cycle;
+    withdraw_links();
+    segment = which + 1;
+    event_segment = which + 1;
+    $display("time base loaded %0d cycles after the lanes started", load_cycle - running_cycle);
+    wait_cycles(32);
+    report_stale_events(which + 1, response_cycle);
+    check_segment(which, CHECK_FLUSH);
+    clear_counters();
+    report_stale_events(which + 1, response_cycle);
+  endtask
+
+  // Only an event already in the port register may leave after a flush, and new singles need 4,094 cycles.
+  int stale_scanned = 0;
+
+  task automatic report_stale_events(int which, longint response_cycle);
+    while (stale_scanned < seen_data.size()) begin
+      if (seen_segment[stale_scanned] == which) begin
+        fail($sformatf("event sent %0d cycles after the TIME_BASE write response, from before the flush: %s",
+                       seen_cycle[stale_scanned] - response_cycle, describe_event(seen_data[stale_scanned])));
+      end
+      stale_scanned++;
+    end
+  endtask
+
+  task automatic wait_for_next_event();
+    int count;
+    count = seen_data.size();
+    for (int attempt = 0; attempt < 2000 && seen_data.size() == count; attempt++) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_lanes_ready();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      read_value(ADDR_CTRL, data);
+      polls++;
+    end while (!data[2] && polls < 200);
+    running_cycle = cycle;
+    if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
+      fail($sformatf("CTRL %h after the flush, expected run, time_valid and lanes_ready", data));
+    end
+  endtask
+
+  task automatic run_time_base_load();
+    settings_t pairs;
+    settings_t traffic;
+    pairs = make_settings(256, 0, 1023, 16, 4);
+    traffic = make_settings(256, 16, 1008, 8, 4);
+    epoch_settings = '{pairs};
+    power_on();
+    configure(pairs);
+    load_time_base(0);
+    start_lanes();
+    fork
+      pair_source();
+    join_none
+
+    // Pairs on both lanes, flushed while the heaps fill
+    settle();
+    pair_rate = 400;
+    pair_mode = 1;
+    wait_until(running_cycle + 2500);
+    flush_by_load(time_offset + 10_000_000, 0);
+
+    // Pairs on lane 0 only at the largest lag, so its merge FIFO holds singles; then a load to an earlier time
+    write_lag(LAG_LARGEST);
+    wait_lanes_ready();
+    settle();
+    pair_rate = 200;
+    pair_mode = 2;
+    wait_until(running_cycle + 4800);
+    wait_for_next_event();
+    flush_by_load(time_offset - 3_000_000, 1);
+
+    // Ordinary traffic afterwards
+    epoch_settings = '{traffic};
+    configure(traffic);
+    wait_lanes_ready();
+    set_links(16'hFFFF, 0, 40);
+    wait_until(running_cycle + 1500);
+    drain();
+    check_segment(2, CHECK_FULL);
+  endtask
+
+  // RUN SELECTION AND WATCHDOG
+  initial begin
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      stale_cycles[k] = 0;
+      generated[k] = 0;
+      offer_tag[k] = TAG_NORMAL;
+      offer_data[k] = '0;
+    end
+    accepted_lane[0] = 0;
+    accepted_lane[1] = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    axi_trace = $test$plusargs("axi_trace");
+    stimulus = new(longint'(seed));
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "common_reset": run_common_reset();
+      "idle_half": run_idle_half();
+      "disorder": run_disorder();
+      "wrap": run_wrap();
+      "window_cases": run_window_cases();
+      "axi": run_axi();
+      "time_base_load": run_time_base_load();
+      "late_sector": run_late_sector();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: the run did not finish within %0d cycles", watchdog_limit));
+    $display("BENCH FAIL %s: %0d checks failed", test_name, error_count);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
