@@ -1,0 +1,206 @@
+=======================
+Budgie-CP design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it,
+with small scripts of the merge and of the heap schedule and without running
+any flow. Each finding below was shown with a failing case, and the plan was
+fixed. Rows R1 to R11 come from that review.
+Rows S1 to S4 come from a second review of the fixed plan. The fixes are part
+of the Budgie-CP specification.
+
+The last column says whether the test or run that covers a row has been run.
+At the time of writing none of them has, so all rows are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 28 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - W = 4 ns, S = 8. A (0 ns, module 0), B (3.0 ns, module 16), a tick at
+       4.5 ns, then C (6.5 ns, module 1). Deciding (A, B) when A closes sends
+       an event before C makes B a multiple. The correct result is one
+       multiple and no event.
+     - high
+     - A pair is decided when its later member closes, and the earlier member
+       waits until then (up to 2W). The 6-cycle bound counts from that close.
+     - Bench run ``window_cases`` with this sequence and with a single that
+       fails separation in place of the tick (no event, MULTIPLES = 1). Model
+       test of both sequences.
+     - planned
+   * - R2
+     - A core reset alone, or a time-base load in mid-run, restarts markers
+       near 0 while the links carry keys about 6.25 M cycles (50 ms) later.
+       Once the gap passes 2^24 cycles the modular comparison inverts, markers
+       fill the heap and every single leaves unsorted and is dropped.
+     - high
+     - A time-valid flag is cleared by a core reset. The lanes stay stopped
+       until software loads the time base and sets run, and a load
+       initialises the lanes again. Time base, time-valid, run and LAG sit in
+       the core domain and a cfg reset leaves them alone.
+     - Bench runs ``core_reset`` (reload and run after a core reset in
+       mid-traffic), ``time_base_load`` (load far from the old value) and
+       ``cfg_reset`` (traffic goes on without loss).
+     - planned
+   * - R3
+     - The merge takes at most one token per cycle and the lanes deliver one,
+       so a lost cycle is not made up. In the review's merge simulation 16-entry
+       FIFOs gave 945 to 978 singles per kcycle at disorder of 1,000 to 4,000
+       cycles, and a lag 0.8 us above the real latency of the busy half held
+       about 50 singles in its FIFO. An overflowing FIFO would lose singles
+       without a count, because the lanes cannot stall.
+     - high
+     - A FIFO of about 64 entries per lane, a slot skip from each FIFO to its
+       arbiter, markers retired without an output cycle and collapsed at the
+       FIFO tail, and a largest lag that the FIFO covers.
+     - Model FIFO sizing run (specification, section Merge, FIFO sizing).
+       Bench run ``workload`` at 1,000 or more singles per kcycle. Bench run
+       ``idle_half`` at the largest lag (no loss, busy half at full rate).
+     - planned
+   * - R4
+     - With the late leaf, the level 9 value of token t is computed in cycle
+       s+10. Through an in-flight register it would be written on edge s+12,
+       the edge on which token t+2 reads level 9 from the same single-port
+       macro.
+     - medium
+     - Level 9 is written straight from the late stage on edge s+11, and level
+       10 through the in-flight register on edge s+12. The specification
+       carries the edge table of all levels.
+     - ``make model`` (lane pipeline model with the late leaf). Heap lane unit
+       testbench with back-to-back tokens on the same path. Bench runs
+       ``workload`` and ``disorder``.
+     - planned
+   * - R5
+     - Final revision, W = 2 ns and an offset of 100 ns. Prompt and delayed
+       pairs close three events per two cycles into a port that takes one per
+       cycle, and the third event of a group leaves 7 to 11 cycles after its
+       close.
+     - medium
+     - Prompt events go first. A delayed event that cannot leave within 6
+       cycles of its close is dropped and counted in DELAYED_DROPS.
+     - Final-revision bench run with this burst (every event within 6 cycles,
+       drops counted), and the latency assertion in the RTL.
+     - planned
+   * - R6
+     - The flop that enables the clk_cfg gate, if reset by ``rst_core_n``,
+       stops clk_cfg during a core reset, so no SLVERR is returned and
+       ``clk_cfg_out`` stops. If reset by ``rst_cfg_n``, its synchroniser sees
+       no clock edge. Without a reset, ``clk_cfg_out`` is unknown in a
+       four-state simulation.
+     - medium
+     - The enable toggle is reset only while both reset ports are low, and it
+       is released on clk_core.
+     - Four-state reset simulation (no control output unknown after reset).
+       Bench run ``core_reset`` (an AXI access during the core reset gets
+       SLVERR).
+     - planned
+   * - R7
+     - ``rst_cfg_n`` asserted 7.9 ns into a clk_core cycle clears cfg
+       settings (energy bounds, bin shift) inside the setup window of the core
+       flops that read them, which capture a mix of old and new bits.
+     - medium
+     - Flops that the other domain reads are cleared synchronously from the
+       synchroniser of their own domain.
+     - Static timing of those clears as ordinary paths with no exception, in
+       the placement runs. Bench run ``cfg_reset``.
+     - planned
+   * - R8
+     - The read loop budget took the best Liberty entries (8 ps slew, 0.8 fF,
+       rising edge) and gave 3.09 ns. At 0.1 to 0.2 ns slews, 35 to 45 fF and
+       the worse edge it is 2.76 ns, for 0.85 mm of wire, the forward select
+       and a 34-bit comparison.
+     - medium
+     - Budget restated at realistic slews and loads. The key bits use the
+       data pins nearest the spine.
+     - Placed timing of each heap stage at the slow corner, in the placement
+       run records.
+     - planned
+   * - R9
+     - Stages 4 to 8 also drove the value that stays at p into a flop in the
+       read cycle. After clock-to-out and scan flop setup 1.85 ns remain,
+       against 2.7 to 3.0 ns of forward select, comparison, decode, a 64-bit
+       select spread over 1.7 mm and the data multiplexer, about -1 ns.
+     - high
+     - Only the next address bit leaves the read cycle. Child words (after the
+       forward select) and outcome bits are registered, and the stay value,
+       write data and forward word are formed from registers in the next
+       cycle. The outcome flops keep 0 to 0.3 ns, and the specification gives
+       the fallback if placement shows them failing.
+     - Placed timing of each heap stage at the slow corner. ``make model``
+       (registered scheme). Heap lane unit testbench.
+     - planned
+   * - R10
+     - The utilization rule gives a core of 4.6 to 5.2 mm2, 1.80 to 1.92 mm
+       wide, while the rows with a 150 um spine and a 300 um west column need
+       2.02 mm. A die of 2.1 x 2.95 mm that fits them is only 38% to 45%
+       utilized.
+     - high
+     - The outline comes from a trial synthesis of the scan-inserted final
+       netlist. The west column is about 0.1 mm and the spine at least 60 um,
+       so the rows need 1.73 mm plus halos, and the floorplan is drawn within
+       the resulting width.
+     - Utilization check on the placed base and final netlists (59% and 64%).
+       Floorplan check in CI.
+     - planned
+   * - R11
+     - The middle band (0.4 x 1.8 mm) must hold about 0.55 mm2 of final
+       revision cells, about 0.86 mm2 at 64%, which is 20% over before the
+       merge FIFOs are counted.
+     - medium
+     - The band is sized from its flop count with room for the final
+       revision, in the same outline derivation as R10.
+     - Placement of the final revision in the base outline with no overflow.
+     - planned
+   * - S1
+     - A sector whose timestamps restart 50 ms behind fills every slot of its
+       lane with late singles. The heap output drops each one, the lane sends
+       nothing to the merge, and the merge, which needs a head from both
+       lanes, stops the healthy lane too.
+     - high
+     - The arbiter compares each single with the last key its lane emitted.
+       A late single is dropped, counted in LATE_LANE0 or LATE_LANE1, and a
+       marker is sent in the same slot.
+     - Bench run ``late_sector`` (healthy lane at full rate, late singles
+       counted and only they lost). Model test of the late sector.
+     - planned
+   * - S2
+     - 32 modules, S = 13, W = 4 ns. Eight singles within 1 ns from modules 0
+       and 16, 4 and 20, 8 and 24, 12 and 28, then a single 20 ns later close
+       four pairs in one cycle, and the port carries one event per cycle with
+       no ready. A separation limit cannot bound such a group, since at S = 16
+       eight disjoint pairs still fit into 16 entries.
+     - high
+     - Events leave oldest close first, one per cycle. An event that cannot
+       leave within 6 cycles of its close is dropped and counted in
+       EVENT_DROPS.
+     - Bench run ``window_cases`` with this case (every event within 6
+       cycles, EVENTS + EVENT_DROPS = 4). Model test of the simultaneous
+       close. Latency assertion in the RTL.
+     - planned
+   * - S3
+     - Loading an earlier time base left old singles in the merge FIFOs and
+       the window. Against the new time they lie far in the future, and a lane
+       whose FIFO head is such a single blocks the merge.
+     - high
+     - Each load flushes skid buffers, heaps, merge FIFOs and window, counts
+       the dropped singles in FLUSHED, and invalidates the last keys and the
+       window time.
+     - Bench run ``time_base_load`` (load to an earlier time while a FIFO
+       holds singles, nothing blocks afterwards). Model test of the load.
+     - planned
+   * - S4
+     - A common reset stopped clk_cfg, so after the reset the core could act
+       on a stale AXI request held in cfg flops whose synchronous clear had
+       not yet run.
+     - medium
+     - After a reset with both ports low together, the core stays in reset
+       until clk_cfg has restarted and the cfg domain has left reset.
+     - Bench run ``common_reset`` (both resets low while an AXI write to LAG
+       is in flight, LAG at its reset value afterwards).
+     - planned

@@ -1,0 +1,764 @@
+=================================
+Budgie-CP interface specification
+=================================
+
+Budgie-CP takes singles on 16 sector links (``sl_``) on the west edge, sends
+events on the east edge (``ev_``) and is set up and read through an AXI4-Lite
+slave on the north edge (``s_axi_``). Scan, ``test_mode`` and the resets enter
+on the south edge. The top module is ``budgie_cp`` with the parameter
+``LANES`` (2, or 1). Everything below holds for both values unless a row says
+otherwise.
+
+Ports
+=====
+
+Budgets are external delays in func mode against the clock named, with minimum
+(hold) delays of 0.0 ns. The time left inside the block is the period less the
+budget and the 0.24 ns setup uncertainty, which gives 4.56 ns for the ``sl_``
+ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 10 8 10 15 28
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Budget (ns)
+     - Driver or load
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - root
+     - west
+     -
+     - ``sg13g2_buf_8``
+     - 125 MHz core clock (clk_shift in shift mode)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - ``sg13g2_buf_4``
+     - Core-domain reset, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - ``sg13g2_buf_4``
+     - Cfg-domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     -
+     - ``sg13g2_buf_4``
+     - 1 in shift mode, bypasses the reset synchronisers
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core
+     - south
+     - shift only
+     - ``sg13g2_buf_4``
+     - Shift enable and test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_core
+     - south
+     - shift only
+     - ``sg13g2_buf_4``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_core
+     - south
+     - shift only
+     - 10 fF
+     - Scan chain outputs (tied 0 in the RTL)
+   * - ``sl_valid``
+     - in
+     - 16
+     - clk_core
+     - west
+     - 3.2
+     - ``sg13g2_buf_4``
+     - Link k offers a single
+   * - ``sl_data``
+     - in
+     - 960
+     - clk_core
+     - west
+     - 3.2
+     - ``sg13g2_buf_4``
+     - Single of link k on bits [60k+59:60k]
+   * - ``sl_ready``
+     - out
+     - 16
+     - clk_core
+     - west
+     - 3.2
+     - 10 fF
+     - Link k can transfer (register output)
+   * - ``ev_valid``
+     - out
+     - 1
+     - clk_core
+     - east
+     - 4.0
+     - 10 fF
+     - An event is on ``ev_data`` (register output)
+   * - ``ev_data``
+     - out
+     - 128
+     - clk_core
+     - east
+     - 4.0
+     - 10 fF
+     - Event (register output)
+   * - ``clk_cfg_out``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     -
+     - 10 fF
+     - Forwarded clk_cfg, 62.5 MHz, 4 ns high pulse
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     - Write byte address
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     - Must be ``4'hF``
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     - ``2'b00`` OKAY, ``2'b10`` SLVERR
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     - Read byte address
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     - ``2'b00`` OKAY, ``2'b10`` SLVERR
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - 10 fF
+     -
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - clk_cfg
+     - north
+     - 7.2
+     - ``sg13g2_buf_4``
+     -
+
+The sector link pins are placed in sector order along the west edge, sectors 0
+to 7 in the north half and 8 to 15 in the south half, with ``clk_core`` at
+mid-height. The event pins sit at the east end of the middle band.
+
+The AXI port is sampled and driven on the rising edges of clk_cfg, which the
+master sees as ``clk_cfg_out``. The reset ports are asynchronous. They are
+released inside the block through synchronisers, so they carry no cycle budget.
+
+Shift mode
+----------
+
+In shift mode ``test_mode`` and ``scan_en`` are held at 1 and clk_shift (40.0
+ns) runs on the ``clk_core`` port. The scan ports are timed against clk_shift,
+with 29.76 ns left inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - Budget (ns)
+     - Note
+   * - ``scan_in[15:0]``
+     - 10.0 in
+     -
+   * - ``scan_en``
+     - 10.0 in
+     - Held at 1 while shifting
+   * - ``scan_out[15:0]``
+     - 10.0 out
+     -
+   * - ``test_mode``
+     - static
+     - Held at 1
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - static
+     - Held high, because the synchronisers are bypassed
+   * - Other inputs
+     - none
+     - Ignored, since all flops take their scan input
+   * - Other outputs
+     - none
+     - Toggle while shifting and must be ignored
+
+Data formats
+============
+
+A single has 60 bits. Its key is the 34-bit timestamp in 15.625 ps bins, which
+wraps after 268.4 ms. Keys are compared modulo 2^34, and key a is before key b
+when (b - a) mod 2^34 lies in [1, 2^33).
+
+.. list-table:: Single
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [59:35]
+     - coarse time
+     - clk_core cycles (8 ns), 25 bits
+   * - [34:26]
+     - fine time
+     - 15.625 ps bins, 9 bits
+   * - [25:16]
+     - energy
+     - 10 bits, compared with the ENERGY bounds
+   * - [15:5]
+     - crystal
+     - 11 bits, passed through
+   * - [4:0]
+     - module
+     - 0 to 31, position on the detector ring
+
+.. list-table:: Event
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [59:0]
+     - first single
+     - The member with the lower module number. With equal modules, the one
+       with the earlier key, and with equal keys the one that entered the
+       window first.
+   * - [119:60]
+     - second single
+     - The other member
+   * - [126:120]
+     - TOF
+     - Signed, see below
+   * - [127]
+     - delayed
+     - 0 in the base revision. In the final revision 1 for an event of the
+       delayed window.
+
+TOF is the key of the second single less the key of the first, taken as a
+signed fine-bin difference, shifted right arithmetically by TOF_SHIFT and
+saturated to [-64, +63].
+
+Sector links
+============
+
+A single moves on a clk_core edge where both ``sl_valid[k]`` and
+``sl_ready[k]`` are high. ``sl_data`` is ignored in other cycles, and the block
+makes no assumption about ``sl_valid`` between transfers. Each transfer is
+counted in SINGLES_IN.
+
+``sl_ready[k]`` is a register output. It is high only while the block is in the
+RUNNING state and the skid buffer of link k has room for another single after
+the current cycle. It is low in all other states and during a core reset.
+
+Singles of a link need not arrive in time order. A single is sorted correctly
+when at most 2,047 tokens with later keys entered its lane ahead of it since
+the lanes last initialised. Each lane takes one token each 16 ns, so a single
+that arrives up to 32.75 us after the time in its key is always sorted. A
+single that arrives too late is dropped and counted in LATE_LANE0 (links 0 to
+7) or LATE_LANE1 (links 8 to 15). With ``LANES = 1`` all links feed lane 0 and
+LATE_LANE0.
+
+The block accepts up to one single per cycle in total (125 Mcps). With
+``LANES = 1`` it accepts one single every second cycle.
+
+Event port
+==========
+
+An event is valid in each cycle where ``ev_valid`` is high, one event per
+cycle, with no handshake. ``ev_data`` has no meaning while ``ev_valid`` is low.
+
+An event is on the port at most 6 cycles after the cycle in which the single or
+time tick that closed its later member was at the window input. An event that
+cannot make this is dropped and counted in EVENT_DROPS. When several events
+wait, they leave in the order of their close, and events of one close leave in
+the key order of their later member. In the final revision prompt events go
+before delayed events, and a delayed event that cannot leave within 6 cycles
+is counted in DELAYED_DROPS.
+
+The events leave in time order, about 2,047 lane slots (32.75 us) plus the
+marker lag after their singles arrived.
+
+AXI4-Lite slave
+===============
+
+* One transaction of each kind is handled at a time.
+* A write is accepted when ``awvalid`` and ``wvalid`` are both high and no
+  write response is pending. ``awready`` and ``wready`` are then high together
+  for one clk_cfg cycle. ``bvalid`` follows within 3 clk_cfg cycles and stays
+  high until ``bready``.
+* A read is accepted when ``arvalid`` is high and no read response is pending.
+  ``arready`` is then high for one clk_cfg cycle. ``rvalid`` follows within 3
+  clk_cfg cycles and stays high until ``rready``. A read accepted in the same
+  cycle as a write waits for that write, because it must return the written
+  value, and ``rvalid`` then follows within 4 clk_cfg cycles.
+* A write with ``wstrb`` other than ``4'hF`` completes with SLVERR and has no
+  effect.
+* An access to an unmapped address completes with SLVERR and has no effect,
+  and a read returns 0.
+* Address bits [1:0] are ignored.
+* ``rdata`` is 0 whenever ``rresp`` is SLVERR.
+
+Registers
+=========
+
+All registers are 32 bits wide. Bits not listed read 0, and writes to them are
+ignored. Writes to read-only registers and fields complete with OKAY and have
+no effect, except for the counters, where a write clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 12 44
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - cfg
+     - RO
+     - see text
+     - [31:16] ``16'hBC01``, [15:8] revision (0 base, 1 final), [7:0] LANES
+   * - 0x04
+     - CTRL
+     - core
+     - RW
+     - 0
+     - See the CTRL table
+   * - 0x08
+     - TIME_BASE
+     - core
+     - RW
+     - 0
+     - [24:0] time base in clk_core cycles. A write loads it and sets
+       time_valid. A read returns the current value.
+   * - 0x0C
+     - LAG
+     - core
+     - RW
+     - 32
+     - [6:0] marker lag in clk_core cycles
+   * - 0x10
+     - WINDOW
+     - cfg
+     - RW
+     - 256
+     - [11:0] coincidence window W in fine bins (256 is 4 ns)
+   * - 0x14
+     - ENERGY
+     - cfg
+     - RW
+     - 0x03FF0000
+     - [9:0] low bound, [25:16] high bound. A single is accepted when
+       low <= energy <= high.
+   * - 0x18
+     - SEPARATION
+     - cfg
+     - RW
+     - 8
+     - [4:0] minimum ring separation S of the two modules. Values above 16
+       allow no pair.
+   * - 0x1C
+     - TOF_SHIFT
+     - cfg
+     - RW
+     - 4
+     - [3:0] arithmetic right shift of the TOF difference
+   * - 0x20
+     - DELAY_OFFSET
+     - cfg
+     - RW
+     - 3200
+     - In the final revision, [12:0] is the delayed-window offset in fine
+       bins, at most 6400 (100 ns), and larger values act as 6400. In the base
+       revision the register reads 0, and a write completes with OKAY and is
+       ignored.
+   * - 0x40 to 0x68
+     - counters
+     - core
+     - RO, write clears
+     - 0
+     - See the counter table
+
+The ID register reads ``0xBC010002`` in the base revision with ``LANES = 2``,
+``0xBC010001`` with ``LANES = 1`` and ``0xBC010102`` in the final revision.
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Bit
+     - Field
+     - Access
+     - Meaning
+   * - 0
+     - run
+     - RW
+     - Set to run the lanes, clear to pause them
+   * - 1
+     - time_valid
+     - RO
+     - The time base has been loaded since the last core reset
+   * - 2
+     - lanes_ready
+     - RO
+     - The lanes are initialised and running
+   * - 3
+     - initialising
+     - RO
+     - The block is flushing or initialising the lanes
+
+Counters
+--------
+
+Each counter is 32 bits wide and saturates at all ones. A write of any data to
+the offset of a counter clears it. A read returns the value the counter held in one
+clk_core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Offset
+     - Counter
+     - Counts
+   * - 0x40
+     - SINGLES_IN
+     - Singles accepted at the ``sl_`` ports, all 16 links, up to 16 per cycle
+   * - 0x44
+     - LATE_LANE0
+     - Singles of lane 0 dropped as late, at entry or at the heap output
+   * - 0x48
+     - LATE_LANE1
+     - The same for lane 1. Reads 0 with ``LANES = 1``.
+   * - 0x4C
+     - ENERGY_REJECT
+     - Singles outside the energy bounds
+   * - 0x50
+     - WINDOW_OVERFLOW
+     - Window entries evicted before their decision (and, in the final
+       revision, singles pushed out of the full delay buffer)
+   * - 0x54
+     - MULTIPLES
+     - Singles that had two or more partners, each counted once
+   * - 0x58
+     - EVENTS
+     - Prompt events sent
+   * - 0x5C
+     - EVENT_DROPS
+     - Prompt events dropped because they could not leave within 6 cycles of
+       their close
+   * - 0x60
+     - FLUSHED
+     - Singles dropped by a flush (a TIME_BASE write), wherever they were
+       held
+   * - 0x64
+     - DELAYED_EVENTS
+     - Delayed events sent (final revision). Reads 0 in the base revision.
+   * - 0x68
+     - DELAYED_DROPS
+     - Delayed events dropped (final revision). Reads 0 in the base revision.
+
+After the links have stopped and markers have drained the lanes and closed the
+window, each single counted in SINGLES_IN has either reached the window or
+been counted once in LATE_LANE0, LATE_LANE1 or FLUSHED.
+
+Run control
+===========
+
+After a core reset the block is stopped, ``sl_ready`` is low and the lanes need
+initialising. Software starts it as follows:
+
+#. Write TIME_BASE with the scanner's coarse time. time_valid becomes 1.
+#. Write CTRL with run set. The block initialises the lanes for 512 cycles
+   (initialising is 1) and then runs (lanes_ready is 1).
+#. ``sl_ready`` rises. The lanes emit nothing for their first 2,047 slots
+   (4,094 cycles), after which events appear.
+
+Clearing run pauses the block. The lanes take and emit nothing and
+``sl_ready`` is low, but the heaps, FIFOs and window keep their contents.
+Tokens already in the merge FIFOs go on as far as the merge rules allow.
+Setting run again resumes at once without a new initialisation.
+
+A TIME_BASE write in any state flushes the block. Skid buffers, heaps, merge
+FIFOs and window are emptied, the singles they held are added to FLUSHED, and
+the last emitted keys and the window time become invalid. The lanes then
+initialise again, and the block runs if run is set.
+
+Resets
+======
+
+Each reset port acts on its own domain. The core domain contains CTRL,
+TIME_BASE, LAG, the counters and the whole data path. The cfg domain contains
+the AXI slave and the settings WINDOW, ENERGY, SEPARATION, TOF_SHIFT and
+DELAY_OFFSET. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table:: Ports during a reset
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - ``rst_core_n`` low alone
+     - ``rst_cfg_n`` low alone
+     - Both low
+   * - ``sl_ready``
+     - Low. Stays low after the reset until the block runs again.
+     - Unchanged, traffic goes on
+     - Low, as for a core reset
+   * - ``sl_valid``, ``sl_data``
+     - Ignored
+     - Used as usual
+     - Ignored
+   * - ``ev_valid``
+     - Low. Events in flight are lost.
+     - Unchanged, events go on
+     - Low
+   * - ``clk_cfg_out``
+     - Runs
+     - Runs
+     - Stops low while both ports are low
+   * - AXI ready and valid outputs
+     - Work. Core registers answer SLVERR and are not changed, cfg registers
+       work as usual.
+     - All low. A transaction in progress is abandoned without a response.
+     - All low
+
+.. list-table:: Registers after a reset
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register
+     - Core reset
+     - Cfg reset
+   * - ID
+     - Constant
+     - Constant
+   * - CTRL, TIME_BASE, LAG
+     - Reset values. The time base counts on from 0 but is not valid.
+     - Unchanged
+   * - Counters
+     - 0
+     - Unchanged
+   * - WINDOW, ENERGY, SEPARATION, TOF_SHIFT, DELAY_OFFSET
+     - Unchanged
+     - Reset values
+   * - Data path (skid buffers, lanes, merge, window, event port)
+     - Emptied without counts, lanes need initialising
+     - Unchanged. Singles from then on are judged with the reset settings.
+
+A core reset releases two clk_core edges after ``rst_core_n`` rises. A cfg
+reset releases two clk_cfg edges after ``rst_cfg_n`` rises. After a reset in
+which both ports were low together, clk_cfg restarts two clk_core edges after
+either port rises, and the core stays in reset until the cfg domain has left
+reset. An AXI request that was in flight when both resets fell therefore never
+acts on the core.
+
+Requests that meet
+==================
+
+The first cycle after a reset is the one that starts on the first clock edge at
+which the reset port is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register accepted in the same clk_cfg cycle
+     - The write takes effect first and the read returns the new value. For a
+       counter that is 0 plus any increments after the clear. For TIME_BASE it
+       is the written value advanced by the cycles between load and read, at
+       most 8.
+   * - AXI read and write of different registers in the same clk_cfg cycle
+     - Both are performed, the write first.
+   * - Counter increment and software clear in the same clk_core cycle
+     - The clear wins and that increment is lost.
+   * - Several increments of one counter in one cycle (SINGLES_IN, LATE_LANE
+       from entry and output, MULTIPLES, EVENT_DROPS, FLUSHED)
+     - All are added, saturating at all ones.
+   * - TIME_BASE write while running
+     - FLUSH starts on the clk_core edge on which the core performs the write.
+       ``sl_ready`` is low from that edge. A single transferred on that edge is
+       flushed and counted. Events whose members are still in the window are
+       not sent and their singles count in FLUSHED. An event already in the
+       port register is sent.
+   * - TIME_BASE write during FLUSH or INIT
+     - The flush starts again and is followed by a full initialisation.
+   * - run cleared during INIT
+     - INIT completes and the block stops with the lanes initialised.
+   * - WINDOW, ENERGY, SEPARATION or TOF_SHIFT written while running
+     - The new value applies from the next clk_core cycle. Pairs whose members
+       straddle the change may be decided with either value (order free).
+   * - LAG written while running
+     - Markers use the new lag at once. Markers that fall before the last
+       emitted key of their lane are dropped without a count. Singles within
+       the disorder capacity are not affected.
+   * - AXI access during a core reset
+     - Core registers answer SLVERR with no effect. Cfg registers work.
+   * - AXI access during a cfg reset
+     - Not accepted. The ready outputs stay low.
+   * - Core reset asserted while a core-register access is in progress
+     - The access completes with OKAY or SLVERR (order free), and any effect
+       is undone by the reset.
+   * - Cfg reset asserted after a write was accepted
+     - A write to a core register takes effect. A write to a cfg register is
+       overridden by the reset values. The response is lost.
+   * - AXI access presented in the first clk_cfg cycle after a core reset
+     - Performed normally. The core leaves reset before the clk_cfg edge that
+       accepts the access.
+   * - AXI access presented in the first clk_cfg cycle after a cfg reset
+     - The ready outputs stay low until the cfg domain has left reset, then
+       the access is accepted and performed normally.
+   * - AXI access presented in the first clk_cfg cycle after a common reset
+     - Accepted once the cfg domain has left reset. The core leaves reset one
+       clk_core cycle later, before the request reaches it, so the access is
+       performed normally.
+   * - Link transfer offered in the first cycle after a core or common reset
+     - Not accepted. ``sl_ready`` stays low until TIME_BASE is loaded, run is
+       set and the lanes have initialised.
+   * - Link transfer offered in the first cycle after a cfg reset
+     - Accepted as usual. Links are not affected.
+   * - Singles with equal keys at both merge heads
+     - Lane 0 goes first.
+   * - Several events close in one cycle
+     - They leave oldest close first, then in key order of the later member,
+       one per cycle. Those that cannot leave within 6 cycles are dropped.
+   * - Prompt and delayed event ready in the same cycle (final revision)
+     - The prompt event goes first.

@@ -1,0 +1,998 @@
+=======================
+Budgie-CP specification
+=======================
+
+Design
+======
+
+Budgie-CP is the coincidence sorter of a time-of-flight PET coincidence
+processor. It takes singles from 16 sector links, sorts them by time, finds
+prompt coincidences in the sorted stream and sends each pair whose members
+have one partner each east as a 128-bit event. The block is one flat level
+(``budgie_cp``) on IHP SG13G2. It runs at 125 MHz from the scanner's
+coarse-time clock, so a coarse timestamp counts clk_core cycles.
+
+The data flow is shown below::
+
+   sl_* -> sector_skid (16) -> lane_arbiter (LANES) -> heap_lane (LANES) -> lane_merge
+                                      ^   ^                                  |     |
+                                      |   '----------- slot skip ------------'     |
+                           marker key |                                            v
+   s_axi_* -> cfg_regs -> core_regs, time_base        ev_* <- event_out <- coinc_window
+                 |                                                              ^
+                 '------------------------- settings ---------------------------'
+
+Sectors 0 to 7 feed lane 0 and sectors 8 to 15 feed lane 1. A lane is a
+replace-top binary min-heap of 2,047 entries. It takes one token every second
+cycle (its slot) and emits the earlier of the new token and its root. The two
+lanes together take one single per cycle, which is 125 Mcps with all links
+busy. The merge joins the two sorted lane streams into one sorted stream, and
+the window tests each new single against the singles before it.
+
+A slot for which no sector holds a single carries a marker instead, keyed by the
+time base less a programmable lag. Markers keep the heaps draining and the
+window closing while links are quiet. They do not leave the block.
+
+The sizing parameter ``LANES`` is 2. With ``LANES = 1`` one lane serves all 16
+sectors at 62.5 Mcps, which saves about a third of the cells and half the
+SRAMs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``sector_skid``
+     - 16
+     - clk_core
+     - Two-entry skid buffer per link, so that ``sl_ready`` is a register
+       output.
+   * - ``lane_arbiter``
+     - LANES
+     - clk_core
+     - Takes one single per slot round-robin from its sectors, or sends a
+       marker. Drops singles that are already late.
+   * - ``heap_lane``
+     - LANES
+     - clk_core
+     - Pipelined 2,047-entry heap, levels 0 to 4 in flops and 5 to 10 in 12
+       SRAMs.
+   * - ``lane_merge``
+     - 1
+     - clk_core
+     - Two-way merge with a FIFO per lane, marker retirement and time ticks.
+   * - ``coinc_window``
+     - 1
+     - clk_core
+     - 16-entry coincidence window, decisions and event selection.
+   * - ``event_out``
+     - 1
+     - clk_core
+     - Event port register.
+   * - ``cfg_regs``
+     - 1
+     - clk_cfg
+     - AXI4-Lite slave and the window settings.
+   * - ``core_regs``
+     - 1
+     - clk_core
+     - CTRL, LAG, the counters and the core side of register access.
+   * - ``time_base``
+     - 1
+     - clk_core
+     - Time base, run control, init and flush sequencing, marker key.
+   * - ``clock_gate``
+     - 1
+     - clk_core
+     - Gate that makes clk_cfg.
+   * - ``reset_sync``
+     - 3
+     - both
+     - Core, cfg and common reset synchronisers.
+   * - ``sram_64x64``, ``sram_256x64``, ``sram_512x64``
+     - 12, 8, 4
+     - clk_core
+     - Wrappers of the single-port SRAMs of the kit.
+
+The ports, registers and data formats are given in the Budgie-CP interface
+specification.
+
+Keys and tokens
+---------------
+
+Every single carries a 34-bit key, its timestamp in 15.625 ps bins. The upper
+25 bits are clk_core cycles and the lower 9 bits the fine time. Keys wrap after
+2^34 bins (268.4 ms), so they are compared modulo 2^34. Key a is before key b
+when (b - a) mod 2^34 lies in [1, 2^33). Equal keys are equal. All keys inside
+the sorter must lie within 134 ms of each other, which holds in operation
+because the sorter holds at most tens of microseconds of data.
+
+Inside a lane a token has 62 bits, a 2-bit kind and a 60-bit payload:
+
+* EMPTY (``2'b00``, and ``2'b11`` is treated the same) fills the heap after
+  init.
+* MARKER (``2'b01``) carries only a key, in payload bits [59:26].
+* SINGLE (``2'b10``) carries a whole single.
+
+An EMPTY is before any other token and two EMPTYs are equal. Otherwise tokens
+are ordered by key, and the kind does not matter between MARKER and SINGLE. An
+SRAM word holds ``{2'b00, token}`` with token bits [61:26] (kind and key) on
+word bits [61:26], and the macros are oriented so that these bits use the data
+pins nearest the spine. The wrappers tie ``A_DLY`` high, the bit mask to all
+ones and the BIST inputs off.
+
+Heap lane
+=========
+
+Algorithm
+---------
+
+At each slot the lane compares the new token t with the root. If t is at or
+before the root, t is emitted and the heap is unchanged. Otherwise the root is
+emitted and t sifts down from node 0. At node p on level k, t stays when it is
+at or before both children. Otherwise the earlier child (the left one on a tie)
+moves up into p, and t continues to the position of that child, ``{p, dir}`` on
+level k+1. A token that reaches level 10 stays there.
+
+Storage
+-------
+
+Node p on level L has the children ``{p, 0}`` and ``{p, 1}`` on level L+1.
+From level 5 down each level is split into a left bank (even nodes) and a
+right bank (odd nodes), so word p of both banks holds both children of node p
+and one access reads them together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 25 25
+
+   * - Level
+     - Nodes
+     - Storage
+     - Macro per bank
+     - Words used per bank
+   * - 0 to 4
+     - 1 to 16
+     - Flops (31 tokens)
+     -
+     -
+   * - 5
+     - 32
+     - Left and right bank
+     - ``sram_64x64``
+     - 16
+   * - 6
+     - 64
+     - Left and right bank
+     - ``sram_64x64``
+     - 32
+   * - 7
+     - 128
+     - Left and right bank
+     - ``sram_64x64``
+     - 64
+   * - 8
+     - 256
+     - Left and right bank
+     - ``sram_256x64``
+     - 128
+   * - 9
+     - 512
+     - Left and right bank
+     - ``sram_256x64``
+     - 256
+   * - 10
+     - 1,024
+     - Left and right bank
+     - ``sram_512x64``
+     - 512
+
+A lane holds 2,047 tokens in 12 macros, and the two lanes use 24.
+
+Pipeline
+--------
+
+Token t enters at cycle s, and stage k handles t in cycle s+k. Cycle n is the
+cycle that starts at clock edge n. The stage for level k works as follows:
+
+* Level k+1 is read on edge s+k. For an SRAM level the address is word p_k,
+  driven in cycle s+k-1 by stage k-1 as ``{p_(k-1), dir}``.
+* In cycle s+k the stage selects forwarded data where needed and makes three
+  key comparisons (t against left, t against right, left against right). Only
+  the next address bit ``dir`` leaves this cycle without a register, and it
+  goes straight to the address of the level k+2 banks.
+* The child words after the forward select and the outcome bits are
+  registered on edge s+k+1.
+* In cycle s+k+1 the value that stays at p_k is formed from registers, and it
+  is written to level k (SRAM or flops) on edge s+k+2.
+
+So level L is read on edge s+L-1 and written on edge s+L+2. Reads and writes
+of a bank fall on edges of opposite parity, and with one token per two cycles
+each bank sees at most one read and one write in any pair of edges. A
+single-port macro is enough.
+
+SRAM enables and write enables come from the slot schedule in registers and
+from registered "still descending" flags, not straight from a comparison. A
+level can therefore be read for a token that stops one level higher, and the
+data of that read is ignored.
+
+Level 10 is too slow to compare in its read cycle (clock-to-out 6.55 ns at the
+slow corner). Its data is captured on edge s+10 by flops placed at the macro
+pins. Stage 9 compares from these registers in cycle s+10, writes level 9
+straight on edge s+11 and writes level 10 through an in-flight register on
+edge s+12. Level 9 must not go through an in-flight register, because its
+write would then fall on edge s+12, which is the edge on which token t+2 reads
+level 9.
+
+The edge table for token t is given below. The next token t+1 enters at s+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 18 14 16 30
+
+   * - Level
+     - Storage
+     - Read for t
+     - Written by t
+     - Read for t+1
+     - Forward into t+1
+   * - 0
+     - flops
+     - cycle s (stage 0)
+     - edge s+2
+     - cycle s+2
+     - none (the write lands first)
+   * - 1
+     - flops
+     - cycle s
+     - edge s+3
+     - cycle s+2
+     - t's stay value at level 1, formed in s+2
+   * - 2
+     - flops
+     - cycle s+1
+     - edge s+4
+     - cycle s+3
+     - stay value formed in s+3
+   * - 3
+     - flops
+     - cycle s+2
+     - edge s+5
+     - cycle s+4
+     - stay value formed in s+4
+   * - 4
+     - flops
+     - cycle s+3
+     - edge s+6
+     - cycle s+5
+     - stay value formed in s+5
+   * - 5
+     - SRAM
+     - edge s+4
+     - edge s+7
+     - edge s+6
+     - stay value formed in s+6
+   * - 6
+     - SRAM
+     - edge s+5
+     - edge s+8
+     - edge s+7
+     - stay value formed in s+7
+   * - 7
+     - SRAM
+     - edge s+6
+     - edge s+9
+     - edge s+8
+     - stay value formed in s+8
+   * - 8
+     - SRAM
+     - edge s+7
+     - edge s+10
+     - edge s+9
+     - stay value formed in s+9
+   * - 9
+     - SRAM
+     - edge s+8
+     - edge s+11, from the late stage
+     - edge s+10
+     - level 9 value computed by the late stage in s+10
+   * - 10
+     - SRAM
+     - edge s+9, captured on s+10
+     - edge s+12, from the in-flight register
+     - edge s+11, captured on s+12
+     - in-flight register, in cycle s+12
+
+Forwarding
+----------
+
+Token t+1 reads level L (L from 1 to 10) one edge before the write of t to
+level L lands. Stage L-1 of t+1 therefore takes the value that t is writing
+when t's node on level L is one of the two children it reads. That is the case
+when t moved into level L and its node there has the node of t+1 on level L-1
+as parent. The forwarded value replaces the word of one bank only.
+
+Only forwards from t to t+1 are needed. The writes of t-1 to level L land on
+edge s+L, before t+1 reads it on edge s+L+1.
+
+The forwarded values are formed from registers early in the cycle. The late
+stage computes its level 9 value from the capture flops in well under half a
+cycle, so it is ready long before the level 9 data of t+1 arrives 5.56 ns into
+cycle s+10.
+
+Init and output
+---------------
+
+INIT writes EMPTY into all words of all banks, using an address counter, in
+512 cycles (the depth of the level 10 banks). It clears the flop levels to
+EMPTY, makes the last key invalid and sets the held count to 0. The lane then
+reports ready. Because an EMPTY is before any key, the first 2,047 slots
+after INIT emit only EMPTYs, and from then on the heap holds 2,047 real tokens.
+The output lags the input by 2,047 slots, which is 4,094 cycles (32.75 us).
+
+The lane output is registered and carries at most one token per two cycles:
+
+* An EMPTY is dropped.
+* A SINGLE whose key is before the last emitted key is dropped and counted as
+  late (LATE_LANE0 or LATE_LANE1).
+* A MARKER whose key is before the last emitted key is dropped without a count.
+* Any other token is output, and its key becomes the last emitted key.
+
+The held count tracks the singles in the heap. It goes up when a SINGLE enters
+and stays, and down when a SINGLE leaves the root, whether it is output or
+dropped.
+
+Capacity
+--------
+
+A heap that stores N tokens emits the earliest of N+1. If a single x is late,
+some token y with a later key left before x entered, and the N tokens left in
+the heap at that moment were all at or after y. So at least N+1 = 2,048 tokens
+with later keys entered the lane before x. A single is therefore always sorted
+when at most 2,047 tokens with later keys entered its lane ahead of it since
+the last INIT. This is the disorder capacity of a lane.
+
+Each slot carries a token, a single or a marker, and a lane has a slot each
+16 ns. No token carries a key later than the time base when it enters, as long
+as the time base is loaded from the same clock as the keys. The tokens with
+later keys than x therefore all entered after the time in its key, at most one
+per slot. A single that reaches its lane up to 2,047 slots (32.75 us) after the
+time in its key is thus always sorted, whatever the load.
+
+SRAM read loop timing
+---------------------
+
+The budgets below hold at the slow corner (1.08 V, 125 C) on the worse edge,
+with clock and data slews of 0.1 to 0.2 ns and loads of 35 to 45 fF. The
+clock-to-out figures were read from the slow Liberty files of the three macros
+(5.29 ns and 6.55 ns at 0.19 ns clock slew and 34 fF). The values in brackets
+include the 5% late derate. The period is 8.0 ns and the setup uncertainty
+0.24 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 16 20
+
+   * - Path
+     - SRAM clock-to-out (ns)
+     - End point setup (ns)
+     - Left (ns)
+     - Must carry
+   * - Levels 5 to 9, data to next address bit
+     - 5.29 (5.56)
+     - -0.56 (SRAM address)
+     - 2.76
+     - Forward select, comparison, decode, 0.85 mm of wire
+   * - Levels 5 to 9, data to outcome flops
+     - 5.29 (5.56)
+     - 0.35 (scan flop)
+     - 1.85
+     - Forward select, comparison
+   * - Levels 5 to 9, data to child word registers
+     - 5.29 (5.56)
+     - 0.35 (scan flop)
+     - 1.85
+     - Forward select, wire
+   * - Level 10, data to capture flops
+     - 6.55 (6.88)
+     - 0.35 (scan flop)
+     - 0.53
+     - Wire only
+
+The address path needs the forward select (0.35 ns), a 34-bit comparison (1.2
+to 1.5 ns) and the direction decode (0.15 ns). That leaves 0.76 to 1.06 ns for
+about 0.85 mm of wire, so the key bits leave the macros on the pins next to the
+spine and the comparators sit at the spine.
+
+The outcome flops have no room for wire. Placed next to the comparators they
+keep 0 to 0.3 ns after the forward select and the comparison. If placement
+shows this path failing, the outcome bits are formed again in the next cycle
+from the registered child words and token, which costs no cycle because the
+stay value is formed in that cycle anyway.
+
+The child word registers keep 1.5 ns for wire after the forward select, so
+they sit in the channel at the macro pins. The level 10 capture flops keep
+0.53 ns and must sit at the pins of the level 10 macros.
+
+Hold into the SRAMs is large (address 0.85 ns and data 1.05 ns at the slow
+corner, 0.34 ns and 0.41 ns at the fast corner), so their inputs need delay
+cells.
+
+Each stage must show positive slack at the slow corner after placement.
+The placed figures per stage are recorded with the placement runs.
+
+Lane entry
+==========
+
+On each slot of its lane, while the block runs and the merge FIFO of the lane
+is not nearly full, the arbiter picks the next sector round-robin (after the one
+picked last) that holds a single. If the key of that single is before the
+last key the lane emitted, the single is dropped, counted as late and
+replaced by a marker in the same slot. Otherwise the single is sent. If no
+sector holds a single, a marker is sent.
+
+The entry check matters for a sector whose timestamps restart far behind the
+others (for example 50 ms). Without it, every slot of that lane would carry one
+of its singles, the heap would pass each one straight to its output and the
+output would drop it as late. The lane would then send nothing to the merge,
+and the merge, which needs a head from both lanes, would stop the healthy lane
+as well. The marker sent in the same slot keeps that output moving.
+
+When the merge FIFO is nearly full, or the block is not running, the arbiter
+skips the slot. No token goes in, no single is taken and the lane emits
+nothing.
+
+The marker key is ``{time_base - LAG, 9'b0}``, taken modulo 2^34.
+
+Time base and run control
+=========================
+
+The time base is a 25-bit count of clk_core cycles. Software loads it with the
+scanner's coarse time through TIME_BASE, and from then on it advances by one
+each cycle. A core reset clears it to 0 and clears the time-valid flag and the
+run bit. Loading TIME_BASE sets the time-valid flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - State
+     - Entered
+     - Behaviour
+   * - STOPPED
+     - After a core reset, when run is cleared, or after FLUSH or INIT when
+       run is clear
+     - No slots, ``sl_ready`` low, nothing emitted. Contents are kept and the
+       window keeps its entries.
+   * - FLUSH
+     - On a TIME_BASE write, in any state
+     - Lasts a few cycles. Skid buffers, merge FIFOs and window are emptied
+       and the heaps are marked not initialised. The singles they held,
+       those in the heaps included, are added to FLUSHED. The last emitted
+       keys and the window time become invalid.
+   * - INIT
+     - When run and time-valid are set and the lanes are not initialised
+     - The heaps write EMPTY into all words (512 cycles). Goes on to RUNNING
+       if run is still set, otherwise to STOPPED with the lanes initialised.
+   * - RUNNING
+     - After INIT, or from STOPPED when run is set and the lanes are
+       initialised
+     - Slots run, and ``sl_ready`` is high where a skid buffer has room.
+
+A single that the flush removes is counted once in FLUSHED, wherever it was
+held between the ports and the window entries (registers between the units
+included), so no single is lost without a count.
+
+A load to an earlier time would otherwise leave old singles in the merge FIFOs
+and the window. With a new time base these singles look far in the future, and
+a lane whose FIFO head is such a single blocks the merge. The flush removes
+them, and invalidating the last keys and the window time keeps the first new
+keys from being judged against old ones.
+
+The time base, time-valid flag, run bit and LAG live in the core domain and are
+not touched by a cfg reset, so a cfg reset alone leaves traffic running.
+
+Merge
+=====
+
+Rules
+-----
+
+The merge keeps one FIFO per lane and needs a head in both FIFOs to decide. In
+each cycle it does the following:
+
+* A MARKER head that is at or before the head of the other lane is retired
+  without using an output cycle. Its key is passed to the window as a time tick
+  (the later key if both heads retire).
+* At most one SINGLE is output, the earlier of the heads as they stand after
+  those retirements. On a tie, lane 0 goes first.
+
+A MARKER arriving at a FIFO whose newest entry is a MARKER (and not the head
+being popped) replaces it, so an idle lane keeps at most a few markers queued.
+With ``LANES = 1`` the single FIFO head is output directly and markers become
+ticks.
+
+The merge has no spare rate. The lanes push one token per slot each, and the
+merge outputs one single per cycle, so a cycle in which it waits for a lane is
+not made up. Its backlog is held by the slot skip. A FIFO raises
+``nearly_full`` when it holds ``FIFO_DEPTH - 4`` entries or more, and its
+arbiter then skips slots. A lane writes at most one token per two cycles, so
+the four spare entries cover up to eight cycles from a FIFO write to the
+arbiter's skip taking effect. That loop must stay within eight cycles. A token
+that meets a full FIFO is a design error, and the RTL asserts against it.
+
+FIFO sizing
+-----------
+
+With one half of the links idle, that lane carries only markers keyed
+``time_base - LAG``. When the lag exceeds the real latency D of the busy
+half's links, each single of the busy lane waits about LAG - D in its FIFO
+until a marker passes it, and the busy lane delivers one single per 16 ns. The
+FIFO then holds about (LAG - D) / 16 ns singles. Keeping four entries spare,
+a 64-entry FIFO covers
+
+   LAG - D <= (64 - 4) x 16 ns = 960 ns, that is 120 clk_core cycles.
+
+The LAG field allows up to 127 cycles. A larger lag does not lose singles,
+because the slot skip stops the busy lane, but that lane then runs below its
+full rate.
+
+The depth is set with the reference model at the sustained workload (16 busy
+links offering 1,000 singles per 1,000 cycles, disorder up to the heap's
+capacity) and with one half idle at the largest lag. The planned values are
+``FIFO_DEPTH = 64``, ``nearly_full`` at 60 entries and a largest LAG of 120
+cycles. The table below is filled from the model's FIFO sizing run, which has
+not run yet.
+
+.. list-table:: Merge FIFO sizing (pending: model FIFO sizing run)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - FIFO depth
+     - Singles per kcycle, workload
+     - Singles per kcycle, busy half at largest lag
+     - Largest occupancy
+     - Singles lost
+   * - 16
+     - pending
+     - pending
+     - pending
+     - pending
+   * - 32
+     - pending
+     - pending
+     - pending
+     - pending
+   * - 48
+     - pending
+     - pending
+     - pending
+     - pending
+   * - 64
+     - pending
+     - pending
+     - pending
+     - pending
+   * - 96
+     - pending
+     - pending
+     - pending
+     - pending
+
+Coincidence window
+==================
+
+Pair rule
+---------
+
+The window holds 16 entries. Its time T is the newest key it has seen, from a
+single or a tick. A single with an energy outside [low, high] is counted in
+ENERGY_REJECT and does not enter, but its key still advances T. After a flush T
+is invalid, and the first key after it closes nothing.
+
+A new single N is a partner of an open entry E when N.key - E.key <= W (taken
+modulo 2^34) and the ring separation of their modules is at least S. For
+modules a and b the separation is min(\|a - b\|, 32 - \|a - b\|). Each partner
+match raises the partner count of both N and E, saturating at 2, and each
+entry remembers its first partner.
+
+Entry E closes when T - E.key > W. All entries that close in a cycle are
+decided together:
+
+* With count 0, E is freed.
+* With count 2 or more, MULTIPLES is raised by one, E is freed, and each entry
+  whose only partner is E is voided.
+* With count 1 and a partner P that entered after E, E waits until P closes.
+* With count 1 and a partner P that entered before E, the pair (P, E) becomes
+  an event if P has count 1 and waits and E is not voided. Both are freed when
+  the event is sent or dropped. Otherwise E is freed.
+
+A voided entry never makes an event, and a waiting entry that is voided is
+freed. The pair is thus decided when its later member closes, and the earlier
+member can be held for up to 2W. Entries are allocated in arrival order. A new
+single that finds no free entry evicts the oldest allocated entry, which raises
+WINDOW_OVERFLOW and voids its dependents.
+
+Deciding at the close of the later member matters. With W = 4 ns and S = 8,
+take A (0 ns, module 0), B (3.0 ns, module 16), a tick at 4.5 ns and C (6.5 ns,
+module 1). If the tick decided (A, B), the event would go out before C made B a
+multiple. The correct result is one multiple and no event.
+
+Largest window width
+--------------------
+
+At the full rate one single arrives per 8 ns of key time, so 16 entries hold
+128 ns of the stream. An entry lives up to 2W past its key, plus the closing
+single and one decision cycle, which occupy two more entries. So
+
+   2W <= (16 - 2) x 8 ns, that is W <= 56 ns (3,584 bins).
+
+The WINDOW register accepts wider settings, but the window then overflows at
+full rate. Random bunching can overflow it at any width, and such losses show
+in WINDOW_OVERFLOW. At the reset width of 4 ns an entry normally lives for one
+or two singles.
+
+Event port and the 6-cycle bound
+--------------------------------
+
+The event port carries at most one event per cycle and has no ready, because
+the event builder downstream inserts gating and bed-position markers with a
+matching fixed delay. An event must be on the port (``ev_valid`` high) at
+most 6 cycles after the cycle in which its closing single or tick was at the
+window input. The planned latency is 4 cycles.
+
+Several pairs can close in one cycle. With 32 modules, S = 13 and W = 4 ns,
+eight singles within 1 ns from modules 0 and 16, 4 and 20, 8 and 24, 12 and 28
+form four pairs, and a single 20 ns later closes all four together. A minimum
+separation cannot bound such a group, since at S = 16 eight disjoint pairs
+still fit into 16 entries. So events leave oldest close first, one per cycle
+(on equal closes, in key order of the later member), and an event that cannot
+leave within 6 cycles of its close is dropped and counted in EVENT_DROPS. With
+the planned latency of 4, three events of a group leave (at 4, 5 and 6
+cycles), so the example sends three events and drops one. The RTL asserts that
+no event leaves later than 6 cycles after its close.
+
+Event format
+------------
+
+An event holds both singles in full, the lower module first, and a signed 7-bit
+time-of-flight difference (second minus first) in bins of 2^TOF_SHIFT fine
+bins, saturated to [-64, +63]. At the reset shift of 4 a bin is 250 ps and the
+range covers -16 ns to +15.75 ns, which is more than the reset window. Bit 127
+marks a delayed coincidence and is 0 in the base revision. The bit layout is in
+the Budgie-CP interface specification, section Data formats.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk_core`` enters on the west edge at mid-height and is the only clock root.
+The clock tree root sits at the centre of the middle band.
+
+``clk_cfg`` is clk_core through a clock gate (``sg13g2_slgcp_1``) whose enable
+``cfg_phase`` is a flop on clk_core that toggles each cycle. The gate passes
+alternate high phases, so clk_cfg is a 4 ns pulse each 16 ns that rises
+with alternate clk_core edges. The constraints describe it as a clock
+generated at the gate output with edges 1, 2 and 5 of clk_core. clk_cfg is
+forwarded to the north edge as ``clk_cfg_out``, the clock of the AXI master,
+so the AXI port is timed against the clock it sees at the boundary.
+
+Paths between the two clocks are ordinary single-cycle paths of 8 ns with no
+synchronisers and no exceptions. A cfg flop launched on a clk_cfg edge is
+captured by core flops on the next clk_core edge. Core flops read by the cfg
+domain are captured on the next clk_cfg edge. Core logic that must act once
+per clk_cfg cycle acts in the cycle where ``cfg_phase`` is 0, which is the
+first clk_core cycle after a clk_cfg edge. A core-domain register access is
+passed as a request held for one clk_cfg cycle, and its response is read one
+clk_cfg cycle later.
+
+Resets
+------
+
+Each reset port is active low, asserts asynchronously and is released through
+a two-flop ``reset_sync`` in its domain. In shift mode ``test_mode``
+bypasses the synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Synchroniser
+     - Input
+     - Clock
+     - Resets
+   * - core
+     - ``rst_core_n``
+     - clk_core
+     - The core domain, together with the common hold
+   * - cfg
+     - ``rst_cfg_n``
+     - clk_cfg
+     - The cfg domain
+   * - common
+     - ``rst_core_n | rst_cfg_n``
+     - clk_core
+     - ``cfg_phase`` and the common hold flop
+
+Flops that the other domain reads (the cfg settings and request, and the core
+response) are cleared synchronously from the synchroniser of their domain, so a
+reset reaches the other domain as a timed path. An asynchronous clear of a cfg
+setting could change the energy bounds or the bin shift inside the setup window
+of a core flop.
+
+The clk_cfg enable is reset only while both reset ports are low. A core reset
+alone or a cfg reset alone therefore keeps clk_cfg and clk_cfg_out running.
+This lets the cfg domain answer SLVERR during a core reset and lets the cfg
+synchroniser see clock edges during a cfg reset.
+
+A common reset (both ports low together) does stop clk_cfg. To keep the core
+from acting on a stale AXI request afterwards, the common hold flop is set
+asynchronously while both ports are low and cleared on clk_core once the cfg
+synchroniser has released. The core reset is the core synchroniser output
+held low by this flop. After a common reset the sequence is as follows:
+
+#. The common synchroniser releases two clk_core edges after either port
+   rises, and clk_cfg restarts.
+#. The cfg synchroniser releases two clk_cfg edges after ``rst_cfg_n`` rises.
+   By then the synchronous clears of the cfg flops have acted.
+#. The hold flop clears on the next clk_core edge, and the core leaves reset
+   once the core synchroniser has also released.
+
+What each reset does to the ports and registers is given in the Budgie-CP
+interface specification, section Resets.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_core 8.0 ns, clk_cfg and clk_cfg_out 16.0 ns
+   * - shift
+     - 1
+     - 1
+     - clk_shift 40.0 ns on port clk_core
+
+In shift mode the test enable of all clock gates is on, so all flops shift
+on the clk_core port at 25 MHz and clk_cfg follows it. ``test_mode`` bypasses
+the reset synchronisers, so the reset ports must be held high while shifting.
+
+The design uses full scan with ``sg13g2_sdfrbp_1`` flops. The flops are
+swapped after the floorplan and stitched by location after global placement
+into 16 chains from ``scan_in[k]`` to ``scan_out[k]``. No chain ends on the
+first stage of a synchroniser. The scan ports stand in the RTL with
+``scan_out`` tied low. The SRAMs are not in the chains, and their BIST pins
+are tied off.
+
+From the register widths we estimate about 20,000 flops in the base revision,
+so a chain holds about 1,250 flops and one load takes about 50 us at 25 MHz.
+The final revision adds about 3,400 flops.
+
+.. list-table:: Flop estimate from register widths (not from synthesis)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Flops
+   * - Heap lanes (two)
+     - 7,400 (levels 0 to 4 hold 1,922 per lane)
+   * - Skid buffers
+     - 2,000
+   * - Merge FIFOs and merge
+     - 8,100
+   * - Window, event port, arbiters
+     - 1,700
+   * - Registers, counters, time base
+     - 600
+   * - Base total
+     - about 20,000
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the standard-cell area over the core area less the SRAM area.
+The outline is set so that the scan-inserted netlist of the final revision is
+at 64%. The base revision has about 8% less logic, so it sits at about 64% /
+1.08 = 59% in the same outline. The 24 macros cover 1.952 mm2 (784.48 um wide,
+and 64.36, 118.78 and 191.34 um tall, from the LEF of the kit). With the final
+cell area A_cells and an aspect of 1.4 tall to 1 wide, the core area is
+
+   A_core = A_cells / 0.64 + 1.952 mm2,  width = sqrt(A_core / 1.4),
+   height = 1.4 x width.
+
+The outline stays within 7 mm2, which caps the final cell area at about
+(7 - 1.952) x 0.64 = 3.23 mm2. The outline is fixed when the base RTL is
+frozen, and the final revision closes in it with the same pins. If the outline
+cannot hold the arrangement below, the floorplan is redesigned and the
+outline stays.
+
+.. list-table:: Outline (pending: trial synthesis run)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Base cell area, scan-inserted
+     - pending
+   * - Final cell area, scan-inserted
+     - pending
+   * - Core area
+     - pending
+   * - Core width and height
+     - pending
+   * - Die width and height
+     - pending
+   * - Base utilization
+     - pending
+
+Widths forced by the SRAM rows
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Element, west to east
+     - Width (um)
+   * - Column of skid buffers and arbiters
+     - 100
+   * - Left banks
+     - 784.48
+   * - Spine
+     - 60 or more
+   * - Right banks
+     - 784.48
+   * - Sum, without halos
+     - 1,728.96
+
+At an aspect of 1.4 this width needs a core of at least 1.4 x 1.729^2 = 4.19
+mm2, so the final cell area must be at least (4.19 - 1.952) x 0.64 = 1.43 mm2,
+plus the share of the macro halos. A smaller netlist would give a core
+narrower than the rows, and the floorplan would be redesigned. The 16 skid
+buffers hold about 2,000 flops (0.14 mm2 of scan flops), which at 64% fill the
+0.1 mm column over about 2.1 mm of its height.
+
+Arrangement
+-----------
+
+* The west column holds the 16 skid buffers in sector order beside their pins
+  (sectors 0 to 7 in the north half for lane 0, 8 to 15 in the south half for
+  lane 1) and the two arbiters near their lanes.
+* Lane 0 fills the north part and lane 1 the south part, mirrored about the
+  centre line. Each lane has a column of left banks and a column of right
+  banks, mirrored so that the key bits face each other, with a vertical spine
+  of logic between them.
+* From the centre outward each lane has its root (levels 0 to 4), then rows
+  L5, L6, L7, L8, L9 and L10. Rows face each other in pairs across a channel
+  (L5 and L6, L7 and L8, L9 and L10) and stand back to back between pairs.
+  Stages 4, 6 and 8 read and address inside one channel. Stages 3, 5 and 7
+  reach the next channel through the spine, past at most 240 um of rows.
+* The middle band holds the merge, the window, the event port, the registers,
+  the time base and the counters, and room for the delay buffer and second
+  window of the final revision. The 129 event pins sit at its east end.
+* The AXI pins and ``clk_cfg_out`` sit on the north edge and reach the band
+  down the spines or along the east edge. The scan ports, ``test_mode`` and the
+  resets sit on the south edge.
+
+Each macro column is 3 x 64.36 + 2 x 118.78 + 191.34 = 621.98 um tall per lane.
+A channel carries the wires of two macros to the spine. Each macro needs 62
+data inputs, 62 data outputs, up to 9 address bits and 4 control pins, so about
+2 x 137 = 274 wires pass the spine end of the channel. With Metal3 and Metal5
+at 0.42 um pitch and half of their tracks taken by these wires, a channel needs
+about 115 um. This estimate is checked against congestion after global routing.
+
+The merge FIFOs are about 7,900 flops (0.55 mm2 of scan flops before their
+read multiplexers). They are the largest item in the band, which therefore
+grows well beyond the 0.5 mm that its other contents need. The band and root
+heights are taken from the trial synthesis.
+
+.. list-table:: Height budget per lane (pending: trial synthesis and floorplan runs)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Element
+     - Height (um)
+   * - Macro rows L5 to L10
+     - 621.98
+   * - Three channels
+     - about 345 (estimate)
+   * - Root, levels 0 to 4
+     - pending
+   * - Half of the middle band
+     - pending
+
+Signals use Metal1 to Metal5. Over the SRAM rows only horizontal Metal5 is
+free, so no signal crosses a row vertically except in the spines and at the
+row ends. The west edge carries 993 pins (960 data, 16 valid, 16 ready and the
+clock). Over a core height of about 2.5 mm that is one pin per 2.5 um, six
+times the 0.42 um track pitch of Metal3 and Metal5.
+
+Power grid
+==========
+
+* Metal1 rails in the standard-cell rows.
+* Horizontal Metal5 straps across the die and over each SRAM row, connected to
+  the macros' full-height Metal4 supply pins.
+* Vertical TopMetal1 straps, which are also the supply pins of the block.
+* TopMetal2 stays free for the chip. ``VDDARRAY!`` of the macros joins VDD.
+
+The horizontal TopMetal2 straps of the chip cross our TopMetal1 pins. We assume
+one VDD and one VSS TopMetal2 strap each 100 um, so each TopMetal1 strap has a
+feed point of its net each 100 um along its length. The IR analysis feeds the
+grid only at these points.
+
+The static drop limit is 3% on VDD and 3% on VSS. Drops add through the
+hierarchy, so this 3% is the share of the block only. It is measured from the
+feed points, which the analysis treats as ideal sources, and the drop of the
+chip's TopMetal2 grid up to those points belongs to the share of the chip. The
+block is one flat level, so its share is not divided further.
+
+.. list-table:: IR drop (pending: power grid run with the workload activity)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rail
+     - Limit
+     - Worst static drop
+   * - VDD
+     - 3%
+     - pending
+   * - VSS
+     - 3%
+     - pending
+
+Final revision
+==============
+
+The final revision (configuration ``budgie_cp_final``) adds delayed
+coincidences for randoms estimation:
+
+* A 32-entry delay buffer on the sorted stream. At the full rate of one single
+  per 8 ns an offset of 100 ns plus the reset window of 4 ns needs about 13
+  entries, so 32 entries leave room for bunching of more than twice the mean.
+* A second 16-entry window that pairs each new single with singles delayed by
+  DELAY_OFFSET (up to 6,400 bins, 100 ns) under the same energy, time and
+  separation rules.
+* Events from that window set bit 127. At the port prompt events go first. A
+  delayed event that cannot leave within 6 cycles of its close is dropped and
+  counted in DELAYED_DROPS, and sent ones are counted in DELAYED_EVENTS.
+* The ID register reads revision 1.
+
+A single that finds the delay buffer full pushes out the oldest delayed single,
+which is counted in WINDOW_OVERFLOW.
+
+The extra logic is about 8% of the base. The final revision is a patch applied
+to a copy of the frozen base RTL, with a sign-off configuration of its own, the
+same limits and a frozen table that keeps outline, pins and pin order equal to
+the base database. No pin moves, because bit 127 is already tied off in the
+base. The patch is synthesised before the base freezes, so the outline comes
+from its real area.
+
+Status
+======
+
+For this revision of the specification we read the LEF of the kit for the macro
+sizes and its slow Liberty for the SRAM clock-to-out and setup figures, and we
+checked the read loop budget against those tables.
+No synthesis, placement, model or testbench run has fed this document yet.
+Tables marked pending are filled from the runs they name, and the flop and
+channel figures are estimates.
