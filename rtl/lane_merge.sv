@@ -3,7 +3,7 @@ module lane_merge
   import budgie_pkg::*;
 #(
   parameter int LANES = 2,
-  parameter int FIFO_DEPTH = 64
+  parameter int FIFO_DEPTH = 64  // a power of two, at least 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -21,10 +21,14 @@ module lane_merge
   localparam int POINTER_W = $clog2(FIFO_DEPTH);
   localparam int COUNT_W = POINTER_W + 1;
   localparam int NEARLY_FULL = FIFO_DEPTH - 4;
+  localparam int ROWS = FIFO_DEPTH / 2;
+  localparam int ROW_W = POINTER_W - 1;
+  localparam int WORD_W = SINGLE_W + 1;  // marker flag and payload
 
   // FIFO heads as seen by the decision
   logic [TOKEN_W-1:0] head [LANES];
   logic [TOKEN_W-1:0] second [LANES];
+  logic [TOKEN_W-1:0] following [LANES];
   logic [LANES-1:0]   has_head;
   logic [LANES-1:0]   has_second;
   logic [LANES-1:0]   retire;
@@ -35,7 +39,15 @@ module lane_merge
 
   // LANE FIFOS
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [TOKEN_W-1:0]   entry [FIFO_DEPTH];
+    logic [WORD_W-1:0]    even_bank [ROWS];
+    logic [WORD_W-1:0]    odd_bank [ROWS];
+    logic [ROW_W-1:0]     even_row;
+    logic [ROW_W-1:0]     odd_row;
+    logic [WORD_W-1:0]    even_word;
+    logic [WORD_W-1:0]    odd_word;
+    logic [WORD_W-1:0]    head_word;
+    logic [WORD_W-1:0]    second_word;
+    logic [WORD_W-1:0]    following_word;
     logic [POINTER_W-1:0] read_pointer;
     logic [POINTER_W-1:0] write_pointer;
     logic [COUNT_W-1:0]   count;
@@ -59,8 +71,23 @@ module lane_merge
     assign append = (token_marker || token_single) && !collapse;
     assign write_index = collapse ? write_pointer - POINTER_W'(1) : write_pointer;
 
-    assign head[l] = entry[read_pointer];
-    assign second[l] = entry[read_pointer + POINTER_W'(1)];
+    // Entry i sits in bank i[0] at row i/2, which makes the head and the entry behind it one read
+    // of each bank. A stored word keeps a marker flag in place of the kind, as only markers and
+    // singles are stored.
+    assign odd_row = read_pointer[POINTER_W-1:1];
+    assign even_row = odd_row + ROW_W'(read_pointer[0]);
+    assign even_word = even_bank[even_row];
+    assign odd_word = odd_bank[odd_row];
+    assign head_word = read_pointer[0] ? odd_word : even_word;
+    assign second_word = read_pointer[0] ? even_word : odd_word;
+    assign head[l] = {!head_word[SINGLE_W], head_word};
+    assign second[l] = {!second_word[SINGLE_W], second_word};
+
+    // The entry that stands first once this cycle's retirement is done, selected from the banks
+    // directly rather than from the swapped head and second.
+    assign following_word = read_pointer[0] != retire[l] ? odd_word : even_word;
+    assign following[l] = {!following_word[SINGLE_W], following_word};
+
     assign has_head[l] = count != '0;
     assign has_second[l] = count >= COUNT_W'(2);
     assign count_next = count + COUNT_W'(append) - COUNT_W'(pops[l]);
@@ -68,8 +95,11 @@ module lane_merge
     assign arriving_single[l] = token_single;
 
     always_ff @(posedge clk) begin
-      if (token_marker || token_single) begin
-        entry[write_index] <= token;
+      if ((token_marker || token_single) && !write_index[0]) begin
+        even_bank[write_index[POINTER_W-1:1]] <= {token_marker, token[SINGLE_W-1:0]};
+      end
+      if ((token_marker || token_single) && write_index[0]) begin
+        odd_bank[write_index[POINTER_W-1:1]] <= {token_marker, token[SINGLE_W-1:0]};
       end
     end
 
@@ -118,7 +148,7 @@ module lane_merge
     logic               next_present;
 
     assign retire[0] = has_head[0] && token_kind(head[0]) == KIND_MARKER;
-    assign next_token = retire[0] ? second[0] : head[0];
+    assign next_token = following[0];
     assign next_present = retire[0] ? has_second[0] : has_head[0];
     assign emit[0] = next_present && token_kind(next_token) == KIND_SINGLE;
     assign emit_single = next_token[SINGLE_W-1:0];
@@ -149,7 +179,7 @@ module lane_merge
     assign retire[1] = both && token_kind(head[1]) == KIND_MARKER && head1_le_head0;
 
     for (genvar l = 0; l < 2; l++) begin : g_next
-      assign next_token[l] = retire[l] ? second[l] : head[l];
+      assign next_token[l] = following[l];
       assign next_present[l] = retire[l] ? has_second[l] : has_head[l];
     end
 
