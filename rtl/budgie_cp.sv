@@ -178,6 +178,7 @@ module budgie_cp
   logic             accept_en;
   logic             running;
   logic             flush;
+  logic             flushing;
   logic             init_start;
   logic             lanes_ready;
   logic             initialising;
@@ -201,6 +202,7 @@ module budgie_cp
     .accept_en     (accept_en),
     .running       (running),
     .flush         (flush),
+    .flushing      (flushing),
     .init_start    (init_start),
     .lanes_ready   (lanes_ready),
     .initialising  (initialising)
@@ -292,7 +294,7 @@ module budgie_cp
   ) u_merge (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .flush      (flush),
+    .flush      (flushing),
     .in_valid   (heap_out_valid),
     .in_token   (heap_out_token),
     .nearly_full(merge_nearly_full),
@@ -316,7 +318,7 @@ module budgie_cp
   coinc_window u_window (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .flush          (flush),
+    .flush          (flushing),
     .window_bins    (window_bins),
     .energy_low     (energy_low),
     .energy_high    (energy_high),
@@ -339,6 +341,7 @@ module budgie_cp
   event_out u_event_out (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
+    .flush   (flushing),
     .in_valid(window_ev_valid),
     .in_data (window_ev_data),
     .ev_valid(ev_valid),
@@ -377,6 +380,7 @@ module budgie_cp
     .events         (events),
     .event_drops    (event_drops),
     .flush          (flush),
+    .flushing       (flushing),
     .skid_held      (skid_held),
     .heap_held      (heap_held),
     .merge_held     (merge_held),

@@ -514,10 +514,12 @@ module coinc_window
     end
   end
 
-  assign events = ev_valid;
+  // The port register drops an event that is still in ev_valid when a flush starts.
+  assign events = ev_valid && !flush;
 
   // FLUSH ACCOUNTING
-  // Members of an event already chosen for the port are sent, so a flush does not count them.
-  assign held = ones_of(valid & ~leaving[0] & ~leaving[1] & ~leaving[2]) + 5'(decide_accept) + 5'(in_valid);
+  // Members of an event in the port register or already sent are not counted. The event in this
+  // unit's own output register is dropped at the port, so its members count with the rest.
+  assign held = ones_of(valid & ~leaving[1] & ~leaving[2]) + 5'(decide_accept) + 5'(in_valid);
 
 endmodule

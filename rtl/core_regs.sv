@@ -34,6 +34,7 @@ module core_regs #(
   input  logic [EVENT_DROPS_W-1:0]     event_drops,
 
   input  logic                         flush,
+  input  logic                         flushing,
   input  logic [15:0][1:0]             skid_held,
   input  logic [LANES-1:0][11:0]       heap_held,
   input  logic [7:0]                   merge_held,
@@ -123,18 +124,21 @@ module core_regs #(
     end
   end
 
-  // The units report their contents in the flush cycle itself.
+  // Skids and heaps report their contents in the flush cycle itself. The merge and the window are
+  // emptied in every flushing cycle, and each such cycle reports what it dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_held_q <= '0;
       heap_held_q <= '0;
       merge_held_q <= '0;
       window_held_q <= '0;
-    end else if (flush) begin
-      skid_held_q <= skid_held;
-      heap_held_q <= heap_held;
-      merge_held_q <= merge_held;
-      window_held_q <= window_held;
+    end else begin
+      if (flush) begin
+        skid_held_q <= skid_held;
+        heap_held_q <= heap_held;
+      end
+      merge_held_q <= flushing ? merge_held : '0;
+      window_held_q <= flushing ? window_held : '0;
     end
   end
 
@@ -145,11 +149,13 @@ module core_regs #(
 
   always_comb begin
     flushed_sum = INCREMENT_W'(merge_held_q) + INCREMENT_W'(window_held_q);
-    for (int k = 0; k < 16; k++) begin
-      flushed_sum = flushed_sum + INCREMENT_W'(skid_held_q[k]);
-    end
-    for (int l = 0; l < LANES; l++) begin
-      flushed_sum = flushed_sum + INCREMENT_W'(heap_held_q[l]);
+    if (flush_q) begin
+      for (int k = 0; k < 16; k++) begin
+        flushed_sum = flushed_sum + INCREMENT_W'(skid_held_q[k]);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        flushed_sum = flushed_sum + INCREMENT_W'(heap_held_q[l]);
+      end
     end
   end
 
@@ -159,7 +165,7 @@ module core_regs #(
       flushed_count <= '0;
     end else begin
       accepted_count <= 5'($countones(accepted_q));
-      flushed_count <= flush_q ? flushed_sum : '0;
+      flushed_count <= flushed_sum;
     end
   end
 

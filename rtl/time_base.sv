@@ -20,6 +20,7 @@ module time_base #(
   output logic             accept_en,     // state is RUNNING, one cycle ahead of running
   output logic             running,
   output logic             flush,
+  output logic             flushing,      // from the load edge to the end of the flush
   output logic             init_start,
   output logic             lanes_ready,
   output logic             initialising
@@ -124,16 +125,20 @@ module time_base #(
   // CONTROL OUTPUTS
   // The skids register sl_ready from accept_en, so running follows accept_en by one cycle and
   // sl_ready is never high outside RUNNING.
+  // The merge and the window are emptied in every flushing cycle from the load edge on, so nothing
+  // they hold moves on. Skids and heaps are emptied in the flush cycle, once the lanes have settled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_en <= 1'b0;
       running <= 1'b0;
       flush <= 1'b0;
+      flushing <= 1'b0;
       init_start <= 1'b0;
     end else begin
       accept_en <= next_state == RUNNING;
       running <= accept_en;
       flush <= flush_done;
+      flushing <= next_state == FLUSH || flush_done;
       init_start <= next_state == INIT && state != INIT;
     end
   end

@@ -254,10 +254,13 @@ module budgie_cp_tb;
   int flush_seen = 0;
   int flushed_expected = 0;
 
+  // The merge and the window are emptied in every flushing cycle, skids and heaps in the flush cycle.
   always @(posedge clk_core) begin
+    if (dut.core_rst_n && dut.flushing) begin
+      flushed_expected += int'(dut.merge_held) + int'(dut.window_held);
+    end
     if (dut.core_rst_n && dut.flush) begin
       flush_seen++;
-      flushed_expected += int'(dut.merge_held) + int'(dut.window_held);
       for (int k = 0; k < SECTORS; k++) begin
         flushed_expected += int'(dut.skid_held[k]);
       end

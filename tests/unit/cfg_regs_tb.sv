@@ -108,6 +108,7 @@ module cfg_regs_tb;
   logic             accept_en;
   logic             running;
   logic             flush;
+  logic             flushing;
   logic             init_start;
   logic             lanes_ready;
   logic             initialising;
@@ -191,6 +192,7 @@ module cfg_regs_tb;
     .events         (events),
     .event_drops    (event_drops),
     .flush          (flush),
+    .flushing       (flushing),
     .skid_held      (skid_held),
     .heap_held      (heap_held),
     .merge_held     (merge_held),
@@ -214,6 +216,7 @@ module cfg_regs_tb;
     .accept_en     (accept_en),
     .running       (running),
     .flush         (flush),
+    .flushing      (flushing),
     .init_start    (init_start),
     .lanes_ready   (lanes_ready),
     .initialising  (initialising)
@@ -282,6 +285,7 @@ module cfg_regs_tb;
   logic [6:0] lag_previous;
   logic       core_was_up = 1'b0;
   logic       accept_previous = 1'b0;
+  logic       load_previous = 1'b0;
 
   always @(posedge clk_core) begin
     if (core_rst_n && core_was_up) begin
@@ -313,10 +317,23 @@ module cfg_regs_tb;
       end
       flushed_expected += held_total();
     end
+    // The merge and the window are emptied from the load edge on and report every flushing cycle.
+    if (core_rst_n && flushing) begin
+      flushed_expected += int'(merge_held) + int'(window_held);
+    end
     if (core_rst_n && flush && (running || accept_en)) begin
       errors++;
       $error("%0t: flush while the lanes run", $time);
     end
+    if (core_rst_n && core_was_up && (load_previous || flush) && !flushing) begin
+      errors++;
+      $error("%0t: not flushing after a load or in the flush cycle", $time);
+    end
+    if (core_rst_n && flushing && !initialising) begin
+      errors++;
+      $error("%0t: flushing outside FLUSH", $time);
+    end
+    load_previous <= time_load;
     lag_previous <= lag;
     core_was_up <= core_rst_n;
     accept_previous <= accept_en;
@@ -324,7 +341,7 @@ module cfg_regs_tb;
 
   function automatic int held_total();
     int total;
-    total = int'(merge_held) + int'(window_held);
+    total = 0;
     for (int k = 0; k < 16; k++) begin
       total += int'(skid_held[k]);
     end

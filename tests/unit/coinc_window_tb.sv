@@ -37,7 +37,7 @@ module coinc_window_tb;
   );
 
   event_out port (
-    .clk, .rst_n, .in_valid(window_valid), .in_data(window_data),
+    .clk, .rst_n, .flush, .in_valid(window_valid), .in_data(window_data),
     .ev_valid(port_valid), .ev_data(port_data)
   );
 
@@ -356,9 +356,14 @@ module coinc_window_tb;
     trace_cycle(now);
     if (flush) begin
       int expected_held;
+      // The event chosen in the last cycle is in the window register now and is dropped at the port.
       expected_held = (staged && staged_accept ? 1 : 0) + (in_valid ? 1 : 0);
       foreach (window[i]) begin
-        if (window[i].leave_at < 0) expected_held++;
+        if (window[i].leave_at < 0 || window[i].leave_at == now + 2) expected_held++;
+      end
+      if (expected_port.exists(now + 1)) begin
+        expected_port.delete(now + 1);
+        count_events--;
       end
       count_flushed += expected_held;
       window.delete();
@@ -533,6 +538,23 @@ module coinc_window_tb;
     separation = 5'd8;
   endtask
 
+  // Directed: one pair closed by a tick, then a flush that many cycles later. Offsets 0 and 1 catch
+  // the pair before its port cycle, 2 finds the event in the window register and 3 in the port.
+  task automatic case_flush_near_close(int offset);
+    logic [KEY_W-1:0] base;
+    window_bins = 12'd256;
+    separation = 5'd8;
+    base = now_key;
+    send_single(base, 0);
+    send_single(base + 100, 16);
+    send_tick(base + 1000);
+    drain(offset);
+    flush = 1'b1;
+    step();
+    drain(8);
+    now_key = base + 2000;
+  endtask
+
   // Random sorted stream; gap sets the density and so the coincidence and overflow rate.
   task automatic random_run(int cycles, int gap, int burst_percent, int tick_percent, int idle_percent,
                             int flush_permille);
@@ -630,6 +652,17 @@ module coinc_window_tb;
     case_late_multiple(1'b1, 20, 1);
     check_totals("late multiple, single X partnering C");
     expect_counts("late multiple, single X partnering C", 2, 0, 0);
+
+    reset_counts();
+    for (int offset = 0; offset < 6; offset++) begin
+      case_flush_near_close(offset);
+    end
+    check_totals("flush near a close");
+    expect_counts("flush near a close", 0, 3, 0);
+    if (seen_flushed != 6) begin
+      $error("flush near a close: %0d singles flushed, wanted 6", seen_flushed);
+      errors++;
+    end
 
     case_burst();
     check_totals("four pairs in one close");
