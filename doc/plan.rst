@@ -543,47 +543,54 @@ The LAG field allows up to 127 cycles. A larger lag does not lose singles,
 because the slot skip stops the busy lane, but that lane then runs below its
 full rate.
 
-The depth is set with the reference model at the sustained workload (16 busy
-links offering 1,000 singles per 1,000 cycles, disorder up to the heap's
-capacity) and with one half idle at the largest lag. The planned values are
-``FIFO_DEPTH = 64``, ``nearly_full`` at 60 entries and a largest LAG of 120
-cycles. The table below is filled from the model's FIFO sizing run, which has
-not run yet.
+The depth is set with the reference model (``model/size_merge.py``, 200,000
+cycles of which the first 40,000 settle) at the sustained workload, where 16
+busy links offer 1,000 singles per 1,000 cycles with disorder of 1,000, 2,000
+and 4,000 cycles and a LAG of 32, 64 and 127, and with one half idle at LAG 127.
+The table gives the worst case over those settings.
 
-.. list-table:: Merge FIFO sizing (pending: model FIFO sizing run)
+.. list-table:: Merge FIFO sizing (reference model, size_merge.py run)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - FIFO depth
      - Singles per kcycle, workload
-     - Singles per kcycle, busy half at largest lag
-     - Largest occupancy
+     - Largest occupancy, workload
+     - Singles per kcycle, half idle at LAG 127
      - Singles lost
    * - 16
-     - pending
-     - pending
-     - pending
-     - pending
+     - 957.3
+     - 12
+     - 500.0
+     - 0
    * - 32
-     - pending
-     - pending
-     - pending
-     - pending
+     - 983.9
+     - 28
+     - 500.0
+     - 0
    * - 48
-     - pending
-     - pending
-     - pending
-     - pending
+     - 992.4
+     - 44
+     - 500.0
+     - 0
    * - 64
-     - pending
-     - pending
-     - pending
-     - pending
+     - 998.2
+     - 60
+     - 500.0
+     - 0
    * - 96
-     - pending
-     - pending
-     - pending
-     - pending
+     - 1,000.0
+     - 92
+     - 500.0
+     - 0
+
+We keep ``FIFO_DEPTH = 64`` with ``nearly_full`` at 60 entries. At a disorder
+of up to 2,000 cycles it gives 1,000.0 singles per kcycle, and at 4,000 cycles,
+close to the heap's capacity, 998.2. A depth of 96 reaches 1,000.0 there too,
+but costs about 4,000 more flops, which the outline cannot carry next to the
+final revision's delayed window. With one half idle the busy lane's FIFO holds
+about LAG / 2 + 1 entries, so LAG up to 112 cycles never skips a slot, and the
+largest LAG of 127 skipped 5 slots in the run and lost nothing.
 
 Coincidence window
 ==================
