@@ -715,8 +715,9 @@ which the reset port is sampled high.
      - All are added, saturating at all ones.
    * - TIME_BASE write while running
      - FLUSH starts on the clk_core edge on which the core performs the write.
-       ``sl_ready`` is low from that edge. A single transferred on that edge is
-       flushed and counted. Events whose members are still in the window are
+       ``sl_ready`` is a register output, so it falls one cycle after that
+       edge. A single transferred on that edge or in that cycle is flushed and
+       counted. Events whose members are still in the window are
        not sent and their singles count in FLUSHED. An event already in the
        port register is sent.
    * - TIME_BASE write during FLUSH or INIT
