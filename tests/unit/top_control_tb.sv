@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-module budgie_cp_tb;
+module top_control_tb;
 
   parameter int LANES = 2;
 
@@ -482,17 +482,17 @@ module budgie_cp_tb;
     test_mode = 1'b0;
     core_cycles(10);
 
-    $display("budgie_cp_tb: %0d checks, %0d errors", checks, errors);
+    $display("top_control_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
-      $fatal(1, "budgie_cp_tb FAILED");
+      $fatal(1, "top_control_tb FAILED");
     end
-    $display("budgie_cp_tb PASSED");
+    $display("top_control_tb PASSED");
     $finish;
   end
 
   initial begin
     #5ms;
-    $fatal(1, "budgie_cp_tb timed out");
+    $fatal(1, "top_control_tb timed out");
   end
 
 endmodule

@@ -22,4 +22,4 @@ rtl/lane_merge.sv
 rtl/coinc_window.sv
 rtl/event_out.sv
 rtl/budgie_cp.sv
-tests/unit/budgie_cp_tb.sv
+tests/unit/top_control_tb.sv
