@@ -281,9 +281,11 @@ module coinc_window
   logic [ENTRIES-1:0] void_multiple;
   logic [ENTRIES-1:0] free_now;
 
+  // A closed entry takes no partners. Its key can come back within reach when the window is
+  // widened while it waits, and a count raised to two after its close would never be decided.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      partner[i] = alive[i] && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
+      partner[i] = alive[i] && !closed[i] && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
       closing[i] = alive[i] && !closed[i] && (previous_slot[i] ? decide_close_previous : decide_close[i]);
       diff_now[i] = previous_slot[i] ? decide_diff_previous : decide_diff[i];
     end

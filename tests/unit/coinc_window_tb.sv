@@ -521,6 +521,33 @@ module coinc_window_tb;
     now_key = base + 5000;
   endtask
 
+  // Directed: A closes waiting for B, then the window is widened so that C reaches A's key as well.
+  // C must partner B alone, so B is the one multiple, A is freed with it and C is voided.
+  task automatic case_widened_while_waiting();
+    logic [KEY_W-1:0] base;
+    reset_counts();
+    window_bins = 12'd256;
+    separation = 5'd8;
+    base = now_key;
+    send_single(base, 0);
+    send_single(base + 200, 16);
+    send_tick(base + 300);
+    // The reference decides a key one cycle after its input with the width of that cycle, so the
+    // width changes only once the tick is decided.
+    drain(1);
+    window_bins = 12'd4095;
+    send_single(base + 400, 8);
+    send_tick(base + 4400);
+    send_tick(base + 9000);
+    drain(8);
+    if (held != 0) begin
+      $error("widened while waiting: %0d entries still held", held);
+      errors++;
+    end
+    window_bins = 12'd256;
+    now_key = base + 10000;
+  endtask
+
   // Directed: four pairs close in one cycle, the port takes one event per cycle.
   task automatic case_burst();
     logic [KEY_W-1:0] base;
@@ -652,6 +679,10 @@ module coinc_window_tb;
     case_late_multiple(1'b1, 20, 1);
     check_totals("late multiple, single X partnering C");
     expect_counts("late multiple, single X partnering C", 2, 0, 0);
+
+    case_widened_while_waiting();
+    check_totals("widened while waiting");
+    expect_counts("widened while waiting", 1, 0, 0);
 
     reset_counts();
     for (int offset = 0; offset < 6; offset++) begin
