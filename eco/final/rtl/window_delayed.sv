@@ -1,0 +1,485 @@
+// Delayed coincidence window that pairs prompt singles with singles delayed by the offset.
+module window_delayed
+  import budgie_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                flush,
+  input  logic [11:0]         window_bins,
+  input  logic [4:0]          separation,
+  input  logic [3:0]          tof_shift,
+  input  logic [12:0]         delay_offset,
+  input  logic                key_valid,
+  input  logic [KEY_W-1:0]    key,
+  input  logic                accept,
+  input  logic [SINGLE_W-1:0] single_in,
+  input  logic                port_busy,   // a prompt event takes the port two cycles from now
+  output logic                ev_valid,
+  output logic [EVENT_W-1:0]  ev_data,
+  output logic                events,
+  output logic [3:0]          event_drops
+);
+
+  localparam int ENTRIES = 16;
+  localparam int INDEX_W = 4;
+  localparam int DIFF_W = 13;
+  localparam int LAST_WAIT = 2;  // a queued event at this wait that does not leave now would be late
+  localparam logic [12:0] OFFSET_LIMIT = 13'd6400;
+
+  // SELECTION HELPERS
+  function automatic logic [ENTRIES-1:0] oldest_of(input logic [ENTRIES-1:0] candidates,
+                                                   input logic [ENTRIES-1:0] age [ENTRIES]);
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        beaten |= candidates[j] && age[j][i];
+      end
+      result[i] = candidates[i] && !beaten;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest_of(input logic [ENTRIES-1:0] candidates);
+    logic [ENTRIES-1:0] result;
+    logic taken;
+    taken = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = candidates[i] && !taken;
+      taken |= candidates[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [INDEX_W-1:0] index_of(input logic [ENTRIES-1:0] onehot);
+    logic [INDEX_W-1:0] result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (onehot[i]) begin
+        result |= INDEX_W'(i);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] ones_of(input logic [ENTRIES-1:0] bits);
+    logic [4:0] result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result += 5'(bits[i]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic separated(input logic [MODULE_W-1:0] a, input logic [MODULE_W-1:0] b,
+                                     input logic [4:0] minimum);
+    logic [MODULE_W-1:0] distance;
+    logic [MODULE_W:0] ring;
+    distance = a - b;
+    ring = distance[MODULE_W-1] ? 6'd32 - 6'(distance) : 6'(distance);
+    return ring >= 6'(minimum);
+  endfunction
+
+  // Partners for the counts lie within the window on either side of the delayed key, as the
+  // prompt window counts partners before and after a single. The distance is the prompt key less
+  // the delayed key, with upper bits all zeros (at or after) or all ones (before).
+  function automatic logic near(input logic [KEY_W-1:0] delayed_key, input logic [KEY_W-1:0] prompt_key,
+                                input logic [11:0] width);
+    logic [KEY_W-1:0] distance;
+    logic [DIFF_W-1:0] behind;
+    distance = prompt_key - delayed_key;
+    behind = -distance[DIFF_W-1:0];
+    return distance[KEY_W-1:DIFF_W] == '0 && distance[DIFF_W-1:0] <= DIFF_W'(width)
+           || distance[KEY_W-1:DIFF_W] == '1 && distance[DIFF_W-1:0] != '0 && behind <= DIFF_W'(width);
+  endfunction
+
+  // Every delayed single still to come lies at or after the delayed time.
+  function automatic logic passed(input logic [KEY_W-1:0] time_now, input logic [KEY_W-1:0] prompt_key,
+                                  input logic [11:0] width);
+    logic [KEY_W-1:0] distance;
+    distance = time_now - prompt_key;
+    return !distance[KEY_W-1] && distance > KEY_W'(width);
+  endfunction
+
+  // SETTINGS
+  logic [12:0] offset;
+  logic [13:0] hold_bins;
+
+  assign offset = delay_offset > OFFSET_LIMIT ? OFFSET_LIMIT : delay_offset;
+  assign hold_bins = 14'(offset) + 14'(window_bins);
+
+  // DELAY LINE
+  logic                line_release;
+  logic [SINGLE_W-1:0] line_single;
+  logic [KEY_W-1:0]    line_release_key;
+  logic                line_delayed_valid;
+  logic [KEY_W-1:0]    line_delayed_time;
+
+  window_delay_line #(
+    .DEPTH(32)
+  ) u_line (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .now_valid     (key_valid),
+    .now_key       (key),
+    .offset        (offset),
+    .hold_bins     (hold_bins),
+    .push          (accept),
+    .push_single   (single_in),
+    .release_valid (line_release),
+    .release_single(line_single),
+    .release_key   (line_release_key),
+    .delayed_valid (line_delayed_valid),
+    .delayed_time  (line_delayed_time)
+  );
+
+  // PROBE AND DELAYED TIME
+  // Every later probe carries a delayed key at or after the delayed time, so an entry that the
+  // delayed time has passed by more than the window can have no further partner.
+  logic                probe_valid;
+  logic [SINGLE_W-1:0] probe_single;
+  logic [KEY_W-1:0]    probe_key;
+  logic                delayed_valid;
+  logic [KEY_W-1:0]    delayed_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+      delayed_valid <= 1'b0;
+    end else begin
+      probe_valid <= line_release;
+      delayed_valid <= line_delayed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_release) begin
+      probe_single <= line_single;
+      probe_key <= line_release_key;
+    end
+    delayed_time <= line_delayed_time;
+  end
+
+  // ENTRY STATE
+  logic [ENTRIES-1:0]  valid;
+  logic [ENTRIES-1:0]  closed;
+  logic [ENTRIES-1:0]  pending;
+  logic [ENTRIES-1:0]  lead;
+  logic [ENTRIES-1:0]  partner_ok;    // the first partner had no other and lies at or before
+  logic [1:0]          count [ENTRIES];
+  logic [DIFF_W-1:0]   diff [ENTRIES];  // prompt key minus delayed key of the first partner
+  logic [1:0]          wait_cycles [ENTRIES];
+  logic [3:0]          lead_shift [ENTRIES];
+  logic [SINGLE_W-1:0] single [ENTRIES];
+  logic [SINGLE_W-1:0] partner_single [ENTRIES];
+  logic [ENTRIES-1:0]  older [ENTRIES];
+  logic [ENTRIES-1:0]  leaving [3];
+  logic [ENTRIES-1:0]  previous_slot;
+
+  // COMPARE STAGE
+  logic                decide_accept;
+  logic [SINGLE_W-1:0] decide_single;
+  logic [3:0]          decide_tof_shift;
+  logic                decide_probe;
+  logic [SINGLE_W-1:0] decide_probe_single;
+  logic [ENTRIES-1:0]  decide_partner;
+  logic [ENTRIES-1:0]  decide_close;
+  logic [DIFF_W-1:0]   decide_diff [ENTRIES];
+  logic                decide_partner_previous;
+  logic                decide_close_previous;
+  logic [DIFF_W-1:0]   decide_diff_previous;
+  logic [ENTRIES-1:0]  compare_partner;
+  logic [ENTRIES-1:0]  compare_close;
+  logic                compare_partner_previous;
+  logic                compare_close_previous;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      compare_partner[i] = probe_valid && near(probe_key, single_key(single[i]), window_bins)
+                           && separated(single_module(probe_single), single_module(single[i]), separation);
+      compare_close[i] = delayed_valid && passed(delayed_time, single_key(single[i]), window_bins);
+    end
+    compare_partner_previous = probe_valid && decide_accept
+                               && near(probe_key, single_key(decide_single), window_bins)
+                               && separated(single_module(probe_single), single_module(decide_single), separation);
+    compare_close_previous = delayed_valid && decide_accept
+                             && passed(delayed_time, single_key(decide_single), window_bins);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_accept <= 1'b0;
+      decide_probe <= 1'b0;
+      decide_partner <= '0;
+      decide_close <= '0;
+      decide_partner_previous <= 1'b0;
+      decide_close_previous <= 1'b0;
+    end else begin
+      decide_accept <= accept && !flush;
+      decide_probe <= probe_valid && !flush;
+      decide_partner <= compare_partner;
+      decide_close <= compare_close;
+      decide_partner_previous <= compare_partner_previous;
+      decide_close_previous <= compare_close_previous;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_tof_shift <= tof_shift;
+    if (accept) begin
+      decide_single <= single_in;
+    end
+    if (probe_valid) begin
+      decide_probe_single <= probe_single;
+      for (int i = 0; i < ENTRIES; i++) begin
+        decide_diff[i] <= single[i][KEY_LSB +: DIFF_W] - probe_key[DIFF_W-1:0];
+      end
+      decide_diff_previous <= decide_single[KEY_LSB +: DIFF_W] - probe_key[DIFF_W-1:0];
+    end
+  end
+
+  // SELECT STAGE
+  // Prompt events go first; a queued event that has waited its last cycle is dropped.
+  logic [ENTRIES-1:0]  queued;
+  logic [ENTRIES-1:0]  selected;
+  logic [ENTRIES-1:0]  late;
+  logic                send;
+  logic [4:0]          queue_after;
+  logic [INDEX_W-1:0]  send_index;
+  logic [SINGLE_W-1:0] prompt_single;
+  logic [SINGLE_W-1:0] delayed_single;
+  logic [DIFF_W-1:0]   send_diff;
+  logic [1:0]          send_wait;
+  logic                delayed_first;
+  logic signed [DIFF_W-1:0] tof_full;
+  logic signed [DIFF_W-1:0] tof_shifted;
+  logic [6:0]          tof;
+
+  assign queued = valid & lead;
+  assign selected = port_busy || flush ? '0 : oldest_of(queued, older);
+  assign send = |selected;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      late[i] = queued[i] && !selected[i] && wait_cycles[i] == 2'(LAST_WAIT);
+    end
+  end
+
+  assign queue_after = ones_of(queued & ~selected & ~late);
+
+  assign send_index = index_of(selected);
+  assign prompt_single = single[send_index];
+  assign delayed_single = partner_single[send_index];
+  assign send_diff = diff[send_index];
+  assign send_wait = wait_cycles[send_index];
+
+  // Lower module first; with equal modules the prompt single is first.
+  assign delayed_first = single_module(delayed_single) < single_module(prompt_single);
+  assign tof_full = delayed_first ? $signed(send_diff) : -$signed(send_diff);
+  assign tof_shifted = tof_full >>> lead_shift[send_index];
+
+  always_comb begin
+    if (tof_shifted > 13'sd63) begin
+      tof = 7'd63;
+    end else if (tof_shifted < -13'sd64) begin
+      tof = 7'h40;
+    end else begin
+      tof = tof_shifted[6:0];
+    end
+  end
+
+  // EVICTION
+  logic [ENTRIES-1:0] start_free;
+  logic [ENTRIES-1:0] evictable;
+  logic [ENTRIES-1:0] victim;
+  logic [ENTRIES-1:0] alive;
+  logic [ENTRIES-1:0] allocate_slot;
+  logic               any_free;
+  logic               allocate;
+
+  assign start_free = ~valid;
+  assign any_free = |start_free;
+  assign evictable = valid & ~pending;
+  assign victim = decide_accept && !any_free ? oldest_of(evictable, older) : '0;
+  assign allocate = decide_accept && (any_free || |evictable);
+  assign allocate_slot = !allocate ? '0 : any_free ? lowest_of(start_free) : victim;
+  assign alive = valid & ~victim;
+
+  // PROBE COUNTS AND DECISIONS
+  // The probe is applied before the closes of the same cycle, because the delayed time can be
+  // past a prompt entry that is still within the window of this probe. A pair also needs the
+  // delayed single at or before the prompt single, so that each pair of singles counts once,
+  // as in the prompt window.
+  logic [ENTRIES-1:0] partner;
+  logic [ENTRIES-1:0] closing;
+  logic [DIFF_W-1:0]  diff_now [ENTRIES];
+  logic               probe_ok;
+  logic [ENTRIES-1:0] pair;
+  logic [ENTRIES-1:0] keep;
+  logic [ENTRIES-1:0] drop;
+  logic [ENTRIES-1:0] free_now;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      partner[i] = alive[i] && decide_probe && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
+      closing[i] = alive[i] && !closed[i] && (previous_slot[i] ? decide_close_previous : decide_close[i]);
+      diff_now[i] = previous_slot[i] ? decide_diff_previous : decide_diff[i];
+    end
+  end
+
+  assign probe_ok = ones_of(partner) == 5'd1;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic only_one;
+      logic first_ok;
+      only_one = count[i] == 2'd1 && !partner[i] || count[i] == 2'd0 && partner[i];
+      first_ok = count[i] == 2'd0 ? probe_ok && !diff_now[i][DIFF_W-1] : partner_ok[i];
+      pair[i] = closing[i] && only_one && first_ok;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [4:0] rank;
+      rank = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        rank += 5'(pair[j] && older[j][i]);
+      end
+      keep[i] = pair[i] && rank + queue_after < 5'd3;
+      drop[i] = pair[i] && !keep[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_now[i] = alive[i] && ((closing[i] && !keep[i]) || late[i] || leaving[2][i]);
+    end
+  end
+
+  // ENTRY UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      closed <= '0;
+      pending <= '0;
+      lead <= '0;
+      partner_ok <= '0;
+      previous_slot <= '0;
+      for (int k = 0; k < 3; k++) begin
+        leaving[k] <= '0;
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        count[i] <= 2'd0;
+        wait_cycles[i] <= 2'd0;
+        older[i] <= '0;
+      end
+    end else if (flush) begin
+      valid <= '0;
+      pending <= '0;
+      lead <= '0;
+      previous_slot <= '0;
+      for (int k = 0; k < 3; k++) begin
+        leaving[k] <= '0;
+      end
+    end else begin
+      previous_slot <= allocate_slot;
+      leaving[0] <= selected;
+      leaving[1] <= leaving[0];
+      leaving[2] <= leaving[1];
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (allocate_slot[i]) begin
+          valid[i] <= 1'b1;
+          closed[i] <= 1'b0;
+          pending[i] <= 1'b0;
+          lead[i] <= 1'b0;
+          partner_ok[i] <= 1'b0;
+          count[i] <= 2'd0;
+          wait_cycles[i] <= 2'd0;
+        end else if (free_now[i]) begin
+          valid[i] <= 1'b0;
+          pending[i] <= 1'b0;
+          lead[i] <= 1'b0;
+        end else if (valid[i]) begin
+          if (closing[i]) begin
+            closed[i] <= 1'b1;
+          end
+          if (keep[i]) begin
+            pending[i] <= 1'b1;
+            lead[i] <= 1'b1;
+            wait_cycles[i] <= 2'd0;
+          end else if (selected[i]) begin
+            lead[i] <= 1'b0;
+          end else if (lead[i]) begin
+            wait_cycles[i] <= wait_cycles[i] + 2'd1;
+          end
+          if (partner[i]) begin
+            if (count[i] == 2'd0) begin
+              partner_ok[i] <= probe_ok && !diff_now[i][DIFF_W-1];
+            end
+            if (count[i] != 2'd2) begin
+              count[i] <= count[i] + 2'd1;
+            end
+          end
+        end
+        if (allocate_slot[i]) begin
+          older[i] <= '0;
+        end else if (allocate) begin
+          older[i] <= older[i] | allocate_slot;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (allocate_slot[i]) begin
+        single[i] <= decide_single;
+      end else if (partner[i] && count[i] == 2'd0) begin
+        partner_single[i] <= decide_probe_single;
+        diff[i] <= diff_now[i];
+      end
+      if (keep[i]) begin
+        lead_shift[i] <= decide_tof_shift;
+      end
+    end
+  end
+
+  // EVENT OUTPUT
+  // Drops are counted one cycle after their decision, which keeps the count off the decision path.
+  logic [2:0]         ev_age;  // cycles from the close at the comparators to this register
+  logic [ENTRIES-1:0] dropped_last;
+  logic [ENTRIES-1:0] late_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      ev_age <= 3'd0;
+      dropped_last <= '0;
+      late_last <= '0;
+      event_drops <= '0;
+    end else begin
+      ev_valid <= send;
+      ev_age <= 3'd3 + 3'(send_wait);
+      dropped_last <= flush ? '0 : drop;
+      late_last <= flush ? '0 : late;
+      event_drops <= 4'(ones_of(dropped_last) + ones_of(late_last));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      ev_data[EVENT_W-1] <= 1'b1;
+      ev_data[EVENT_W-2 -: 7] <= tof;
+      ev_data[2*SINGLE_W-1:SINGLE_W] <= delayed_first ? prompt_single : delayed_single;
+      ev_data[SINGLE_W-1:0] <= delayed_first ? delayed_single : prompt_single;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(ev_valid && ev_age > 3'd5));
+
+  assign events = ev_valid;
+
+endmodule
