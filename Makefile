@@ -1,0 +1,79 @@
+TOP := budgie_cp
+BUILD := build
+THREADS := 8
+
+include tools/tools.mk
+
+# FLOW
+# Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.
+# A stage's inputs.sha256 is rewritten only when the content of its inputs changes, so a stage
+# is redone after a real change and never after a touch or a fresh checkout alone.
+RTL_FILES := rtl/budgie_pkg.sv $(filter-out rtl/budgie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LAYOUT_SETTINGS := flow/settings.tcl flow/open.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+LAYOUT_STAGES := floorplan scan power place cts global_route route eco finish
+
+.PHONY: synth floorplan scan power place cts global-route route eco finish check-floorplan FORCE
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+power: $(BUILD)/power/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+global-route: $(BUILD)/global_route/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+finish: $(BUILD)/finish/$(TOP).odb
+
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call logged,COMMAND): the step's output goes to its log, whose end is shown if it fails.
+logged = $(1) > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; false; }
+
+$(BUILD)/synth/inputs.sha256: $(RTL_FILES) tools/synth.tcl constraints/func.sdc /opt/signoff/sdc.tcl FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	$(call logged,$(call synthesize,$(@D),constraints/func.sdc,$(RTL_FILES)))
+	cat $(@D)/counts.rpt
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/power/inputs.sha256: $(BUILD)/scan/$(TOP).odb flow/power.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/power/$(TOP).odb flow/place.tcl flow/stitch.tcl flow/heap_report.tcl \
+    $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/global_route/$(TOP).odb flow/route.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(BUILD)/finish/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/finish.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(TOP).odb): $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha256
+	$(call logged,BUILD_DIR=$(BUILD) $(call pnr,flow/$*.tcl))
+
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+
+check-floorplan: $(BUILD)/place/$(TOP).def
+	DEF=$< BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl

@@ -1,0 +1,52 @@
+set stage_input place
+source flow/open.tcl
+
+# CLOCK TREE
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter 60 -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# FORWARDED CLOCK
+# The tree builder leaves the output port on the cfg gate's net, a wire from the middle band to
+# the north edge. Repeaters every 400 um keep its slew inside the kit's limit; they go in after
+# the tree so that the builder does not balance the port against the registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_box [[$block findInst u_cfg_clock_gate.u_cell] getBBox]
+set port_box [[lindex [[$block findBTerm clk_cfg_out] getBPins] 0] getBBox]
+set gate_xy [list [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu}] [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0 / $dbu}]]
+set port_xy [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMin] / double($dbu) - 10.0}]]
+set span [expr {hypot([lindex $port_xy 0] - [lindex $gate_xy 0], [lindex $port_xy 1] - [lindex $gate_xy 1])}]
+set repeaters [expr {max(1, int(ceil($span / 400.0)))}]
+set load [get_ports clk_cfg_out]
+for {set i 0} {$i < $repeaters} {incr i} {
+    set share [expr {double($i) / $repeaters}]
+    set location [lmap from $port_xy to $gate_xy { expr {$from + ($to - $from) * $share} }]
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -location $location \
+        -buffer_name clk_cfg_out_repeater -net_name clk_cfg_out_wire]
+    set load [get_pins [get_full_name $repeater]/A]
+}
+
+# Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+set reports $build_dir/cts
+estimate_parasitics -placement
+report_clock_skew > $reports/skew.rpt
+report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_worst_slack -max > $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+
+write_db $build_dir/cts/$top.odb

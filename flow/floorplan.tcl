@@ -1,0 +1,277 @@
+source flow/settings.tcl
+
+# LIBRARIES AND NETLIST
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
+foreach sram $sram_masters {
+    read_lef $lef_dir/$sram.lef
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach sram $sram_masters {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+}
+read_verilog $build_dir/synth/$top.v
+link_design $top
+read_sdc constraints/func.sdc
+
+# OUTLINE
+# Core area is the final revision's scan-inserted standard-cell area over 0.64 plus the SRAMs,
+# about 1.4 tall to 1 wide, on whole sites and rows.
+set core_width 2175.84
+set core_height 3046.68
+lassign $core_margin core_x0 core_y0
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site -die_area [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# The kit's LEF pitches miss the cell grid; tracks on 0.48 x 0.42 line up with the sites and rails.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+set centre_y [expr {$core_y0 + $core_height / 2.0}]
+
+# MODULE GROUPS
+# A group is a module's registers with the logic that feeds them, traced back to other
+# registers, ports and macros. The layout tool keeps a region's rows for its own group, so a
+# region sized for the registers alone would leave their logic no room.
+proc is_register {inst} {
+    string match {sg13g2_*df*} [[$inst getMaster] getName]
+}
+
+proc claim_group {pattern} {
+    global claimed
+    set block [ord::get_db_block]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp $pattern [$inst getName]]} { lappend queue $inst }
+    }
+    set members {}
+    for {set i 0} {$i < [llength $queue]} {incr i} {
+        set inst [lindex $queue $i]
+        if {[info exists claimed([$inst getId])]} continue
+        set claimed([$inst getId]) 1
+        lappend members $inst
+        set register [is_register $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {$register && [[$iterm getMTerm] getName] ne "D"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                if {[is_register $source] || [[$source getMaster] isBlock]} continue
+                if {[string match {sg13g2_*gcp*} [[$source getMaster] getName]]} continue
+                lappend queue $source
+            }
+        }
+    }
+    if {![llength $members]} {
+        error "no register matches $pattern"
+    }
+    return $members
+}
+
+proc group_area {members} {
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {$area / $dbu / $dbu}
+}
+
+proc fence {name box members} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set capacity [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "region %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name [llength $members] \
+        [group_area $members] $capacity [expr {100 * [group_area $members] / $capacity}]]
+}
+
+# The scan twins are larger than the plain flops, and repair adds buffers, so groups are sized
+# for their scan-inserted area. The band's density is set higher than the rest, since each row it
+# gives up widens all six channels of SRAM pins, where the lanes' wires crowd.
+proc scan_area {members} {
+    set db [ord::get_db]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set plain [$db findMaster sg13g2_dfrbp_1]
+    set twin [$db findMaster sg13g2_sdfrbp_1]
+    set extra [expr {([$twin getWidth] - [$plain getWidth]) * [$twin getHeight] / double($dbu) / $dbu}]
+    set registers 0
+    foreach inst $members {
+        incr registers [is_register $inst]
+    }
+    expr {[group_area $members] + $registers * $extra}
+}
+set skid_density 0.65
+set band_density 0.72
+
+set skid_groups {}
+set skid_area 0.0
+for {set sector 0} {$sector < 16} {incr sector} {
+    set members [claim_group [format {^g_sector\\?\[%d\\?\]\.} $sector]]
+    lappend skid_groups $members
+    set skid_area [expr {max($skid_area, [scan_area $members])}]
+}
+set band_group [claim_group {^u_(merge|window|event_out|cfg_regs|core_regs|time_base)\.}]
+set band_area [scan_area $band_group]
+puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_area $band_area [llength $band_group]]
+
+# REGIONS OF THE CORE
+# West to east: skid column, left banks, spine, right banks, east column. North to south: lane 0,
+# the middle band, lane 1, mirrored about the centre line. The west column and the band are sized
+# from their groups; the channels between the SRAM rows take the rest of the height.
+lassign $macro_halo halo_x halo_y
+set bank_width 784.48
+set pin_gap 20.0
+set sector_span [expr {($core_height - 2 * $pin_gap) / 16.0}]
+set west_width [expr {ceil($skid_area / $skid_density / $sector_span / $site_width) * $site_width + $halo_x}]
+set spine_width 260.16
+set east_width [expr {$core_width - 2 * $bank_width - $west_width - $spine_width}]
+set left_x [expr {$core_x0 + $west_width}]
+set spine_x0 [expr {$left_x + $bank_width}]
+set spine_x1 [expr {$spine_x0 + $spine_width}]
+set right_x $spine_x1
+set band_x0 [expr {$left_x - $halo_x}]
+set east_x0 [expr {$right_x + $bank_width + $halo_x}]
+set band_height [expr {$band_area / $band_density / ($core_x1 - $band_x0)}]
+set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}]
+
+# ROWS OF BANKS
+# Rows pair face to face across a channel (L5/L6, L7/L8, L9/L10) and stand back to back between
+# pairs. The root strip between band and L5 holds the flop levels 0-4.
+set back_gap 11.34
+set root_height 120.96
+set outer_margin 18.9
+set bank_height [dict create]
+foreach sram $sram_masters level_list {{5 6 7} {8 9} {10}} {
+    set master [[ord::get_db] findMaster $sram]
+    foreach level $level_list {
+        dict set bank_height $level [expr {[$master getHeight] / double($dbu)}]
+    }
+}
+set fixed_depth [expr {$root_height + 2 * $back_gap + $outer_margin}]
+dict for {level height} $bank_height {
+    set fixed_depth [expr {$fixed_depth + $height}]
+}
+set channel [expr {floor(($core_height - $band_height - 2 * $fixed_depth) / 6.0 / $row_height) * $row_height}]
+if {$channel < 60.0} {
+    error "channels of [format %.1f $channel] um are under 60 um"
+}
+set band_height [expr {$core_height - 2 * ($fixed_depth + 3 * $channel)}]
+puts [format "west column %.1f um, spine %.1f um, east column %.1f um, band %.1f um, channels %.1f um" \
+    $west_width $spine_width $east_width $band_height $channel]
+
+set lane_depth [expr {$band_height / 2.0 + $root_height}]
+foreach level {5 6 7 8 9 10} {
+    dict set row_offset $level $lane_depth
+    set lane_depth [expr {$lane_depth + [dict get $bank_height $level] + ($level % 2 ? $channel : $back_gap)}]
+}
+
+# MACROS
+# Pins face the channel: odd levels outward, even levels toward the centre. The key bits
+# (word bits 61:26) sit at the high end of the data pins, so that end faces the spine.
+proc snap {value step origin} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $sram_masters [$master getName]] < 0} continue
+    set name [$inst getName]
+    lassign [sram_role $name] lane level side
+    set height [dict get $bank_height $level]
+    set offset [dict get $row_offset $level]
+    set outward [expr {$lane == 0 ? "up" : "down"}]
+    set inward [expr {$lane == 0 ? "down" : "up"}]
+    set pins_face [expr {$level % 2 ? $outward : $inward}]
+    if {$lane == 0} {
+        set y [expr {$centre_y + $offset}]
+    } else {
+        set y [expr {$centre_y - $offset - $height}]
+    }
+    if {$side eq "left"} {
+        set x $left_x
+        set orient [expr {$pins_face eq "down" ? "R0" : "MX"}]
+    } else {
+        set x $right_x
+        set orient [expr {$pins_face eq "down" ? "MY" : "R180"}]
+    }
+    place_macro -macro_name $name -orientation $orient \
+        -location [list [snap $x $site_width $core_x0] [snap $y $row_height $core_y0]]
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+if {$placed != 24} {
+    error "placed $placed SRAMs, expected 24"
+}
+
+# KEEP-OUTS
+# Row pieces narrower than two straps of TopMetal1 would reach only one supply net.
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 40.0
+
+# PLACEMENT REGIONS
+# Each sector's skid buffer stays in the west column beside its pins; merge, window, event port,
+# registers and run control stay in the middle band. The heap lanes and arbiters follow their
+# SRAMs and pins.
+proc sector_top {sector} {
+    global core_y1 sector_span pin_gap
+    expr {$core_y1 - $sector * $sector_span - ($sector >= 8 ? 2 * $pin_gap : 0)}
+}
+for {set sector 0} {$sector < 16} {incr sector} {
+    set top_y [sector_top $sector]
+    fence skid_$sector [list $core_x0 [expr {$top_y - $sector_span}] $band_x0 $top_y] [lindex $skid_groups $sector]
+}
+set band_y0 [expr {$centre_y - $band_height / 2.0}]
+set band_y1 [expr {$centre_y + $band_height / 2.0}]
+fence band [list $band_x0 $band_y0 $core_x1 $band_y1] $band_group
+
+# PINS
+# West: the sector links in sector order from north to south, with the clock between lanes.
+for {set sector 0} {$sector < 16} {incr sector} {
+    set names [list "sl_valid\[$sector\]" "sl_ready\[$sector\]"]
+    for {set bit 0} {$bit < 60} {incr bit} {
+        lappend names "sl_data\[[expr {60 * $sector + $bit}]\]"
+    }
+    set top_y [sector_top $sector]
+    set_io_pin_constraint -pin_names $names \
+        -region [format "left:%.2f-%.2f" [expr {$top_y - $sector_span}] $top_y]
+}
+set_io_pin_constraint -pin_names clk_core \
+    -region [format "left:%.2f-%.2f" [expr {$centre_y - 5.0}] [expr {$centre_y + 5.0}]]
+
+# East: the event port at the middle band.
+set_io_pin_constraint -pin_names [get_ports {ev_valid ev_data[*]}] \
+    -region [format "right:%.2f-%.2f" $band_y0 $band_y1]
+
+# North: AXI and the forwarded clock. South: scan, test mode and resets. Both sit over the east
+# column, whose wires reach the band without crossing the spine, the lanes' only other passage.
+set pin_span [format "%.2f-%.2f" $east_x0 [expr {$core_x1 - 20.0}]]
+set_io_pin_constraint -pin_names [concat [get_ports s_axi_*] [get_ports clk_cfg_out]] -region top:$pin_span
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode rst_*}] -region bottom:$pin_span
+
+# The pin places are written out as commands, so that a later revision can take the same ones.
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20.0 \
+    -write_pin_placement $build_dir/floorplan/pins.tcl
+
+# RESULT
+write_db $build_dir/floorplan/$top.odb
+write_def $build_dir/floorplan/$top.def
+report_design_area

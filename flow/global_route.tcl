@@ -1,0 +1,24 @@
+set stage_input cts
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+
+apply_routing_settings
+
+# GLOBAL ROUTE
+set reports $build_dir/global_route
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin $hold_margin
+repair_antennas -iterations 5 -ratio_margin 30
+detailed_placement
+check_placement
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_worst_slack -max > $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+
+write_db $build_dir/global_route/$top.odb

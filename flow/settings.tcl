@@ -1,0 +1,58 @@
+# DESIGN
+set top budgie_cp
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The OpenROAD platform's LEF views of the kit, which sign-off reads too: they name the TopVia
+# rules otherwise than the kit's own LEF, so a grid built on the kit's does not read back there.
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist}
+set corner slow_1p08V_125C
+
+# FLOORPLAN
+set site CoreSite
+# Die edge to core: whole Metal2 tracks across, whole rows up.
+set core_margin {10.08 11.34}
+# Keep-out around each SRAM: across its ends, and above and below its rows.
+set macro_halo {10.0 5.04}
+set utilization_limits {0.50 0.75}
+
+# Lane, level and bank of an SRAM from its instance path, such as
+# g_lane[1].u_heap.g_level[8].g_bank[0].g_medium.u_sram.u_macro; bank 0 holds the left children.
+proc sram_role {name} {
+    if {![regexp {g_lane\\?\[(\d)\\?\].*g_level\\?\[(\d+)\\?\].*g_bank\\?\[(\d)\\?\]} $name -> lane level bank]} {
+        error "SRAM $name does not name its lane, level and bank"
+    }
+    list $lane $level [expr {$bank == 0 ? "left" : "right"}]
+}
+
+# SCAN
+set scan_chains 16
+set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set clock_gate_master sg13g2_slgcp_1
+
+# POWER
+set supply_pin_layer TopMetal1
+set macro_strap_layer Metal5
+
+# PLACEMENT
+set place_density 0.68
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree
+# may spend up to 0.5 ns of skew on slack, the spread that sign-off allows registers on port paths
+# beside macros. The SRAM address loops of the heap lanes need that room.
+# Hold into the SRAMs is large at the slow corner, so hold is repaired with a margin.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.5
+set hold_margin 0.1
+
+# ROUTING
+# Metal2 is the most crowded layer at the cells' pins and Metal5 is the only free layer over the
+# SRAM rows, so the lower layers give up more of their tracks to global routing.
+set signal_layers {Metal1 Metal5}
+set clock_layers {Metal2 Metal5}
+set free_layers {TopMetal2}
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
