@@ -1,8 +1,11 @@
 TOP := budgie_cp
 BUILD := build
 THREADS := 8
+.DEFAULT_GOAL := test
 
 include tools/tools.mk
+include model/model.mk
+include tests/tests.mk
 
 # FLOW
 # Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.

@@ -1,0 +1,41 @@
+# TESTS
+# Unit benches: file list, top, then simulator arguments (parameters and plusargs).
+UNIT_RUNS := \
+  heap_lane:heap_lane_tb:+seed=1 \
+  heap_lane:heap_lane_tb:+seed=2 \
+  sector_skid:sector_skid_tb:+seed=1 \
+  lane_arbiter:lane_arbiter_tb:+seed=1 \
+  lane_arbiter:lane_arbiter_tb:-G~SECTORS=16~+seed=2 \
+  lane_merge:lane_merge_tb:+seed=1 \
+  lane_merge:lane_merge_tb:-G~LANES=1~+seed=2 \
+  lane_merge:lane_merge_tb:-G~FIFO_DEPTH=8~+seed=3 \
+  coinc_window:coinc_window_tb:+seed=1 \
+  coinc_window:coinc_window_tb:+seed=2 \
+  cfg_regs:cfg_regs_tb:+seed=1 \
+  top_control:top_control_tb:+seed=1 \
+  top_control:top_control_tb:-G~LANES=1~+seed=2
+
+BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap window_cases axi \
+  time_base_load late_sector
+
+.PHONY: test unit bench
+
+test: model-test unit bench
+
+# Every run writes its log under build/tests and must end with a pass line.
+unit:
+	@mkdir -p $(BUILD)/tests
+	@set -e; for run in $(UNIT_RUNS); do \
+	  list=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; args=$$(echo $${rest#*:} | tr '~' ' '); \
+	  log=$(BUILD)/tests/$$top.$$(echo $$args | tr -c 'A-Za-z0-9=' '_').log; \
+	  if $(call simulate,tests/unit/$$list.f,$$top,$$args) > $$log 2>&1 && tail -3 $$log | grep -q "PASS"; then \
+	    echo "pass $$top $$args"; else tail -20 $$log; echo "FAIL $$top $$args"; exit 1; fi; \
+	done
+
+bench:
+	@mkdir -p $(BUILD)/tests
+	@set -e; for name in $(BENCH_RUNS); do \
+	  log=$(BUILD)/tests/bench.$$name.log; \
+	  if $(call simulate,tb/bench.f,budgie_cp_tb,+test=$$name +period_ns=8) > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS"; then \
+	    echo "pass bench $$name"; else tail -20 $$log; echo "FAIL bench $$name"; exit 1; fi; \
+	done
