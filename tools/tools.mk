@@ -8,3 +8,6 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 SIMULATE := poppy
 EQUIVALENCE := eqcheck
+
+# $(call simulate,FILE_LIST,TOP,ARGUMENTS): a four-state run; the seed also comes from +seed=N.
+simulate = $(SIMULATE) sim --threads 1 -f $(1) --top $(2) $(subst +seed=,--seed ,$(filter +seed=%,$(3))) $(3)
