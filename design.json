@@ -39,7 +39,8 @@
       "+test=window_cases",
       "+test=axi",
       "+test=time_base_load",
-      "+test=late_sector"
+      "+test=late_sector",
+      "+test=event_queue"
     ]
   },
   "spec": "doc/plan.rst",

@@ -93,6 +93,8 @@ module budgie_cp_tb;
   longint time_offset = 0;
   int lag_value = LAG_RESET;
   longint running_cycle = 0;
+  longint load_cycle = -1;
+  bit load_in_init = 1'b0;
   int segment = 0;
   int event_segment = 0;
   bit outputs_armed = 1'b0;
@@ -106,6 +108,8 @@ module budgie_cp_tb;
   localparam int CHECK_PREFIX = 1;
   localparam int CHECK_FLUSH = 2;
   localparam int DRAIN_MARGIN = 700;
+  localparam int INIT_CYCLES = 512;
+  localparam int READY_MARGIN = 64;  // flush, init guard and the CTRL poll that sees lanes_ready
 
   function automatic void fail(string message);
     error_count++;
@@ -143,6 +147,11 @@ module budgie_cp_tb;
   int offer_tag [16];
   bit withdraw_request = 1'b0;
   bit used_key [logic [33:0]];
+  bit reserved_coarse [logic [24:0]];  // coarse times kept free of random traffic
+  bit [1:0] lane_bunched = '0;          // random traffic of the lane keyed within four cycles of bunch_coarse
+  logic [24:0] bunch_coarse;
+  bit fillers_rejected = 1'b0;         // random traffic outside the energy bounds of filler_settings
+  settings_t filler_settings;
 
   logic [59:0] accepted_data[$];
   int accepted_sector[$];
@@ -158,6 +167,9 @@ module budgie_cp_tb;
     logic [8:0] fine;
     logic [33:0] key;
     time_value = time_modulo(bench_time() - age_cycles);
+    while (reserved_coarse.exists(25'(time_value))) begin
+      time_value = time_modulo(time_value - 1);
+    end
     coarse = time_value[24:0];
     do begin
       fine = 9'(stimulus.below(FINE_BINS));
@@ -182,6 +194,12 @@ module budgie_cp_tb;
     int crystal;
     energy = stimulus.below(1024);
     crystal = stimulus.below(2048);
+    if (fillers_rejected) begin
+      energy = energy % (int'(filler_settings.energy_low) + 1023 - int'(filler_settings.energy_high));
+      if (energy >= int'(filler_settings.energy_low)) begin
+        energy += int'(filler_settings.energy_high) - int'(filler_settings.energy_low) + 1;
+      end
+    end
     return pack_single(key, energy, crystal, module_id);
   endfunction
 
@@ -200,7 +218,14 @@ module budgie_cp_tb;
       age += stale_cycles[sector];
       tag = TAG_LATE;
     end
-    key = fresh_key(age);
+    if (lane_bunched[sector / 8]) begin
+      do begin
+        key = {bunch_coarse + 25'(stimulus.below(4)), 9'(stimulus.below(FINE_BINS))};
+      end while (used_key.exists(key));
+      used_key[key] = 1'b1;
+    end else begin
+      key = fresh_key(age);
+    end
     module_id = 2 * sector + stimulus.below(2);
     return random_single(key, module_id);
   endfunction
@@ -604,6 +629,7 @@ module budgie_cp_tb;
     expected = time_modulo(cycle + new_offset + 6);
     value = 32'(expected);
     write_expect(ADDR_TIME_BASE, value);
+    note_load();
     time_offset = new_offset;
     read_value(ADDR_TIME_BASE, observed);
     difference = (longint'(observed) - bench_time()) % TIME_MODULUS;
@@ -615,6 +641,30 @@ module budgie_cp_tb;
     end
     if (difference > 12 || difference < -12) begin
       fail($sformatf("TIME_BASE reads %0d, bench time %0d", observed, bench_time()));
+    end
+  endtask
+
+  // A load that meets an initialisation restarts it, so only loads into a stopped or running block are timed.
+  function automatic void note_load();
+    load_in_init = load_cycle >= 0 && cycle - load_cycle < longint'(INIT_CYCLES + READY_MARGIN);
+    load_cycle = cycle;
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    load_cycle = -1;
+  end
+
+  // A load flushes for a few cycles and then initialises the lanes for 512 cycles, so lanes_ready follows the
+  // load, or the start of the polls if that came later, within the poll margin.
+  task automatic check_ready_time(longint poll_cycle);
+    longint limit;
+    limit = load_cycle + INIT_CYCLES + READY_MARGIN;
+    if (poll_cycle + READY_MARGIN > limit) begin
+      limit = poll_cycle + READY_MARGIN;
+    end
+    if (load_cycle >= 0 && !load_in_init && running_cycle > limit) begin
+      fail($sformatf("lanes_ready seen %0d cycles after the TIME_BASE load and %0d after the polls began",
+                     running_cycle - load_cycle, running_cycle - poll_cycle));
     end
   endtask
 
@@ -641,6 +691,7 @@ module budgie_cp_tb;
     if (!data[2]) begin
       fail("lanes never became ready");
     end
+    check_ready_time(run_cycle);
     if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
       fail($sformatf("CTRL %h once running, expected run, time_valid and lanes_ready", data));
     end
@@ -737,7 +788,7 @@ module budgie_cp_tb;
   int missing_index[$];
   logic [127:0] segment_expected[$];
 
-  task automatic check_segment(int which, int mode, longint singles_in_offset = 0);
+  task automatic check_segment(int which, int mode, longint singles_in_offset = 0, longint overflow_offset = 0);
     window_model model;
     logic [59:0] singles[$];
     int lanes[$];
@@ -826,7 +877,7 @@ module budgie_cp_tb;
       expect_counter(counters, LATE_LANE0, late[0]);
       expect_counter(counters, LATE_LANE1, late[1]);
       expect_counter(counters, ENERGY_REJECT, longint'(model.energy_reject));
-      expect_counter(counters, WINDOW_OVERFLOW, longint'(model.overflow));
+      expect_counter(counters, WINDOW_OVERFLOW, longint'(model.overflow) + overflow_offset);
       expect_counter(counters, MULTIPLES, longint'(model.multiples));
       expect_counter(counters, EVENTS, longint'(seen.size()));
       expect_counter(counters, EVENT_DROPS, longint'(missing));
@@ -1052,6 +1103,22 @@ module budgie_cp_tb;
     epoch_settings = '{settings};
     power_on();
     configure(settings);
+
+    // Core reset while the lanes initialise after a load; a new load must then take the usual time
+    load_time_base(0);
+    wait_until(load_cycle + 120);
+    read_value(ADDR_CTRL, data);
+    if ((data & 32'hF) !== (CTRL_TIME_VALID | CTRL_INITIALISING)) begin
+      fail($sformatf("CTRL %h during the first initialisation, expected time_valid and initialising", data));
+    end
+    settle();
+    rst_core_n = 1'b0;
+    wait_cycles(48);
+    settle();
+    rst_core_n = 1'b1;
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_CTRL, 32'h0);
+
     load_time_base(0);
     start_lanes();
     set_links(16'hFFFF, 0, 40);
@@ -1495,10 +1562,13 @@ module budgie_cp_tb;
     for (int p = 0; p < 4; p++) begin
       logic [127:0] expected;
       int first_index;
+      bit pair_sent;
       first_index = simultaneous_base + 2 * p;
       expected = make_event(case_singles[first_index], case_singles[first_index + 1], 4);
+      pair_sent = 1'b0;
       foreach (seen_data[i]) begin
         if (seen_data[i] == expected) begin
+          pair_sent = 1'b1;
           simultaneous_seen++;
           if (simultaneous_first < 0 || seen_cycle[i] < simultaneous_first) begin
             simultaneous_first = seen_cycle[i];
@@ -1507,6 +1577,11 @@ module budgie_cp_tb;
             simultaneous_last = seen_cycle[i];
           end
         end
+      end
+      // The port takes three pairs 4, 5 and 6 cycles after the close, in key order of the later member
+      if (pair_sent != (p < 3)) begin
+        fail($sformatf("simultaneous close: pair %0d of 4 %s", p + 1,
+                       pair_sent ? "sent, expected dropped" : "not sent"));
       end
     end
     $display("simultaneous close: %0d of 4 events left, over %0d cycles", simultaneous_seen,
@@ -1527,6 +1602,223 @@ module budgie_cp_tb;
       end
       if (!simultaneous) begin
         fail($sformatf("event dropped outside the simultaneous close: %s", describe_event(dropped)));
+      end
+    end
+  endtask
+
+  // RUN: EVENT QUEUE
+  logic [59:0] burst_singles[$];
+  int burst_sector = 0;
+  int burst_earlier[$];
+  int burst_later[$];
+  bit burst_sent[$];
+  string burst_label[$];
+
+  // Places one single of a burst on the next lane 0 link and returns its index.
+  function automatic int burst_single(logic [33:0] base, int offset, int module_id);
+    logic [59:0] single;
+    single = pack_single(claim_key(base + 34'(offset)), 500, burst_singles.size(), module_id);
+    burst_singles.push_back(single);
+    push_script(burst_sector, single, TAG_NORMAL);
+    burst_sector = (burst_sector + 1) % 8;
+    return burst_singles.size() - 1;
+  endfunction
+
+  function automatic void burst_pair(string label, int earlier, int later, bit sent);
+    burst_label.push_back(label);
+    burst_earlier.push_back(earlier);
+    burst_later.push_back(later);
+    burst_sent.push_back(sent);
+  endfunction
+
+  // Keys are fine-bin offsets from the base with W = 100 and S = 16, so only modules m and m + 16 pair. Each
+  // burst starts on an empty window, whose entries then fill in arrival order.
+  function automatic void burst_case(int which, logic [33:0] base);
+    int a1, a2, b1, b2, c1, c2, d1, d2, e1, e2;
+    int unused;
+    case (which)
+      0: begin
+        // The single at 102 closes the two early singles, whose entries then take the last two later members
+        unused = burst_single(base, 0, 5);
+        unused = burst_single(base, 1, 6);
+        a1 = burst_single(base, 10, 0);
+        a2 = burst_single(base, 11, 16);
+        b1 = burst_single(base, 12, 1);
+        b2 = burst_single(base, 13, 17);
+        c1 = burst_single(base, 14, 2);
+        d1 = burst_single(base, 15, 3);
+        unused = burst_single(base, 102, 7);
+        c2 = burst_single(base, 103, 18);
+        d2 = burst_single(base, 104, 19);
+        unused = burst_single(base, 210, 8);
+        burst_pair("reused entries, first", a1, a2, 1'b1);
+        burst_pair("reused entries, second", b1, b2, 1'b1);
+        burst_pair("reused entries, third", c1, c2, 1'b1);
+        burst_pair("reused entries, fourth", d1, d2, 1'b0);
+      end
+      1: begin
+        // Three singles without partners sit between the third and the fourth pair
+        a1 = burst_single(base, 10, 0);
+        a2 = burst_single(base, 11, 16);
+        b1 = burst_single(base, 12, 1);
+        b2 = burst_single(base, 13, 17);
+        c1 = burst_single(base, 14, 2);
+        c2 = burst_single(base, 15, 18);
+        d1 = burst_single(base, 16, 3);
+        unused = burst_single(base, 17, 9);
+        unused = burst_single(base, 18, 10);
+        unused = burst_single(base, 19, 11);
+        d2 = burst_single(base, 20, 19);
+        unused = burst_single(base, 130, 12);
+        burst_pair("spread entries, first", a1, a2, 1'b1);
+        burst_pair("spread entries, second", b1, b2, 1'b1);
+        burst_pair("spread entries, third", c1, c2, 1'b1);
+        burst_pair("spread entries, fourth", d1, d2, 1'b0);
+      end
+      2: begin
+        // The single at 106 closes the six early singles, so the youngest pair reuses their entries
+        for (int i = 0; i < 6; i++) begin
+          unused = burst_single(base, i, 5 + i);
+        end
+        a1 = burst_single(base, 20, 0);
+        b1 = burst_single(base, 21, 1);
+        c1 = burst_single(base, 22, 2);
+        a2 = burst_single(base, 23, 16);
+        b2 = burst_single(base, 24, 17);
+        c2 = burst_single(base, 25, 18);
+        unused = burst_single(base, 106, 11);
+        for (int i = 0; i < 4; i++) begin
+          unused = burst_single(base, 107 + i, 12 + i);
+        end
+        d1 = burst_single(base, 111, 3);
+        d2 = burst_single(base, 112, 19);
+        unused = burst_single(base, 220, 4);
+        burst_pair("late youngest pair, first", a1, a2, 1'b1);
+        burst_pair("late youngest pair, second", b1, b2, 1'b1);
+        burst_pair("late youngest pair, third", c1, c2, 1'b1);
+        burst_pair("late youngest pair, fourth", d1, d2, 1'b0);
+      end
+      3: begin
+        // The single at 120 closes three pairs and the one at 140 two more in the next cycle. The port is then
+        // taken 4 to 7 cycles after the first close, so the second pair of the next close is dropped.
+        for (int i = 0; i < 3; i++) begin
+          unused = burst_single(base, i, 5 + i);
+        end
+        a1 = burst_single(base, 10, 0);
+        b1 = burst_single(base, 11, 1);
+        c1 = burst_single(base, 12, 2);
+        a2 = burst_single(base, 13, 16);
+        b2 = burst_single(base, 14, 17);
+        c2 = burst_single(base, 15, 18);
+        d1 = burst_single(base, 30, 3);
+        e1 = burst_single(base, 31, 4);
+        d2 = burst_single(base, 32, 19);
+        e2 = burst_single(base, 33, 20);
+        unused = burst_single(base, 120, 9);
+        unused = burst_single(base, 140, 10);
+        burst_pair("consecutive closes, first", a1, a2, 1'b1);
+        burst_pair("consecutive closes, second", b1, b2, 1'b1);
+        burst_pair("consecutive closes, third", c1, c2, 1'b1);
+        burst_pair("consecutive closes, fourth", d1, d2, 1'b1);
+        burst_pair("consecutive closes, fifth", e1, e2, 1'b0);
+      end
+      default: begin
+        // The single at 110 closes three pairs, and the one at 111 finds the window full with their events still
+        // unsent. It evicts the oldest entry not yet decided, the single at 50, and the events leave intact.
+        a1 = burst_single(base, 0, 0);
+        a2 = burst_single(base, 1, 16);
+        b1 = burst_single(base, 2, 1);
+        b2 = burst_single(base, 3, 17);
+        c1 = burst_single(base, 4, 2);
+        c2 = burst_single(base, 5, 18);
+        for (int i = 0; i < 9; i++) begin
+          unused = burst_single(base, 50 + i, 5 + i);
+        end
+        unused = burst_single(base, 110, 15);
+        unused = burst_single(base, 111, 14);
+        burst_pair("full window, first", a1, a2, 1'b1);
+        burst_pair("full window, second", b1, b2, 1'b1);
+        burst_pair("full window, third", c1, c2, 1'b1);
+      end
+    endcase
+  endfunction
+
+  task automatic run_event_queue();
+    settings_t settings;
+    logic [24:0] coarse [5];
+    longint quiet_cycle;
+    longint bunch_cycle;
+    int sparse_link = 2;
+    settings = make_settings(100, 100, 900, 16, 4);
+    epoch_settings = '{settings};
+    filler_settings = settings;
+    fillers_rejected = 1'b1;
+    power_on();
+    configure(settings);
+    write_lag(80);
+    load_time_base(0);
+    start_lanes();
+
+    // Lane 0 runs full with singles outside the energy bounds and lane 1 is idle, so lane 0 singles wait in
+    // their FIFO until lane 1 markers pass them, and a burst inside one coarse cycle leaves the merge one single
+    // per cycle. Each burst is offered 12 cycles after its keys so that the lane keeps its pace.
+    set_links(16'h00FF, 0, 8);
+    for (int k = 0; k < 5; k++) begin
+      coarse[k] = 25'(bench_time() + 40 + 100 * k);
+      reserved_coarse[coarse[k]] = 1'b1;
+    end
+    for (int k = 0; k < 5; k++) begin
+      wait_until(cycle + longint'(coarse[k]) + 12 - bench_time());
+      settle();
+      burst_case(k, {coarse[k], 9'd100});
+    end
+    wait_cycles(200);
+    stop_links();
+    quiet_cycle = cycle;
+
+    // Lane 1 then sends singles keyed within four cycles for 1,600 cycles, so its output dwells on those keys
+    // while lane 0 markers move on. An idle lane keeps only a few markers queued and never skips a slot, so a
+    // lane 0 link must still be served at once. One link is used, so that its skid buffer would fill.
+    wait_until(quiet_cycle + 1100);
+    settle();
+    bunch_coarse = 25'(bench_time() - 8);
+    lane_bunched = 2'b10;
+    link_busy = 16'hFF00;
+    bunch_cycle = cycle;
+    wait_cycles(1600);
+    settle();
+    link_busy = '0;
+    lane_bunched = '0;
+    wait_until(bunch_cycle + 2 * HEAP_SLOTS + 300);
+    for (int i = 0; i < 10; i++) begin
+      logic [59:0] single;
+      settle();
+      single = pack_single(fresh_key(0), 500, i, 2 * sparse_link);
+      push_script(sparse_link, single, TAG_NORMAL);
+      wait_cycles(24);
+      if (offer_valid[sparse_link] || script_data[sparse_link].size() != 0) begin
+        fail($sformatf("link %0d did not take a single within 24 cycles while lane 1 was bunched", sparse_link));
+      end
+      wait_cycles(104);
+    end
+
+    // The bench model frees the members of an event at its decision, so it misses the eviction in the last burst
+    drain();
+    check_segment(0, CHECK_FULL, 0, 1);
+    foreach (burst_label[i]) begin
+      logic [127:0] expected;
+      bit seen;
+      expected = make_event(burst_singles[burst_earlier[i]], burst_singles[burst_later[i]], int'(settings.tof_shift));
+      seen = 1'b0;
+      foreach (seen_data[j]) begin
+        if (seen_data[j] == expected) begin
+          seen = 1'b1;
+        end
+      end
+      if (seen != burst_sent[i]) begin
+        fail($sformatf("%s pair %s: %s", burst_label[i],
+                       burst_sent[i] ? "not sent" : "sent, though its port cycle was 7 cycles after its close",
+                       describe_event(expected)));
       end
     end
   endtask
@@ -1634,6 +1926,7 @@ module budgie_cp_tb;
     // TIME_BASE read with its load returns the loaded value advanced by at most 8 cycles
     axi_transfer(1'b1, ADDR_TIME_BASE, 32'h12_3456, 4'hF, 1'b1, ADDR_TIME_BASE, write_response, data, response,
                  write_edge, read_edge);
+    note_load();
     if (write_edge != read_edge || response !== RESP_OKAY || data < 32'h12_3456 || data > 32'h12_345E) begin
       fail($sformatf("TIME_BASE read with its load returned %h (%b), accepted on edges %0d and %0d", data, response,
                      read_edge, write_edge));
@@ -1819,6 +2112,7 @@ module budgie_cp_tb;
     link_busy = '0;
     load_cycle = cycle;
     write_expect(ADDR_TIME_BASE, 32'(time_modulo(cycle + new_offset + 6)));
+    note_load();
     time_offset = new_offset;
     forbid_until = cycle + 500;
     response_cycle = cycle;
@@ -1857,6 +2151,8 @@ module budgie_cp_tb;
   task automatic wait_lanes_ready();
     logic [31:0] data;
     int polls;
+    longint poll_cycle;
+    poll_cycle = cycle;
     polls = 0;
     do begin
       read_value(ADDR_CTRL, data);
@@ -1866,6 +2162,7 @@ module budgie_cp_tb;
     if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
       fail($sformatf("CTRL %h after the flush, expected run, time_valid and lanes_ready", data));
     end
+    check_ready_time(poll_cycle);
   endtask
 
   task automatic run_time_base_load();
@@ -1939,6 +2236,7 @@ module budgie_cp_tb;
       "axi": run_axi();
       "time_base_load": run_time_base_load();
       "late_sector": run_late_sector();
+      "event_queue": run_event_queue();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
