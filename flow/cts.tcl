@@ -45,8 +45,8 @@ estimate_parasitics -placement
 report_clock_skew > $reports/skew.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
-report_worst_slack -max > $reports/summary.rpt
-report_worst_slack -min >> $reports/summary.rpt
+report_worst_slack -max -digits 3 > $reports/summary.rpt
+report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 
 write_db $build_dir/cts/$top.odb

@@ -6,8 +6,8 @@ set_propagated_clock [all_clocks]
 # TIMING FROM THE ROUTED WIRES
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set reports $build_dir/eco
-report_worst_slack -max > $reports/before.rpt
-report_worst_slack -min >> $reports/before.rpt
+report_worst_slack -max -digits 3 > $reports/before.rpt
+report_worst_slack -min -digits 3 >> $reports/before.rpt
 
 # REPAIR ROUND
 # Cells that repair leaves as they were are locked while the new and resized ones are legalized.
@@ -51,7 +51,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_worst_slack -max > $reports/after.rpt
-report_worst_slack -min >> $reports/after.rpt
+report_worst_slack -max -digits 3 > $reports/after.rpt
+report_worst_slack -min -digits 3 >> $reports/after.rpt
 
 write_db $build_dir/eco/$top.odb

@@ -13,8 +13,8 @@ drt::check_drc -output_file $reports/drc.rpt
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 report_checks -path_delay max -group_path_count 10 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/hold.rpt
-report_worst_slack -max > $reports/summary.rpt
-report_worst_slack -min >> $reports/summary.rpt
+report_worst_slack -max -digits 3 > $reports/summary.rpt
+report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 

@@ -38,8 +38,8 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
 report_tns > $reports/summary.rpt
 report_wns >> $reports/summary.rpt
-report_worst_slack -max >> $reports/summary.rpt
-report_worst_slack -min >> $reports/summary.rpt
+report_worst_slack -max -digits 3 >> $reports/summary.rpt
+report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 check_routability -report_file $reports/congestion.rpt >> $reports/summary.rpt
 source flow/heap_report.tcl
