@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Gate for CI: fail on negative slack or routing overflow of a layout stage unless signoff/pending lists it."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def figures(stage_dir):
+    summary = (stage_dir / "summary.rpt").read_text()
+    found = {}
+    for kind in ("max", "min"):
+        match = re.search(rf"^worst slack {kind} (-?[\d.]+)", summary, re.M)
+        if not match:
+            raise SystemExit(f"check_stage: no 'worst slack {kind}' line in {stage_dir}/summary.rpt")
+        found["setup_slack" if kind == "max" else "hold_slack"] = float(match[1])
+    log = stage_dir / "log.txt"
+    if stage_dir.name == "global_route":
+        if not log.exists():
+            raise SystemExit(f"check_stage: {log} is missing")
+        # The router's congestion warning names the edges over capacity; no warning means none.
+        match = re.search(r"GRT-9016\] (\d+) gcell edges exceed", log.read_text())
+        found["overflow"] = int(match[1]) if match else 0
+    return found
+
+
+def pending_keys(path):
+    keys = set()
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    stage_dir = pathlib.Path(arguments.build) / arguments.stage
+    listed = pending_keys(pathlib.Path(arguments.pending))
+    failed = False
+    for name, value in figures(stage_dir).items():
+        key = f"{arguments.stage}_{name}"
+        miss = value < 0 if name.endswith("slack") else value > 0
+        if miss and key not in listed:
+            print(f"FAIL {key} = {value}, and signoff/pending does not list it")
+            failed = True
+        elif not miss and key in listed:
+            print(f"FAIL {key} = {value} is met, so its row in signoff/pending must go")
+            failed = True
+        else:
+            print(f"{'open' if miss else 'pass'} {key} = {value}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
