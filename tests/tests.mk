@@ -16,7 +16,7 @@ UNIT_RUNS := \
   top_control:top_control_tb:-G~LANES=1~+seed=2
 
 BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap window_cases axi \
-  time_base_load late_sector
+  time_base_load late_sector event_queue
 
 .PHONY: test unit bench
 
