@@ -9,8 +9,9 @@ fixed. Rows R1 to R11 come from that review.
 Rows S1 to S4 come from a second review of the fixed plan. The fixes are part
 of the Budgie-CP specification.
 
-The last column says whether the test or run that covers a row has been run.
-At the time of writing none of them has, so all rows are planned.
+The last column gives the state of the test or run that covers a row. "Passed"
+names the runs that were made and passed; "planned" means the covering run has
+not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ At the time of writing none of them has, so all rows are planned.
      - Bench run ``window_cases`` with this sequence and with a single that
        fails separation in place of the tick (no event, MULTIPLES = 1). Model
        test of both sequences.
-     - planned
+     - passed: bench ``window_cases`` (the variant puts X on module 12 at 4.5 ns and C on module 8, because no module fails separation 8 against both B and a C on module 1), model tests
    * - R2
      - A core reset alone, or a time-base load in mid-run, restarts markers
        near 0 while the links carry keys about 6.25 M cycles (50 ms) later.
@@ -47,7 +48,7 @@ At the time of writing none of them has, so all rows are planned.
      - Bench runs ``core_reset`` (reload and run after a core reset in
        mid-traffic), ``time_base_load`` (load far from the old value) and
        ``cfg_reset`` (traffic goes on without loss).
-     - planned
+     - passed: bench ``core_reset``, ``time_base_load``, ``cfg_reset``
    * - R3
      - The merge takes at most one token per cycle and the lanes deliver one,
        so a lost cycle is not made up. In the review's merge simulation 16-entry
@@ -62,7 +63,7 @@ At the time of writing none of them has, so all rows are planned.
      - Model FIFO sizing run (specification, section Merge, FIFO sizing).
        Bench run ``workload`` at 1,000 or more singles per kcycle. Bench run
        ``idle_half`` at the largest lag (no loss, busy half at full rate).
-     - planned
+     - passed: model sizing run (64 entries: 998.2 per kcycle at 4,000 cycles of disorder, 1,000.0 up to 2,000), bench ``workload`` (1,000) and ``idle_half`` (500 at LAG 127, no loss)
    * - R4
      - With the late leaf, the level 9 value of token t is computed in cycle
        s+10. Through an in-flight register it would be written on edge s+12,
@@ -75,7 +76,7 @@ At the time of writing none of them has, so all rows are planned.
      - ``make model`` (lane pipeline model with the late leaf). Heap lane unit
        testbench with back-to-back tokens on the same path. Bench runs
        ``workload`` and ``disorder``.
-     - planned
+     - passed: ``make model`` (lane pipeline, no error in 2.5 M states), heap lane unit bench, bench ``workload`` and ``disorder``
    * - R5
      - Final revision, W = 2 ns and an offset of 100 ns. Prompt and delayed
        pairs close three events per two cycles into a port that takes one per
@@ -86,7 +87,7 @@ At the time of writing none of them has, so all rows are planned.
        cycles of its close is dropped and counted in DELAYED_DROPS.
      - Final-revision bench run with this burst (every event within 6 cycles,
        drops counted), and the latency assertion in the RTL.
-     - planned
+     - partly: the delayed-window unit bench burst passes; the final revision's top-level bench has no burst run yet
    * - R6
      - The flop that enables the clk_cfg gate, if reset by ``rst_core_n``,
        stops clk_cfg during a core reset, so no SLVERR is returned and
@@ -99,7 +100,7 @@ At the time of writing none of them has, so all rows are planned.
      - Four-state reset simulation (no control output unknown after reset).
        Bench run ``core_reset`` (an AXI access during the core reset gets
        SLVERR).
-     - planned
+     - partly: bench ``core_reset`` passes; the four-state reset simulation is not written yet
    * - R7
      - ``rst_cfg_n`` asserted 7.9 ns into a clk_core cycle clears cfg
        settings (energy bounds, bin shift) inside the setup window of the core
@@ -109,7 +110,7 @@ At the time of writing none of them has, so all rows are planned.
        synchroniser of their own domain.
      - Static timing of those clears as ordinary paths with no exception, in
        the placement runs. Bench run ``cfg_reset``.
-     - planned
+     - passed: bench ``cfg_reset``; the clears are timed as ordinary paths in placement and the early sign-off check
    * - R8
      - The read loop budget took the best Liberty entries (8 ps slew, 0.8 fF,
        rising edge) and gave 3.09 ns. At 0.1 to 0.2 ns slews, 35 to 45 fF and
@@ -120,21 +121,21 @@ At the time of writing none of them has, so all rows are planned.
        data pins nearest the spine.
      - Placed timing of each heap stage at the slow corner, in the placement
        run records.
-     - planned
+     - open: the SRAM stages meet at placement (+0.14 to +0.22 ns); after global route the level 9 to 10 loop fails by 0.41 ns from SRAM clock skew
    * - R9
      - Stages 4 to 8 also drove the value that stays at p into a flop in the
        read cycle. After clock-to-out and scan flop setup 1.85 ns remain,
        against 2.7 to 3.0 ns of forward select, comparison, decode, a 64-bit
        select spread over 1.7 mm and the data multiplexer, about -1 ns.
      - high
-     - Only the next address bit leaves the read cycle. Child words (after the
-       forward select) and outcome bits are registered, and the stay value,
-       write data and forward word are formed from registers in the next
-       cycle. The outcome flops keep 0 to 0.3 ns, and the specification gives
-       the fallback if placement shows them failing.
+     - Only the next address bit leaves the read cycle. The child words after
+       the forward select are registered, and the outcome bits, stay value,
+       write data and forward word are formed again from those registers in
+       the next cycle, because outcome registers in the read cycle missed by
+       0.17 ns already in synthesis.
      - Placed timing of each heap stage at the slow corner. ``make model``
        (registered scheme). Heap lane unit testbench.
-     - planned
+     - passed at placement: no register takes a comparison from SRAM data (see the placement run record)
    * - R10
      - The utilization rule gives a core of 4.6 to 5.2 mm2, 1.80 to 1.92 mm
        wide, while the rows with a 150 um spine and a 300 um west column need
@@ -147,7 +148,7 @@ At the time of writing none of them has, so all rows are planned.
        the resulting width.
      - Utilization check on the placed base and final netlists (59% and 64%).
        Floorplan check in CI.
-     - planned
+     - partly: the outline is derived from the final revision at 64%; the base is at 49.6%, not 59%, because the final adds 28.9%; floorplan check in CI
    * - R11
      - The middle band (0.4 x 1.8 mm) must hold about 0.55 mm2 of final
        revision cells, about 0.86 mm2 at 64%, which is 20% over before the
@@ -156,7 +157,7 @@ At the time of writing none of them has, so all rows are planned.
      - The band is sized from its flop count with room for the final
        revision, in the same outline derivation as R10.
      - Placement of the final revision in the base outline with no overflow.
-     - planned
+     - planned: the final revision is not placed yet
    * - S1
      - A sector whose timestamps restart 50 ms behind fills every slot of its
        lane with late singles. The heap output drops each one, the lane sends
@@ -168,7 +169,7 @@ At the time of writing none of them has, so all rows are planned.
        marker is sent in the same slot.
      - Bench run ``late_sector`` (healthy lane at full rate, late singles
        counted and only they lost). Model test of the late sector.
-     - planned
+     - passed: bench ``late_sector``, model test
    * - S2
      - 32 modules, S = 13, W = 4 ns. Eight singles within 1 ns from modules 0
        and 16, 4 and 20, 8 and 24, 12 and 28, then a single 20 ns later close
@@ -182,7 +183,7 @@ At the time of writing none of them has, so all rows are planned.
      - Bench run ``window_cases`` with this case (every event within 6
        cycles, EVENTS + EVENT_DROPS = 4). Model test of the simultaneous
        close. Latency assertion in the RTL.
-     - planned
+     - passed: bench ``window_cases`` (3 sent, 1 dropped) and ``event_queue``, model test
    * - S3
      - Loading an earlier time base left old singles in the merge FIFOs and
        the window. Against the new time they lie far in the future, and a lane
@@ -193,7 +194,7 @@ At the time of writing none of them has, so all rows are planned.
        window time.
      - Bench run ``time_base_load`` (load to an earlier time while a FIFO
        holds singles, nothing blocks afterwards). Model test of the load.
-     - planned
+     - passed: bench ``time_base_load`` on seeds 1 to 10, model test
    * - S4
      - A common reset stopped clk_cfg, so after the reset the core could act
        on a stale AXI request held in cfg flops whose synchronous clear had
@@ -203,4 +204,4 @@ At the time of writing none of them has, so all rows are planned.
        until clk_cfg has restarted and the cfg domain has left reset.
      - Bench run ``common_reset`` (both resets low while an AXI write to LAG
        is in flight, LAG at its reset value afterwards).
-     - planned
+     - passed: bench ``common_reset``, ``make model`` (link handshake model)

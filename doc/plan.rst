@@ -122,9 +122,9 @@ Inside a lane a token has 62 bits, a 2-bit kind and a 60-bit payload:
 
 An EMPTY is before any other token and two EMPTYs are equal. Otherwise tokens
 are ordered by key, and the kind does not matter between MARKER and SINGLE. An
-SRAM word holds ``{2'b00, token}`` with token bits [61:26] (kind and key) on
-word bits [61:26], and the macros are oriented so that these bits use the data
-pins nearest the spine. The wrappers tie ``A_DLY`` high, the bit mask to all
+SRAM word holds ``{2'b00, token}``. The wrappers put token bits [61:26] (kind
+and key) on data pins [63:28], and the macros are oriented so that this end of
+the pin row faces the spine. The wrappers tie ``A_DLY`` high, the bit mask to all
 ones and the BIST inputs off.
 
 Heap lane
@@ -207,20 +207,30 @@ cycle that starts at clock edge n. The stage for level k works as follows:
   key comparisons (t against left, t against right, left against right). Only
   the next address bit ``dir`` leaves this cycle without a register, and it
   goes straight to the address of the level k+2 banks.
-* The child words after the forward select and the outcome bits are
-  registered on edge s+k+1.
-* In cycle s+k+1 the value that stays at p_k is formed from registers, and it
-  is written to level k (SRAM or flops) on edge s+k+2.
+* The child words after the forward select are registered on edge s+k+1.
+  For the SRAM stages (4 to 8) the outcome bits are not registered in the read
+  cycle. A register there would have 8.0 - 0.24 - 5.56 - 0.35 = 1.85 ns after
+  the SRAM data, less than the forward select and a 34-bit comparison take,
+  while the address bit keeps 0.9 ns more because the macro's address setup
+  is negative. The flop stages 0 to 3 register their outcome bits as well.
+* In cycle s+k+1 the SRAM stages form the stay and direction bits again from
+  the registered child words, and the value that stays at p_k is formed from
+  registers. It is written to level k (SRAM or flops) on edge s+k+2, and the
+  same value is the forward word for t+1.
 
 So level L is read on edge s+L-1 and written on edge s+L+2. Reads and writes
 of a bank fall on edges of opposite parity, and with one token per two cycles
 each bank sees at most one read and one write in any pair of edges. A
 single-port macro is enough.
 
-SRAM enables and write enables come from the slot schedule in registers and
-from registered "still descending" flags, not straight from a comparison. A
-level can therefore be read for a token that stops one level higher, and the
-data of that read is ignored.
+SRAM read enables come from the slot schedule in registers, a "token in
+flight at this offset" flag that does not depend on any comparison, so every
+token reads all six SRAM levels even after it has stopped, and the data of
+such a read is ignored. Write enables come from registered "still descending"
+flags. Neither comes straight from a comparison. Forward selects are
+registered a cycle ahead: which grandchild of the previous node the previous
+token is writing is known one cycle early, so the select is a register and not
+a node comparison behind the direction bit.
 
 Level 10 is too slow to compare in its read cycle (clock-to-out 6.55 ns at the
 slow corner). Its data is captured on edge s+10 by flops placed at the macro
@@ -321,10 +331,12 @@ as parent. The forwarded value replaces the word of one bank only.
 Only forwards from t to t+1 are needed. The writes of t-1 to level L land on
 edge s+L, before t+1 reads it on edge s+L+1.
 
-The forwarded values are formed from registers early in the cycle. The late
-stage computes its level 9 value from the capture flops in well under half a
-cycle, so it is ready long before the level 9 data of t+1 arrives 5.56 ns into
-cycle s+10.
+The forwarded values are formed from registers in the same cycle: the SRAM
+stages re-form their outcome (three comparisons) and select the stay value.
+In the synthesis estimate they arrive 4.8 to 5.4 ns into the cycle, just ahead
+of the SRAM data of t+1 at about 5.5 ns, so the forward select adds no delay
+after the data. The late stage computes its level 9 value from the capture
+flops in the same way before the level 9 data of t+1 arrives in cycle s+10.
 
 Init and output
 ---------------
@@ -818,10 +830,9 @@ Outline
 
 Utilization is the standard-cell area over the core area less the SRAM area.
 The outline is set so that the scan-inserted netlist of the final revision is
-at 64%. The base revision has about 8% less logic, so it sits at about 64% /
-1.08 = 59% in the same outline. The 24 macros cover 1.952 mm2 (784.48 um wide,
-and 64.36, 118.78 and 191.34 um tall, from the LEF of the kit). With the final
-cell area A_cells and an aspect of 1.4 tall to 1 wide, the core area is
+at 64%. The 24 macros cover 1.952 mm2 (784.48 um wide, and 64.36, 118.78 and
+191.34 um tall, from the LEF of the kit). With the final cell area A_cells and
+an aspect of 1.4 tall to 1 wide, the core area is
 
    A_core = A_cells / 0.64 + 1.952 mm2,  width = sqrt(A_core / 1.4),
    height = 1.4 x width.
@@ -832,24 +843,31 @@ frozen, and the final revision closes in it with the same pins. If the outline
 cannot hold the arrangement below, the floorplan is redesigned and the
 outline stays.
 
-.. list-table:: Outline (pending: trial synthesis run)
+The plan expected the final revision to add about 8% of logic, which would
+have put the base at about 59%. The synthesised final revision adds 28.9%,
+because its delayed window is a second 16-entry window with its own 32-entry
+delay buffer and pair store, so the base sits at about 50% in the same outline.
+
+.. list-table:: Outline (trial synthesis of both revisions, make synth)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Base cell area, scan-inserted
-     - pending
+     - 2.322 mm2 (117,159 cells)
    * - Final cell area, scan-inserted
-     - pending
+     - 2.993 mm2 (155,297 cells)
    * - Core area
-     - pending
+     - 6.629 mm2
    * - Core width and height
-     - pending
+     - 2175.84 x 3046.68 um (4,533 sites, 806 rows)
    * - Die width and height
-     - pending
+     - 2196.0 x 3069.4 um (6.74 mm2)
+   * - Final utilization
+     - 64.0%
    * - Base utilization
-     - pending
+     - 49.6% at synthesis, 53% placed
 
 Widths forced by the SRAM rows
 ------------------------------
@@ -912,7 +930,7 @@ read multiplexers). They are the largest item in the band, which therefore
 grows well beyond the 0.5 mm that its other contents need. The band and root
 heights are taken from the trial synthesis.
 
-.. list-table:: Height budget per lane (pending: trial synthesis and floorplan runs)
+.. list-table:: Height budget per lane (floorplan as built)
    :header-rows: 1
    :widths: 60 40
 
@@ -920,12 +938,18 @@ heights are taken from the trial synthesis.
      - Height (um)
    * - Macro rows L5 to L10
      - 621.98
-   * - Three channels
-     - about 345 (estimate)
+   * - Three face-to-face channels
+     - 3 x 105.8
+   * - Two back-to-back gaps
+     - 2 x 11.3
    * - Root, levels 0 to 4
-     - pending
+     - 121.0
    * - Half of the middle band
-     - pending
+     - 421.3
+
+Across the core, west to east, the floorplan has a skid column of 109.8 um, the
+left banks, a spine of 260.2 um (240 um of logic between the halos), the right
+banks and an east column of 236.9 um for logic.
 
 Signals use Metal1 to Metal5. Over the SRAM rows only horizontal Metal5 is
 free, so no signal crosses a row vertically except in the spines and at the
@@ -937,9 +961,13 @@ Power grid
 ==========
 
 * Metal1 rails in the standard-cell rows.
-* Horizontal Metal5 straps across the die and over each SRAM row, connected to
-  the macros' full-height Metal4 supply pins.
-* Vertical TopMetal1 straps, which are also the supply pins of the block.
+* Horizontal Metal5 straps over each SRAM row, connected to the macros'
+  full-height Metal4 supply pins. They stop at the macro halos, because straps
+  across the logic would need Metal1 to Metal5 via stacks along the rails and
+  would close the spine to vertical wires. The TopMetal1 straps carry the supply
+  across the logic instead.
+* Vertical TopMetal1 straps, 6 um wide at a 75.6 um pitch, which are also the
+  supply pins of the block.
 * TopMetal2 stays free for the chip. ``VDDARRAY!`` of the macros joins VDD.
 
 The horizontal TopMetal2 straps of the chip cross our TopMetal1 pins. We assume
@@ -997,9 +1025,11 @@ from its real area.
 Status
 ======
 
-For this revision of the specification we read the LEF of the kit for the macro
-sizes and its slow Liberty for the SRAM clock-to-out and setup figures, and we
-checked the read loop budget against those tables.
-No synthesis, placement, model or testbench run has fed this document yet.
-Tables marked pending are filled from the runs they name, and the flop and
-channel figures are estimates.
+We read the LEF of the kit for the macro sizes and its slow Liberty for the
+SRAM clock-to-out and setup figures, and checked the read loop budget against
+those tables. The merge FIFO table comes from the reference model's sizing run,
+the outline and height tables from the trial synthesis of both revisions and
+the floorplan as built. The IR drop table is still pending, because no power
+grid analysis with the workload activity has run. The channel width is an
+estimate that global routing has not confirmed yet (its first run overflows in
+the spine).
