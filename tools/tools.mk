@@ -11,3 +11,10 @@ EQUIVALENCE := eqcheck
 
 # $(call simulate,FILE_LIST,TOP,ARGUMENTS): a four-state run; the seed also comes from +seed=N.
 simulate = $(SIMULATE) sim --threads 1 -f $(1) --top $(2) $(subst +seed=,--seed ,$(filter +seed=%,$(3))) $(3)
+
+# $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES): the reference, the job and the proof; fails
+# unless the checker exits 0. The budget is far above the minute or so of the placed design.
+EQUIVALENCE_BUDGET_S := 1800
+prove = TOP=$(TOP) CLOCKS='$(EQUIVALENCE_CLOCKS)' HELD='$(EQUIVALENCE_HELD)' \
+  REMOVED_PORTS='$(EQUIVALENCE_REMOVED_PORTS)' THREADS=$(THREADS) BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
+  tools/eqcheck.sh $(1) $(2) $(3) $(4)
