@@ -80,3 +80,21 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 
 check-floorplan: $(BUILD)/place/$(TOP).def
 	DEF=$< BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl
+
+# EQUIVALENCE
+# The netlist of the last stage that CI runs (global route) is proved against the RTL in function mode. clk_cfg
+# is gated from clk_core inside the block, so clk_core is the only clock port. The chains end on
+# scan_out, which the RTL ties low, so that port is left out on both sides.
+EQUIVALENCE_STAGE := global_route
+EQUIVALENCE_CLOCKS := clk_core
+EQUIVALENCE_HELD := scan_en=0 test_mode=0
+EQUIVALENCE_REMOVED_PORTS := scan_out
+
+.PHONY: eqcheck
+
+$(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).odb flow/netlist.tcl
+	STAGE=$(EQUIVALENCE_STAGE) BUILD_DIR=$(BUILD) $(call pnr,flow/netlist.tcl) > $(@D)/netlist_log.txt 2>&1 \
+	  || { tail -30 $(@D)/netlist_log.txt; false; }
+
+eqcheck: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
+	$(call prove,$(BUILD)/eqcheck,$<,$(BUILD)/synth/stages,$(RTL_FILES))
