@@ -40,11 +40,12 @@ gatesyn ref --top "$TOP" "${lib_options[@]}" "${remove_options[@]}" --threads "$
     || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLIST
-# The scan outputs leave the port list and become plain wires of the last flops.
+# The scan outputs leave the port list and become plain wires named PORT_stub, so a port buffer
+# that the flow put on them drives a wire that nothing reads.
 sed_options=()
 for port in $REMOVED_PORTS; do
-    sed_options+=(-e "/^ *$port,\$/d" -e "/^ *output *\(\[[0-9:]*\]\)\? *$port;\$/d"
-        -e "/^ *assign $port\(\[[0-9]*\]\)\? = /d")
+    sed_options+=(-e "/^ *$port,\$/d" -e "s/^\( *\)output\( *\(\[[0-9:]*\]\)\? *\)$port;\$/\1wire\2${port}_stub;/"
+        -e "s/\b$port\[/${port}_stub[/g")
 done
 sed "${sed_options[@]}" "$netlist" > "$work/out/net.v"
 for port in $REMOVED_PORTS; do
