@@ -100,7 +100,7 @@ not been made yet.
      - Four-state reset simulation (no control output unknown after reset).
        Bench run ``core_reset`` (an AXI access during the core reset gets
        SLVERR).
-     - partly: bench ``core_reset`` passes; the four-state reset simulation is not written yet
+     - passed: four-state reset check (``make reset-xcheck``), bench ``core_reset``
    * - R7
      - ``rst_cfg_n`` asserted 7.9 ns into a clk_core cycle clears cfg
        settings (energy bounds, bin shift) inside the setup window of the core

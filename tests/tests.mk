@@ -18,9 +18,9 @@ UNIT_RUNS := \
 BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap window_cases axi \
   time_base_load late_sector event_queue
 
-.PHONY: test unit bench
+.PHONY: test unit bench reset-xcheck
 
-test: model-test unit bench
+test: model-test unit bench reset-xcheck
 
 # Every run writes its log under build/tests and must end with a pass line.
 unit:
@@ -39,3 +39,10 @@ bench:
 	  if $(call simulate,tb/bench.f,budgie_cp_tb,+test=$$name +period_ns=8) > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS"; then \
 	    echo "pass bench $$name"; else tail -20 $$log; echo "FAIL bench $$name"; exit 1; fi; \
 	done
+
+# No control output may be unknown once a reset has ended, in a four-state run.
+reset-xcheck:
+	@mkdir -p $(BUILD)/tests
+	@if $(call simulate,tests/reset/reset_xcheck.f,reset_xcheck_tb,+seed=1) > $(BUILD)/tests/reset_xcheck.log 2>&1 \
+	  && tail -1 $(BUILD)/tests/reset_xcheck.log | grep -qx "BENCH PASS"; then echo "pass reset_xcheck"; \
+	  else tail -20 $(BUILD)/tests/reset_xcheck.log; echo "FAIL reset_xcheck"; exit 1; fi
