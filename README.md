@@ -41,7 +41,7 @@ from the runs named; `runs/` has the records.
 
 | command | what it does |
 |---|---|
-| `make test` | the model tests, the unit benches and the top-level testbench in the simulator |
+| `make test` | the model tests, the unit benches, the top-level testbench and the four-state reset check in the simulator |
 | `make synth` ... `make global-route` | the flow at full size, stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make eqcheck` | proves the netlist of the last flow stage (global route) equal to the RTL |
