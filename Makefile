@@ -45,7 +45,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	$(call logged,$(call synthesize,$(@D),constraints/func.sdc,$(RTL_FILES)))
 	cat $(@D)/counts.rpt
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(LAYOUT_SETTINGS) FORCE
@@ -58,10 +58,10 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/power/$(TOP).odb flow/place.tcl flow/stit
     $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/cts.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/heap_report.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/heap_report.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/global_route/$(TOP).odb flow/route.tcl $(LAYOUT_SETTINGS) FORCE

@@ -1,11 +1,24 @@
 set stage_input place
 source flow/open.tcl
 
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on a tree of their own and balances it only coarsely against the
+# registers, which left a level 9 bank clocked 1.3 ns after the level 10 bank it addresses. Their
+# clock pins are taken off before the tree is built and hung on the register tree afterwards.
+set sram_clocks [sram_clock_pins]
+dict for {name entry} $sram_clocks {
+    [lindex $entry 0] disconnect
+}
+
 # CLOCK TREE
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter 60 -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAMS ON THE REGISTER TREE
+hang_sram_clocks $sram_clocks
 
 # FORWARDED CLOCK
 # The tree builder leaves the output port on the cfg gate's net, a wire from the middle band to
@@ -43,6 +56,8 @@ check_placement
 set reports $build_dir/cts
 estimate_parasitics -placement
 report_clock_skew > $reports/skew.rpt
+source flow/heap_report.tcl
+sram_clock_report $reports/sram_clock.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
 report_worst_slack -max -digits 3 > $reports/summary.rpt

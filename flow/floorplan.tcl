@@ -157,7 +157,9 @@ set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}
 # Rows pair face to face across a channel (L5/L6, L7/L8, L9/L10) and stand back to back between
 # pairs. The root strip between band and L5 holds the flop levels 0-4.
 set back_gap 11.34
-set root_height 120.96
+# The root strip placed at about 40% with 121 um, so it gives two rows to each channel, whose
+# mouths at the spine overflowed at global route; the band keeps its height and the event pins.
+set root_height 98.28
 set outer_margin 18.9
 set bank_height [dict create]
 foreach sram $sram_masters level_list {{5 6 7} {8 9} {10}} {
@@ -227,6 +229,26 @@ if {$placed != 24} {
 # Row pieces narrower than two straps of TopMetal1 would reach only one supply net.
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 40.0
 
+# CHANNEL MOUTHS
+# Every bank's pins reach the spine through the mouth of its channel, and logic placed there takes
+# the tracks those wires need. The placer keeps the mouths and the spine's edges beside them clear:
+# under a density limit of 40% it left them almost empty.
+set mouth_depth 100.0
+set spine_edge 40.0
+set mouth_density 40
+foreach level {5 7 9} {
+    set near [expr {[dict get $row_offset $level] + [dict get $bank_height $level]}]
+    set far [dict get $row_offset [expr {$level + 1}]]
+    foreach span [list [list [expr {$centre_y + $near}] [expr {$centre_y + $far}]] \
+                       [list [expr {$centre_y - $far}] [expr {$centre_y - $near}]]] {
+        lassign $span y0 y1
+        create_blockage -region [list [expr {$spine_x0 - $mouth_depth}] $y0 [expr {$spine_x0 + $spine_edge}] $y1] \
+            -max_density $mouth_density
+        create_blockage -region [list [expr {$spine_x1 - $spine_edge}] $y0 [expr {$spine_x1 + $mouth_depth}] $y1] \
+            -max_density $mouth_density
+    }
+}
+
 # PLACEMENT REGIONS
 # Each sector's skid buffer stays in the west column beside its pins; merge, window, event port,
 # registers and run control stay in the middle band. The heap lanes and arbiters follow their
@@ -267,9 +289,14 @@ set pin_span [format "%.2f-%.2f" $east_x0 [expr {$core_x1 - 20.0}]]
 set_io_pin_constraint -pin_names [concat [get_ports s_axi_*] [get_ports clk_cfg_out]] -region top:$pin_span
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode rst_*}] -region bottom:$pin_span
 
-# The pin places are written out as commands, so that a later revision can take the same ones.
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20.0 \
-    -write_pin_placement $build_dir/floorplan/pins.tcl
+# place_pins follows the macros, so the pins keep the places that it gave the first floorplan of
+# this outline, which flow/pins.tcl holds. Without that file they are placed anew and written out.
+if {[file exists flow/pins.tcl]} {
+    source flow/pins.tcl
+} else {
+    place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20.0 \
+        -write_pin_placement $build_dir/floorplan/pins.tcl
+}
 
 # RESULT
 write_db $build_dir/floorplan/$top.odb

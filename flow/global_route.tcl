@@ -9,6 +9,14 @@ apply_routing_settings
 set reports $build_dir/global_route
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# SRAM CLOCK PINS
+# The routed clock wires move the arrivals by up to half a nanosecond from the tree's estimate, so
+# the banks choose their nets again; each keeps its buffer, whose input moves.
+global_route -start_incremental
+hang_sram_clocks [sram_clock_pins]
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
@@ -20,5 +28,7 @@ report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
 report_worst_slack -max -digits 3 > $reports/summary.rpt
 report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_tns >> $reports/summary.rpt
+source flow/heap_report.tcl
+sram_clock_report $reports/sram_clock.rpt
 
 write_db $build_dir/global_route/$top.odb

@@ -29,3 +29,187 @@ proc apply_routing_settings {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+
+# SRAM CLOCK PINS
+# Each bank's A_CLK, or the input of its own clock buffer once it has one, with the name of the
+# clock net at the root of its tree.
+proc sram_clock_pins {} {
+    global sram_masters
+    set pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} continue
+        set pin [$inst findITerm A_CLK]
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match sram_clock* [[$iterm getInst] getName]]} {
+                set pin [[$iterm getInst] findITerm A]
+            }
+        }
+        dict set pins [$inst getName] [list $pin [tree_root [$pin getNet]]]
+    }
+    return $pins
+}
+
+# The net that drives a clock net through buffers alone, or nothing behind a gate.
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc box_center {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# The tree net that drives the buffer on a clock net, or nothing.
+proc parent_net {net} {
+    if {$net eq "" || $net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return "" }
+            return [[$driver findITerm A] getNet]
+        }
+    }
+    return ""
+}
+
+proc net_name {net} {
+    expr {$net eq "" || $net eq "NULL" ? "" : [$net getName]}
+}
+
+# Each bank takes a net of the register tree near its clock pin that has room under the fanout
+# limit and comes from the bank's own root through tree buffers alone. The aim for a level is the
+# early end (one in ten) of the arrivals at the registers that its data reaches, lowered where a
+# deeper level of the lane aims earlier, so that no bank is clocked after the bank it addresses.
+# Timing derates launch and capture apart below their last common buffer (about 0.1 ns for each
+# nanosecond), so the leaf nets of those registers and their parents are preferred, and then
+# their siblings. The pins are taken off first, so that a later call chooses again from the
+# present timing.
+proc hang_sram_clocks {pins} {
+    global clock_cluster_size sram_clock_buffer sram_clock_buffer_delay
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name entry} $pins {
+        set pin [lindex $entry 0]
+        if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    }
+
+    set level_aim [dict create]
+    set register_nets [dict create]
+    dict for {name entry} $pins {
+        lassign [sram_role $name] lane level side
+        set arrivals {}
+        set leaf_nets {}
+        set parents {}
+        foreach cell [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells] {
+            foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                lappend arrivals [get_property $clock_pin arrival_max_rise]
+                set register [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+                set leaf [[$register findITerm [get_name $clock_pin]] getNet]
+                lappend leaf_nets [net_name $leaf]
+                lappend parents [net_name [parent_net $leaf]]
+            }
+        }
+        if {![llength $arrivals]} {
+            error "the data of $name reaches no register"
+        }
+        dict set register_nets $name [list [lsort -unique [concat $leaf_nets $parents]] [lsort -unique $parents]]
+        set early [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 10}]]
+        if {![dict exists $level_aim $lane $level] || $early < [dict get $level_aim $lane $level]} {
+            dict set level_aim $lane $level $early
+        }
+    }
+    dict for {lane levels} $level_aim {
+        set aim 1e30
+        foreach level [lsort -integer -decreasing [dict keys $levels]] {
+            set aim [expr {min($aim, [dict get $levels $level])}]
+            dict set level_aim $lane $level $aim
+        }
+    }
+
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set loads 0
+        set driver ""
+        set places {}
+        foreach iterm [$net getITerms] {
+            lappend places [box_center [[$iterm getInst] getBBox]]
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$driver eq "" || $loads >= $clock_cluster_size} continue
+        set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set parent [parent_net $net]
+        lappend tree_nets [list $net [tree_root $net] $places [get_property $driver_pin arrival_max_rise] \
+            $loads [net_name $parent]]
+    }
+
+    # The wire to the pin slows the whole net, about half a picosecond a micron on a small driver.
+    set reach 120.0
+    dict for {name entry} $pins {
+        lassign $entry pin root
+        lassign [sram_role $name] lane level side
+        lassign [dict get $register_nets $name] near parents
+        set aim [dict get $level_aim $lane $level]
+        set bank_inst [$block findInst $name]
+        lassign [box_center [[$bank_inst findITerm A_CLK] getBBox]] pin_x pin_y
+        # Only cells on the pins' side of the bank count: a wire round the bank would be long.
+        set bank [$bank_inst getBBox]
+        set bank_y0 [expr {[$bank yMin] / double($dbu)}]
+        set bank_y1 [expr {[$bank yMax] / double($dbu)}]
+        set pins_below [expr {$pin_y - $bank_y0 < $bank_y1 - $pin_y}]
+        set best -1
+        set best_cost 1e30
+        set index 0
+        foreach candidate $tree_nets {
+            lassign $candidate net net_root places arrival loads parent
+            if {$net_root ne $root || $loads >= $clock_cluster_size} {
+                incr index
+                continue
+            }
+            set distance 1e30
+            foreach xy $places {
+                lassign $xy x y
+                if {$pins_below ? $y < $bank_y0 : $y > $bank_y1} {
+                    set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+                }
+            }
+            if {$distance < 1e29} {
+                set late [expr {$arrival + 0.0005 * $distance + $sram_clock_buffer_delay - $aim}]
+                # A late bank costs its registers setup, an early one only hold, which is repaired.
+                set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
+                # Two picoseconds a micron beyond the reach, so that a bank whose near nets are
+                # full still takes the nearest free one.
+                set cost [expr {$cost + 0.002 * max(0.0, $distance - $reach)}]
+                if {[$net getName] ni $near} {
+                    set cost [expr {$cost + ($parent in $parents ? 0.05 : 0.15)}]
+                }
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $index
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            error "no leaf of the tree from $root for $name"
+        }
+        lassign [lindex $tree_nets $best] net net_root places arrival loads
+        $pin connect $net
+        lset tree_nets $best 4 [expr {$loads + 1}]
+        if {[[$pin getMTerm] getName] eq "A_CLK"} {
+            set offset [expr {$pins_below ? -8.0 : 8.0}]
+            insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/A_CLK] \
+                -location [list $pin_x [expr {$pin_y + $offset}]] -buffer_name sram_clock -net_name sram_clock
+        }
+        puts [format "%s/A_CLK on %s: %.3f ns against %.3f%s" $name [$net getName] $arrival $aim \
+            [expr {[$net getName] in $near ? ", beside its registers" : ""}]]
+    }
+}

@@ -48,11 +48,19 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_max_skew 0.5
 set hold_margin 0.1
+# The SRAMs hang on the register tree after it is built (see cts.tcl), each through a buffer of
+# its own at the pin: at the end of a long branch the clock's slew reached 0.7 ns there, which
+# slowed the macro's clock-to-out by 0.2 ns.
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.12
 
 # ROUTING
-# Metal2 is the most crowded layer at the cells' pins and Metal5 is the only free layer over the
-# SRAM rows, so the lower layers give up more of their tracks to global routing.
+# Metal2 is the most crowded layer at the cells' pins, so it gives up most of its tracks to
+# global routing. Every bank's pins reach the spine along its channel on the horizontal layers,
+# Metal3 and Metal5 (the only free layer over the SRAM rows), so these keep more.
+# The clock stays on the layers that the tree is built for (Metal4 in cts.tcl). Let down to
+# Metal2, its routed latencies spread 0.3 ns wider than the tree had planned.
 set signal_layers {Metal1 Metal5}
-set clock_layers {Metal2 Metal5}
+set clock_layers {Metal4 Metal5}
 set free_layers {TopMetal2}
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1}
