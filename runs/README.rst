@@ -42,7 +42,7 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the plac
      - estimate only
      - not run
      - 2.50
-   * - Current flow, ``make global-route`` (``global-route.rst``)
+   * - First clock tree and global route (``global-route.rst``)
      - global route
      - -0.409
      - -1.37
@@ -50,6 +50,14 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the plac
      - 8,159
      - not run
      - 2.48 (placement WNS -0.001 ns)
+   * - SRAM clocks on the register tree, channel mouths cleared (``sram-clocks.rst``)
+     - global route
+     - -0.062
+     - -0.06
+     - +0.111
+     - 1,717
+     - not run
+     - 2.51 (placement WNS -0.672, reset recovery)
 
 Records
 -------
@@ -57,4 +65,5 @@ Records
 * ``outline.rst``: trial synthesis of both revisions and the derived outline.
 * ``placement.rst``: placed timing of every heap stage, before and after the heap fix.
 * ``global-route.rst``: clock tree and global route, the SRAM clock skew and the overflow.
+* ``sram-clocks.rst``: the SRAM clock pins on the register tree and the cleared channel mouths.
 * ``mutants.rst``: the mutation check, before and after the new bench cases.

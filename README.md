@@ -11,9 +11,9 @@ for randoms estimation in the same outline and pins.
 ![Placed layout](runs/layout.png)
 
 **Status: not signed off.** The design has been synthesised, placed, given a clock tree and
-globally routed at full size. Global routing still overflows and the level 9 to level 10 SRAM
-loops miss by 0.41 ns from clock skew, so detailed routing, GDS and a whole sign-off run are still
-to come. The RTL is not frozen. Open items are listed in `signoff/pending`.
+globally routed at full size. Global routing still overflows (1,717 gcell edges) and setup misses
+by 0.062 ns on SRAM address paths, so detailed routing, GDS and a whole sign-off run are still to
+come. The RTL is not frozen. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,17 +22,17 @@ from the runs named; `runs/` has the records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | -0.001 ns placed (ideal clocks); -0.409 ns, TNS -1.37 ns after clock tree and global route (SRAM clock skew) | `make global-route`, commit d0a4eca |
-| clk_core hold | >= 0 at slow and fast, 50 ps uncertainty | +0.114 ns at slow after global route; fast corner not yet timed | `make global-route`, commit d0a4eca |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | -0.062 ns, TNS -0.06 ns after clock tree and global route (bank-to-bank SRAM address paths); placed with ideal clocks -0.672 ns on reset recovery, heap stages at -0.039 ns or better | `make global-route`, commit e55ed9b |
+| clk_core hold | >= 0 at slow and fast, 50 ps uncertainty | +0.111 ns at slow after global route; fast corner not yet timed | `make global-route`, commit e55ed9b |
 | clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes constrained; early sign-off passes sdc, constrained and exceptions | `signoff run --early`, commit 523543e |
-| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; not reported on their own yet | `make global-route`, commit d0a4eca |
+| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; not reported on their own yet | `make global-route`, commit e55ed9b |
 | throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, commit 715194b |
 | window close to event | <= 6 cycles | 4 cycles; later events dropped and counted; RTL assertion | bench `window_cases`, `event_queue`, commit 715194b |
 | outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.4 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` |
 | utilization | final 64%, base about 59% | final 64.0%, base 49.6% (the final revision adds 28.9%, not 8%) | trial synthesis, `runs/outline.rst` |
-| size | about 100,000 placed cells, 24 SRAMs | 141,303 placed instances (117,159 synthesised), 24 SRAMs | `make place`, commit d0a4eca |
-| routing layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the floorplan check | `make check-floorplan`, commit d0a4eca |
-| routing | no overflow, no DRC | 8,159 gcell edges over capacity; detailed routing not started | `make global-route`, commit d0a4eca |
+| size | about 100,000 placed cells, 24 SRAMs | 144,260 placed cells (117,159 synthesised), 24 SRAMs | `make place`, commit e55ed9b |
+| routing layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the floorplan check | `make check-floorplan`, commit e55ed9b |
+| routing | no overflow, no DRC | 1,717 gcell edges over capacity (8,159 before the SRAM clock and channel changes); detailed routing not started | `make global-route`, commit e55ed9b |
 | static IR drop | <= 3% per rail | not measured yet | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | `signoff run --only bench,mutants`, commit 715194b |
 | sign-off | SIGNOFF PASS | no whole run yet (no routed database) | |
