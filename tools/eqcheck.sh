@@ -11,8 +11,8 @@ rtl_files=("$@")
 
 # The folder is emptied first, so anything but one of the check's own is refused.
 case $work in
-    */eqcheck*) ;;
-    *) echo "eqcheck.sh: $work is not an eqcheck folder" >&2; exit 1 ;;
+    */equivalence*|*/eqcheck*) ;;
+    *) echo "eqcheck.sh: $work is not an equivalence folder" >&2; exit 1 ;;
 esac
 rm -rf "$work"
 mkdir -p "$work/out"
