@@ -90,11 +90,11 @@ EQUIVALENCE_CLOCKS := clk_core
 EQUIVALENCE_HELD := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).odb flow/netlist.tcl
 	STAGE=$(EQUIVALENCE_STAGE) BUILD_DIR=$(BUILD) $(call pnr,flow/netlist.tcl) > $(@D)/netlist_log.txt 2>&1 \
 	  || { tail -30 $(@D)/netlist_log.txt; false; }
 
-eqcheck: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
-	$(call prove,$(BUILD)/eqcheck,$<,$(BUILD)/synth/stages,$(RTL_FILES))
+equivalence: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
+	$(call prove,$(BUILD)/equivalence,$<,$(BUILD)/synth/stages,$(RTL_FILES))

@@ -44,7 +44,7 @@ from the runs named; `runs/` has the records.
 | `make test` | the model tests, the unit benches, the top-level testbench and the four-state reset check in the simulator |
 | `make synth` ... `make global-route` | the flow at full size, stage by stage, under `build/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eqcheck` | proves the netlist of the last flow stage (global route) equal to the RTL |
+| `make equivalence` | proves the netlist of the last flow stage (global route) equal to the RTL |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `signoff run signoff/budgie_cp.toml` | sign-off, the project's required tool |
 
