@@ -24,7 +24,7 @@ from the runs named; `runs/` has the records.
 |---|---|---|---|
 | clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | -0.062 ns, TNS -0.06 ns after clock tree and global route (bank-to-bank SRAM address paths); placed with ideal clocks -0.672 ns on reset recovery, heap stages at -0.039 ns or better | `make global-route`, commit e55ed9b |
 | clk_core hold | >= 0 at slow and fast, 50 ps uncertainty | +0.111 ns at slow after global route; fast corner not yet timed | `make global-route`, commit e55ed9b |
-| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes constrained; early sign-off passes sdc, constrained and exceptions | `signoff run --early`, commit 523543e |
+| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes constrained; early sign-off of the placed DEF passes sdc, constrained and exceptions | `signoff run --early`, commit e55ed9b |
 | port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; not reported on their own yet | `make global-route`, commit e55ed9b |
 | throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, commit 715194b |
 | window close to event | <= 6 cycles | 4 cycles; later events dropped and counted; RTL assertion | bench `window_cases`, `event_queue`, commit 715194b |
@@ -36,6 +36,12 @@ from the runs named; `runs/` has the records.
 | static IR drop | <= 3% per rail | not measured yet | |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | `signoff run --only bench,mutants`, commit 715194b |
 | sign-off | SIGNOFF PASS | no whole run yet (no routed database) | |
+
+The sizing parameter `LANES` is 2. The block is then about 44% above the planned 100,000 placed
+cells (117,159 synthesised, 144,260 placed). One lane would come nearer in count, but it halves
+the throughput to 500 singles per kcycle, below the 1,000 that the specification asks for, and
+leaves 12 of the 24 SRAMs, so the design keeps two lanes. `LANES = 1` passes the unit benches but
+has not been synthesised.
 
 ## Using the repository
 
