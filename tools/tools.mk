@@ -7,6 +7,8 @@ pnr = laypnr -threads $(THREADS) -no_splash -exit $(1)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 
 SIMULATE := poppy
+# Gate-level runs take the cell models without their specify blocks (zero delay).
+GATE_SIMULATION_OPTIONS := +nospecify
 EQUIVALENCE := eqcheck
 
 # $(call simulate,FILE_LIST,TOP,ARGUMENTS): a four-state run; the seed also comes from +seed=N.
