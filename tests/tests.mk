@@ -46,3 +46,6 @@ reset-xcheck:
 	@if $(call simulate,tests/reset/reset_xcheck.f,reset_xcheck_tb,+seed=1) > $(BUILD)/tests/reset_xcheck.log 2>&1 \
 	  && tail -1 $(BUILD)/tests/reset_xcheck.log | grep -qx "BENCH PASS"; then echo "pass reset_xcheck"; \
 	  else tail -20 $(BUILD)/tests/reset_xcheck.log; echo "FAIL reset_xcheck"; exit 1; fi
+
+include tests/scan/scan.mk
+include tests/layout/layout.mk
