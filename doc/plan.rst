@@ -478,8 +478,8 @@ run bit. Loading TIME_BASE sets the time-valid flag.
      - Entered
      - Behaviour
    * - STOPPED
-     - After a core reset, when run is cleared, or after FLUSH or INIT when
-       run is clear
+     - After a core reset, when run is cleared, or after INIT when run is
+       clear
      - No slots, ``sl_ready`` low, nothing emitted. Contents are kept and the
        window keeps its entries.
    * - FLUSH
@@ -489,7 +489,7 @@ run bit. Loading TIME_BASE sets the time-valid flag.
        those in the heaps included, are added to FLUSHED. The last emitted
        keys and the window time become invalid.
    * - INIT
-     - When run and time-valid are set and the lanes are not initialised
+     - After every FLUSH, whether run is set or not
      - The heaps write EMPTY into all words (512 cycles). Goes on to RUNNING
        if run is still set, otherwise to STOPPED with the lanes initialised.
    * - RUNNING

@@ -9,6 +9,7 @@ module budgie_cp_tb;
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
+  logic test_mode = 1'b0;
   longint cycle = 0;
 
   initial begin
@@ -54,7 +55,7 @@ module budgie_cp_tb;
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .rst_cfg_n(rst_cfg_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(16'h0),
     .scan_out(scan_out),
@@ -89,6 +90,9 @@ module budgie_cp_tb;
   random_source stimulus;
   int error_count = 0;
   int revision = 0;
+  int latency_bound = 6;
+  int latency_max = -1;
+  int latency_events = 0;
   longint watchdog_limit = 60000;
   longint time_offset = 0;
   int lag_value = LAG_RESET;
@@ -784,6 +788,111 @@ module budgie_cp_tb;
     fail($sformatf("expected event never seen: %s", describe_event(expected)));
   endtask
 
+  // WINDOW TO PORT LATENCY
+  // The close is not visible at the ports, so each event is bounded from the one that opened its port burst,
+  // which waited for nothing and is taken at the planned latency. Closes n singles apart in the key stream are
+  // at least n cycles apart, because the merge passes one single per cycle at most.
+  localparam int PLANNED_LATENCY = 4;
+
+  task automatic measure_latency(window_model model, logic [127:0] seen[$], longint seen_at[$], int matched_seen[$]);
+    int stream_index [logic [59:0]];
+    int close_position[$];
+    longint port_cycle[$];
+    longint bound[$];
+    int burst_start;
+    int largest;
+
+    foreach (model.stream[n]) begin
+      stream_index[model.stream[n]] = n;
+    end
+
+    // First single past the later member's window
+    foreach (matched_seen[m]) begin
+      logic [127:0] value;
+      int later;
+      int position;
+      longint width;
+      value = seen[matched_seen[m]];
+      if (!stream_index.exists(value[59:0]) || !stream_index.exists(value[119:60])) begin
+        fail($sformatf("event member not in the accepted stream: %s", describe_event(value)));
+        return;
+      end
+      later = stream_index[value[59:0]];
+      if (stream_index[value[119:60]] > later) begin
+        later = stream_index[value[119:60]];
+      end
+      width = longint'(model.epoch_settings[model.stream_epoch[later]].window);
+      position = later + 1;
+      while (position < model.stream.size()
+             && key_distance(single_key(model.stream[position]), single_key(model.stream[later])) <= width) begin
+        position++;
+      end
+      close_position.push_back(position);
+      port_cycle.push_back(seen_at[matched_seen[m]]);
+    end
+
+    // Bounds per port burst
+    burst_start = 0;
+    largest = -1;
+    for (int e = 0; e < port_cycle.size(); e++) begin
+      longint best;
+      bit anchored;
+      if (e == 0 || port_cycle[e] != port_cycle[e - 1] + 1) begin
+        burst_start = e;
+        bound.push_back(longint'(PLANNED_LATENCY));
+      end else begin
+        best = 0;
+        anchored = 1'b0;
+        for (int f = burst_start; f < e; f++) begin
+          longint candidate;
+          if (close_position[f] <= close_position[e]) begin
+            candidate = bound[f] + (port_cycle[e] - port_cycle[f]) - longint'(close_position[e] - close_position[f]);
+            if (!anchored || candidate < best) begin
+              best = candidate;
+            end
+            anchored = 1'b1;
+          end
+        end
+        // Out of close order, which the order check reports
+        if (!anchored) begin
+          best = bound[e - 1] + 1;
+        end
+        bound.push_back(best);
+      end
+
+      // A bound below the planned latency shows that the burst began later than assumed, so it is raised
+      if (e + 1 == port_cycle.size() || port_cycle[e + 1] != port_cycle[e] + 1) begin
+        longint lowest;
+        lowest = bound[burst_start];
+        for (int f = burst_start; f <= e; f++) begin
+          if (bound[f] < lowest) begin
+            lowest = bound[f];
+          end
+        end
+        for (int f = burst_start; f <= e; f++) begin
+          if (lowest < PLANNED_LATENCY) begin
+            bound[f] += longint'(PLANNED_LATENCY) - lowest;
+          end
+          if (bound[f] > longint'(largest)) begin
+            largest = int'(bound[f]);
+          end
+          if (bound[f] > longint'(latency_bound)) begin
+            fail($sformatf("event on the port %0d cycles after its close, above the bound of %0d: %s", bound[f],
+                           latency_bound, describe_event(seen[matched_seen[f]])));
+          end
+        end
+      end
+    end
+
+    latency_events += port_cycle.size();
+    if (largest > latency_max) begin
+      latency_max = largest;
+    end
+    if (port_cycle.size() != 0) begin
+      $display("window to port latency: %0d events, largest %0d cycles", port_cycle.size(), largest);
+    end
+  endtask
+
   // SEGMENT CHECK
   int missing_index[$];
   logic [127:0] segment_expected[$];
@@ -800,6 +909,7 @@ module budgie_cp_tb;
     int position;
     int matched;
     int missing;
+    int matched_seen[$];
     model = new();
     total = 0;
     late[0] = 0;
@@ -853,6 +963,7 @@ module budgie_cp_tb;
         for (int j = position; j < found; j++) begin
           missing_index.push_back(j);
         end
+        matched_seen.push_back(i);
         matched++;
         position = found + 1;
       end
@@ -867,6 +978,7 @@ module budgie_cp_tb;
     if (model.open_at_epoch_change != 0) begin
       fail("window entries were open where the settings change; the stimulus gap is too short");
     end
+    measure_latency(model, seen, seen_at, matched_seen);
     if (mode == CHECK_PREFIX) begin
       return;
     end
@@ -917,6 +1029,9 @@ module budgie_cp_tb;
   endtask
 
   task automatic finish_run();
+    if (latency_events != 0) begin
+      $display("FIGURE window_port_latency_max %0d", latency_max);
+    end
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1285,6 +1400,9 @@ module budgie_cp_tb;
     int edges;
     int stalled_edges;
     bit accepted;
+    logic [1:0] write_response;
+    int write_edge;
+    int release_edges [2];
     settings = make_settings(300, 30, 990, 9, 3);
     power_on();
     for (int offset = 0; offset < 5; offset++) begin
@@ -1340,6 +1458,51 @@ module budgie_cp_tb;
       read_expect(ADDR_CTRL, 32'h0);
     end
     lag_value = LAG_RESET;
+
+    // Test mode bypasses the reset synchronisers, so a read offered at the release is taken sooner
+    for (int pass = 0; pass < 2; pass++) begin
+      settle();
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      segment++;
+      event_segment++;
+      repeat (4) @(posedge clk_core);
+      test_mode = pass == 1;
+      repeat (8) @(posedge clk_core);
+      settle();
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      axi_transfer(1'b0, 8'h0, 32'h0, 4'h0, 1'b1, ADDR_WINDOW, write_response, data, response, write_edge,
+                   release_edges[pass]);
+      if (response !== RESP_OKAY || data !== {20'b0, DEFAULT_SETTINGS.window}) begin
+        fail($sformatf("WINDOW read at the release %s test mode: response %b data %h", pass == 1 ? "in" : "out of",
+                       response, data));
+      end
+      if (pass == 1) begin
+        read_expect(ADDR_CTRL, 32'h0);
+        read_expect(ADDR_LAG, 32'(LAG_RESET));
+      end
+    end
+    $display("read at the reset release taken after %0d clk_cfg cycles, %0d in test mode", release_edges[0],
+             release_edges[1]);
+    if (release_edges[1] >= release_edges[0]) begin
+      fail("test mode did not shorten the reset release, so the synchronisers were not bypassed");
+    end
+
+    // Leave test mode under reset
+    settle();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    segment++;
+    event_segment++;
+    repeat (4) @(posedge clk_core);
+    test_mode = 1'b0;
+    repeat (8) @(posedge clk_core);
+    settle();
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (6) @(posedge clk_cfg_out);
+    wait_core_ready();
 
     // Traffic after the last reset
     epoch_settings = '{DEFAULT_SETTINGS};
@@ -1832,6 +1995,7 @@ module budgie_cp_tb;
     logic [1:0] write_response;
     logic [31:0] value;
     longint first_cycle;
+    longint run_request_cycle;
     longint elapsed;
     longint difference;
     longint paused_total;
@@ -1839,6 +2003,7 @@ module budgie_cp_tb;
     int write_edge;
     int read_edge;
     int edges;
+    int polls;
     settings_t settings;
     logic [7:0] unmapped [6];
     power_on();
@@ -2021,7 +2186,23 @@ module budgie_cp_tb;
       fail($sformatf("TIME_BASE advanced %0d in %0d cycles", longint'(second_time) - longint'(first_time),
                      elapsed));
     end
+
+    // An initialisation that ends with run clear leaves the block stopped with the lanes initialised, so
+    // setting run starts the lanes without a second one
+    polls = 0;
+    do begin
+      read_value(ADDR_CTRL, data);
+      polls++;
+    end while ((data & CTRL_INITIALISING) != 0 && polls < 400);
+    if (data !== CTRL_TIME_VALID) begin
+      fail($sformatf("CTRL %h once the initialisation with run clear ended, expected time_valid alone", data));
+    end
+    run_request_cycle = cycle;
     start_lanes();
+    if (running_cycle - run_request_cycle > longint'(READY_MARGIN)) begin
+      fail($sformatf("lanes ran %0d cycles after run was set on initialised lanes",
+                     running_cycle - run_request_cycle));
+    end
     set_links(16'hFFFF, 0, 40);
     wait_cycles(800);
 
@@ -2223,6 +2404,9 @@ module budgie_cp_tb;
       seed = 1;
     end
     axi_trace = $test$plusargs("axi_trace");
+    if (!$value$plusargs("latency_bound=%d", latency_bound)) begin
+      latency_bound = 6;
+    end
     stimulus = new(longint'(seed));
     case (test_name)
       "workload": run_workload();
