@@ -1,7 +1,34 @@
 TOP := budgie_cp
 BUILD := build
 THREADS := 8
+PYTHON_EXE ?= python3
 .DEFAULT_GOAL := test
+
+# RTL AND REVISIONS
+RTL_FILES := rtl/budgie_pkg.sv $(filter-out rtl/budgie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The final revision is the base RTL with eco/final/final.patch and the modules of eco/final/rtl,
+# built in a copy under its own build folder; the base RTL and scripts stay as they are.
+REVISION := base
+ifeq ($(REVISION),final)
+BASE_RTL_FILES := $(RTL_FILES)
+BUILD := build/final_revision
+SOURCE := $(BUILD)/source
+RTL_FILES := $(SOURCE)/rtl/budgie_pkg.sv $(sort $(addprefix $(SOURCE)/,$(filter-out rtl/budgie_pkg.sv,$(BASE_RTL_FILES))) \
+  $(addprefix $(SOURCE)/rtl/,$(notdir $(wildcard eco/final/rtl/*.sv))))
+
+$(SOURCE)/patched: $(BASE_RTL_FILES) $(wildcard tests/unit/*) eco/final/final.patch $(wildcard eco/final/rtl/*.sv)
+	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
+	cp -r rtl tests $(SOURCE)/
+	patch -s -p1 -d $(SOURCE) < eco/final/final.patch
+	cp eco/final/rtl/*.sv $(SOURCE)/rtl/
+	touch $@
+
+$(RTL_FILES): $(SOURCE)/patched ;
+endif
+
+# The stage whose netlist the equivalence check and the scan shift simulation read.
+EQUIVALENCE_STAGE := finish
 
 include tools/tools.mk
 include model/model.mk
@@ -11,7 +38,6 @@ include tests/tests.mk
 # Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.
 # A stage's inputs.sha256 is rewritten only when the content of its inputs changes, so a stage
 # is redone after a real change and never after a touch or a fresh checkout alone.
-RTL_FILES := rtl/budgie_pkg.sv $(filter-out rtl/budgie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LAYOUT_SETTINGS := flow/settings.tcl flow/open.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan scan power place cts global_route route eco finish
 
@@ -77,15 +103,35 @@ $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(TOP).odb): $(BUILD)/%/$(TOP
 	$(call logged,BUILD_DIR=$(BUILD) $(call pnr,flow/$*.tcl))
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+$(BUILD)/finish/$(TOP).def: $(BUILD)/finish/$(TOP).odb
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts by KLayout.
+.PHONY: gds picture
+gds: $(BUILD)/finish/$(TOP).gds
+
+$(BUILD)/finish/$(TOP).gds: $(BUILD)/finish/$(TOP).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(@D)/gds_log.txt 2>&1 || { tail -20 $(@D)/gds_log.txt; false; }
+
+# FEED POINTS
+# signoff/budgie_cp.sources.toml is generated from the routed grid and committed; both revisions
+# share the grid, so only the base writes it.
+.PHONY: feed-points
+feed-points: $(BUILD)/finish/$(TOP).def flow/feed_points.py
+	python3 flow/feed_points.py $< signoff/budgie_cp.sources.toml
+
+# LAYOUT PICTURE
+PICTURE_DEF := $(BUILD)/finish/$(TOP).def
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(dir $<)layout.png openroad -no_splash -exit flow/picture.tcl
 
 check-floorplan: $(BUILD)/place/$(TOP).def
 	DEF=$< BUILD_DIR=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl
 
 # EQUIVALENCE
-# The netlist of the last stage that CI runs (global route) is proved against the RTL in function mode. clk_cfg
+# The routed netlist after the ECO stage is proved against the RTL in function mode. clk_cfg
 # is gated from clk_core inside the block, so clk_core is the only clock port. The chains end on
 # scan_out, which the RTL ties low, so that port is left out on both sides.
-EQUIVALENCE_STAGE := global_route
 EQUIVALENCE_CLOCKS := clk_core
 EQUIVALENCE_HELD := scan_en=0 test_mode=0
 EQUIVALENCE_REMOVED_PORTS := scan_out

@@ -120,7 +120,7 @@ proc scan_area {members} {
     expr {[group_area $members] + $registers * $extra}
 }
 set skid_density 0.65
-set band_density 0.72
+set band_density 0.74
 
 set skid_groups {}
 set skid_area 0.0
@@ -129,7 +129,9 @@ for {set sector 0} {$sector < 16} {incr sector} {
     lappend skid_groups $members
     set skid_area [expr {max($skid_area, [scan_area $members])}]
 }
-set band_group [claim_group {^u_(merge|window|event_out|cfg_regs|core_regs|time_base)\.}]
+# The final revision's delayed window (u_window.u_delayed) stays out of the band: it is placed
+# wherever there is room, since the band is sized for the base.
+set band_group [claim_group {^(u_(merge|event_out|cfg_regs|core_regs|time_base)|u_window(?!\.u_delayed\.))\.}]
 set band_area [scan_area $band_group]
 puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_area $band_area [llength $band_group]]
 
@@ -231,11 +233,12 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 40.0
 
 # CHANNEL MOUTHS
 # Every bank's pins reach the spine through the mouth of its channel, and logic placed there takes
-# the tracks those wires need. The placer keeps the mouths and the spine's edges beside them clear:
-# under a density limit of 40% it left them almost empty.
-set mouth_depth 100.0
+# the tracks those wires need. The placer keeps the mouths and the spine's edges beside them nearly
+# clear. At 100 um and 40% about 300 gcell edges still overflowed by a track, inside the mouths and
+# at their outer edge, where the cells packed behind the blockage meet the wires.
+set mouth_depth 160.0
 set spine_edge 40.0
-set mouth_density 40
+set mouth_density 25
 foreach level {5 7 9} {
     set near [expr {[dict get $row_offset $level] + [dict get $bank_height $level]}]
     set far [dict get $row_offset [expr {$level + 1}]]

@@ -7,7 +7,9 @@ apply_routing_settings
 
 # GLOBAL ROUTE
 set reports $build_dir/global_route
-global_route -congestion_report_file $reports/congestion.rpt
+# A congested route still ends, so that its overflow can be read and the next stages can show
+# where detailed routing fails; CI gates the overflow.
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # SRAM CLOCK PINS
@@ -25,6 +27,7 @@ check_placement
 # REPORTS
 report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/hold_fast.rpt
 report_worst_slack -max -digits 3 > $reports/summary.rpt
 report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_tns >> $reports/summary.rpt

@@ -1,8 +1,12 @@
 source flow/settings.tcl
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach sram $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+define_corners {*}[dict keys $timing_corners]
+dict for {name views} $timing_corners {
+    lassign $views cell_view sram_view
+    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    foreach sram $sram_masters {
+        read_liberty -corner $name $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+    }
 }
 read_db $build_dir/$stage_input/$top.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

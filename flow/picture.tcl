@@ -7,4 +7,6 @@ foreach sram {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_
     read_lef $lef_dir/$sram.lef
 }
 read_def $::env(DEF)
-save_image -resolution 4.0 $::env(IMAGE)
+# Supply straps and fill would hide the cells.
+save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/Fill\ cell false} $::env(IMAGE)

@@ -27,7 +27,9 @@ add_pdn_connect -grid core -layers [list Metal1 $supply_pin_layer]
 # The grid's halo is kept inside the rows' keep-out, so the rails at its edge still get vias up.
 define_pdn_grid -name srams -macro -cells [join $sram_masters |] -grid_over_boundary \
     -halo [lmap halo $macro_halo { expr {$halo / 2.0} }]
-add_pdn_stripe -grid srams -layer $macro_strap_layer -width 2.2 -pitch 12.6 -spacing 4.1 -offset 3.0
+# One pair of straps each 25.2 um: the banks' signal wires to the spine run over the banks on this
+# layer too, and at a 12.6 um pitch the straps took two thirds of its tracks there.
+add_pdn_stripe -grid srams -layer $macro_strap_layer -width 2.2 -pitch 25.2 -spacing 4.1 -offset 3.0
 add_pdn_connect -grid srams -layers [list Metal4 $macro_strap_layer]
 add_pdn_connect -grid srams -layers [list $macro_strap_layer $supply_pin_layer]
 

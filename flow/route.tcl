@@ -2,19 +2,35 @@ set stage_input global_route
 set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
-
-apply_routing_settings
-global_route
-
-# DETAILED ROUTE
 set reports $build_dir/route
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1]
 
 # FILL
-# Decap cells are left out: beside the rails they break the kit's Metal1 spacing rule M1.b.
+# Fill cells go in ahead of the wires, so that the router sees them. Decap cells are left out:
+# beside the rails they break the kit's Metal1 spacing rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# GLOBAL ROUTE
+apply_routing_settings
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE
+# A clean route of this block takes a few minutes; the limit ends a congested one with its
+# violations left, for the checks to list.
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -droute_time_limit 2400
+
 write_db $build_dir/route/$top.odb
+write_def $build_dir/route/$top.def
+
+# REPORTS
+# Extraction drops the router's patches from the session, so the results are written first.
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/hold_fast.rpt
+report_worst_slack -max -digits 3 > $reports/summary.rpt
+report_worst_slack -min -digits 3 >> $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+check_antennas -report_file $reports/antenna.rpt

@@ -7,7 +7,13 @@ set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist}
+# Setup is repaired at the slow corner and hold at both; the fast SRAM views are characterised at
+# -55 C, the cells' at -40 C.
 set corner slow_1p08V_125C
+set timing_corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
 
 # FLOORPLAN
 set site CoreSite
@@ -57,10 +63,11 @@ set sram_clock_buffer_delay 0.12
 # ROUTING
 # Metal2 is the most crowded layer at the cells' pins, so it gives up most of its tracks to
 # global routing. Every bank's pins reach the spine along its channel on the horizontal layers,
-# Metal3 and Metal5 (the only free layer over the SRAM rows), so these keep more.
+# Metal3 and Metal5 (the only free layer over the SRAM rows), which keep nearly all of theirs:
+# at 0.2 and 0.1 the channel mouths overflowed by up to 9 tracks an edge.
 # The clock stays on the layers that the tree is built for (Metal4 in cts.tcl). Let down to
 # Metal2, its routed latencies spread 0.3 ns wider than the tree had planned.
 set signal_layers {Metal1 Metal5}
 set clock_layers {Metal4 Metal5}
 set free_layers {TopMetal2}
-set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1}
+set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.0}
