@@ -1,10 +1,10 @@
-include = "signoff/budgie_cp.limits.toml"
+include = ["signoff/budgie_cp.limits.toml", "signoff/budgie_cp.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/budgie_cp.v"
-def = "build/final/budgie_cp.def"
-gds = "build/final/budgie_cp.gds"
+def = "build/finish/budgie_cp.def"
+gds = "build/finish/budgie_cp.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -57,3 +57,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both reset ports are asynchronous and reach the logic only through their reset synchronisers"
+
+# DECKS
+# The extra rules take over an hour on this die; a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
