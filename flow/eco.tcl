@@ -15,10 +15,10 @@ report_tns >> $reports/before.rpt
 # REPAIR ROUNDS
 # Each round repairs on freshly extracted wires, routes the changes and is undone if it loses.
 # Fill cells come out first so that new and resized cells find room. Sign-off extracts at maximum
-# RC, so setup keeps a margin here.
+# and minimum RC (nominal and 12% either side), so setup, hold, slew and load keep margins here.
 remove_fillers
-repair_routed_timing -rounds 6 -setup_margin 0.1 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -rounds 6 -setup_margin 0.1 -hold_margin 0.08 \
+    -extract_args [list -ext_model_file $rules] -design_args [list -slew_margin 10 -cap_margin 10] \
     -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
         -droute_time_limit 1800]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,6 +12,13 @@ source flow/stitch.tcl
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# PORT BUFFERS
+# Every port meets a buffer of its own, which sign-off asks for. test_mode is held by case analysis
+# in the flow, so buffer_ports passes it by.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_name [get_nets -of_objects [get_ports test_mode]]] -buffer_cell sg13g2_buf_2 \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
