@@ -1,17 +1,21 @@
 # CLOCKS
 create_clock -name clk_shift -period 40.0 [get_ports clk_core]
 
-# The cfg gate is held open by scan_en in shift, so the forwarded port carries clk_shift.
-create_generated_clock -name clk_shift_out -source [get_ports clk_core] -master_clock clk_shift \
+# The cfg gate is held open by scan_en in shift, so the cfg registers and the forwarded port
+# carry clk_shift.
+set cfg_gate_output [get_pins u_cfg_clock_gate.u_cell/GCLK]
+create_generated_clock -name clk_shift_cfg -source [get_ports clk_core] -master_clock clk_shift \
+    -divide_by 1 $cfg_gate_output
+create_generated_clock -name clk_shift_out -source $cfg_gate_output -master_clock clk_shift_cfg \
     -divide_by 1 [get_ports clk_cfg_out]
 
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift: every flop takes SCD, every clock gate is open through SCE, and test_mode takes the reset
-# synchronisers out of the reset paths.
+# Shift: every flop takes SCD and every clock gate is open through SCE.
 set_case_analysis 1 [get_ports scan_en]
+# test_mode takes the reset synchronisers out of the reset paths.
 set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both reset ports inactive while it shifts.
@@ -38,11 +42,21 @@ set_output_delay {*}$shift_edge -min 0.0 [get_ports {scan_out[*]}]
 # FUNCTION PORTS
 # The tester holds the function inputs and ignores the function outputs while it shifts. They get
 # the scan ports' budget so that no port is left untimed.
-set held_inputs [get_ports {sl_valid[*] sl_data[*] s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*]
-    s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set ignored_outputs [get_ports {sl_ready[*] ev_valid ev_data[*] s_axi_awready s_axi_wready
-    s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+# As in function mode, the AXI ports count from the cfg registers' clock, which arrives about
+# 0.4 ns before the core registers' mean.
+set held_inputs [get_ports {sl_valid[*] sl_data[*]}]
+set ignored_outputs [get_ports {sl_ready[*] ev_valid ev_data[*]}]
 set_input_delay {*}$shift_edge -max 10.0 $held_inputs
 set_input_delay {*}$shift_edge -min 0.0 $held_inputs
 set_output_delay {*}$shift_edge -max 10.0 $ignored_outputs
 set_output_delay {*}$shift_edge -min 0.0 $ignored_outputs
+
+set cfg_edge [at_mean_arrival clk_shift_cfg]
+set held_axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+    s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set ignored_axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$cfg_edge -max 10.0 $held_axi_inputs
+set_input_delay {*}$cfg_edge -min 0.0 $held_axi_inputs
+set_output_delay {*}$cfg_edge -max 10.0 $ignored_axi_outputs
+set_output_delay {*}$cfg_edge -min 0.0 $ignored_axi_outputs

@@ -52,6 +52,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# REGISTER NAMES
+# The heap lanes' pipeline flags are unpacked arrays numbered from 1 (flight_q [1:LATE], write_q
+# [1:DEPTH]). Synthesis keeps the declared index and the RTL check's reader counts from 0, so it
+# pairs no register of these arrays, nor the logic behind them; the equivalence check (make
+# equivalence) proves the routed netlist equal to the RTL.
+[[retimed]]
+registers = ["g_lane[*].u_heap.flight_q*", "g_lane[*].u_heap.write_q*", "g_lane[*].u_heap.level_write*"]
+reason = "synthesis names the elements of the 1-based arrays flight_q and write_q by their declared index, which the RTL check's reader counts from 0; make equivalence proves the routed netlist equal to the RTL"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the interface specification (AXI4-Lite slave) ignores address bits 1:0; every register is a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field of the register map reaches bits 31:26, and the interface specification (Registers) ignores writes to unlisted bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
