@@ -19,9 +19,12 @@ def figures(stage_dir):
     if stage_dir.name == "global_route":
         if not log.exists():
             raise SystemExit(f"check_stage: {log} is missing")
-        # The router's congestion warning names the edges over capacity; no warning means none.
-        match = re.search(r"GRT-9016\] (\d+) gcell edges exceed", log.read_text())
-        found["overflow"] = int(match[1]) if match else 0
+        # The router's warnings name the edges over their adjusted capacity (GRT-9016) and those with
+        # more wires than free tracks (GRT-9014, also after an incremental route); the last one
+        # stands, and no warning means none.
+        counts = re.findall(r"(?:GRT-9016\] (\d+) gcell edges exceed|GRT-9014\] (\d+) gcell edges have more wires)",
+                            log.read_text())
+        found["overflow"] = int(next(value for value in counts[-1] if value)) if counts else 0
     return found
 
 
