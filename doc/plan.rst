@@ -981,7 +981,7 @@ feed points, which the analysis treats as ideal sources, and the drop of the
 chip's TopMetal2 grid up to those points belongs to the share of the chip. The
 block is one flat level, so its share is not divided further.
 
-.. list-table:: IR drop (pending: power grid run with the workload activity)
+.. list-table:: IR drop (sign-off's static analysis of the routed base, workload activity, typical corner)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -990,10 +990,10 @@ block is one flat level, so its share is not divided further.
      - Worst static drop
    * - VDD
      - 3%
-     - pending
+     - 0.35% (4.1 mV)
    * - VSS
      - 3%
-     - pending
+     - 0.22% (2.6 mV)
 
 Final revision
 ==============
@@ -1029,7 +1029,9 @@ We read the LEF of the kit for the macro sizes and its slow Liberty for the
 SRAM clock-to-out and setup figures, and checked the read loop budget against
 those tables. The merge FIFO table comes from the reference model's sizing run,
 the outline and height tables from the trial synthesis of both revisions and
-the floorplan as built. The IR drop table is still pending, because no power
-grid analysis with the workload activity has run. The channel width is an
-estimate that global routing has not confirmed yet (its first run overflows in
-the spine).
+the floorplan as built. The IR drop table comes from sign-off's analysis of
+the routed base, fed at the 870 points of each net where the chip's TopMetal2
+straps cross ours. The channels (117 um) carry the banks' wires, but detailed
+routing takes about 1,500 nets round them, so the base misses setup by about
+1.9 ns; the final revision does not fit the floorplan. Both are open in the
+sign-off list of open items.

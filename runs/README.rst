@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow or of a sign-off check that decided something. Figures are at the
 slow corner (1.08 V, 125 C) with 5% derates and 240 ps setup uncertainty. Before the clock tree
-the clocks are ideal. The layout picture (``layout.png``) is drawn from the placed DEF by
-``flow/picture.tcl``.
+the clocks are ideal. The layout picture (``layout.png``) is drawn from the routed DEF of the base by
+``flow/picture.tcl`` (``make picture``), without supply straps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +59,31 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the plac
      - not run
      - 2.51 (placement WNS -0.672, reset recovery)
 
+   * - First full pass, base, first build (``first-pass.rst``)
+     - GDS, whole sign-off
+     - -1.948 (flow), -2.196 (sign-off)
+     - -52.73 (flow)
+     - +0.051 (flow), -0.113 (sign-off, shift outputs)
+     - 0 short of tracks before routing
+     - 0
+     - 2.60
+   * - First full pass, base, second build (``first-pass.rst``)
+     - GDS, whole sign-off
+     - -1.625 (flow), -1.908 (sign-off)
+     - -60.77 (flow)
+     - +0.066 (flow), +0.036 (sign-off)
+     - 21 short of free tracks after the SRAM clock reroute
+     - 0
+     - 2.60
+   * - First full pass, final revision (``first-pass.rst``)
+     - GDS, whole sign-off
+     - -5.702 (flow)
+     - -487.6 (flow)
+     - -0.614 (flow)
+     - 2,089 nets over 1,841 tracks into lane 1
+     - 6,877 after routing, 210 at the finish check
+     - 3.30
+
 Records
 -------
 
@@ -67,3 +92,5 @@ Records
 * ``global-route.rst``: clock tree and global route, the SRAM clock skew and the overflow.
 * ``sram-clocks.rst``: the SRAM clock pins on the register tree and the cleared channel mouths.
 * ``mutants.rst``: the mutation check, before and after the new bench cases.
+* ``first-pass.rst``: both revisions to GDS and whole sign-off runs, the detours along the bank
+  channels, and the final revision's overflow.

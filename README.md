@@ -8,12 +8,28 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Placed layout](runs/layout.png)
+![Routed base layout](runs/layout.png)
 
-**Status: not signed off.** The design has been synthesised, placed, given a clock tree and
-globally routed at full size. Global routing still overflows (1,717 gcell edges) and setup misses
-by 0.062 ns on SRAM address paths, so detailed routing, GDS and a whole sign-off run are still to
-come. The RTL is not frozen. Open items are listed in `signoff/pending`.
+**Status: not signed off.** Both revisions have been taken to a routed database and GDS at full
+size, and sign-off has run whole on each. The base routes clean (no router, DRC, LVS or antenna
+violation, static IR drop within 3%) but misses setup at the slow corner by about 1.6 ns, because
+detailed routing detours about 1,500 nets along the channels between the SRAM rows. The final
+revision does not fit its floorplan: its routing overflows and its setup misses by 5.7 ns. Every
+open item is listed in `signoff/pending` with its figure; `runs/first-pass.rst` records the pass.
+
+## RTL freeze
+
+The base RTL is frozen as of this README's commit, with the outline that the trial synthesis of
+both revisions gave (`runs/outline.rst`, trial synthesis of the final revision at 64.0%):
+
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| die | 2196.0 | 3069.36 | 6,740,315 (`die_area_um2`) |
+| core | 2175.84 | 3046.68 | 6,629,088 |
+
+The core's aspect is 1.40, and the pins are those of `flow/pins.tcl`. From now on an RTL change
+needs a reason from a report, a review or a failing test, and the final revision changes the RTL
+only through `eco/final/`.
 
 ## Targets and results
 
@@ -22,45 +38,56 @@ from the runs named; `runs/` has the records.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | -0.062 ns, TNS -0.06 ns after clock tree and global route (bank-to-bank SRAM address paths); placed with ideal clocks -0.672 ns on reset recovery, heap stages at -0.039 ns or better | `make global-route`, commit e55ed9b |
-| clk_core hold | >= 0 at slow and fast, 50 ps uncertainty | +0.111 ns at slow after global route; fast corner not yet timed | `make global-route`, commit e55ed9b |
-| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes constrained; early sign-off of the placed DEF passes sdc, constrained and exceptions | `signoff run --early`, commit e55ed9b |
-| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; not reported on their own yet | `make global-route`, commit e55ed9b |
-| throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, commit 715194b |
-| window close to event | <= 6 cycles | 4 cycles; later events dropped and counted; RTL assertion | bench `window_cases`, `event_queue`, commit 715194b |
-| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.4 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` |
-| utilization | final 64%, base about 59% | final 64.0%, base 49.6% (the final revision adds 28.9%, not 8%) | trial synthesis, `runs/outline.rst` |
-| size | about 100,000 placed cells, 24 SRAMs | 144,260 placed cells (117,159 synthesised), 24 SRAMs | `make place`, commit e55ed9b |
-| routing layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the floorplan check | `make check-floorplan`, commit e55ed9b |
-| routing | no overflow, no DRC | 1,717 gcell edges over capacity (8,159 before the SRAM clock and channel changes); detailed routing not started | `make global-route`, commit e55ed9b |
-| static IR drop | <= 3% per rail | not measured yet | |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | `signoff run --only bench,mutants`, commit 715194b |
-| sign-off | SIGNOFF PASS | no whole run yet (no routed database) | |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -1.908 ns at slow with maximum RC (370 endpoints), met at typical and fast; the flow reads -1.625 ns; final revision -5.70 ns (flow) | `make finish`, commit 53af247; `signoff run`, commit 1beb2c9 |
+| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.036 ns at fast); final revision -0.61 ns (flow) | as above |
+| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast | `signoff run`, commit 1beb2c9 |
+| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; sign-off's sdc and constrained checks pass | `signoff run`, commit 1beb2c9 |
+| throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, `signoff run`, commit 1beb2c9 |
+| window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run (bench bound, RTL assertion) | `make bench`, commit ccefec3 |
+| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` |
+| utilization | final 64%, base about 59% | final 64.0%, base 49.6% (the final revision adds 28.9%, not 8%) | `make utilization`, commit 4a0f1c3 |
+| size | about 100,000 placed cells, 24 SRAMs | 117,159 synthesised cells, 24 SRAMs | `signoff run` (size), commit 1beb2c9 |
+| routing | no overflow, no DRC | base: 21 gcell edges short of free tracks after the SRAM clock reroute, 0 router, DRC, LVS and antenna violations; final revision: 6,877 router violations | `make finish`, `signoff run`, commit 1beb2c9 |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.35% (4.1 mV), VSS 0.22% (2.6 mV) | `signoff run`, commit 1beb2c9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff run`, commit 1beb2c9 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run`, commit 1beb2c9 |
+| sign-off | SIGNOFF PASS | not passed: setup (both revisions) and the final revision's layout | `signoff run`, commit 1beb2c9 |
 
-The sizing parameter `LANES` is 2. The block is then about 44% above the planned 100,000 placed
-cells (117,159 synthesised, 144,260 placed). One lane would come nearer in count, but it halves
-the throughput to 500 singles per kcycle, below the 1,000 that the specification asks for, and
-leaves 12 of the 24 SRAMs, so the design keeps two lanes. `LANES = 1` passes the unit benches but
-has not been synthesised.
+The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
+(117,159 synthesised, 150,942 placed and routed with scan, port buffers, the clock tree and repair).
+One lane would come nearer in count, but it halves the throughput to 500 singles per kcycle,
+below the 1,000 that the specification asks for, and leaves 12 of the 24 SRAMs, so the design
+keeps two lanes.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make test` | the model tests, the unit benches, the top-level testbench and the four-state reset check in the simulator |
-| `make synth` ... `make global-route` | the flow at full size, stage by stage, under `build/` |
+| `make synth` ... `make finish` | the flow at full size, stage by stage, under `build/` |
+| `make gds` | streams the routed DEF to GDS with the kit's layouts |
+| `make REVISION=final finish gds` | the same for the final revision, under `build/final_revision/` |
+| `make equivalence` | proves the routed netlist equal to the RTL |
+| `make scan-shift`, `make scan-shift-broken` | shifts through all 16 chains of the routed netlist; the second must catch two crossed chains |
+| `make utilization`, `make pin-map`, `make layout-checks-fail` | the utilization and pin map checks, and their runs on planted bad inputs |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make equivalence` | proves the netlist of the last flow stage (global route) equal to the RTL |
+| `make feed-points` | writes the IR analysis's feed points from the routed grid |
+| `make picture` | draws the routed layout |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `signoff run signoff/budgie_cp.toml` | sign-off, the project's required tool |
+| `signoff run signoff/budgie_cp.toml` | sign-off of the base, the project's required tool |
+| `signoff run signoff/budgie_cp_final.toml` | sign-off of the final revision (after `make REVISION=final finish gds`) |
 
 `make test` is the test command that CI runs. `build/` should be a link to a folder under
-`/var/cache`, so that results outlive the work tree.
+`/var/cache`, so that results outlive the work tree. The flow runs with 8 threads
+(`THREADS`), and a stage repeats exactly at the same count.
 
 The tools that the flow runs, their versions and which step each one takes are described in
 `tools/README.rst`. Sign-off is the installed `signoff` command, configured in
-`signoff/budgie_cp.toml` with the locked limits in `signoff/budgie_cp.limits.toml`; only a
-`SIGNOFF PASS` from it counts as signed off.
+`signoff/budgie_cp.toml` and `signoff/budgie_cp_final.toml` with the locked limits in
+`signoff/budgie_cp.limits.toml`; only a `SIGNOFF PASS` from it counts as signed off. The scan
+shift simulation, the four-state reset check, the utilization and pin map checks and the
+window-to-port latency bound are the project's own checks of targets that sign-off does not
+measure.
 
 ## Contents
 
@@ -68,12 +95,12 @@ The tools that the flow runs, their versions and which step each one takes are d
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | unit benches (`tests/unit`) and model tests (`tests/model`) |
+| `tests/` | unit benches, model tests, the reset check, the scan shift simulation and the layout checks |
 | `model/` | the Python reference model, the merge sizing study and the Murphi models |
 | `constraints/` | SDC for the function and scan-shift modes |
-| `flow/` | floorplan, scan, power grid, placement and later layout stages |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, finish and GDS |
 | `tools/` | tool commands, the synthesis script and notes on the tools |
 | `eco/final/` | the final revision as a patch on the base RTL |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `doc/` | specification, interface specification and design review |
 | `runs/` | records of the runs that decided something |
