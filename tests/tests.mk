@@ -20,7 +20,7 @@ BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap
 
 .PHONY: test unit bench reset-xcheck
 
-test: model-test unit bench reset-xcheck
+test: model-test unit bench bench-latency-fail reset-xcheck
 
 # Every run writes its log under build/tests and must end with a pass line.
 unit:
@@ -39,6 +39,16 @@ bench:
 	  if $(call simulate,tb/bench.f,budgie_cp_tb,+test=$$name +period_ns=8) > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS"; then \
 	    echo "pass bench $$name"; else tail -20 $$log; echo "FAIL bench $$name"; exit 1; fi; \
 	done
+
+# The window-to-port latency bound must stop a run that exceeds it: window_cases reaches 6 cycles.
+.PHONY: bench-latency-fail
+bench-latency-fail:
+	@mkdir -p $(BUILD)/tests
+	@if $(call simulate,tb/bench.f,budgie_cp_tb,+test=window_cases +period_ns=8 +latency_bound=5) \
+	  > $(BUILD)/tests/bench.latency_bound.log 2>&1; then echo "FAIL: the latency bound of 5 passed"; exit 1; \
+	elif grep -q "above the bound of 5" $(BUILD)/tests/bench.latency_bound.log; then \
+	  echo "pass bench-latency-fail"; else tail -20 $(BUILD)/tests/bench.latency_bound.log; \
+	  echo "FAIL: the run stopped for another reason"; exit 1; fi
 
 # No control output may be unknown once a reset has ended, in a four-state run.
 reset-xcheck:
