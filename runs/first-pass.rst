@@ -218,6 +218,55 @@ the lanes. It is 28.9% larger than the base, where the plan expected about 8%, s
 window's RTL (a 32-entry delay line and a second 16-entry window) has to shrink, or the floorplan
 has to give it a region of its own, before the final revision can close in this outline.
 
+``signoff run signoff/budgie_cp_final.toml -j 6 --record`` on commit 1beb2c9 (76 minutes):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  bench        15 of 15 items passed, 109 s
+   PASS  placement    3 of 3 items passed, 236 s
+   PASS  structure    7 of 7 items passed, 291 s
+   PASS  grid         7 of 7 items passed, 348 s
+   FAIL  antenna      0 of 1 items passed, 418 s
+   PASS  crossings    3 of 3 items passed, 423 s
+   PASS  coverage     3 of 3 items passed, 485 s
+   PASS  equiv        6 of 6 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 1120 s
+   FAIL  parasitics   0 of 3 items passed, 1123 s
+   FAIL  electrical   6 of 19 items passed, 1124 s
+   FAIL  slack        27 of 36 items passed, 1132 s
+   PASS  corners      12 of 12 items passed, 1133 s
+   PASS  frozen       2 of 2 items passed, 1253 s
+   PASS  power        3 of 3 items passed, 2026 s
+   PASS  exceptions   3 of 3 items passed, 2722 s
+   PASS  constrained  19 of 19 items passed, 2723 s
+   FAIL  clocks       12 of 16 items passed, 2723 s
+   PASS  sdc          20 of 20 items passed, 2724 s
+   FAIL  lvs          10 of 12 items passed, 2932 s
+   PASS  macros       15 of 15 items passed, 3081 s
+   PASS  rtl          7 of 7 items passed, 3786 s
+   FAIL  drc          3 of 8 items passed, 4059 s
+   PASS  ir           2 of 2 items passed, 4249 s
+   FAIL  mutants      0 of 2 items passed, 4387 s
+   FAIL  routing      3 of 16 items passed, 4532 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL budgie_cp_final (not signed off): 21 passed; failed: mutants, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical; not a...
+
+The frozen check passes: outline and pins equal those of the routed base. So do equivalence, the
+RTL check, gate-level simulation, crossings, coverage and the IR drop (0.62% on VDD, 0.28% on VSS
+at 302.9 mW). Setup misses by 6.736 ns at the slow corner and hold by 0.805 ns; the router left one
+open net, 270 shorts and 55 spacing violations at the east end of lane 1's upper banks, which the
+kit's deck sees as 43 spacing markers and LVS as one open and 33 shorts. The mutation check fails
+(25 of 30, 11 of 20 in control) because the top-level bench has no run that checks the delayed
+window's events: a delayed_valid stuck at 0 survives. Each failure is a row of the list of open
+items; none was listed when the run started.
+
 .. image:: layout-final.png
    :width: 600
 
