@@ -923,7 +923,10 @@ A channel carries the wires of two macros to the spine. Each macro needs 62
 data inputs, 62 data outputs, up to 9 address bits and 4 control pins, so about
 2 x 137 = 274 wires pass the spine end of the channel. With Metal3 and Metal5
 at 0.42 um pitch and half of their tracks taken by these wires, a channel needs
-about 115 um. This estimate is checked against congestion after global routing.
+about 115 um. The channels as built are 117.2 um. Global routing found room in
+them, but detailed routing took about 1,500 nets round them, and the routed
+base misses setup by about 1.9 ns, so half of the tracks is too much to leave to
+the banks' wires once the stage logic shares the channel.
 
 The merge FIFOs are about 7,900 flops (0.55 mm2 of scan flops before their
 read multiplexers). They are the largest item in the band, which therefore
@@ -939,13 +942,15 @@ heights are taken from the trial synthesis.
    * - Macro rows L5 to L10
      - 621.98
    * - Three face-to-face channels
-     - 3 x 105.8
+     - 3 x 117.2
    * - Two back-to-back gaps
      - 2 x 11.3
    * - Root, levels 0 to 4
-     - 121.0
+     - 98.3
+   * - Margin at the core edge
+     - 18.9
    * - Half of the middle band
-     - 421.3
+     - 410.0
 
 Across the core, west to east, the floorplan has a skid column of 109.8 um, the
 left banks, a spine of 260.2 um (240 um of logic between the halos), the right
