@@ -87,16 +87,16 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/power/$(TOP).odb flow/place.tcl flow/stit
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/cts.tcl flow/heap_report.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/heap_report.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.tcl flow/heap_report.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/global_route/$(TOP).odb flow/route.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/global_route/$(TOP).odb flow/route.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/finish/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/finish.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/finish/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/finish.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(TOP).odb): $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha256

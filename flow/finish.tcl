@@ -15,10 +15,6 @@ write_def $build_dir/finish/$top.def
 
 # TIMING
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_checks -path_delay max -group_path_count 10 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 10 > $reports/hold.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 > $reports/hold_fast.rpt
-report_worst_slack -max -digits 3 > $reports/summary.rpt
-report_worst_slack -min -digits 3 >> $reports/summary.rpt
-report_tns >> $reports/summary.rpt
+source flow/reports.tcl
+report_stage_timing $reports 10
 report_design_area >> $reports/summary.rpt

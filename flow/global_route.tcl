@@ -25,12 +25,8 @@ detailed_placement
 check_placement
 
 # REPORTS
-report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/hold_fast.rpt
-report_worst_slack -max -digits 3 > $reports/summary.rpt
-report_worst_slack -min -digits 3 >> $reports/summary.rpt
-report_tns >> $reports/summary.rpt
+source flow/reports.tcl
+report_stage_timing $reports 5
 source flow/heap_report.tcl
 sram_clock_report $reports/sram_clock.rpt
 

@@ -27,10 +27,6 @@ write_def $build_dir/route/$top.def
 # REPORTS
 # Extraction drops the router's patches from the session, so the results are written first.
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_checks -path_delay max -group_path_count 5 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 > $reports/hold.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/hold_fast.rpt
-report_worst_slack -max -digits 3 > $reports/summary.rpt
-report_worst_slack -min -digits 3 >> $reports/summary.rpt
-report_tns >> $reports/summary.rpt
+source flow/reports.tcl
+report_stage_timing $reports 5
 check_antennas -report_file $reports/antenna.rpt
