@@ -12,10 +12,11 @@ for randoms estimation in the same outline and pins.
 
 **Status: not signed off.** Both revisions have been taken to a routed database and GDS at full
 size, and sign-off has run whole on each. The base routes clean (no router, DRC, LVS or antenna
-violation, static IR drop within 3%) but misses setup at the slow corner by about 1.6 ns, because
+violation, static IR drop within 3%) but misses setup at the slow corner by 1.908 ns (sign-off of
+commit 1beb2c9), because
 detailed routing detours about 1,500 nets along the channels between the SRAM rows. The final
 revision does not fit its floorplan: its detailed routing stopped with shorts and opens, setup
-misses by 6.7 ns, and the top-level bench does not yet check its delayed window. Every open item is
+misses by 6.736 ns (same run), and the top-level bench does not yet check its delayed window. Every open item is
 listed in `signoff/pending` with its figure; `runs/first-pass.rst` records the pass.
 
 ## RTL freeze
@@ -45,17 +46,18 @@ from the runs named; `runs/` has the records.
 | port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; sign-off's sdc and constrained checks pass | `signoff run`, commit 1beb2c9 |
 | throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, `signoff run`, commit 1beb2c9 |
 | window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run (bench bound, RTL assertion) | `make bench`, commit ccefec3 |
-| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` |
+| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` (commit 0157009); `signoff run` (die_area_um2), commit 1beb2c9 |
 | utilization | final 64%, base about 59% | final 64.0%, base 49.6% (the final revision adds 28.9%, not 8%) | `make utilization`, commit 4a0f1c3 |
-| size | about 100,000 placed cells, 24 SRAMs | 117,159 synthesised cells, 24 SRAMs | `signoff run` (size), commit 1beb2c9 |
-| routing | no overflow, no DRC | base: 21 gcell edges short of free tracks after the SRAM clock reroute, 0 router, DRC, LVS and antenna violations; final revision: 1 open, 270 shorts and 55 spacing violations left | `make finish`, `signoff run`, commit 1beb2c9 |
+| size | about 100,000 placed cells, 24 SRAMs | 117,159 synthesised cells, 150,942 placed and routed, 24 SRAMs | `make synth` and `make finish`, commit 53af247; `signoff run` (size), commit 1beb2c9 |
+| routing | no overflow, no DRC | base: 21 gcell edges short of free tracks after the SRAM clock reroute, 0 router, DRC, LVS and antenna violations; final revision: 1 open, 270 shorts and 55 spacing violations left | `make finish`, commit 53af247; `signoff run`, commit 1beb2c9 |
 | static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.35% (4.1 mV), VSS 0.22% (2.6 mV) | `signoff run`, commit 1beb2c9 |
 | mutants | 26 of 30, 14 of 20 in control | base 29 of 30, 16 of 20; final revision 25 of 30, 11 of 20 | `signoff run`, commit 1beb2c9 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run`, commit 1beb2c9 |
 | sign-off | SIGNOFF PASS | base: 26 checks pass, open on slack, electrical and clocks; final revision: 21 pass (frozen outline and pins among them), 9 fail and are listed | `signoff run` of both configurations, commit 1beb2c9 |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
-(117,159 synthesised, 150,942 placed and routed with scan, port buffers, the clock tree and repair).
+(117,159 synthesised, 150,942 placed and routed with scan, port buffers, the clock tree and repair,
+by `make finish` at commit 53af247).
 One lane would come nearer in count, but it halves the throughput to 500 singles per kcycle,
 below the 1,000 that the specification asks for, and leaves 12 of the 24 SRAMs, so the design
 keeps two lanes.
