@@ -38,7 +38,7 @@ include tests/tests.mk
 # Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.
 # A stage's inputs.sha256 is rewritten only when the content of its inputs changes, so a stage
 # is redone after a real change and never after a touch or a fresh checkout alone.
-LAYOUT_SETTINGS := flow/settings.tcl flow/open.tcl constraints/func.sdc /opt/signoff/sdc.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/open.tcl tools/layout.tcl constraints/func.sdc /opt/signoff/sdc.tcl
 LAYOUT_STAGES := floorplan scan power place cts global_route route eco finish
 
 .PHONY: synth floorplan scan power place cts global-route route eco finish check-floorplan FORCE

@@ -12,8 +12,8 @@ dict for {name entry} $sram_clocks {
 
 # CLOCK TREE
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter 60 -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -14,7 +14,7 @@ write_db $build_dir/finish/$top.odb
 write_def $build_dir/finish/$top.def
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_for_timing $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 source flow/reports.tcl
 report_stage_timing $reports 10
 report_design_area >> $reports/summary.rpt

@@ -20,7 +20,7 @@ hang_sram_clocks [sram_clock_pins]
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/layout.tcl
 
 define_corners {*}[dict keys $timing_corners]
 dict for {name views} $timing_corners {

@@ -48,7 +48,7 @@ report_wns >> $reports/summary.rpt
 report_worst_slack -max -digits 3 >> $reports/summary.rpt
 report_worst_slack -min -digits 3 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
-check_routability -report_file $reports/congestion.rpt >> $reports/summary.rpt
+report_routability $reports/congestion.rpt $reports/summary.rpt
 source flow/heap_report.tcl
 heap_stage_report $reports/heap_stages.rpt
 

@@ -3,7 +3,7 @@
 proc report_stage_timing {reports paths} {
     report_checks -path_delay max -group_path_count $paths > $reports/setup.rpt
     report_checks -path_delay min -group_path_count $paths > $reports/hold.rpt
-    report_checks -path_delay min -corner fast -group_path_count $paths > $reports/hold_fast.rpt
+    report_checks -path_delay min -scenes fast -group_path_count $paths > $reports/hold_fast.rpt
     report_worst_slack -max -digits 3 > $reports/summary.rpt
     report_worst_slack -min -digits 3 >> $reports/summary.rpt
     report_tns >> $reports/summary.rpt

@@ -18,15 +18,14 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 # DETAILED ROUTE
 # A clean route of this block takes a few minutes; the limit ends a congested one with its
 # violations left, for the checks to list.
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -droute_time_limit 2400
+route_detailed 2400 {*}$signal_layers -output_drc $reports/drc.rpt
 
 write_db $build_dir/route/$top.odb
 write_def $build_dir/route/$top.def
 
 # REPORTS
 # Extraction drops the router's patches from the session, so the results are written first.
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_for_timing $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 source flow/reports.tcl
 report_stage_timing $reports 5
 check_antennas -report_file $reports/antenna.rpt
