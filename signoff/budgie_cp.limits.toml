@@ -47,3 +47,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_singles_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 6740315
