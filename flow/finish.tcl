@@ -14,7 +14,7 @@ write_db $build_dir/finish/$top.odb
 write_def $build_dir/finish/$top.def
 
 # TIMING
-extract_for_timing $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 source flow/reports.tcl
-report_stage_timing $reports 10
+report_routed_timing $reports 10
 report_design_area >> $reports/summary.rpt

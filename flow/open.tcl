@@ -27,6 +27,32 @@ proc read_constraints {} {
 }
 read_constraints
 
+# RC CORNERS
+# Sign-off reads every capacitance of the nominal extraction 12% higher at the slow corner and 12%
+# lower at the fast one. The routed stages extract with copies of the rules whose capacitance
+# columns are scaled so (separation, coupling, fringe, resistance on each table line).
+proc rc_corner_rules {scale file} {
+    set source [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules]
+    set target [open $file w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields separation coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $separation [expr {$coupling * $scale}] \
+                [expr {$fringe * $scale}] $resistance]
+            incr scaled
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    if {$scaled < 1000} {
+        error "rc_corner_rules: only $scaled table lines found in the extraction rules"
+    }
+    return $file
+}
+
 proc apply_routing_settings {} {
     global signal_layers clock_layers layer_adjustments
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

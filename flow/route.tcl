@@ -24,8 +24,7 @@ write_db $build_dir/route/$top.odb
 write_def $build_dir/route/$top.def
 
 # REPORTS
-# Extraction drops the router's patches from the session, so the results are written first.
-extract_for_timing $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 source flow/reports.tcl
-report_stage_timing $reports 5
+report_routed_timing $reports 5
 check_antennas -report_file $reports/antenna.rpt
