@@ -314,6 +314,185 @@ with 29.76 ns left inside the block.
      - none
      - Toggle while shifting and must be ignored
 
+Pin map
+=======
+
+Each interface is placed in one row of pins in bit order, on one layer and
+pitch per edge. Rows run from north to south on the west and east edges and
+from west to east on the north and south edges, with the lowest bit first.
+Every pin is 0.2 um wide and reaches 0.72 um in from the die edge, centred on
+a routing track. The Metal3 tracks lie every 0.42 um in y and the Metal4
+tracks every 0.48 um in x, both from the die origin. Coordinates are pin
+centres in um from the lower left corner of the 2196.0 x 3069.36 um die. The
+final revision has the same pins as the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 7 8 7 17 17
+
+   * - Interface
+     - Ports in order
+     - Edge
+     - Layer
+     - Pitch (um)
+     - First pin
+     - Last pin
+   * - Sector links
+     - For each sector s from 0 to 15: ``sl_valid[s]``, ``sl_ready[s]``,
+       ``sl_data[60s]`` to ``sl_data[60s+59]``
+     - west
+     - Metal3
+     - 2.52
+     - ``sl_valid[0]`` (0.36, 3040.80)
+     - ``sl_data[959]`` (0.36, 28.56)
+   * - Core clock
+     - ``clk_core``
+     - west
+     - Metal3
+     -
+     - ``clk_core`` (0.36, 1534.68)
+     -
+   * - Event port
+     - ``ev_valid``, ``ev_data[0]`` to ``ev_data[127]``
+     - east
+     - Metal3
+     - 2.52
+     - ``ev_valid`` (2195.64, 1695.96)
+     - ``ev_data[127]`` (2195.64, 1373.40)
+   * - AXI4-Lite
+     - ``clk_cfg_out``, then the AW, W, B, AR and R channels
+     - north
+     - Metal4
+     - 1.92
+     - ``clk_cfg_out`` (1977.60, 3069.00)
+     - ``s_axi_rready`` (2165.76, 3069.00)
+   * - Scan, test and resets
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
+       ``scan_out[15]``, then ``scan_en``, ``test_mode``, ``rst_core_n``,
+       ``rst_cfg_n``
+     - south
+     - Metal4
+     - 1.92
+     - ``scan_in[0]`` (2098.56, 0.36)
+     - ``rst_cfg_n`` (2165.76, 0.36)
+
+Each sector's row is centred in the span of its skid buffer's fence, so a
+sector's pins lie beside the cells that take them. ``clk_core`` sits on the
+centre line of the core, in the 40 um gap between sectors 7 and 8. The event
+row is centred on the middle band (y 1124.72 to 1944.64 um) and keeps at
+least 20 um from its ends. The north and south rows lie over the east column
+and end 20 um short of the core's east edge, which keeps them clear of the
+corner and at the same place in both revisions.
+
+.. list-table:: Sector rows (y in um)
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Sector
+     - Fence span
+     - ``sl_valid[s]``
+     - ``sl_data[60s+59]``
+   * - 0
+     - 2870.10 to 3058.02
+     - 3040.80
+     - 2887.08
+   * - 1
+     - 2682.18 to 2870.10
+     - 2853.06
+     - 2699.34
+   * - 2
+     - 2494.27 to 2682.18
+     - 2664.90
+     - 2511.18
+   * - 3
+     - 2306.35 to 2494.27
+     - 2477.16
+     - 2323.44
+   * - 4
+     - 2118.43 to 2306.35
+     - 2289.42
+     - 2135.70
+   * - 5
+     - 1930.52 to 2118.43
+     - 2101.26
+     - 1947.54
+   * - 6
+     - 1742.60 to 1930.52
+     - 1913.52
+     - 1759.80
+   * - 7
+     - 1554.68 to 1742.60
+     - 1725.36
+     - 1571.64
+   * - 8
+     - 1326.76 to 1514.68
+     - 1497.72
+     - 1344.00
+   * - 9
+     - 1138.85 to 1326.76
+     - 1309.56
+     - 1155.84
+   * - 10
+     - 950.93 to 1138.85
+     - 1121.82
+     - 968.10
+   * - 11
+     - 763.01 to 950.93
+     - 933.66
+     - 779.94
+   * - 12
+     - 575.09 to 763.01
+     - 745.92
+     - 592.20
+   * - 13
+     - 387.18 to 575.09
+     - 558.18
+     - 404.46
+   * - 14
+     - 199.26 to 387.18
+     - 370.02
+     - 216.30
+   * - 15
+     - 11.34 to 199.26
+     - 182.28
+     - 28.56
+
+.. list-table:: North row by channel (x in um)
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Channel
+     - Ports in order
+     - First
+     - Last
+   * - AW
+     - ``s_axi_awaddr[0]`` to ``[7]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - 1979.52
+     - 1996.80
+   * - W
+     - ``s_axi_wdata[0]`` to ``[31]``, ``s_axi_wstrb[0]`` to ``[3]``,
+       ``s_axi_wvalid``, ``s_axi_wready``
+     - 1998.72
+     - 2069.76
+   * - B
+     - ``s_axi_bresp[0]`` to ``[1]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - 2071.68
+     - 2077.44
+   * - AR
+     - ``s_axi_araddr[0]`` to ``[7]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - 2079.36
+     - 2096.64
+   * - R
+     - ``s_axi_rdata[0]`` to ``[31]``, ``s_axi_rresp[0]`` to ``[1]``,
+       ``s_axi_rvalid``, ``s_axi_rready``
+     - 2098.56
+     - 2165.76
+
+The figures come from the base floorplan of commit b30199a with the pin
+script as it stands here, built by the floorplan stage (``make floorplan``)
+and read back by ``make pin-map`` with ``LAYOUT_DEF`` set to the floorplan's
+DEF. The final revision's floorplan, built the same way, has the same pins.
+
 Data formats
 ============
 

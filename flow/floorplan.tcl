@@ -269,37 +269,7 @@ set band_y1 [expr {$centre_y + $band_height / 2.0}]
 fence band [list $band_x0 $band_y0 $core_x1 $band_y1] $band_group
 
 # PINS
-# West: the sector links in sector order from north to south, with the clock between lanes.
-for {set sector 0} {$sector < 16} {incr sector} {
-    set names [list "sl_valid\[$sector\]" "sl_ready\[$sector\]"]
-    for {set bit 0} {$bit < 60} {incr bit} {
-        lappend names "sl_data\[[expr {60 * $sector + $bit}]\]"
-    }
-    set top_y [sector_top $sector]
-    set_io_pin_constraint -pin_names $names \
-        -region [format "left:%.2f-%.2f" [expr {$top_y - $sector_span}] $top_y]
-}
-set_io_pin_constraint -pin_names clk_core \
-    -region [format "left:%.2f-%.2f" [expr {$centre_y - 5.0}] [expr {$centre_y + 5.0}]]
-
-# East: the event port at the middle band.
-set_io_pin_constraint -pin_names [get_ports {ev_valid ev_data[*]}] \
-    -region [format "right:%.2f-%.2f" $band_y0 $band_y1]
-
-# North: AXI and the forwarded clock. South: scan, test mode and resets. Both sit over the east
-# column, whose wires reach the band without crossing the spine, the lanes' only other passage.
-set pin_span [format "%.2f-%.2f" $east_x0 [expr {$core_x1 - 20.0}]]
-set_io_pin_constraint -pin_names [concat [get_ports s_axi_*] [get_ports clk_cfg_out]] -region top:$pin_span
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode rst_*}] -region bottom:$pin_span
-
-# place_pins follows the macros, so the pins keep the places that it gave the first floorplan of
-# this outline, which flow/pins.tcl holds. Without that file they are placed anew and written out.
-if {[file exists flow/pins.tcl]} {
-    source flow/pins.tcl
-} else {
-    place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20.0 \
-        -write_pin_placement $build_dir/floorplan/pins.tcl
-}
+source flow/pins.tcl
 
 # RESULT
 write_db $build_dir/floorplan/$top.odb

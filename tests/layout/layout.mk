@@ -47,11 +47,31 @@ layout-checks-fail:
 	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/ev_valid_west.def
 	@sed -e '/^ *- sl_valid\[0\] + NET/,/\(FIXED\|PLACED\) (/ s/\(FIXED\|PLACED\) ( \([-0-9]*\) [-0-9]* /\1 ( \2 100000 /' \
 	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/sl_valid_south.def
+	@sed -e 's/ev_data\[100\]/ev_data[swap]/g; s/ev_data\[101\]/ev_data[100]/g; s/ev_data\[swap\]/ev_data[101]/g' \
+	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/ev_data_swapped.def
+	@sed -e '/^ *- ev_valid + NET/,/\(FIXED\|PLACED\) (/ s/LAYER Metal3 /LAYER Metal5 /' \
+	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/ev_valid_metal5.def
+	@sed -e '/^ *- ev_valid + NET/,/\(FIXED\|PLACED\) (/ s/\(FIXED\|PLACED\) ( \([-0-9]*\) [-0-9]* /\1 ( \2 1900080 /' \
+	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/ev_valid_pitch.def
+	@sed -e '/^ *- ev_valid + NET/,/\(FIXED\|PLACED\) (/ s/\(FIXED\|PLACED\) ( \([-0-9]*\) [-0-9]* /\1 ( \2 1900000 /' \
+	  $(LAYOUT_DEF) > $(LAYOUT_BAD)/ev_valid_track.def
 	@$(call expect_failure,$(LAYOUT_BAD)/pin_side.txt,ev_valid: on the west edge,\
 	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/ev_valid_west.def $(LAYOUT_LEF_ARGUMENTS) \
 	  --output $(LAYOUT_BAD)/pin_map.rst)
 	@$(call expect_failure,$(LAYOUT_BAD)/pin_sector.txt,outside the span of sector 0,\
 	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/sl_valid_south.def $(LAYOUT_LEF_ARGUMENTS) \
+	  --output $(LAYOUT_BAD)/pin_map.rst)
+	@$(call expect_failure,$(LAYOUT_BAD)/pin_order.txt,ev_data: bits out of order along the east edge,\
+	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/ev_data_swapped.def $(LAYOUT_LEF_ARGUMENTS) \
+	  --output $(LAYOUT_BAD)/pin_map.rst)
+	@$(call expect_failure,$(LAYOUT_BAD)/pin_layer.txt,ev_valid: on Metal5 instead of Metal3,\
+	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/ev_valid_metal5.def $(LAYOUT_LEF_ARGUMENTS) \
+	  --output $(LAYOUT_BAD)/pin_map.rst)
+	@$(call expect_failure,$(LAYOUT_BAD)/pin_pitch.txt,event port: ev_data[0] and ev_valid are,\
+	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/ev_valid_pitch.def $(LAYOUT_LEF_ARGUMENTS) \
+	  --output $(LAYOUT_BAD)/pin_map.rst)
+	@$(call expect_failure,$(LAYOUT_BAD)/pin_track.txt,ev_valid: off the Metal3 tracks at 1900.000 um,\
+	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_BAD)/ev_valid_track.def $(LAYOUT_LEF_ARGUMENTS) \
 	  --output $(LAYOUT_BAD)/pin_map.rst)
 	@$(call expect_failure,$(LAYOUT_BAD)/pin_same.txt,ev_valid: Metal3,\
 	  python3 $(LAYOUT_CHECKS_SOURCE)/pin_map.py $(LAYOUT_DEF) $(LAYOUT_LEF_ARGUMENTS) \

@@ -12,6 +12,10 @@ SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 CENTRE_TOLERANCE_UM = 10.0
 SIDE_ORDER = ("west", "north", "east", "south", "core")
 EDGE_DIRECTION = {"west": "horizontal", "east": "horizontal", "north": "vertical", "south": "vertical"}
+EDGE_LAYER = {"west": "Metal3", "east": "Metal3", "north": "Metal4", "south": "Metal4"}
+EDGE_PITCH_UM = {"west": 2.52, "east": 2.52, "north": 1.92, "south": 1.92}
+# Tracks start at the die origin: y on Metal3, x on Metal4.
+TRACK_PITCH_UM = {"Metal3": 0.42, "Metal4": 0.48}
 SIDE_RULES = (
     (r"sl_(valid|ready|data)\[\d+\]$", "west"),
     (r"clk_core$", "west"),
@@ -54,6 +58,28 @@ def sector_of(name):
     return index // SECTOR_BITS if match.group(1) == "data" else index
 
 
+def interface_of(name):
+    sector = sector_of(name)
+    if sector is not None:
+        return f"sector {sector}"
+    if name == "clk_core":
+        return "core clock"
+    if name.startswith("ev_"):
+        return "event port"
+    if name.startswith("s_axi_") or name == "clk_cfg_out":
+        return "AXI"
+    return "scan, test and reset"
+
+
+def bus_of(name):
+    match = re.match(r"(.+)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (None, None)
+
+
+def along_edge(side):
+    return (lambda at: -at) if side in ("west", "east") else (lambda at: at)
+
+
 def region_span(design, name):
     boxes = design.regions.get(name)
     if not boxes:
@@ -94,6 +120,35 @@ def table(header, lines):
     return "\n".join(text)
 
 
+def centre_text(design, pin):
+    _, x0, y0, x1, y1 = pin_boxes(pin)[0]
+    return f"({design.microns((x0 + x1) / 2):.3f}, {design.microns((y0 + y1) / 2):.3f})"
+
+
+def interface_rows(design, rows):
+    groups = {}
+    for pin, side, _, at in rows:
+        if side in EDGE_DIRECTION and not is_supply(pin):
+            groups.setdefault((side, interface_of(pin.name)), []).append((pin, at))
+    lines = []
+    for (side, label), members in groups.items():
+        members.sort(key=lambda member: along_edge(side)(member[1]))
+        steps = sorted({round(design.microns(abs(b[1] - a[1])), 3) for a, b in zip(members, members[1:])})
+        if not steps:
+            pitch = "-"
+        elif len(steps) == 1:
+            pitch = f"{steps[0]:.3f}"
+        else:
+            pitch = f"{steps[0]:.3f} to {steps[-1]:.3f}"
+        layers = " ".join(sorted({box[0] for pin, _ in members for box in pin_boxes(pin)}))
+        first, last = members[0][0], members[-1][0]
+        order = (SIDE_ORDER.index(side), along_edge(side)(members[0][1]))
+        lines.append((order, (label, side, layers, str(len(members)), pitch,
+                              f"{first.name} {centre_text(design, first)}",
+                              f"{last.name} {centre_text(design, last)}")))
+    return [line for _, line in sorted(lines)]
+
+
 def write_map(design, def_file, rows, path):
     um = design.microns
     die = design.die
@@ -124,6 +179,11 @@ def write_map(design, def_file, rows, path):
         "",
         table(("Side", "Pins", "From (um)", "To (um)"), summary),
         "",
+        "Interfaces run north to south on the west and east edges and west to east on the north and "
+        "south edges. First and last are pin centres (x, y) in um.",
+        "",
+        table(("Interface", "Side", "Layer", "Pins", "Pitch (um)", "First", "Last"), interface_rows(design, rows)),
+        "",
         table(("Port", "Direction", "Side", "Layer", "Position (um)"), lines),
         "",
     ]
@@ -146,6 +206,7 @@ def check_rules(design, library, rows):
     if east_column is None:
         problems.append("the DEF has no macros, so the east column is unknown")
     sectors = {}
+    placed = []
 
     for pin, side, layers, at in rows:
         name = pin.name
@@ -166,6 +227,14 @@ def check_rules(design, library, rows):
                 problems.append(f"{name}: on {layer}, not a signal layer")
             elif library.layer_directions.get(layer) != EDGE_DIRECTION[side]:
                 problems.append(f"{name}: on {layer}, which does not run {EDGE_DIRECTION[side]}ly off the {side} edge")
+            if layer != EDGE_LAYER[side]:
+                problems.append(f"{name}: on {layer} instead of {EDGE_LAYER[side]}, the layer of the {side} edge")
+        track = round(TRACK_PITCH_UM[EDGE_LAYER[side]] * design.dbu)
+        origin = design.die[1] if side in ("west", "east") else design.die[0]
+        if round(2 * (at - origin)) % (2 * track):
+            problems.append(f"{name}: off the {EDGE_LAYER[side]} tracks at {um(at):.3f} um "
+                            f"(every {um(track):.2f} um from the die origin)")
+        placed.append((name, side, at))
         boxes = pin_boxes(pin)
         low = min(box[2] if side in ("west", "east") else box[1] for box in boxes)
         high = max(box[4] if side in ("west", "east") else box[3] for box in boxes)
@@ -181,7 +250,7 @@ def check_rules(design, library, rows):
             if low < band[0] or high > band[1]:
                 problems.append(f"{name}: at {um(at):.3f} um, outside the middle band "
                                 f"{um(band[0]):.3f} to {um(band[1]):.3f} um")
-        elif wanted == "north" and east_column is not None:
+        elif wanted in ("north", "south") and east_column is not None:
             if low < east_column:
                 problems.append(f"{name}: at x {um(at):.3f} um, west of the east column at {um(east_column):.3f} um")
 
@@ -213,6 +282,40 @@ def check_rules(design, library, rows):
             if below[2] >= lowest:
                 problems.append(f"{below[0]}: sector {sector + 1} reaches {um(below[2]):.3f} um, "
                                 f"not south of sector {sector} (lowest at {um(lowest):.3f} um)")
+
+    # BIT ORDER
+    # Every bus runs one way along its edge. The way most of its bits step is taken as its order,
+    # and each step against it is a miss.
+    buses = {}
+    for name, side, at in placed:
+        bus, index = bus_of(name)
+        if bus is not None:
+            buses.setdefault(bus, []).append((index, side, at))
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        if len({side for _, side, _ in bits}) > 1:
+            problems.append(f"{bus}: bits on more than one edge")
+            continue
+        side = bits[0][1]
+        steps = list(zip(bits, bits[1:]))
+        rising = sum(1 for lower, upper in steps if upper[2] > lower[2])
+        way = 1 if 2 * rising >= len(steps) else -1
+        for lower, upper in steps:
+            if (upper[2] - lower[2]) * way <= 0:
+                problems.append(f"{bus}: bits out of order along the {side} edge, [{lower[0]}] at "
+                                f"{um(lower[2]):.3f} um and [{upper[0]}] at {um(upper[2]):.3f} um")
+
+    # PITCH
+    interfaces = {}
+    for name, side, at in placed:
+        interfaces.setdefault(interface_of(name), []).append((at, name, side))
+    for label, members in sorted(interfaces.items()):
+        members.sort()
+        for (low_at, low_name, side), (high_at, high_name, _) in zip(members, members[1:]):
+            pitch = round(EDGE_PITCH_UM[side] * design.dbu)
+            if abs(high_at - low_at - pitch) > 0.5:
+                problems.append(f"{label}: {low_name} and {high_name} are {um(high_at - low_at):.3f} um apart, "
+                                f"not one pitch of {um(pitch):.2f} um")
 
     # TOUCHING PINS
     shapes = sorted((box[0], box[1], box[2], box[3], box[4], pin.name)
