@@ -35,6 +35,7 @@ proc route_detailed {time_limit_s bottom_layer top_layer args} {
 #   -setup_margin NS     setup slack to aim at
 #   -hold_margin NS      hold slack to aim at
 #   -skip_hold           no hold repair
+#   -any_gain            keep a round for any gain, and at the end shorten late nets that go round
 #   -slew_margin PCT     margin on the slew limits
 #   -cap_margin PCT      margin on the capacitance limits
 #   -layers {LOW HIGH}   routing layers of the changed nets
@@ -42,11 +43,13 @@ proc route_detailed {time_limit_s bottom_layer top_layer args} {
 proc repair_routed_design {args} {
     set options [dict create -rounds 3 -setup_margin 0.0 -hold_margin 0.0 -slew_margin 0 -cap_margin 0 \
         -layers {} -time_limit_s 1800]
-    set skip_hold 0
+    set flags {}
     while {[llength $args]} {
         set args [lassign $args name]
         if {$name eq "-skip_hold"} {
-            set skip_hold 1
+            lappend flags -skip_hold
+        } elseif {$name eq "-any_gain"} {
+            lappend flags -all_gains
         } elseif {[dict exists $options $name] || $name eq "-rules"} {
             set args [lassign $args value]
             dict set options $name $value
@@ -66,10 +69,7 @@ proc repair_routed_design {args} {
         -setup_margin [dict get $options -setup_margin] -hold_margin [dict get $options -hold_margin] \
         -extract_args [list -ext_model_file [dict get $options -rules]] \
         -design_args [list -slew_margin [dict get $options -slew_margin] -cap_margin [dict get $options -cap_margin]] \
-        -route_args $route_args]
-    if {$skip_hold} {
-        lappend command -skip_hold
-    }
+        -route_args $route_args {*}$flags]
     {*}$command
 }
 
