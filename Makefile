@@ -33,6 +33,7 @@ EQUIVALENCE_STAGE := finish
 include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
+include flow/handoff.mk
 
 # FLOW
 # Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.
@@ -144,3 +145,25 @@ $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).odb
 
 equivalence: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
 	$(call prove,$(BUILD)/equivalence,$<,$(BUILD)/synth/stages,$(RTL_FILES))
+
+# SIGN-OFF
+# Both revisions from their sources to GDS, then the sign-off command on each configuration and the
+# project's own checks. Every part runs even when one before it fails; the target fails if any did.
+SIGNOFF_JOBS := 8
+.PHONY: signoff project-checks
+
+project-checks:
+	$(MAKE) test
+	$(MAKE) check-floorplan utilization pin-map layout-checks-fail scan-shift scan-shift-broken equivalence
+	$(MAKE) REVISION=final equivalence
+	$(MAKE) handoff handoff-check handoff-check-fail
+	$(MAKE) REVISION=final handoff handoff-check
+
+signoff:
+	$(MAKE) finish gds
+	$(MAKE) REVISION=final finish gds
+	status=0; \
+	signoff run signoff/budgie_cp.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
