@@ -1028,6 +1028,199 @@ module budgie_cp_tb;
     end
   endtask
 
+  // DELAYED EVENT CHECK
+  int epoch_offset[$];
+  longint delayed_port_span = 3 * FINE_BINS;
+  delayed_model segment_delayed;
+  logic [127:0] seen_delayed[$];
+  longint seen_delayed_at[$];
+
+  // Compares the delayed events of a segment with the model, in the order of their prompt members. Returns the
+  // singles pushed out of the delay buffer, which WINDOW_OVERFLOW counts beside the window's evictions.
+  task automatic check_delayed(int which, int mode, output int pushed_out);
+    window_model prompt;
+    delayed_model model;
+    logic [59:0] singles[$];
+    int lanes[$];
+    longint counters [COUNTERS];
+    int position;
+    int unseen [3];
+    prompt = new();
+    model = new();
+    model.port_span = delayed_port_span;
+    foreach (accepted_data[i]) begin
+      if (accepted_segment[i] == which && accepted_tag[i] != TAG_LATE) begin
+        singles.push_back(accepted_data[i]);
+        lanes.push_back(accepted_sector[i] / 8);
+      end
+    end
+    seen_delayed.delete();
+    seen_delayed_at.delete();
+    foreach (seen_data[i]) begin
+      if (seen_segment[i] == which && seen_data[i][127]) begin
+        seen_delayed.push_back(seen_data[i]);
+        seen_delayed_at.push_back(seen_cycle[i]);
+      end
+    end
+    prompt.epoch_settings = epoch_settings;
+    prompt.epoch_start = epoch_start;
+    prompt.evaluate(singles, lanes);
+    model.epoch_offset = epoch_offset;
+    model.evaluate(prompt);
+    segment_delayed = model;
+    pushed_out = model.pushed_out;
+
+    position = 0;
+    unseen = '{0, 0, 0};
+    foreach (seen_delayed[i]) begin
+      int found;
+      found = -1;
+      for (int j = position; j < model.events.size(); j++) begin
+        if (model.events[j] == seen_delayed[i]) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("delayed event %0d at cycle %0d not expected here: %s", i, seen_delayed_at[i],
+                       describe_event(seen_delayed[i])));
+      end else begin
+        for (int j = position; j < found; j++) begin
+          if (model.category[j] == DELAYED_REQUIRED) begin
+            fail($sformatf("delayed event not seen: %s", describe_event(model.events[j])));
+          end
+          unseen[model.category[j]]++;
+        end
+        position = found + 1;
+      end
+    end
+    // After a flush or a reset the events that follow the last one seen may have been cut off
+    for (int j = position; j < model.events.size(); j++) begin
+      if (mode == CHECK_FULL && model.category[j] == DELAYED_REQUIRED) begin
+        fail($sformatf("delayed event not seen: %s", describe_event(model.events[j])));
+      end
+      unseen[model.category[j]]++;
+    end
+    $display("segment %0d delayed: %0d expected (%0d required, %0d contended, %0d uncertain), %0d seen, %0d singles pushed out of the delay buffer",
+             which, model.events.size(), model.required, model.contended, model.uncertain, seen_delayed.size(),
+             model.pushed_out);
+    if (mode == CHECK_PREFIX) begin
+      return;
+    end
+
+    // Pairs left open by the flush are not counted as drops
+    read_counters(counters);
+    expect_counter(counters, DELAYED_EVENTS, longint'(seen_delayed.size()));
+    if (counters[DELAYED_DROPS] < longint'(mode == CHECK_FULL ? unseen[DELAYED_CONTENDED] : 0)
+        || counters[DELAYED_DROPS] > longint'(unseen[DELAYED_REQUIRED] + unseen[DELAYED_CONTENDED]
+                                              + unseen[DELAYED_UNCERTAIN])) begin
+      fail($sformatf("DELAYED_DROPS reads %0d, expected %0d to %0d", counters[DELAYED_DROPS],
+                     mode == CHECK_FULL ? unseen[DELAYED_CONTENDED] : 0,
+                     unseen[DELAYED_REQUIRED] + unseen[DELAYED_CONTENDED] + unseen[DELAYED_UNCERTAIN]));
+    end
+  endtask
+
+  // Checks a segment's delayed events and then its prompt events and counters.
+  task automatic check_both(int which, int mode, longint singles_in_offset = 0);
+    int pushed_out;
+    check_delayed(which, mode, pushed_out);
+    check_segment(which, mode, singles_in_offset, longint'(pushed_out));
+  endtask
+
+  function automatic bit delayed_seen(logic [127:0] expected);
+    foreach (seen_data[i]) begin
+      if (seen_data[i] == expected) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint seen_at(logic [127:0] expected);
+    foreach (seen_data[i]) begin
+      if (seen_data[i] == expected) begin
+        return seen_cycle[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // SCHEDULED SINGLES
+  // Scripted singles wait in key order and go to their module's link once their key is FEED_AGE cycles old.
+  localparam int FEED_AGE = 6;
+  logic [59:0] feed_data[$];
+  int feed_count = 0;
+
+  function automatic logic [59:0] feed_single(logic [33:0] key, int module_id, int energy = 500);
+    logic [59:0] single;
+    int position;
+    single = pack_single(claim_key(key), energy, feed_count % 2048, module_id);
+    feed_count++;
+    position = feed_data.size();
+    while (position > 0 && key_distance(single_key(feed_data[position - 1]), key) > 0) begin
+      position--;
+    end
+    feed_data.insert(position, single);
+    return single;
+  endfunction
+
+  task automatic feeder();
+    forever begin
+      @(negedge clk_core);
+      while (feed_data.size() != 0) begin
+        longint age;
+        age = time_modulo(bench_time() - longint'(feed_data[0][59:35]));
+        if (age < longint'(FEED_AGE) || age > TIME_MODULUS / 2) begin
+          break;
+        end
+        push_script(single_module(feed_data[0]) / 2, feed_data.pop_front(), TAG_NORMAL);
+      end
+    end
+  endtask
+
+  // The key of the coarse time a number of cycles from now.
+  function automatic logic [33:0] key_in(longint cycles);
+    return {25'(time_modulo(bench_time() + cycles)), 9'd0};
+  endfunction
+
+  task automatic write_offset(int value);
+    write_expect(ADDR_DELAY_OFFSET, 32'(value));
+    read_expect(ADDR_DELAY_OFFSET, 32'(value) & 32'h1FFF);
+  endtask
+
+  bit feeder_started = 1'b0;
+
+  task automatic start_feeder();
+    if (!feeder_started) begin
+      feeder_started = 1'b1;
+      fork
+        feeder();
+      join_none
+    end
+  endtask
+
+  // On the final revision a prompt run goes on with delayed cases in a segment of its own, after a reset of both
+  // domains.
+  task automatic start_delayed_part();
+    settle();
+    segment++;
+    event_segment++;
+    accept_forbidden = 1'b1;
+    fillers_rejected = 1'b0;
+    epoch_start.delete();
+    lag_value = LAG_RESET;
+    power_on();
+  endtask
+
+  // The base revision has no delayed window, so these runs stop there with a failure.
+  task automatic require_final();
+    if (revision != 1) begin
+      fail($sformatf("run %s checks the delayed window of the final revision, but ID shows revision %0d", test_name,
+                     revision));
+      finish_run();
+    end
+  endtask
+
   task automatic finish_run();
     if (latency_events != 0) begin
       $display("FIGURE window_port_latency_max %0d", latency_max);
@@ -1767,6 +1960,11 @@ module budgie_cp_tb;
         fail($sformatf("event dropped outside the simultaneous close: %s", describe_event(dropped)));
       end
     end
+
+    if (revision == 1) begin
+      start_delayed_part();
+      delayed_offsets_part();
+    end
   endtask
 
   // RUN: EVENT QUEUE
@@ -1983,6 +2181,11 @@ module budgie_cp_tb;
                        burst_sent[i] ? "not sent" : "sent, though its port cycle was 7 cycles after its close",
                        describe_event(expected)));
       end
+    end
+
+    if (revision == 1) begin
+      start_delayed_part();
+      delayed_port_part();
     end
   endtask
 
@@ -2387,6 +2590,510 @@ module budgie_cp_tb;
     check_segment(2, CHECK_FULL);
   endtask
 
+  // RUN: DELAYED OFFSETS
+  logic [59:0] pair_prompt[$];
+  logic [59:0] pair_delayed[$];
+  int pair_offset[$];
+  int pair_shift[$];
+  bit pair_expected[$];
+  string pair_label[$];
+
+  // A delayed single and a prompt single an offset and a distance later, in a module class of their own.
+  function automatic void delayed_case(string label, logic [33:0] key, int delayed_module, int prompt_module,
+                                       int offset, int distance, int shift, bit expected);
+    pair_label.push_back(label);
+    pair_delayed.push_back(feed_single(key, delayed_module));
+    pair_prompt.push_back(feed_single(key + 34'(offset + distance), prompt_module));
+    pair_offset.push_back(offset);
+    pair_shift.push_back(shift);
+    pair_expected.push_back(expected);
+  endfunction
+
+  function automatic bit delayed_pair_seen(logic [59:0] first, logic [59:0] second);
+    foreach (seen_data[i]) begin
+      if (seen_data[i][127] && (seen_data[i][119:0] == {first, second} || seen_data[i][119:0] == {second, first})) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Each case table entry must show as expected, with the contents the offset and TOF shift give.
+  task automatic check_delayed_cases();
+    foreach (pair_label[i]) begin
+      logic [127:0] expected;
+      expected = make_delayed_event(pair_prompt[i], pair_delayed[i], pair_offset[i], pair_shift[i]);
+      if (pair_expected[i] && !delayed_seen(expected)) begin
+        fail($sformatf("%s: delayed event not seen: %s", pair_label[i], describe_event(expected)));
+      end
+      if (!pair_expected[i] && delayed_pair_seen(pair_prompt[i], pair_delayed[i])) begin
+        fail($sformatf("%s: delayed event seen for singles that must not pair", pair_label[i]));
+      end
+    end
+  endtask
+
+  task automatic run_delayed_offsets();
+    power_on();
+    require_final();
+    delayed_offsets_part();
+  endtask
+
+  task automatic delayed_offsets_part();
+    settings_t groups [4];
+    int offsets [4];
+    int written [4];
+    logic [33:0] group_key [4];
+    logic [59:0] sentinel [4][2];
+    logic [33:0] slot;
+    int required;
+    groups[0] = make_settings(256, 0, 1023, 16, 4);
+    groups[1] = make_settings(256, 0, 1023, 16, 4);
+    groups[2] = make_settings(256, 0, 1023, 16, 0);
+    groups[3] = make_settings(256, 0, 1023, 16, 4);
+    written = '{0, 2500, 6400, 7000};
+    offsets = '{0, 2500, 6400, 6400};
+    configure(groups[0]);
+    write_offset(written[0]);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+
+    epoch_settings = '{groups[0], groups[1], groups[2], groups[3]};
+    epoch_offset = '{offsets[0], offsets[1], offsets[2], offsets[3]};
+    epoch_start.delete();
+    for (int g = 0; g < 4; g++) begin
+      if (g != 0) begin
+        wait_until(running_cycle + 400 * g);
+      end
+      settle();
+      group_key[g] = key_in(20) + 34'd160;
+      if (g != 0) begin
+        epoch_start.push_back(group_key[g] - 34'(60 * FINE_BINS));
+      end
+      slot = group_key[g];
+      case (g)
+        0: begin
+          // Offset 0: each prompt pair has a delayed twin with the same contents
+          delayed_case("offset 0, twin", slot, 0, 16, 0, 100, 4, 1'b1);
+          delayed_case("offset 0, twin on the window edge", slot + 34'(24 * FINE_BINS), 17, 1, 0, 256, 4, 1'b1);
+          delayed_case("offset 0, just outside the window", slot + 34'(48 * FINE_BINS), 2, 18, 0, 257, 4, 1'b0);
+        end
+        1, 2: begin
+          delayed_case("delayed key equal to the prompt key", slot, 0, 16, offsets[g], 0, groups[g].tof_shift, 1'b1);
+          delayed_case("prompt single first", slot + 34'(24 * FINE_BINS), 17, 1, offsets[g], 100,
+                       groups[g].tof_shift, 1'b1);
+          delayed_case("on the window edge", slot + 34'(48 * FINE_BINS), 2, 18, offsets[g], 256,
+                       groups[g].tof_shift, 1'b1);
+          delayed_case("just outside the window", slot + 34'(72 * FINE_BINS), 3, 19, offsets[g], 257,
+                       groups[g].tof_shift, 1'b0);
+          delayed_case("prompt single before the delayed key", slot + 34'(96 * FINE_BINS), 4, 20, offsets[g], -40,
+                       groups[g].tof_shift, 1'b0);
+          delayed_case("largest TOF", slot + 34'(120 * FINE_BINS), 21, 5, offsets[g], 200, groups[g].tof_shift,
+                       1'b1);
+        end
+        default: begin
+          // 7,000 acts as 6,400
+          delayed_case("offset above the limit, at the limit", slot, 0, 16, 6400, 100, 4, 1'b1);
+          delayed_case("offset above the limit, at the written value", slot + 34'(24 * FINE_BINS), 1, 17, 7000, 100,
+                       4, 1'b0);
+          delayed_case("offset above the limit, prompt single first", slot + 34'(48 * FINE_BINS), 18, 2, 6400, 0, 4,
+                       1'b1);
+        end
+      endcase
+      sentinel[g][0] = feed_single(group_key[g] + 34'(240 * FINE_BINS), 6);
+      sentinel[g][1] = feed_single(group_key[g] + 34'(240 * FINE_BINS) + 34'd20, 22);
+    end
+
+    // Settings follow the sentinels
+    for (int g = 0; g < 3; g++) begin
+      wait_for_event(make_event(sentinel[g][0], sentinel[g][1], int'(groups[g].tof_shift)), 8000);
+      configure(groups[g + 1]);
+      write_offset(written[g + 1]);
+    end
+    drain();
+    check_both(segment, CHECK_FULL);
+    check_delayed_cases();
+    // The sentinel pair of the offset 0 group has a twin too
+    required = 1;
+    foreach (pair_expected[i]) begin
+      required += pair_expected[i];
+    end
+    if (segment_delayed.required != required) begin
+      fail($sformatf("bench model requires %0d delayed events for the case table, expected %0d",
+                     segment_delayed.required, required));
+    end
+
+    // Offset 0 twins leave after their prompt events
+    for (int i = 0; i < 2; i++) begin
+      longint prompt_cycle;
+      longint twin_cycle;
+      prompt_cycle = seen_at(make_event(pair_delayed[i], pair_prompt[i], int'(groups[0].tof_shift)));
+      twin_cycle = seen_at(make_delayed_event(pair_prompt[i], pair_delayed[i], 0, int'(groups[0].tof_shift)));
+      $display("%s: prompt event at cycle %0d, delayed twin at %0d", pair_label[i], prompt_cycle, twin_cycle);
+      if (prompt_cycle < 0 || twin_cycle <= prompt_cycle) begin
+        fail($sformatf("%s: the delayed twin did not follow its prompt event", pair_label[i]));
+      end
+    end
+
+    // The register keeps bits 12:0 of any value
+    write_expect(ADDR_DELAY_OFFSET, 32'hFFFF_FFFF);
+    read_expect(ADDR_DELAY_OFFSET, 32'h1FFF);
+  endtask
+
+  // RUN: DELAYED PORT
+  logic [59:0] sweep_delayed [6];
+  logic [59:0] sweep_prompt [6];
+  logic [59:0] sweep_first [6][3];
+  logic [59:0] sweep_second [6][3];
+  logic [59:0] slot_delayed [14][3];
+  logic [59:0] slot_prompt [14][3];
+  int filler_modules [9] = '{1, 2, 3, 5, 6, 7, 9, 10, 11};
+
+  task automatic run_delayed_port();
+    power_on();
+    require_final();
+    delayed_port_part();
+  endtask
+
+  task automatic delayed_port_part();
+    settings_t settings;
+    logic [33:0] slot;
+    logic [59:0] early [4];
+    logic [59:0] late [4];
+    logic [59:0] first [3];
+    logic [59:0] second [3];
+    logic [59:0] crowd [17];
+    logic [59:0] partner [2];
+    logic [59:0] sentinel [3][2];
+    logic [127:0] expected;
+    longint counters [COUNTERS];
+    longint cycles [4];
+    int unseen;
+    settings = make_settings(256, 0, 1023, 16, 4);
+    configure(settings);
+    write_offset(OFFSET_LIMIT);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+    epoch_settings = '{settings, settings, settings};
+    epoch_offset = '{OFFSET_LIMIT, 0, OFFSET_LIMIT};
+
+    // Four delayed pairs close together: three leave in key order of the prompt member and the fourth is dropped
+    settle();
+    slot = key_in(20);
+    for (int i = 0; i < 4; i++) begin
+      early[i] = feed_single(slot + 34'(8 * i), 4 * i);
+    end
+    for (int i = 0; i < 4; i++) begin
+      late[i] = feed_single(slot + 34'(OFFSET_LIMIT + 30 + 8 * i), 4 * i + 16);
+    end
+    sentinel[0][0] = feed_single(slot + 34'(100 * FINE_BINS), 6);
+    sentinel[0][1] = feed_single(slot + 34'(100 * FINE_BINS + 20), 22);
+
+    // Offset 0: three prompt pairs close together with their delayed twins
+    wait_cycles(300);
+    settle();
+    slot = key_in(20);
+    epoch_start = '{slot - 34'(60 * FINE_BINS)};
+    for (int i = 0; i < 3; i++) begin
+      first[i] = feed_single(slot + 34'(8 * i), 4 * i + 1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      second[i] = feed_single(slot + 34'(30 + 8 * i), 4 * i + 17);
+    end
+    sentinel[1][0] = feed_single(slot + 34'(100 * FINE_BINS), 6);
+    sentinel[1][1] = feed_single(slot + 34'(100 * FINE_BINS + 20), 22);
+
+    // Seventeen singles without partners fill the entries ahead of a delayed pair
+    wait_cycles(300);
+    settle();
+    slot = key_in(20);
+    epoch_start.push_back(slot - 34'(60 * FINE_BINS));
+    partner[0] = feed_single(slot, 3);
+    for (int i = 0; i < 17; i++) begin
+      crowd[i] = feed_single(slot + 34'(OFFSET_LIMIT + 2 * i), 7);
+    end
+    partner[1] = feed_single(slot + 34'(OFFSET_LIMIT + 40), 19);
+    sentinel[2][0] = feed_single(slot + 34'(100 * FINE_BINS), 6);
+    sentinel[2][1] = feed_single(slot + 34'(100 * FINE_BINS + 20), 22);
+
+    // Sweep: three prompt pairs close beside a delayed pair whose delayed member leaves the buffer behind k others
+    wait_cycles(300);
+    for (int k = 0; k < 6; k++) begin
+      logic [59:0] unused;
+      settle();
+      slot = key_in(20) + 34'd216;
+      for (int j = 0; j < k; j++) begin
+        unused = feed_single(slot - 34'(2 * (j + 1)), 9);
+      end
+      sweep_delayed[k] = feed_single(slot, 0);
+      for (int i = 0; i < 3; i++) begin
+        sweep_first[k][i] = feed_single(slot + 34'(OFFSET_LIMIT + 40 + 16 * i), i + 1);
+        sweep_second[k][i] = feed_single(slot + 34'(OFFSET_LIMIT + 48 + 16 * i), i + 17);
+      end
+      sweep_prompt[k] = feed_single(slot + 34'(OFFSET_LIMIT + 100), 16);
+      wait_cycles(100);
+    end
+
+    // Entries: n unpaired singles take the lowest entries, so three delayed pairs of one close use entries n to
+    // n + 2 and leave after waits of 0, 1 and 2 cycles
+    for (int n = 0; n < 14; n++) begin
+      logic [59:0] unused;
+      settle();
+      slot = key_in(20);
+      for (int i = 0; i < 3; i++) begin
+        slot_delayed[n][i] = feed_single(slot + 34'(8 * i), 4 * i);
+      end
+      for (int j = 0; j < n; j++) begin
+        unused = feed_single(slot + 34'(OFFSET_LIMIT - 30 + 4 * j), filler_modules[j % 9]);
+      end
+      for (int i = 0; i < 3; i++) begin
+        slot_prompt[n][i] = feed_single(slot + 34'(OFFSET_LIMIT + 30 + 8 * i), 4 * i + 16);
+      end
+      wait_cycles(40);
+    end
+
+    wait_for_event(make_event(sentinel[0][0], sentinel[0][1], 4), 8000);
+    write_offset(0);
+    wait_for_event(make_event(sentinel[1][0], sentinel[1][1], 4), 8000);
+    write_offset(OFFSET_LIMIT);
+    drain();
+    check_both(segment, CHECK_FULL);
+
+    // Simultaneous close
+    unseen = 0;
+    for (int i = 0; i < 4; i++) begin
+      cycles[i] = seen_at(make_delayed_event(late[i], early[i], OFFSET_LIMIT, 4));
+    end
+    $display("four delayed pairs of one close left at cycles %0d, %0d, %0d and %0d", cycles[0], cycles[1], cycles[2],
+             cycles[3]);
+    if (cycles[0] < 0 || cycles[1] != cycles[0] + 1 || cycles[2] != cycles[1] + 1) begin
+      fail("the first three delayed pairs of one close did not leave one per cycle in key order");
+    end
+    if (cycles[3] >= 0) begin
+      fail("the fourth delayed pair of one close was sent");
+    end
+    unseen++;
+
+    // Prompt events keep their cycles beside delayed events, which follow them or are dropped
+    for (int k = 0; k < 7; k++) begin
+      longint prompt_cycles [3];
+      longint delayed_cycles [3];
+      int pairs;
+      pairs = (k < 6) ? 1 : 3;
+      for (int i = 0; i < 3; i++) begin
+        if (k < 6) begin
+          prompt_cycles[i] = seen_at(make_event(sweep_first[k][i], sweep_second[k][i], 4));
+        end else begin
+          prompt_cycles[i] = seen_at(make_event(first[i], second[i], 4));
+          delayed_cycles[i] = seen_at(make_delayed_event(second[i], first[i], 0, 4));
+        end
+      end
+      if (k < 6) begin
+        delayed_cycles[0] = seen_at(make_delayed_event(sweep_prompt[k], sweep_delayed[k], OFFSET_LIMIT, 4));
+      end
+      $display("%s: prompt events at %0d, %0d and %0d, delayed %0d, %0d, %0d", k < 6 ? $sformatf("sweep %0d", k)
+               : "offset 0 twins", prompt_cycles[0], prompt_cycles[1], prompt_cycles[2], delayed_cycles[0],
+               pairs > 1 ? delayed_cycles[1] : -1, pairs > 2 ? delayed_cycles[2] : -1);
+      if (prompt_cycles[0] < 0 || prompt_cycles[1] != prompt_cycles[0] + 1 || prompt_cycles[2] != prompt_cycles[1] + 1) begin
+        fail($sformatf("%s: the three prompt events of one close did not leave one per cycle",
+                       k < 6 ? $sformatf("sweep %0d", k) : "offset 0 twins"));
+      end
+      for (int i = 0; i < pairs; i++) begin
+        if (delayed_cycles[i] < 0) begin
+          unseen++;
+        end else if (delayed_cycles[i] <= prompt_cycles[2]) begin
+          fail($sformatf("%s: a delayed event left at cycle %0d, before the prompt events of its close",
+                         k < 6 ? $sformatf("sweep %0d", k) : "offset 0 twins", delayed_cycles[i]));
+        end
+      end
+    end
+
+    for (int n = 0; n < 14; n++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (!delayed_seen(make_delayed_event(slot_prompt[n][i], slot_delayed[n][i], OFFSET_LIMIT, 4))) begin
+          fail($sformatf("delayed pair %0d behind %0d unpaired singles not sent", i, n));
+        end
+      end
+    end
+
+    // Entries full of unpaired singles: the newcomer evicts the oldest and still pairs
+    if (!delayed_seen(make_delayed_event(partner[1], partner[0], OFFSET_LIMIT, 4))) begin
+      fail("a delayed pair that arrived in a full window was not sent");
+    end
+
+    read_counters(counters);
+    expect_counter(counters, DELAYED_DROPS, longint'(unseen));
+  endtask
+
+  // RUN: DELAYED LATENCY
+  // A prompt pair that closes on the same tick as the delayed pairs leaves first, at the planned latency of 4
+  // cycles, and so shows the cycle of that tick at the port. Keys lie in the lower half of a coarse cycle so that
+  // one tick closes them all.
+  task automatic run_delayed_latency();
+    settings_t settings;
+    logic [33:0] slot;
+    logic [59:0] reference [4][2];
+    logic [59:0] burst [4][2][2];
+    logic [59:0] delayed_member [4][3];
+    logic [59:0] prompt_member [4][3];
+    int delayed_pairs [4];
+    int offsets [4];
+    int dropped;
+    longint counters [COUNTERS];
+    settings = make_settings(256, 0, 1023, 16, 4);
+    power_on();
+    require_final();
+    configure(settings);
+    write_offset(OFFSET_LIMIT);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+    offsets = '{OFFSET_LIMIT, OFFSET_LIMIT, OFFSET_LIMIT, 0};
+    delayed_pairs = '{1, 1, 3, 1};
+    epoch_settings = '{settings, settings};
+    epoch_offset = '{OFFSET_LIMIT, 0};
+
+    // Cases: a delayed pair, one beside two more prompt pairs, three delayed pairs and an offset 0 twin
+    for (int c = 0; c < 4; c++) begin
+      logic [33:0] prompt_slot;
+      if (c == 3) begin
+        wait_for_event(make_event(reference[2][0], reference[2][1], 4), 8000);
+        write_offset(0);
+        wait_cycles(100);
+      end
+      settle();
+      slot = key_in(20);
+      if (c == 3) begin
+        epoch_start = '{slot - 34'(20 * FINE_BINS)};
+      end
+      prompt_slot = slot + 34'(offsets[c] + 40);
+      prompt_slot = {prompt_slot[33:9] + 25'd1, 9'd0};
+      for (int i = 0; i < delayed_pairs[c]; i++) begin
+        delayed_member[c][i] = feed_single(prompt_slot - 34'(offsets[c] + 30 + 8 * i), 4 * i);
+        prompt_member[c][i] = feed_single(prompt_slot + 34'(8 * i), 4 * i + 16);
+      end
+      if (c == 3) begin
+        reference[c][0] = delayed_member[c][0];
+        reference[c][1] = prompt_member[c][0];
+      end else begin
+        reference[c][0] = feed_single(prompt_slot + 34'd40, 2);
+        reference[c][1] = feed_single(prompt_slot + 34'd48, 18);
+      end
+      if (c == 1) begin
+        for (int i = 0; i < 2; i++) begin
+          burst[c][i][0] = feed_single(prompt_slot + 34'(56 + 16 * i), 3 + 4 * i);
+          burst[c][i][1] = feed_single(prompt_slot + 34'(64 + 16 * i), 19 + 4 * i);
+        end
+      end
+      wait_cycles(100);
+    end
+    drain();
+    check_both(0, CHECK_FULL);
+
+    // Each delayed event leaves within 6 cycles of the tick, or is dropped
+    dropped = 0;
+    for (int c = 0; c < 4; c++) begin
+      longint tick_cycle;
+      tick_cycle = seen_at(make_event(reference[c][0], reference[c][1], 4)) - PLANNED_LATENCY;
+      for (int i = 0; i < delayed_pairs[c]; i++) begin
+        longint port_cycle;
+        port_cycle = seen_at(make_delayed_event(prompt_member[c][i], delayed_member[c][i], offsets[c], 4));
+        $display("case %0d, delayed pair %0d: on the port %0d cycles after the tick that closed its prompt member", c, i,
+                 port_cycle < 0 ? -1 : port_cycle - tick_cycle);
+        if (port_cycle < 0) begin
+          dropped++;
+        end else if (port_cycle - tick_cycle > longint'(latency_bound)) begin
+          fail($sformatf("delayed event on the port %0d cycles after the tick that closed its prompt member: %s",
+                         port_cycle - tick_cycle, describe_event(make_delayed_event(prompt_member[c][i],
+                         delayed_member[c][i], offsets[c], 4))));
+        end
+      end
+    end
+    read_counters(counters);
+    expect_counter(counters, DELAYED_DROPS, longint'(dropped));
+  endtask
+
+  // RUN: DELAYED BUFFER FULL
+  task automatic run_delayed_buffer_full();
+    settings_t settings;
+    logic [33:0] slot;
+    logic [59:0] bunch [40];
+    logic [59:0] first_partner;
+    logic [59:0] last_partner;
+    settings = make_settings(16, 0, 1023, 16, 4);
+    power_on();
+    require_final();
+    configure(settings);
+    write_offset(OFFSET_LIMIT);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+    epoch_settings = '{settings};
+    epoch_offset = '{OFFSET_LIMIT};
+
+    // Forty singles within 800 bins fill the delay buffer, which holds each for the offset plus W (6,416 bins), so
+    // the last eight push out the first eight. The partner of the first one then finds a full buffer again and
+    // pushes out the ninth. Modules 7 and 25 never pair.
+    settle();
+    slot = key_in(20);
+    for (int i = 0; i < 40; i++) begin
+      bunch[i] = feed_single(slot + 34'(20 * i), (i % 2 == 0) ? 7 : 25);
+    end
+    first_partner = feed_single(slot + 34'(OFFSET_LIMIT), 23);
+    last_partner = feed_single(slot + 34'(20 * 39 + OFFSET_LIMIT), 9);
+    drain();
+    check_both(0, CHECK_FULL);
+    if (segment_delayed.pushed_out != 9) begin
+      fail($sformatf("bench model pushes out %0d singles, expected 9", segment_delayed.pushed_out));
+    end
+    if (delayed_pair_seen(first_partner, bunch[0])) begin
+      fail("a single pushed out of the delay buffer made a delayed event");
+    end
+    if (!delayed_seen(make_delayed_event(last_partner, bunch[39], OFFSET_LIMIT, 4))) begin
+      fail("the newest single of the full delay buffer made no delayed event");
+    end
+  endtask
+
+  // RUN: DELAYED MEMBER ORDER
+  // With equal modules the member with the earlier key comes first. The delayed member's key, with or without the
+  // offset, is earlier than the prompt member's.
+  task automatic run_delayed_member_order();
+    settings_t settings;
+    logic [33:0] slot;
+    logic [59:0] delayed_member [2];
+    logic [59:0] prompt_member [2];
+    settings = make_settings(256, 0, 1023, 0, 4);
+    power_on();
+    require_final();
+    configure(settings);
+    write_offset(OFFSET_RESET);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+    epoch_settings = '{settings};
+    epoch_offset = '{OFFSET_RESET};
+    settle();
+    slot = key_in(20);
+    delayed_member[0] = feed_single(slot, 9);
+    prompt_member[0] = feed_single(slot + 34'(OFFSET_RESET + 100), 9);
+    delayed_member[1] = feed_single(slot + 34'(24 * FINE_BINS), 25);
+    prompt_member[1] = feed_single(slot + 34'(24 * FINE_BINS + OFFSET_RESET + 200), 25);
+    drain();
+    check_both(0, CHECK_FULL);
+    for (int i = 0; i < 2; i++) begin
+      logic [127:0] expected;
+      expected = make_delayed_event(prompt_member[i], delayed_member[i], OFFSET_RESET, 4);
+      if (expected[59:0] != delayed_member[i]) begin
+        fail("bench model does not put the earlier delayed member first");
+      end
+      if (!delayed_seen(expected)) begin
+        fail($sformatf("equal modules: delayed event with the earlier member first not seen: %s",
+                       describe_event(expected)));
+      end
+    end
+  endtask
+
   // RUN SELECTION AND WATCHDOG
   initial begin
     for (int k = 0; k < SECTOR_COUNT; k++) begin
@@ -2421,6 +3128,11 @@ module budgie_cp_tb;
       "time_base_load": run_time_base_load();
       "late_sector": run_late_sector();
       "event_queue": run_event_queue();
+      "delayed_offsets": run_delayed_offsets();
+      "delayed_port": run_delayed_port();
+      "delayed_latency": run_delayed_latency();
+      "delayed_buffer_full": run_delayed_buffer_full();
+      "delayed_member_order": run_delayed_member_order();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -158,6 +158,47 @@ package budgie_tb_pkg;
     return {1'b0, tof, second, first};
   endfunction
 
+  // DELAYED EVENTS
+  localparam int OFFSET_RESET = 3200;
+  localparam int OFFSET_LIMIT = 6400;
+  localparam int DELAY_BUFFER_ENTRIES = 32;
+
+  function automatic int effective_offset(int offset);
+    return (offset > OFFSET_LIMIT) ? OFFSET_LIMIT : offset;
+  endfunction
+
+  // The delayed member takes part with its key plus the offset, in the TOF as in the pair rule.
+  function automatic logic [127:0] make_delayed_event(logic [59:0] prompt, logic [59:0] delayed, int offset,
+                                                      int tof_shift);
+    logic [33:0] prompt_key;
+    logic [33:0] delayed_key;
+    bit delayed_first;
+    longint difference;
+    longint shifted;
+    logic [6:0] tof;
+    prompt_key = single_key(prompt);
+    delayed_key = single_key(delayed) + 34'(effective_offset(offset));
+    if (single_module(delayed) != single_module(prompt)) begin
+      delayed_first = single_module(delayed) < single_module(prompt);
+    end else begin
+      delayed_first = key_distance(prompt_key, delayed_key) > 0;
+    end
+    if (delayed_first) begin
+      difference = key_distance(prompt_key, delayed_key);
+    end else begin
+      difference = key_distance(delayed_key, prompt_key);
+    end
+    shifted = difference >>> tof_shift;
+    if (shifted > 63) begin
+      shifted = 63;
+    end
+    if (shifted < -64) begin
+      shifted = -64;
+    end
+    tof = shifted[6:0];
+    return delayed_first ? {1'b1, tof, prompt, delayed} : {1'b1, tof, delayed, prompt};
+  endfunction
+
   function automatic string describe_event(logic [127:0] value);
     return $sformatf("first key %h module %0d energy %0d, second key %h module %0d energy %0d, tof %0d, flag %0d",
                      value[59:26], value[4:0], value[25:16], value[119:86], value[64:60], value[85:76],
@@ -396,6 +437,231 @@ package budgie_tb_pkg;
         end
       end
       close_due(single_key(stream[stream.size() - 1]), 1'b1, epoch_settings[stream_epoch[stream.size() - 1]]);
+    endfunction
+  endclass
+
+  // DELAYED WINDOW MODEL
+  localparam int DELAYED_REQUIRED = 0;   // must reach the port
+  localparam int DELAYED_CONTENDED = 1;  // decided, but other events close near it and may take the port
+  localparam int DELAYED_UNCERTAIN = 2;  // the rules leave open whether the pair is decided at all
+
+  // Applies the delayed-window rules to the stream that the prompt model has sorted. A prompt single pairs with a
+  // delayed single whose key plus the offset lies at or before it and within W, under the separation rule. The
+  // delay buffer holds each single for the offset plus W and pushes out its oldest single when a new one finds it
+  // full.
+  class delayed_model;
+    int epoch_offset[$];
+    longint port_span;
+
+    logic [127:0] events[$];
+    int category[$];
+    int prompt_member[$];
+    int delayed_member[$];
+    int pushed_out;
+    int required;
+    int contended;
+    int uncertain;
+
+    longint relative[$];
+    bit accepted[$];
+    int pushed_by[$];
+
+    function new();
+      port_span = 3 * FINE_BINS;
+    endfunction
+
+    function int lower_bound(longint value);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = relative.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (relative[middle] < value) begin
+          low = middle + 1;
+        end else begin
+          high = middle;
+        end
+      end
+      return low;
+    endfunction
+
+    function int offset_of(window_model prompt, int index);
+      int epoch;
+      epoch = prompt.stream_epoch[index];
+      return effective_offset(epoch < epoch_offset.size() ? epoch_offset[epoch] : OFFSET_RESET);
+    endfunction
+
+    function void evaluate(window_model prompt);
+      settings_t settings;
+      int offset;
+      longint width;
+      int held[$];
+      int count_prompt[$];
+      int count_delayed[$];
+      int before_prompt[$];
+      int before_delayed[$];
+      bit doubtful_prompt[$];
+      bit doubtful_delayed[$];
+      int pair_prompt[$];
+      int pair_delayed[$];
+      longint pair_distance[$];
+      longint closes[$];
+      int index_of [logic [59:0]];
+
+      events.delete();
+      category.delete();
+      prompt_member.delete();
+      delayed_member.delete();
+      relative.delete();
+      accepted.delete();
+      pushed_by.delete();
+      pushed_out = 0;
+      required = 0;
+      contended = 0;
+      uncertain = 0;
+      if (prompt.stream.size() == 0) begin
+        return;
+      end
+
+      foreach (prompt.stream[n]) begin
+        settings = prompt.epoch_settings[prompt.stream_epoch[n]];
+        relative.push_back(key_distance(single_key(prompt.stream[n]), single_key(prompt.stream[0])));
+        accepted.push_back(single_energy(prompt.stream[n]) >= int'(settings.energy_low)
+                           && single_energy(prompt.stream[n]) <= int'(settings.energy_high));
+        pushed_by.push_back(-1);
+        count_prompt.push_back(0);
+        count_delayed.push_back(0);
+        before_prompt.push_back(0);
+        before_delayed.push_back(0);
+        doubtful_prompt.push_back(1'b0);
+        doubtful_delayed.push_back(1'b0);
+        index_of[prompt.stream[n]] = n;
+      end
+
+      // Delay buffer
+      foreach (prompt.stream[n]) begin
+        if (!accepted[n]) begin
+          continue;
+        end
+        settings = prompt.epoch_settings[prompt.stream_epoch[n]];
+        width = longint'(offset_of(prompt, n)) + longint'(settings.window);
+        while (held.size() != 0 && relative[n] - relative[held[0]] > width) begin
+          void'(held.pop_front());
+        end
+        if (held.size() == DELAY_BUFFER_ENTRIES) begin
+          pushed_by[held[0]] = n;
+          pushed_out++;
+          void'(held.pop_front());
+        end
+        held.push_back(n);
+      end
+
+      // Partners on both sides of each delayed key
+      foreach (prompt.stream[p]) begin
+        int first;
+        int crowd;
+        if (!accepted[p]) begin
+          continue;
+        end
+        settings = prompt.epoch_settings[prompt.stream_epoch[p]];
+        offset = offset_of(prompt, p);
+        width = longint'(settings.window);
+        first = lower_bound(relative[p] - longint'(offset) - width);
+        for (int q = first; q < relative.size() && relative[q] + longint'(offset) <= relative[p] + width; q++) begin
+          longint distance;
+          if (q == p || !accepted[q]
+              || ring_separation(single_module(prompt.stream[p]), single_module(prompt.stream[q]))
+                 < int'(settings.separation)) begin
+            continue;
+          end
+          // A single pushed out long before its delayed key came near takes no part at all
+          if (pushed_by[q] >= 0 && relative[pushed_by[q]] < relative[q] + longint'(offset) - width) begin
+            continue;
+          end
+          distance = relative[p] - relative[q] - longint'(offset);
+          count_prompt[p]++;
+          count_delayed[q]++;
+          if (pushed_by[q] >= 0 || prompt.stream_epoch[q] != prompt.stream_epoch[p]
+              || (distance == 0 && (offset == 0 || single_module(prompt.stream[p]) == single_module(prompt.stream[q])))) begin
+            doubtful_prompt[p] = 1'b1;
+            doubtful_delayed[q] = 1'b1;
+          end
+          if (distance >= 0) begin
+            before_prompt[p]++;
+            before_delayed[q]++;
+            pair_prompt.push_back(p);
+            pair_delayed.push_back(q);
+            pair_distance.push_back(distance);
+          end
+        end
+
+        // Sixteen entries fill with singles or delayed singles bunched around the pair
+        crowd = lower_bound(relative[p] + 2 * width + 1) - lower_bound(relative[p] - 2 * width);
+        if (crowd > WINDOW_ENTRIES - 4) begin
+          doubtful_prompt[p] = 1'b1;
+        end
+        crowd = lower_bound(relative[p] - longint'(offset) + 2 * width + 1)
+                - lower_bound(relative[p] - longint'(offset) - 2 * width);
+        if (crowd > WINDOW_ENTRIES - 4) begin
+          doubtful_prompt[p] = 1'b1;
+        end
+      end
+
+      // Pairs whose members have one partner each
+      foreach (pair_prompt[k]) begin
+        int p;
+        int q;
+        p = pair_prompt[k];
+        q = pair_delayed[k];
+        if (before_prompt[p] != 1 || before_delayed[q] != 1) begin
+          continue;
+        end
+        settings = prompt.epoch_settings[prompt.stream_epoch[p]];
+        events.push_back(make_delayed_event(prompt.stream[p], prompt.stream[q], offset_of(prompt, p),
+                                            int'(settings.tof_shift)));
+        prompt_member.push_back(p);
+        delayed_member.push_back(q);
+        if (count_prompt[p] == 1 && count_delayed[q] == 1 && !doubtful_prompt[p] && !doubtful_delayed[q]) begin
+          category.push_back(DELAYED_REQUIRED);
+        end else begin
+          category.push_back(DELAYED_UNCERTAIN);
+        end
+      end
+
+      // Events that close near each other share the port, three of them within the 6-cycle bound
+      foreach (prompt.events[e]) begin
+        int later;
+        later = index_of[prompt.events[e][59:0]];
+        if (index_of[prompt.events[e][119:60]] > later) begin
+          later = index_of[prompt.events[e][119:60]];
+        end
+        closes.push_back(relative[later] + longint'(prompt.epoch_settings[prompt.stream_epoch[later]].window));
+      end
+      foreach (events[e]) begin
+        closes.push_back(relative[prompt_member[e]]
+                         + longint'(prompt.epoch_settings[prompt.stream_epoch[prompt_member[e]]].window));
+      end
+      foreach (events[e]) begin
+        int nearby;
+        longint close;
+        close = closes[prompt.events.size() + e];
+        nearby = 0;
+        foreach (closes[c]) begin
+          if (closes[c] >= close - port_span && closes[c] <= close + port_span) begin
+            nearby++;
+          end
+        end
+        if (category[e] == DELAYED_REQUIRED && nearby > 3) begin
+          category[e] = DELAYED_CONTENDED;
+        end
+        case (category[e])
+          DELAYED_REQUIRED: required++;
+          DELAYED_CONTENDED: contended++;
+          default: uncertain++;
+        endcase
+      end
     endfunction
   endclass
 
