@@ -1020,12 +1020,207 @@ coincidences for randoms estimation:
 A single that finds the delay buffer full pushes out the oldest delayed single,
 which is counted in WINDOW_OVERFLOW.
 
-The extra logic is about 8% of the base. The final revision is a patch applied
-to a copy of the frozen base RTL, with a sign-off configuration of its own, the
-same limits and a frozen table that keeps outline, pins and pin order equal to
-the base database. No pin moves, because bit 127 is already tied off in the
-base. The patch is synthesised before the base freezes, so the outline comes
-from its real area.
+The plan expected the extra logic to be about 8% of the base. The final
+revision is a patch applied to a copy of the frozen base RTL, with a sign-off
+configuration of its own, the same limits and a frozen table that keeps
+outline, pins and pin order equal to the base database. No pin moves, because
+bit 127 is already tied off in the base. The patch is synthesised before the
+base freezes, so the outline comes from its real area.
+
+Size of the delayed window
+--------------------------
+
+Synthesis gave the final revision 28.9% more scan-inserted area than the base
+instead of about 8%. To see where it goes, we synthesised both revisions with
+the windows and the delay buffer kept as modules of their own, otherwise as
+``make synth`` does, with the constraints of commit c5697a4. Registers are
+counted by their names. A logic cell is counted with the registers that it
+feeds, in equal shares where it feeds several groups. Areas are scan-inserted.
+
+.. list-table:: Cells and scan-inserted area by function
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10
+
+   * - Function
+     - Prompt window, cells
+     - um2
+     - Delayed window before, cells
+     - um2
+     - Delayed window after, cells
+     - um2
+   * - Delay buffer storage (32 singles)
+     - 0
+     - 0
+     - 6,836
+     - 174,163
+     - 6,821
+     - 173,047
+   * - Delay buffer reads, release and delayed time
+     - 0
+     - 0
+     - 3,777
+     - 40,816
+     - 3,751
+     - 41,063
+   * - Probe registers and settings
+     - 0
+     - 0
+     - 497
+     - 12,240
+     - 251
+     - 10,075
+   * - Entries (16 prompt singles)
+     - 3,550
+     - 91,524
+     - 3,605
+     - 92,427
+     - 3,421
+     - 90,491
+   * - Pair store (partner singles and keys)
+     - 0
+     - 0
+     - 4,546
+     - 112,819
+     - 4,200
+     - 110,513
+   * - Distance subtractors
+     - 2,081
+     - 42,082
+     - 1,357
+     - 25,593
+     - 0
+     - 0
+   * - Comparators
+     - 4,012
+     - 41,593
+     - 9,390
+     - 92,894
+     - 5,684
+     - 63,122
+   * - Entry state
+     - 3,845
+     - 47,324
+     - 1,173
+     - 17,040
+     - 1,214
+     - 16,882
+   * - Age order
+     - 951
+     - 23,413
+     - 970
+     - 24,062
+     - 355
+     - 10,411
+   * - Event queue and selection
+     - 2,299
+     - 29,076
+     - 1,370
+     - 21,727
+     - 1,386
+     - 20,346
+   * - Event output and TOF
+     - 2,790
+     - 34,862
+     - 2,780
+     - 35,249
+     - 3,031
+     - 38,215
+   * - Counters
+     - 1,964
+     - 19,999
+     - 860
+     - 9,961
+     - 840
+     - 9,039
+   * - Total
+     - 21,492
+     - 329,872
+     - 37,161
+     - 658,991
+     - 30,954
+     - 583,205
+
+The prompt window keeps the distance to a newcomer's partner in its distance
+row, while the delayed window keeps it in the pair store. The estimate of 8%
+is about 9,400 cells or 0.19 mm2. The three stores of singles that the rules
+need (32 delayed singles, 16 prompt singles and their 16 partners, 3,840 flops)
+take 0.37 mm2 on their own, so no arrangement of the delayed window comes
+close to the estimate.
+
+We removed from the delayed window what held nothing that its rules need. Its
+outputs are unchanged in every cycle.
+
+* The distance stage (16 + 1 distances of 13 bits and their subtractors). The
+  distance is needed once as a sign, when the first partner is found, and
+  once as a value, when the event leaves. The sign comes from the lower 13 key
+  bits in the comparator stage, because a partner is at most 4,095 bins away.
+  An entry keeps the lower 13 bits of its partner's delayed key in place of the
+  distance, and one subtractor after the event multiplexer gives the TOF.
+* The two 34-bit subtractions per entry. The partner and close tests became
+  comparisons with bounds that all entries share (probe key less and plus W,
+  delayed time less W + 1, and the delayed time itself for the half-range
+  rule), which give the same results modulo 2^34.
+* The closed flag, which equals pending on every valid entry, because a close
+  that keeps no event frees the entry.
+* Half of the age matrix. Of two entries one always entered first, so 120 order
+  bits give the 256 of the matrix.
+* The one-hot vectors of the three cycles in which a sent event's entry is
+  still held. Each holds one entry at most, so an index and a valid bit do.
+* The second drop register. A dropped pair has just closed and a late event
+  closed earlier, so one entry is never both and one register holds them.
+* Counts of five bits where only a count up to three is compared (the pairs
+  ahead of an entry and the queue), and the five-bit partner count of a probe,
+  of which only "exactly one" is read.
+* The load enables of the probe and compare-stage registers, which are read
+  only beside their valid bits.
+
+The delayed window keeps its own copies of the prompt window's single, accept
+and TOF shift registers of the compare stage (65 flops). Sharing them would
+change its ports.
+
+.. list-table:: Final revision before and after, whole design (synthesis script as make REVISION=final synth runs it, commit c5697a4 constraints)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base
+     - Final, before
+     - Final, after
+   * - Cells
+     - 117,159
+     - 155,297
+     - 149,529
+   * - Registers
+     - 20,889
+     - 26,273
+     - 25,881
+   * - Scan-inserted area
+     - 2.322 mm2
+     - 2.993 mm2
+     - 2.919 mm2
+   * - Utilization in the outline as built
+     - 49.6%
+     - 64.0%
+     - 62.4%
+
+The final revision now adds 25.7% to the base's scan-inserted area instead of
+28.9%, and fills the outline to 62.4% instead of the 64% it was sized for.
+
+The window_delayed unit testbench (seeds 1 to 3) and the final revision's
+coinc_window unit testbench (seeds 1 and 2) print the same counts before and
+after the change. Every top-level bench run of the final revision prints the
+same log before and after, and the runs delayed_latency, delayed_buffer_full
+and delayed_member_order fail in the same way in both. Sign-off's lock, design
+and bench checks pass on the final revision. Its RTL check reads the routed
+database, which still holds the old window, and fails until the final revision
+is laid out again.
+
+The layout estimate of synthesis moved from 0.11 ns of slack to a miss of
+0.57 ns. The latest path now runs in a heap lane from an SRAM output to the
+next level's SRAM address, and the heap RTL is unchanged. The estimate of
+these paths moves by tenths of a nanosecond with any edit of the window (a
+one-line edit gave a miss of 0.15 ns), and the base misses by 0.18 ns in the
+merge. Routed timing of the final revision has not been rerun.
 
 Status
 ======

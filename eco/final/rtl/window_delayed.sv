@@ -23,6 +23,7 @@ module window_delayed
   localparam int ENTRIES = 16;
   localparam int INDEX_W = 4;
   localparam int DIFF_W = 13;
+  localparam int ORDER_W = ENTRIES * (ENTRIES - 1) / 2;
   localparam int LAST_WAIT = 2;  // a queued event at this wait that does not leave now would be late
   localparam logic [12:0] OFFSET_LIMIT = 13'd6400;
 
@@ -72,6 +73,35 @@ module window_delayed
     return result;
   endfunction
 
+  // The queue limit only asks whether a count reaches three.
+  function automatic logic [1:0] up_to_three(input logic [ENTRIES-1:0] bits);
+    logic [1:0] result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (bits[i] && result != 2'd3) begin
+        result = result + 2'd1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic exactly_one(input logic [ENTRIES-1:0] bits);
+    logic seen;
+    logic twice;
+    seen = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      twice |= seen && bits[i];
+      seen |= bits[i];
+    end
+    return seen && !twice;
+  endfunction
+
+  // Bit of the age order for entries i < j, set when entry i entered first.
+  function automatic int order_bit(input int i, input int j);
+    return i * (2 * ENTRIES - i - 1) / 2 + j - i - 1;
+  endfunction
+
   function automatic logic separated(input logic [MODULE_W-1:0] a, input logic [MODULE_W-1:0] b,
                                      input logic [4:0] minimum);
     logic [MODULE_W-1:0] distance;
@@ -81,25 +111,16 @@ module window_delayed
     return ring >= 6'(minimum);
   endfunction
 
-  // Partners for the counts lie within the window on either side of the delayed key, as the
-  // prompt window counts partners before and after a single. The distance is the prompt key less
-  // the delayed key, with upper bits all zeros (at or after) or all ones (before).
-  function automatic logic near(input logic [KEY_W-1:0] delayed_key, input logic [KEY_W-1:0] prompt_key,
-                                input logic [11:0] width);
-    logic [KEY_W-1:0] distance;
-    logic [DIFF_W-1:0] behind;
-    distance = prompt_key - delayed_key;
-    behind = -distance[DIFF_W-1:0];
-    return distance[KEY_W-1:DIFF_W] == '0 && distance[DIFF_W-1:0] <= DIFF_W'(width)
-           || distance[KEY_W-1:DIFF_W] == '1 && distance[DIFF_W-1:0] != '0 && behind <= DIFF_W'(width);
+  // Key a at or after key b, taken modulo 2^34 as the prompt window does.
+  function automatic logic not_before(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
+    return !key_difference_negative(b, a);
   endfunction
 
-  // Every delayed single still to come lies at or after the delayed time.
-  function automatic logic passed(input logic [KEY_W-1:0] time_now, input logic [KEY_W-1:0] prompt_key,
-                                  input logic [11:0] width);
-    logic [KEY_W-1:0] distance;
-    distance = time_now - prompt_key;
-    return !distance[KEY_W-1] && distance > KEY_W'(width);
+  // The sign of the prompt key less the delayed key, from their lower bits alone, because a
+  // partner is at most 4,095 bins away.
+  function automatic logic at_or_after(input logic [KEY_W-1:0] prompt_key, input logic [KEY_W-1:0] delayed_key);
+    return !(prompt_key[DIFF_W-1] ^ delayed_key[DIFF_W-1]
+             ^ (prompt_key[DIFF_W-2:0] < delayed_key[DIFF_W-2:0]));
   endfunction
 
   // SETTINGS
@@ -154,58 +175,95 @@ module window_delayed
     end
   end
 
+  // The probe registers load in every cycle, because they are read only beside probe_valid.
   always_ff @(posedge clk) begin
-    if (line_release) begin
-      probe_single <= line_single;
-      probe_key <= line_release_key;
-    end
+    probe_single <= line_single;
+    probe_key <= line_release_key;
     delayed_time <= line_delayed_time;
   end
 
   // ENTRY STATE
+  // An entry is closed exactly while it is pending, because a close that keeps no event frees it.
   logic [ENTRIES-1:0]  valid;
-  logic [ENTRIES-1:0]  closed;
   logic [ENTRIES-1:0]  pending;
   logic [ENTRIES-1:0]  lead;
   logic [ENTRIES-1:0]  partner_ok;    // the first partner had no other and lies at or before
   logic [1:0]          count [ENTRIES];
-  logic [DIFF_W-1:0]   diff [ENTRIES];  // prompt key minus delayed key of the first partner
+  logic [DIFF_W-1:0]   partner_key [ENTRIES];  // lower bits of the first partner's delayed key
   logic [1:0]          wait_cycles [ENTRIES];
   logic [3:0]          lead_shift [ENTRIES];
   logic [SINGLE_W-1:0] single [ENTRIES];
   logic [SINGLE_W-1:0] partner_single [ENTRIES];
-  logic [ENTRIES-1:0]  older [ENTRIES];
-  logic [ENTRIES-1:0]  leaving [3];
+  logic [ORDER_W-1:0]  order;
+  logic [ENTRIES-1:0]  older [ENTRIES];  // older[j][i]: entry j entered before entry i
+  logic                leaving_valid [3];
+  logic [INDEX_W-1:0]  leaving_index [3];
   logic [ENTRIES-1:0]  previous_slot;
 
+  // Each pair of entries keeps one order bit, as one of them always entered first.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j < i) begin
+          older[j][i] = order[order_bit(j, i)];
+        end else if (j > i) begin
+          older[j][i] = !order[order_bit(i, j)];
+        end else begin
+          older[j][i] = 1'b0;
+        end
+      end
+    end
+  end
+
   // COMPARE STAGE
+  // Partners lie within the window on either side of the delayed key, as the prompt window counts
+  // partners before and after a single. The bounds are shared, so each entry needs only
+  // comparisons.
   logic                decide_accept;
   logic [SINGLE_W-1:0] decide_single;
   logic [3:0]          decide_tof_shift;
   logic                decide_probe;
   logic [SINGLE_W-1:0] decide_probe_single;
+  logic [DIFF_W-1:0]   decide_probe_key;
   logic [ENTRIES-1:0]  decide_partner;
   logic [ENTRIES-1:0]  decide_close;
-  logic [DIFF_W-1:0]   decide_diff [ENTRIES];
+  logic [ENTRIES-1:0]  decide_after;
   logic                decide_partner_previous;
   logic                decide_close_previous;
-  logic [DIFF_W-1:0]   decide_diff_previous;
+  logic                decide_after_previous;
+  logic [KEY_W-1:0]    near_low;
+  logic [KEY_W-1:0]    near_high;
+  logic [KEY_W-1:0]    close_bound;
   logic [ENTRIES-1:0]  compare_partner;
   logic [ENTRIES-1:0]  compare_close;
+  logic [ENTRIES-1:0]  compare_after;
   logic                compare_partner_previous;
   logic                compare_close_previous;
+  logic                compare_after_previous;
 
+  assign near_low = probe_key - KEY_W'(window_bins);
+  assign near_high = probe_key + KEY_W'(window_bins);
+  assign close_bound = delayed_time - KEY_W'(window_bins) - KEY_W'(1);
+
+  // An entry closes once the delayed time is after its key by more than the window but by less
+  // than half the key range.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      compare_partner[i] = probe_valid && near(probe_key, single_key(single[i]), window_bins)
+      compare_partner[i] = probe_valid && not_before(single_key(single[i]), near_low)
+                           && not_before(near_high, single_key(single[i]))
                            && separated(single_module(probe_single), single_module(single[i]), separation);
-      compare_close[i] = delayed_valid && passed(delayed_time, single_key(single[i]), window_bins);
+      compare_close[i] = delayed_valid && not_before(delayed_time, single_key(single[i]))
+                         && not_before(close_bound, single_key(single[i]));
+      compare_after[i] = at_or_after(single_key(single[i]), probe_key);
     end
     compare_partner_previous = probe_valid && decide_accept
-                               && near(probe_key, single_key(decide_single), window_bins)
+                               && not_before(single_key(decide_single), near_low)
+                               && not_before(near_high, single_key(decide_single))
                                && separated(single_module(probe_single), single_module(decide_single), separation);
     compare_close_previous = delayed_valid && decide_accept
-                             && passed(delayed_time, single_key(decide_single), window_bins);
+                             && not_before(delayed_time, single_key(decide_single))
+                             && not_before(close_bound, single_key(decide_single));
+    compare_after_previous = at_or_after(single_key(decide_single), probe_key);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,18 +284,14 @@ module window_delayed
     end
   end
 
+  // These load in every cycle, because each is read only beside decide_accept or decide_probe.
   always_ff @(posedge clk) begin
     decide_tof_shift <= tof_shift;
-    if (accept) begin
-      decide_single <= single_in;
-    end
-    if (probe_valid) begin
-      decide_probe_single <= probe_single;
-      for (int i = 0; i < ENTRIES; i++) begin
-        decide_diff[i] <= single[i][KEY_LSB +: DIFF_W] - probe_key[DIFF_W-1:0];
-      end
-      decide_diff_previous <= decide_single[KEY_LSB +: DIFF_W] - probe_key[DIFF_W-1:0];
-    end
+    decide_single <= single_in;
+    decide_probe_single <= probe_single;
+    decide_probe_key <= probe_key[DIFF_W-1:0];
+    decide_after <= compare_after;
+    decide_after_previous <= compare_after_previous;
   end
 
   // SELECT STAGE
@@ -246,11 +300,11 @@ module window_delayed
   logic [ENTRIES-1:0]  selected;
   logic [ENTRIES-1:0]  late;
   logic                send;
-  logic [4:0]          queue_after;
+  logic [1:0]          queue_after;
   logic [INDEX_W-1:0]  send_index;
   logic [SINGLE_W-1:0] prompt_single;
   logic [SINGLE_W-1:0] delayed_single;
-  logic [DIFF_W-1:0]   send_diff;
+  logic [DIFF_W-1:0]   send_partner_key;
   logic [1:0]          send_wait;
   logic                delayed_first;
   logic signed [DIFF_W-1:0] tof_full;
@@ -267,17 +321,19 @@ module window_delayed
     end
   end
 
-  assign queue_after = ones_of(queued & ~selected & ~late);
+  assign queue_after = up_to_three(queued & ~selected & ~late);
 
   assign send_index = index_of(selected);
   assign prompt_single = single[send_index];
   assign delayed_single = partner_single[send_index];
-  assign send_diff = diff[send_index];
+  assign send_partner_key = partner_key[send_index];
   assign send_wait = wait_cycles[send_index];
 
-  // Lower module first; with equal modules the prompt single is first.
+  // Lower module first; with equal modules the prompt single is first. The difference is taken in
+  // the order of the event, so no negation follows it.
   assign delayed_first = single_module(delayed_single) < single_module(prompt_single);
-  assign tof_full = delayed_first ? $signed(send_diff) : -$signed(send_diff);
+  assign tof_full = delayed_first ? $signed(prompt_single[KEY_LSB +: DIFF_W] - send_partner_key)
+                                  : $signed(send_partner_key - prompt_single[KEY_LSB +: DIFF_W]);
   assign tof_shifted = tof_full >>> lead_shift[send_index];
 
   always_comb begin
@@ -314,48 +370,49 @@ module window_delayed
   // as in the prompt window.
   logic [ENTRIES-1:0] partner;
   logic [ENTRIES-1:0] closing;
-  logic [DIFF_W-1:0]  diff_now [ENTRIES];
+  logic [ENTRIES-1:0] after_now;
   logic               probe_ok;
   logic [ENTRIES-1:0] pair;
   logic [ENTRIES-1:0] keep;
   logic [ENTRIES-1:0] drop;
+  logic [ENTRIES-1:0] leaving_now;
   logic [ENTRIES-1:0] free_now;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       partner[i] = alive[i] && decide_probe && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
-      closing[i] = alive[i] && !closed[i] && (previous_slot[i] ? decide_close_previous : decide_close[i]);
-      diff_now[i] = previous_slot[i] ? decide_diff_previous : decide_diff[i];
+      closing[i] = alive[i] && !pending[i] && (previous_slot[i] ? decide_close_previous : decide_close[i]);
+      after_now[i] = previous_slot[i] ? decide_after_previous : decide_after[i];
     end
   end
 
-  assign probe_ok = ones_of(partner) == 5'd1;
+  assign probe_ok = exactly_one(partner);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic only_one;
       logic first_ok;
       only_one = count[i] == 2'd1 && !partner[i] || count[i] == 2'd0 && partner[i];
-      first_ok = count[i] == 2'd0 ? probe_ok && !diff_now[i][DIFF_W-1] : partner_ok[i];
+      first_ok = count[i] == 2'd0 ? probe_ok && after_now[i] : partner_ok[i];
       pair[i] = closing[i] && only_one && first_ok;
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      logic [4:0] rank;
-      rank = '0;
+      logic [ENTRIES-1:0] earlier_pairs;
       for (int j = 0; j < ENTRIES; j++) begin
-        rank += 5'(pair[j] && older[j][i]);
+        earlier_pairs[j] = pair[j] && older[j][i];
       end
-      keep[i] = pair[i] && rank + queue_after < 5'd3;
+      keep[i] = pair[i] && 3'(up_to_three(earlier_pairs)) + 3'(queue_after) < 3'd3;
       drop[i] = pair[i] && !keep[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      free_now[i] = alive[i] && ((closing[i] && !keep[i]) || late[i] || leaving[2][i]);
+      leaving_now[i] = leaving_valid[2] && leaving_index[2] == INDEX_W'(i);
+      free_now[i] = alive[i] && ((closing[i] && !keep[i]) || late[i] || leaving_now[i]);
     end
   end
 
@@ -363,18 +420,17 @@ module window_delayed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      closed <= '0;
       pending <= '0;
       lead <= '0;
       partner_ok <= '0;
       previous_slot <= '0;
+      order <= '0;
       for (int k = 0; k < 3; k++) begin
-        leaving[k] <= '0;
+        leaving_valid[k] <= 1'b0;
       end
       for (int i = 0; i < ENTRIES; i++) begin
         count[i] <= 2'd0;
         wait_cycles[i] <= 2'd0;
-        older[i] <= '0;
       end
     end else if (flush) begin
       valid <= '0;
@@ -382,17 +438,16 @@ module window_delayed
       lead <= '0;
       previous_slot <= '0;
       for (int k = 0; k < 3; k++) begin
-        leaving[k] <= '0;
+        leaving_valid[k] <= 1'b0;
       end
     end else begin
       previous_slot <= allocate_slot;
-      leaving[0] <= selected;
-      leaving[1] <= leaving[0];
-      leaving[2] <= leaving[1];
+      leaving_valid[0] <= send;
+      leaving_valid[1] <= leaving_valid[0];
+      leaving_valid[2] <= leaving_valid[1];
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate_slot[i]) begin
           valid[i] <= 1'b1;
-          closed[i] <= 1'b0;
           pending[i] <= 1'b0;
           lead[i] <= 1'b0;
           partner_ok[i] <= 1'b0;
@@ -403,9 +458,6 @@ module window_delayed
           pending[i] <= 1'b0;
           lead[i] <= 1'b0;
         end else if (valid[i]) begin
-          if (closing[i]) begin
-            closed[i] <= 1'b1;
-          end
           if (keep[i]) begin
             pending[i] <= 1'b1;
             lead[i] <= 1'b1;
@@ -417,29 +469,36 @@ module window_delayed
           end
           if (partner[i]) begin
             if (count[i] == 2'd0) begin
-              partner_ok[i] <= probe_ok && !diff_now[i][DIFF_W-1];
+              partner_ok[i] <= probe_ok && after_now[i];
             end
             if (count[i] != 2'd2) begin
               count[i] <= count[i] + 2'd1;
             end
           end
         end
-        if (allocate_slot[i]) begin
-          older[i] <= '0;
-        end else if (allocate) begin
-          older[i] <= older[i] | allocate_slot;
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        for (int j = i + 1; j < ENTRIES; j++) begin
+          if (allocate_slot[j]) begin
+            order[order_bit(i, j)] <= 1'b1;
+          end else if (allocate_slot[i]) begin
+            order[order_bit(i, j)] <= 1'b0;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    leaving_index[0] <= send_index;
+    leaving_index[1] <= leaving_index[0];
+    leaving_index[2] <= leaving_index[1];
     for (int i = 0; i < ENTRIES; i++) begin
       if (allocate_slot[i]) begin
         single[i] <= decide_single;
       end else if (partner[i] && count[i] == 2'd0) begin
         partner_single[i] <= decide_probe_single;
-        diff[i] <= diff_now[i];
+        partner_key[i] <= decide_probe_key;
       end
       if (keep[i]) begin
         lead_shift[i] <= decide_tof_shift;
@@ -449,23 +508,21 @@ module window_delayed
 
   // EVENT OUTPUT
   // Drops are counted one cycle after their decision, which keeps the count off the decision path.
+  // A dropped pair has just closed and a late event closed earlier, so one register holds both.
   logic [2:0]         ev_age;  // cycles from the close at the comparators to this register
-  logic [ENTRIES-1:0] dropped_last;
-  logic [ENTRIES-1:0] late_last;
+  logic [ENTRIES-1:0] lost_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_valid <= 1'b0;
       ev_age <= 3'd0;
-      dropped_last <= '0;
-      late_last <= '0;
+      lost_last <= '0;
       event_drops <= '0;
     end else begin
       ev_valid <= send;
       ev_age <= 3'd3 + 3'(send_wait);
-      dropped_last <= flush ? '0 : drop;
-      late_last <= flush ? '0 : late;
-      event_drops <= 4'(ones_of(dropped_last) + ones_of(late_last));
+      lost_last <= flush ? '0 : drop | late;
+      event_drops <= 4'(ones_of(lost_last));
     end
   end
 
