@@ -156,7 +156,7 @@ project-checks:
 	$(MAKE) test
 	$(MAKE) check-floorplan utilization pin-map layout-checks-fail scan-shift scan-shift-broken equivalence
 	$(MAKE) REVISION=final equivalence
-	$(MAKE) handoff handoff-check handoff-check-fail
+	$(MAKE) handoff handoff-check handoff-check-fail detours-fail
 	$(MAKE) REVISION=final handoff handoff-check
 
 signoff:
@@ -167,3 +167,27 @@ signoff:
 	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+# ROUTED TIMING BY PATH CLASS AND DETOURS
+# The failing setup endpoints of the finished layout at maximum RC by heap stage and path type, and
+# the nets that detailed routing took far beyond their pins' half perimeter.
+LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+DETOUR_LEFS := $(addprefix --lef $(LEF_DIR)/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+.PHONY: path-classes detours detours-fail
+
+path-classes: $(BUILD)/finish/$(TOP).odb flow/path_classes.tcl
+	ODB=$< OUT=$(BUILD)/finish/path_classes.rpt BUILD_DIR=$(BUILD) $(call pnr,flow/path_classes.tcl) \
+	  > $(BUILD)/finish/path_classes_log.txt 2>&1 || { tail -20 $(BUILD)/finish/path_classes_log.txt; false; }
+	sed -n '1,/^WORST PATH/p' $(BUILD)/finish/path_classes.rpt
+
+detours: $(BUILD)/route/$(TOP).def flow/detours.py
+	python3 flow/detours.py $(DETOUR_LEFS) $< --tsv $(BUILD)/route/detours.tsv > $(BUILD)/route/detours.rpt
+	head -20 $(BUILD)/route/detours.rpt
+
+# A DEF cut off inside its nets and one with an unreadable wire must stop the detour report.
+detours-fail:
+	@for case in detours_truncated detours_bad_wire; do \
+	  if python3 flow/detours.py tests/cases/$$case.def > /dev/null 2>&1; then echo "FAIL: $$case was read"; exit 1; fi; \
+	done; echo "pass detours-fail"
+	@python3 flow/detours.py tests/cases/detours_small.def | grep -q '^1 of them' && echo "pass detours on a small case"
