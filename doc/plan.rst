@@ -844,9 +844,11 @@ cannot hold the arrangement below, the floorplan is redesigned and the
 outline stays.
 
 The plan expected the final revision to add about 8% of logic, which would
-have put the base at about 59%. The synthesised final revision adds 28.9%,
-because its delayed window is a second 16-entry window with its own 32-entry
-delay buffer and pair store, so the base sits at about 50% in the same outline.
+have put the base at about 59%. The synthesised final revision added 28.9% when
+the outline was set, because its delayed window is a second 16-entry window
+with its own 32-entry delay buffer and pair store, so the base sits at about
+50% in the same outline. After the delayed window was trimmed it adds 25.7%
+and fills the outline to 62.4% (see Size of the delayed window).
 
 .. list-table:: Outline (trial synthesis of both revisions, make synth)
    :header-rows: 1
@@ -912,8 +914,13 @@ Arrangement
   Stages 4, 6 and 8 read and address inside one channel. Stages 3, 5 and 7
   reach the next channel through the spine, past at most 240 um of rows.
 * The middle band holds the merge, the window, the event port, the registers,
-  the time base and the counters, and room for the delay buffer and second
-  window of the final revision. The 129 event pins sit at its east end.
+  the time base and the counters. The 129 event pins sit at its east end.
+* In the final revision the delayed window has a region of its own: the east
+  column over the whole core height and the east end of the band beside it,
+  next to the prompt window and the event port, held at 75% of its rows. The
+  band ends there and is sized for its own group, so the channels become
+  about 91 um instead of 117 um. A band grown by the delayed window's area
+  alone would have left channels of 53 um.
 * The AXI pins and ``clk_cfg_out`` sit on the north edge and reach the band
   down the spines or along the east edge. The scan ports, ``test_mode`` and the
   resets sit on the south edge.

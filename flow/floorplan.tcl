@@ -88,14 +88,17 @@ proc group_area {members} {
     expr {$area / $dbu / $dbu}
 }
 
-proc fence {name box members} {
+proc fence {name box members {more_boxes {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set capacity [expr {($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
+    set capacity 0.0
+    foreach corners [concat [list $box] $more_boxes] {
+        lassign [lmap value $corners { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set capacity [expr {$capacity + ($x1 - $x0) * ($y1 - $y0) / double($dbu) / $dbu}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
@@ -129,11 +132,25 @@ for {set sector 0} {$sector < 16} {incr sector} {
     lappend skid_groups $members
     set skid_area [expr {max($skid_area, [scan_area $members])}]
 }
-# The final revision's delayed window (u_window.u_delayed) stays out of the band: it is placed
-# wherever there is room, since the band is sized for the base.
 set band_group [claim_group {^(u_(merge|event_out|cfg_regs|core_regs|time_base)|u_window(?!\.u_delayed\.))\.}]
 set band_area [scan_area $band_group]
 puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_area $band_area [llength $band_group]]
+
+# The final revision's delayed window (u_window.u_delayed) has a region of its own: the east
+# column over the core's whole height and as much of the band's east end as it needs beside it,
+# next to the prompt window and the event port. Grown by the window's area alone, the band would
+# leave channels of 53 um. The base has no delayed window and no region.
+set delayed_density 0.75
+set delayed_group {}
+set delayed_area 0.0
+foreach inst [$block getInsts] {
+    if {[is_register $inst] && [string match {u_window.u_delayed.*} [$inst getName]]} {
+        set delayed_group [claim_group {^u_window\.u_delayed\.}]
+        set delayed_area [scan_area $delayed_group]
+        puts [format "group: delayed window %.0f um2 in %d cells" $delayed_area [llength $delayed_group]]
+        break
+    }
+}
 
 # REGIONS OF THE CORE
 # West to east: skid column, left banks, spine, right banks, east column. North to south: lane 0,
@@ -152,7 +169,18 @@ set spine_x1 [expr {$spine_x0 + $spine_width}]
 set right_x $spine_x1
 set band_x0 [expr {$left_x - $halo_x}]
 set east_x0 [expr {$right_x + $bank_width + $halo_x}]
-set band_height [expr {$band_area / $band_density / ($core_x1 - $band_x0)}]
+set band_x1 $core_x1
+set band_height [expr {$band_area / $band_density / ($band_x1 - $band_x0)}]
+if {[llength $delayed_group]} {
+    # The band's share of the window and the band's height depend on each other; a few rounds settle them.
+    set column_area [expr {($core_x1 - $east_x0) * $core_height}]
+    set share 0.0
+    for {set round 0} {$round < 8} {incr round} {
+        set band_height [expr {$band_area / $band_density / ($east_x0 - $share - $band_x0)}]
+        set share [expr {max(0.0, ($delayed_area / $delayed_density - $column_area) / $band_height)}]
+    }
+    set band_x1 [expr {floor(($east_x0 - $share) / $site_width) * $site_width}]
+}
 set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}]
 
 # ROWS OF BANKS
@@ -266,7 +294,11 @@ for {set sector 0} {$sector < 16} {incr sector} {
 }
 set band_y0 [expr {$centre_y - $band_height / 2.0}]
 set band_y1 [expr {$centre_y + $band_height / 2.0}]
-fence band [list $band_x0 $band_y0 $core_x1 $band_y1] $band_group
+if {[llength $delayed_group]} {
+    fence delayed [list $east_x0 $core_y0 $core_x1 $core_y1] $delayed_group \
+        [list [list $band_x1 $band_y0 $east_x0 $band_y1]]
+}
+fence band [list $band_x0 $band_y0 $band_x1 $band_y1] $band_group
 
 # PINS
 source flow/pins.tcl
