@@ -6,9 +6,9 @@ read_lef $lef_dir/sg13g2_stdcell.lef
 foreach sram $sram_masters {
     read_lef $lef_dir/$sram.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $cell_liberty_dir/sg13g2_stdcell_$corner.lib
 foreach sram $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
+    read_liberty $sram_liberty_dir/${sram}_$corner.lib
 }
 read_verilog $build_dir/synth/$top.v
 link_design $top

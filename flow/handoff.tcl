@@ -6,13 +6,13 @@ set database $build_dir/finish/$top.odb
 dict set timing_corners typical {typ_1p20V_25C typ_1p20V_25C}
 
 proc read_libraries {corners} {
-    global kit sram_masters timing_corners
+    global cell_liberty_dir sram_liberty_dir sram_masters timing_corners
     define_corners {*}$corners
     foreach corner $corners {
         lassign [dict get $timing_corners $corner] cell_view sram_view
-        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+        read_liberty -corner $corner $cell_liberty_dir/sg13g2_stdcell_$cell_view.lib
         foreach sram $sram_masters {
-            read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+            read_liberty -corner $corner $sram_liberty_dir/${sram}_$sram_view.lib
         }
     }
 }

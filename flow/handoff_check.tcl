@@ -7,11 +7,11 @@ dict set timing_corners typical {typ_1p20V_25C typ_1p20V_25C}
 set extraction {slow max typical nominal fast min}
 
 proc read_kit_libraries {corner} {
-    global kit sram_masters timing_corners
+    global cell_liberty_dir sram_liberty_dir sram_masters timing_corners
     lassign [dict get $timing_corners $corner] cell_view sram_view
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    read_liberty $cell_liberty_dir/sg13g2_stdcell_$cell_view.lib
     foreach sram $sram_masters {
-        read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+        read_liberty $sram_liberty_dir/${sram}_$sram_view.lib
     }
 }
 

@@ -4,9 +4,9 @@ source tools/layout.tcl
 define_corners {*}[dict keys $timing_corners]
 dict for {name views} $timing_corners {
     lassign $views cell_view sram_view
-    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    read_liberty -corner $name $cell_liberty_dir/sg13g2_stdcell_$cell_view.lib
     foreach sram $sram_masters {
-        read_liberty -corner $name $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+        read_liberty -corner $name $sram_liberty_dir/${sram}_$sram_view.lib
     }
 }
 read_db $build_dir/$stage_input/$top.odb

@@ -1,20 +1,7 @@
 source flow/settings.tcl
 
 # LIBRARIES
-# Sign-off times with the OpenROAD platform's Liberty views. The kit's own standard-cell view is a
-# later revision with other pin capacitances, and gives the worst setup path about 0.2 ns less
-# slack, so LIBERTY=kit is for comparison only.
-set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "platform"}]
-if {$liberty eq "platform"} {
-    set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
-    set sram_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-} elseif {$liberty eq "kit"} {
-    set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-    set sram_liberty_dir $kit/sg13g2_sram/lib
-} else {
-    error "LIBERTY must be platform or kit, not $liberty"
-}
-read_liberty $cell_liberty
+read_liberty $cell_liberty_dir/sg13g2_stdcell_$corner.lib
 foreach sram $sram_masters {
     read_liberty $sram_liberty_dir/${sram}_$corner.lib
 }
@@ -420,7 +407,7 @@ close $listing
 set stream [open $report w]
 puts $stream "layout      $layout"
 puts $stream "parasitics  $parasitics"
-puts $stream "liberty     $cell_liberty"
+puts $stream "liberty     $cell_liberty_dir/sg13g2_stdcell_$corner.lib"
 puts $stream "unannotated $unannotated drivers, none with a load"
 puts $stream [format "clk_core setup at %s: worst %.3f ns, %d failing endpoints, TNS %.3f ns" \
     $corner $worst_slack [llength $failing] $total_tns]

@@ -4,6 +4,13 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The OpenROAD platform's LEF views of the kit, which sign-off reads too: they name the TopVia
 # rules otherwise than the kit's own LEF, so a grid built on the kit's does not read back there.
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+# The standard cells' Liberty comes from the same platform, which sign-off reads: the kit's later
+# release has other pin capacitances, 0.2 ns apart on the worst routed path. The SRAMs' comes from
+# the kit: the platform's copy gives A_DOUT a max_capacitance of "6.4e-14", read as pF, so repair
+# buffered the SRAM outputs and 1,488 of them still broke it after routing. Both copies are the
+# same otherwise.
+set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_liberty_dir $kit/sg13g2_sram/lib
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist}

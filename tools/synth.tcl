@@ -2,16 +2,17 @@ lassign $argv output_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set top budgie_cp
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_liberty_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # The standard cells come first because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $sram_liberty_dir/${sram}_slow_1p08V_125C.lib
 }
 set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef -tech $lef_dir/sg13g2_tech.lef
