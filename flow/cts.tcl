@@ -49,6 +49,7 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -hold -hold_margin $hold_margin
+adopt_into_regions
 detailed_placement
 check_placement
 

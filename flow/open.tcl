@@ -27,6 +27,40 @@ proc read_constraints {} {
 }
 read_constraints
 
+# REGIONS
+# Legalization keeps every cell outside a region unless it belongs to the region's group, and
+# the buffers that repair and the clock tree add join no group. Before this, 1,817 buffers and 226
+# inverters whose loads all lay in the band had been pushed just outside its edge, and a leaf
+# clock buffer of the window 350 um from its registers. So each new cell joins the group of the
+# region that it was placed in, ahead of every legalization.
+proc adopt_into_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach entry $boxes {
+            lassign $entry group x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                $group addInst $inst
+                incr adopted
+                break
+            }
+        }
+    }
+    puts "adopt_into_regions: $adopted cells joined the group of the region they stand in"
+}
+
 # RC CORNERS
 # Sign-off reads every capacitance of the nominal extraction 12% higher at the slow corner and 12%
 # lower at the fast one. The routed stages extract with copies of the rules whose capacitance

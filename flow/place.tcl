@@ -28,11 +28,13 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+adopt_into_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -max_passes 20
 
 # DETAILED PLACEMENT
+adopt_into_regions
 detailed_placement
 optimize_mirroring
 check_placement
