@@ -1,5 +1,6 @@
 set stage_input place
 source flow/open.tcl
+drop_regions
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a tree of their own and balances it only coarsely against the
@@ -49,7 +50,6 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup -hold -hold_margin $hold_margin
-adopt_into_regions
 detailed_placement
 check_placement
 

@@ -6,17 +6,6 @@ apply_routing_settings
 set reports $build_dir/eco
 set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 
-# REGIONS
-# The regions steer placement alone. The repair rounds legalize their new cells without a chance
-# to join a region's group, which would push them out of the region, so the regions go first.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 # TIMING FROM THE ROUTED WIRES
 extract_for_timing [dict get $rc_rules max]
 report_worst_slack -max -digits 3 > $reports/before.rpt

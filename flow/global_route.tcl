@@ -21,7 +21,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-adopt_into_regions
 detailed_placement
 check_placement
 

@@ -31,8 +31,9 @@ read_constraints
 # Legalization keeps every cell outside a region unless it belongs to the region's group, and
 # the buffers that repair and the clock tree add join no group. Before this, 1,817 buffers and 226
 # inverters whose loads all lay in the band had been pushed just outside its edge, and a leaf
-# clock buffer of the window 350 um from its registers. So each new cell joins the group of the
-# region that it was placed in, ahead of every legalization.
+# clock buffer of the window 350 um from its registers. During placement each new cell joins the
+# group of the region that it was placed in, ahead of every legalization; after placement the
+# regions have done their work and go, since the clock tree builder legalizes its own buffers.
 proc adopt_into_regions {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -59,6 +60,16 @@ proc adopt_into_regions {} {
         }
     }
     puts "adopt_into_regions: $adopted cells joined the group of the region they stand in"
+}
+
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
 }
 
 # RC CORNERS
