@@ -24,6 +24,10 @@ repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
 repair_routed_design -rules [dict get $rc_rules min] -rounds 3 -setup_margin 0.1 -hold_margin 0.08 \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1200
+# The hold buffers can push a slew over its limit at maximum RC, so a last pass there mends the
+# limits and what setup they cost; a round that loses hold is undone.
+repair_routed_design -rules [dict get $rc_rules max] -rounds 3 -setup_margin 0.1 -skip_hold -any_gain \
+    -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 900
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
