@@ -77,3 +77,9 @@ proc repair_routed_design {args} {
 proc finish_routing {} {
     finish_route
 }
+
+# EFFORT
+# More work in setup repair for the rest of the session: normal or high.
+proc set_repair_effort {level} {
+    set_effort $level
+}
