@@ -20,6 +20,7 @@ report_worst_slack -min -digits 3 >> $reports/before.rpt
 # stopped at -1.756 ns on the last pass's layout, since a miss this far makes new wires look
 # unpaid; rounds that keep any gain and shorten the late nets that go round reached -1.376 ns.
 remove_fillers
+set_repair_effort high
 repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.1 -skip_hold -any_gain \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
 repair_routed_design -rules [dict get $rc_rules min] -rounds 3 -setup_margin 0.1 -hold_margin 0.08 \
