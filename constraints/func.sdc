@@ -25,7 +25,21 @@ set_timing_derate -late 1.05
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.010 [all_outputs]
+
+# Every output drives an sg13g2_buf_4 in a neighbouring block, at most 300 um of Metal3 and Metal4
+# away (0.2 fF/um at maximum RC). Hold takes a receiver beside the pin, the smaller load.
+set link_outputs [get_ports {sl_ready[*]}]
+set event_outputs [get_ports {ev_valid ev_data[*]}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set scan_outputs [get_ports {scan_out[*]}]
+foreach outputs [list $link_outputs $event_outputs $axi_outputs $scan_outputs] {
+    set_load -max 0.065 $outputs
+    set_load -min 0.010 $outputs
+}
+# clk_cfg_out drives the clock root of the AXI master (sg13g2_buf_16) over the same route.
+set_load -max 0.080 [get_ports clk_cfg_out]
+set_load -min 0.020 [get_ports clk_cfg_out]
 
 source /opt/signoff/sdc.tcl
 
@@ -34,11 +48,10 @@ set core_edge [at_mean_arrival clk_core]
 set link_inputs [get_ports {sl_valid[*] sl_data[*]}]
 set_input_delay {*}$core_edge -max 3.2 $link_inputs
 set_input_delay {*}$core_edge -min 0.0 $link_inputs
-set_output_delay {*}$core_edge -max 3.2 [get_ports {sl_ready[*]}]
-set_output_delay {*}$core_edge -min 0.0 [get_ports {sl_ready[*]}]
+set_output_delay {*}$core_edge -max 3.2 $link_outputs
+set_output_delay {*}$core_edge -min 0.0 $link_outputs
 
 # EVENTS
-set event_outputs [get_ports {ev_valid ev_data[*]}]
 set_output_delay {*}$core_edge -max 4.0 $event_outputs
 set_output_delay {*}$core_edge -min 0.0 $event_outputs
 
@@ -46,21 +59,19 @@ set_output_delay {*}$core_edge -min 0.0 $event_outputs
 # They carry no data in function mode. A quarter of the period, as in shift, keeps the chain ends timed.
 set_input_delay {*}$core_edge -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 2.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 2.0 $scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
 # AXI
-# The AXI master is clocked by clk_cfg_out, which leaves the block as clk_cfg reaches its registers,
-# so the budgets count from clk_cfg's mean arrival.
-set cfg_edge [at_mean_arrival clk_cfg]
+# The AXI master is clocked by clk_cfg_out, so the budgets count from the generated clock at that
+# pin. It leaves the block 0.4 to 1.2 ns after clk_cfg reaches the cfg registers, which a budget
+# from clk_cfg's mean arrival would not count.
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
     s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
-    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay {*}$cfg_edge -max 7.2 $axi_inputs
-set_input_delay {*}$cfg_edge -min 0.0 $axi_inputs
-set_output_delay {*}$cfg_edge -max 7.2 $axi_outputs
-set_output_delay {*}$cfg_edge -min 0.0 $axi_outputs
+set_input_delay -clock clk_cfg_out -max 7.2 $axi_inputs
+set_input_delay -clock clk_cfg_out -min 0.0 $axi_inputs
+set_output_delay -clock clk_cfg_out -max 7.2 $axi_outputs
+set_output_delay -clock clk_cfg_out -min 0.0 $axi_outputs
 
 # RESETS
 # The reset ports are asynchronous to both clocks and reach only the RESET_B pins of the reset

@@ -28,7 +28,15 @@ set_timing_derate -late 1.05
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.010 [all_outputs]
+
+# The receivers of function mode: an sg13g2_buf_4 in a neighbouring block, 300 um away for setup
+# and beside the pin for hold, and the AXI master's clock root on clk_cfg_out.
+set data_outputs [get_ports {sl_ready[*] ev_valid ev_data[*] s_axi_awready s_axi_wready s_axi_bresp[*]
+    s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[*]}]
+set_load -max 0.065 $data_outputs
+set_load -min 0.010 $data_outputs
+set_load -max 0.080 [get_ports clk_cfg_out]
+set_load -min 0.020 [get_ports clk_cfg_out]
 
 source /opt/signoff/sdc.tcl
 
@@ -42,8 +50,8 @@ set_output_delay {*}$shift_edge -min 0.0 [get_ports {scan_out[*]}]
 # FUNCTION PORTS
 # The tester holds the function inputs and ignores the function outputs while it shifts. They get
 # the scan ports' budget so that no port is left untimed.
-# As in function mode, the AXI ports count from the cfg registers' clock, which arrives about
-# 0.4 ns before the core registers' mean.
+# Unlike function mode, the AXI ports count from the cfg registers' mean clock rather than from
+# clk_shift_out at its pin, because the tester neither drives nor samples them against that clock.
 set held_inputs [get_ports {sl_valid[*] sl_data[*]}]
 set ignored_outputs [get_ports {sl_ready[*] ev_valid ev_data[*]}]
 set_input_delay {*}$shift_edge -max 10.0 $held_inputs
