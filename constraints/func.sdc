@@ -64,8 +64,8 @@ set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 
 # AXI
 # The AXI master is clocked by clk_cfg_out, so the budgets count from the generated clock at that
-# pin. It leaves the block 0.4 to 1.2 ns after clk_cfg reaches the cfg registers, which a budget
-# from clk_cfg's mean arrival would not count.
+# pin. It leaves the block 0.46 ns (fast) to 1.27 ns (slow) after clk_cfg reaches the cfg
+# registers, which a budget from clk_cfg's mean arrival would not count.
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
     s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set_input_delay -clock clk_cfg_out -max 7.2 $axi_inputs

@@ -13,9 +13,14 @@ Ports
 =====
 
 Budgets are external delays in func mode against the clock named, with minimum
-(hold) delays of 0.0 ns. The time left inside the block is the period less the
-budget and the 0.24 ns setup uncertainty, which gives 4.56 ns for the ``sl_``
-ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
+(hold) delays of 0.0 ns. The ``sl_``, ``ev_`` and scan budgets count from
+clk_core's mean arrival at the registers, and the ``s_axi_`` budgets from
+``clk_cfg_out`` at its pin (see Forwarded clock). The time left inside the
+block is the period less the budget and the 0.24 ns setup uncertainty, which
+gives 4.56 ns for the ``sl_`` ports, 3.76 ns for the ``ev_`` ports and 8.56 ns
+for the ``s_axi_`` ports. For the ``s_axi_`` ports this time starts at the
+forwarded edge on the pin, so the inputs lose the skew of that edge and the
+outputs gain it.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +88,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
      - clk_core
      - south
      - shift only
-     - 10 fF
+     - 65 fF
      - Scan chain outputs (tied 0 in the RTL)
    * - ``sl_valid``
      - in
@@ -107,7 +112,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
      - clk_core
      - west
      - 3.2
-     - 10 fF
+     - 65 fF
      - Link k can transfer (register output)
    * - ``ev_valid``
      - out
@@ -115,7 +120,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
      - clk_core
      - east
      - 4.0
-     - 10 fF
+     - 65 fF
      - An event is on ``ev_data`` (register output)
    * - ``ev_data``
      - out
@@ -123,7 +128,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
      - clk_core
      - east
      - 4.0
-     - 10 fF
+     - 65 fF
      - Event (register output)
    * - ``clk_cfg_out``
      - out
@@ -131,12 +136,12 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
      - clk_cfg
      - north
      -
-     - 10 fF
+     - 80 fF
      - Forwarded clk_cfg, 62.5 MHz, 4 ns high pulse
    * - ``s_axi_awaddr``
      - in
      - 8
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -144,7 +149,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_awvalid``
      - in
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -152,15 +157,15 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_awready``
      - out
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_wdata``
      - in
      - 32
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -168,7 +173,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_wstrb``
      - in
      - 4
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -176,7 +181,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_wvalid``
      - in
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -184,31 +189,31 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_wready``
      - out
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_bresp``
      - out
      - 2
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      - ``2'b00`` OKAY, ``2'b10`` SLVERR
    * - ``s_axi_bvalid``
      - out
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_bready``
      - in
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -216,7 +221,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_araddr``
      - in
      - 8
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -224,7 +229,7 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_arvalid``
      - in
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -232,39 +237,39 @@ ports, 3.76 ns for the ``ev_`` ports and 8.56 ns for the ``s_axi_`` ports.
    * - ``s_axi_arready``
      - out
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_rdata``
      - out
      - 32
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_rresp``
      - out
      - 2
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      - ``2'b00`` OKAY, ``2'b10`` SLVERR
    * - ``s_axi_rvalid``
      - out
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
-     - 10 fF
+     - 65 fF
      -
    * - ``s_axi_rready``
      - in
      - 1
-     - clk_cfg
+     - clk_cfg_out
      - north
      - 7.2
      - ``sg13g2_buf_4``
@@ -278,12 +283,118 @@ The AXI port is sampled and driven on the rising edges of clk_cfg, which the
 master sees as ``clk_cfg_out``. The reset ports are asynchronous. They are
 released inside the block through synchronisers, so they carry no cycle budget.
 
+Forwarded clock
+---------------
+
+The block forwards clk_cfg from the output of the cfg clock gate to the north
+edge through the port's buffer and a chain of repeaters. The clock tree does
+not balance this branch against the cfg registers, so the forwarded edge
+reaches the pin later than clk_cfg reaches the registers that drive and sample
+the AXI port. The constraints create ``clk_cfg_out`` as a clock generated on
+the port from clk_cfg, and every AXI budget counts from its rising edge at the
+pin. The chip must carry ``clk_cfg_out`` and the AXI signals to the master
+over routes of equal delay, so that the budgets also hold at the master's pins.
+
+The skew is the rising edge at the pin less the mean arrival of clk_cfg at the
+162 cfg registers. Each arrival is taken midway between early and late, with
+the derates of 0.95 and 1.05 and the output loads below.
+
+.. list-table:: Forwarded clock (ns)
+   :header-rows: 1
+   :widths: 16 16 18 32 18
+
+   * - Corner
+     - RC
+     - ``clk_cfg_out`` at the pin
+     - cfg registers, mean (range)
+     - Skew
+   * - slow
+     - max (x1.12)
+     - 3.074
+     - 1.801 (1.767 to 1.844)
+     - 1.272
+   * - typical
+     - nominal
+     - 1.916
+     - 1.163 (1.142 to 1.186)
+     - 0.753
+   * - fast
+     - min (x0.88)
+     - 1.253
+     - 0.795 (0.782 to 0.807)
+     - 0.458
+
+The figures come from ``flow/forwarded_clock.tcl``, run once for each corner
+(``CORNER=slow``, ``typical`` and ``fast``) on the routed base of commit
+c5697a4, with the SPEF files that ``signoff run signoff/budgie_cp.toml --only
+slack,clocks`` extracted from that layout. With the script's own extraction the
+skew is 1.237, 0.725 and 0.436 ns. On the routed base of commit c88ea57, with
+the script's own extraction, it is 1.236, 0.732 and 0.448 ns.
+
+Because the budgets count from the pin, the skew is part of every AXI path
+that the layout repairs and sign-off times. A later edge lets the AXI outputs
+change at the pin before the edge that should still sample their old value,
+so the outputs need hold delay of about the skew, and an earlier one would
+take the same from input hold. Setup keeps more than 4 ns in either direction.
+The bound that the design keeps is therefore the port budgets themselves,
+counted from the pin at each corner: 7.2 ns for setup and 0 ns for hold on
+inputs and outputs. The routed base of commit c5697a4, laid out while the
+budgets counted from the registers' mean, missed output hold on six AXI outputs
+at each corner, by up to 0.524 ns at the slow corner (``s_axi_arready``). The
+layout of commit c88ea57 was repaired against the budgets from the pin, and its
+flow reports hold met at every endpoint.
+
+Output loads
+------------
+
+Every output drives a receiver in a neighbouring block of the chip. We take
+that receiver as an ``sg13g2_buf_4`` (3.5 fF at the slow corner) at most 300 um
+of Metal3 and Metal4 from our pin, across the channel between the blocks.
+At 0.2 fF/um with maximum RC, this gives 60 fF of wire and 65 fF in all.
+``clk_cfg_out`` drives the clock root of the master, taken as an
+``sg13g2_buf_16`` (16 fF), over the same distance. Setup is timed with the far
+receiver. Hold is timed with a receiver beside the pin, because a short route
+makes the output faster, and its 10 fF are the load that sign-off's port
+limits give every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Interface
+     - Receiver
+     - Setup load (fF)
+     - Hold load (fF)
+   * - ``sl_ready``
+     - Sector link logic, west of the block
+     - 65
+     - 10
+   * - ``ev_valid``, ``ev_data``
+     - Event builder, east of the block
+     - 65
+     - 10
+   * - AXI outputs
+     - AXI master, north of the block
+     - 65
+     - 10
+   * - ``clk_cfg_out``
+     - Clock root of the AXI master
+     - 80
+     - 20
+   * - ``scan_out``
+     - Scan ports of the chip, south of the block
+     - 65
+     - 10
+
+The loads are the same in shift mode.
+
 Shift mode
 ----------
 
 In shift mode ``test_mode`` and ``scan_en`` are held at 1 and clk_shift (40.0
 ns) runs on the ``clk_core`` port. The scan ports are timed against clk_shift,
-with 29.76 ns left inside the block.
+with 29.76 ns left inside the block. The tester does not use ``clk_cfg_out``,
+so the AXI ports count from the cfg registers' mean clock in this mode.
 
 .. list-table::
    :header-rows: 1
