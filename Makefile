@@ -1,6 +1,8 @@
 TOP := budgie_cp
 BUILD := build
-THREADS := 8
+# Every layout stage repeats exactly at one thread count, and the base of commit c88ea57 was laid
+# out at this one.
+THREADS := 7
 PYTHON_EXE ?= python3
 .DEFAULT_GOAL := test
 
