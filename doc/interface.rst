@@ -1001,7 +1001,8 @@ which the reset port is sampled high.
    * - Counter increment and software clear in the same clk_core cycle
      - The clear wins and that increment is lost.
    * - Several increments of one counter in one cycle (SINGLES_IN, LATE_LANE
-       from entry and output, MULTIPLES, EVENT_DROPS, FLUSHED)
+       from entry and output, MULTIPLES, EVENT_DROPS, FLUSHED, and in the final
+       revision WINDOW_OVERFLOW from the prompt window and the delay buffer)
      - All are added, saturating at all ones.
    * - TIME_BASE write while running
      - FLUSH starts on the clk_core edge on which the core performs the write.

@@ -1025,7 +1025,10 @@ coincidences for randoms estimation:
 * The ID register reads revision 1.
 
 A single that finds the delay buffer full pushes out the oldest delayed single,
-which is counted in WINDOW_OVERFLOW.
+which is counted in WINDOW_OVERFLOW. The single pushed out takes no part in
+delayed pairs. A head that is due leaves the buffer as usual in that cycle, so
+only a head that is not yet due is pushed out. The count joins the prompt
+window's evictions, and both are added when they fall in one cycle.
 
 The plan expected the extra logic to be about 8% of the base. The final
 revision is a patch applied to a copy of the frozen base RTL, with a sign-off

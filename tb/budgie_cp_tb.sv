@@ -1964,6 +1964,8 @@ module budgie_cp_tb;
     if (revision == 1) begin
       start_delayed_part();
       delayed_offsets_part();
+      start_delayed_part();
+      delayed_member_order_part();
     end
   endtask
 
@@ -2186,6 +2188,8 @@ module budgie_cp_tb;
     if (revision == 1) begin
       start_delayed_part();
       delayed_port_part();
+      start_delayed_part();
+      delayed_buffer_full_part();
     end
   endtask
 
@@ -3016,14 +3020,18 @@ module budgie_cp_tb;
 
   // RUN: DELAYED BUFFER FULL
   task automatic run_delayed_buffer_full();
+    power_on();
+    require_final();
+    delayed_buffer_full_part();
+  endtask
+
+  task automatic delayed_buffer_full_part();
     settings_t settings;
     logic [33:0] slot;
     logic [59:0] bunch [40];
     logic [59:0] first_partner;
     logic [59:0] last_partner;
     settings = make_settings(16, 0, 1023, 16, 4);
-    power_on();
-    require_final();
     configure(settings);
     write_offset(OFFSET_LIMIT);
     load_time_base(0);
@@ -3043,7 +3051,7 @@ module budgie_cp_tb;
     first_partner = feed_single(slot + 34'(OFFSET_LIMIT), 23);
     last_partner = feed_single(slot + 34'(20 * 39 + OFFSET_LIMIT), 9);
     drain();
-    check_both(0, CHECK_FULL);
+    check_both(segment, CHECK_FULL);
     if (segment_delayed.pushed_out != 9) begin
       fail($sformatf("bench model pushes out %0d singles, expected 9", segment_delayed.pushed_out));
     end
@@ -3059,13 +3067,17 @@ module budgie_cp_tb;
   // With equal modules the member with the earlier key comes first. The delayed member's key, with or without the
   // offset, is earlier than the prompt member's.
   task automatic run_delayed_member_order();
+    power_on();
+    require_final();
+    delayed_member_order_part();
+  endtask
+
+  task automatic delayed_member_order_part();
     settings_t settings;
     logic [33:0] slot;
     logic [59:0] delayed_member [2];
     logic [59:0] prompt_member [2];
     settings = make_settings(256, 0, 1023, 0, 4);
-    power_on();
-    require_final();
     configure(settings);
     write_offset(OFFSET_RESET);
     load_time_base(0);
@@ -3080,7 +3092,7 @@ module budgie_cp_tb;
     delayed_member[1] = feed_single(slot + 34'(24 * FINE_BINS), 25);
     prompt_member[1] = feed_single(slot + 34'(24 * FINE_BINS + OFFSET_RESET + 200), 25);
     drain();
-    check_both(0, CHECK_FULL);
+    check_both(segment, CHECK_FULL);
     for (int i = 0; i < 2; i++) begin
       logic [127:0] expected;
       expected = make_delayed_event(prompt_member[i], delayed_member[i], OFFSET_RESET, 4);

@@ -11,6 +11,8 @@ UNIT_RUNS := \
   lane_merge:lane_merge_tb:-G~FIFO_DEPTH=8~+seed=3 \
   coinc_window:coinc_window_tb:+seed=1 \
   coinc_window:coinc_window_tb:+seed=2 \
+  window_delayed:window_delayed_tb:+seed=1 \
+  window_delayed:window_delayed_tb:+seed=2 \
   cfg_regs:cfg_regs_tb:+seed=1 \
   top_control:top_control_tb:+seed=1 \
   top_control:top_control_tb:-G~LANES=1~+seed=2

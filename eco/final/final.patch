@@ -1,6 +1,6 @@
 diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
---- a/rtl/budgie_cp.sv	2026-12-21 08:39:47.018756785 +0000
-+++ b/rtl/budgie_cp.sv	2026-12-21 08:39:47.022241983 +0000
+--- a/rtl/budgie_cp.sv	2026-12-21 19:58:43.384685387 +0000
++++ b/rtl/budgie_cp.sv	2026-12-21 19:58:43.387325599 +0000
 @@ -125,6 +125,7 @@
    logic [9:0]  energy_high;
    logic [4:0]  separation;
@@ -17,7 +17,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .core_req     (core_req),
      .core_we      (core_we),
      .core_addr    (core_addr),
-@@ -314,6 +316,10 @@
+@@ -314,6 +316,11 @@
    logic               events;
    logic [3:0]         event_drops;
    logic [4:0]         window_held;
@@ -25,10 +25,11 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
 +  logic [EVENT_W-1:0] delayed_data;
 +  logic               delayed_events;
 +  logic [3:0]         delayed_drops;
++  logic               delayed_overflow;
  
    coinc_window u_window (
      .clk            (clk_core),
-@@ -324,6 +330,7 @@
+@@ -324,6 +331,7 @@
      .energy_high    (energy_high),
      .separation     (separation),
      .tof_shift      (tof_shift),
@@ -36,7 +37,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .in_valid       (merge_valid),
      .in_single      (merge_single),
      .tick_valid     (tick_valid),
-@@ -335,7 +342,11 @@
+@@ -335,7 +343,12 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -45,11 +46,12 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
 +    .delayed_valid  (delayed_valid),
 +    .delayed_data   (delayed_data),
 +    .delayed_events (delayed_events),
-+    .delayed_drops  (delayed_drops)
++    .delayed_drops  (delayed_drops),
++    .delayed_overflow(delayed_overflow)
    );
  
    event_out u_event_out (
-@@ -344,6 +355,8 @@
+@@ -344,6 +357,8 @@
      .flush   (flushing),
      .in_valid(window_ev_valid),
      .in_data (window_ev_data),
@@ -58,7 +60,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .ev_valid(ev_valid),
      .ev_data (ev_data)
    );
-@@ -352,7 +365,8 @@
+@@ -352,7 +367,8 @@
    core_regs #(
      .LANES        (LANES),
      .MULTIPLES_W  ($bits(multiples)),
@@ -68,18 +70,19 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
    ) u_core_regs (
      .clk            (clk_core),
      .rst_n          (core_rst_n),
-@@ -379,6 +393,8 @@
+@@ -379,6 +395,9 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
 +    .delayed_events (delayed_events),
 +    .delayed_drops  (delayed_drops),
++    .delayed_overflow(delayed_overflow),
      .flush          (flush),
      .flushing       (flushing),
      .skid_held      (skid_held),
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-21 08:39:47.018388174 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-21 08:39:47.021451440 +0000
+--- a/rtl/cfg_regs.sv	2026-12-21 19:58:43.396927140 +0000
++++ b/rtl/cfg_regs.sv	2026-12-21 19:58:43.399590416 +0000
 @@ -28,6 +28,7 @@
    output logic [9:0]  energy_high,
    output logic [4:0]  separation,
@@ -122,8 +125,8 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        endcase
      end
 diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
---- a/rtl/coinc_window.sv	2026-12-21 08:39:47.017744346 +0000
-+++ b/rtl/coinc_window.sv	2026-12-21 08:39:47.020982180 +0000
+--- a/rtl/coinc_window.sv	2026-12-21 19:58:43.408840408 +0000
++++ b/rtl/coinc_window.sv	2026-12-21 19:58:43.411578955 +0000
 @@ -10,6 +10,7 @@
    input  logic [9:0]          energy_high,
    input  logic [4:0]          separation,
@@ -132,7 +135,7 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    input  logic                in_valid,
    input  logic [SINGLE_W-1:0] in_single,
    input  logic                tick_valid,
-@@ -21,7 +22,11 @@
+@@ -21,7 +22,12 @@
    output logic [4:0]          multiples,
    output logic                events,
    output logic [3:0]          event_drops,
@@ -141,11 +144,12 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
 +  output logic                delayed_valid,
 +  output logic [EVENT_W-1:0]  delayed_data,
 +  output logic                delayed_events,
-+  output logic [3:0]          delayed_drops
++  output logic [3:0]          delayed_drops,
++  output logic                delayed_overflow
  );
  
    localparam int ENTRIES = 16;
-@@ -519,6 +524,31 @@
+@@ -519,6 +525,32 @@
    // The port register drops an event that is still in ev_valid when a flush starts.
    assign events = ev_valid && !flush;
  
@@ -168,7 +172,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
 +    .ev_valid    (delayed_valid),
 +    .ev_data     (delayed_data),
 +    .events      (delayed_sent),
-+    .event_drops (delayed_drops)
++    .event_drops (delayed_drops),
++    .overflow    (delayed_overflow)
 +  );
 +
 +  // The port register drops a delayed event that is still in delayed_valid when a flush starts.
@@ -178,8 +183,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    // Members of an event in the port register or already sent are not counted. The event in this
    // unit's own output register is dropped at the port, so its members count with the rest.
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv	2026-12-21 08:39:47.018573792 +0000
-+++ b/rtl/core_regs.sv	2026-12-21 08:39:47.021672345 +0000
+--- a/rtl/core_regs.sv	2026-12-21 19:58:43.420857921 +0000
++++ b/rtl/core_regs.sv	2026-12-21 19:58:43.423479760 +0000
 @@ -2,7 +2,8 @@
  module core_regs #(
    parameter int LANES = 2,
@@ -190,16 +195,17 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  ) (
    input  logic                         clk,
    input  logic                         rst_n,
-@@ -32,6 +33,8 @@
+@@ -32,6 +33,9 @@
    input  logic [MULTIPLES_W-1:0]       multiples,
    input  logic                         events,
    input  logic [EVENT_DROPS_W-1:0]     event_drops,
 +  input  logic                         delayed_events,
 +  input  logic [DELAYED_DROPS_W-1:0]   delayed_drops,
++  input  logic                         delayed_overflow,
  
    input  logic                         flush,
    input  logic                         flushing,
-@@ -57,7 +60,9 @@
+@@ -57,7 +61,9 @@
    localparam int EVENTS = 6;
    localparam int EVENT_DROPS = 7;
    localparam int FLUSHED = 8;
@@ -210,34 +216,43 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
    localparam int INCREMENT_W = 13;
  
    logic act;
-@@ -94,6 +99,8 @@
+@@ -94,6 +100,9 @@
    logic [MULTIPLES_W-1:0] multiples_q;
    logic events_q;
    logic [EVENT_DROPS_W-1:0] event_drops_q;
 +  logic delayed_events_q;
 +  logic [DELAYED_DROPS_W-1:0] delayed_drops_q;
++  logic delayed_overflow_q;
    logic flush_q;
    logic [15:0][1:0] skid_held_q;
    logic [LANES-1:0][11:0] heap_held_q;
-@@ -110,6 +117,8 @@
+@@ -110,6 +119,9 @@
        multiples_q <= '0;
        events_q <= 1'b0;
        event_drops_q <= '0;
 +      delayed_events_q <= 1'b0;
 +      delayed_drops_q <= '0;
++      delayed_overflow_q <= 1'b0;
        flush_q <= 1'b0;
      end else begin
        accepted_q <= accepted;
-@@ -120,6 +129,8 @@
+@@ -120,6 +132,9 @@
        multiples_q <= multiples;
        events_q <= events;
        event_drops_q <= event_drops;
 +      delayed_events_q <= delayed_events;
 +      delayed_drops_q <= delayed_drops;
++      delayed_overflow_q <= delayed_overflow;
        flush_q <= flush;
      end
    end
-@@ -186,6 +197,8 @@
+@@ -181,11 +196,13 @@
+       increment[LATE_LANE1] = INCREMENT_W'(arbiter_late_q[LANES-1]) + INCREMENT_W'(heap_late_q[LANES-1]);
+     end
+     increment[ENERGY_REJECT] = INCREMENT_W'(energy_reject_q);
+-    increment[WINDOW_OVERFLOW] = INCREMENT_W'(window_overflow_q);
++    increment[WINDOW_OVERFLOW] = INCREMENT_W'(window_overflow_q) + INCREMENT_W'(delayed_overflow_q);
+     increment[MULTIPLES] = INCREMENT_W'(multiples_q);
      increment[EVENTS] = INCREMENT_W'(events_q);
      increment[EVENT_DROPS] = INCREMENT_W'(event_drops_q);
      increment[FLUSHED] = flushed_count;
@@ -247,8 +262,8 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-21 08:39:47.018200422 +0000
-+++ b/rtl/event_out.sv	2026-12-21 08:39:47.021250423 +0000
+--- a/rtl/event_out.sv	2026-12-21 19:58:43.432908887 +0000
++++ b/rtl/event_out.sv	2026-12-21 19:58:43.435637175 +0000
 @@ -7,6 +7,8 @@
    input  logic               flush,
    input  logic               in_valid,
@@ -281,8 +296,8 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
 +
  endmodule
 diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
---- a/tests/unit/coinc_window.f	2026-12-21 08:39:47.019237086 +0000
-+++ b/tests/unit/coinc_window.f	2026-12-21 08:39:47.022553888 +0000
+--- a/tests/unit/coinc_window.f	2026-12-21 19:58:43.445292958 +0000
++++ b/tests/unit/coinc_window.f	2026-12-21 19:58:43.447999144 +0000
 @@ -1,4 +1,6 @@
  rtl/budgie_pkg.sv
  rtl/coinc_window.sv
@@ -291,8 +306,8 @@ diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
  rtl/event_out.sv
  tests/unit/coinc_window_tb.sv
 diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
---- a/tests/unit/coinc_window_tb.sv	2026-12-21 08:39:47.019012716 +0000
-+++ b/tests/unit/coinc_window_tb.sv	2026-12-21 08:39:47.023217293 +0000
+--- a/tests/unit/coinc_window_tb.sv	2026-12-21 19:58:43.455350735 +0000
++++ b/tests/unit/coinc_window_tb.sv	2026-12-21 19:58:46.129826927 +0000
 @@ -12,6 +12,7 @@
    logic [9:0] energy_high = 10'd1023;
    logic [4:0] separation = 5'd8;
@@ -301,7 +316,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    logic in_valid = 1'b0;
    logic [SINGLE_W-1:0] in_single = '0;
    logic tick_valid = 1'b0;
-@@ -26,18 +27,23 @@
+@@ -26,18 +27,24 @@
    logic events;
    logic [3:0] event_drops;
    logic [4:0] held;
@@ -309,6 +324,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
 +  logic [EVENT_W-1:0] delayed_data;
 +  logic delayed_events;
 +  logic [3:0] delayed_drops;
++  logic delayed_overflow;
  
    always #4 clk = ~clk;
  
@@ -319,7 +335,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
      .ev_valid(window_valid), .ev_data(window_data),
 -    .energy_reject, .window_overflow, .multiples, .events, .event_drops, .held
 +    .energy_reject, .window_overflow, .multiples, .events, .event_drops, .held,
-+    .delayed_valid, .delayed_data, .delayed_events, .delayed_drops
++    .delayed_valid, .delayed_data, .delayed_events, .delayed_drops, .delayed_overflow
    );
  
    event_out port (
@@ -328,7 +344,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
      .ev_valid(port_valid), .ev_data(port_data)
    );
  
-@@ -89,6 +95,9 @@
+@@ -89,6 +96,9 @@
    longint seen_drops;
    longint seen_flushed;
    int errors;
@@ -338,7 +354,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    bit shift_changes = 1'b0;
    int dropped_newcomers;
    int voided_by_eviction;
-@@ -408,7 +417,11 @@
+@@ -408,7 +418,11 @@
          $error("cycle %0d: window event %h, expected %h", cycle, window_data, expected_window[cycle].data);
          errors++;
        end
@@ -351,7 +367,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
          $error("cycle %0d: port valid %b, expected %b", cycle, port_valid, expected_port.exists(cycle));
          errors++;
        end else if (port_valid) begin
-@@ -582,6 +595,29 @@
+@@ -582,6 +596,29 @@
      now_key = base + 2000;
    endtask
  
@@ -381,7 +397,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    // Random sorted stream; gap sets the density and so the coincidence and overflow rate.
    task automatic random_run(int cycles, int gap, int burst_percent, int tick_percent, int idle_percent,
                              int flush_permille);
-@@ -705,6 +741,24 @@
+@@ -705,6 +742,24 @@
  
      flush_window();
  
@@ -406,7 +422,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
      reset_counts();
      energy_low = 10'd100;
      energy_high = 10'd900;
-@@ -764,6 +818,13 @@
+@@ -764,6 +819,13 @@
        errors++;
      end
  

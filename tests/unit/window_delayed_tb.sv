@@ -21,6 +21,7 @@ module window_delayed_tb;
   logic [EVENT_W-1:0] ev_data;
   logic events;
   logic [3:0] event_drops;
+  logic overflow;
 
   always #4 clk = ~clk;
 
@@ -64,6 +65,7 @@ module window_delayed_tb;
   expected_t expected[int];
   int shift_at[int];
   bit port_busy_seen[int];
+  bit overflow_at[int];
 
   longint count_events;
   longint count_drops;
@@ -74,7 +76,7 @@ module window_delayed_tb;
   int cycle = 0;
   int worst_latency = 0;
   int busy_drops = 0;
-  int forced_releases = 0;
+  int pushed_out = 0;
   longint total_events = 0;
 
   function automatic int offset_bins();
@@ -104,7 +106,8 @@ module window_delayed_tb;
   function automatic logic [EVENT_W-1:0] make_event(logic [SINGLE_W-1:0] prompt, logic [SINGLE_W-1:0] delayed,
                                                     longint diff, int shift);
     longint tof;
-    if (single_module(delayed) < single_module(prompt)) begin
+    // diff is the prompt key less the delayed key, never negative in a pair
+    if (single_module(delayed) < single_module(prompt) || single_module(delayed) == single_module(prompt) && diff != 0) begin
       tof = diff >>> shift;
       if (tof > 63) tof = 63;
       if (tof < -64) tof = -64;
@@ -264,16 +267,19 @@ module window_delayed_tb;
     if (line.size() > 0) begin
       longint age;
       age = longint'(KEY_W'(time_key - single_key(line[0])));
-      if (line.size() == LINE_DEPTH || (time_valid && age < KEY_SPAN / 2 && age > offset_bins() + window_bins)) begin
-        if (line.size() == LINE_DEPTH && !(time_valid && age < KEY_SPAN / 2 && age > offset_bins() + window_bins)) begin
-          forced_releases++;
-        end
+      if (time_valid && age < KEY_SPAN / 2 && age > offset_bins() + window_bins) begin
         probe_at[now] = 1'b1;
         probe_single_at[now] = line.pop_front();
         released = 1'b1;
       end
     end
     if (accept) begin
+      // a single that finds the buffer full pushes out the oldest, which makes no probe
+      if (line.size() == LINE_DEPTH) begin
+        void'(line.pop_front());
+        overflow_at[now + 1] = 1'b1;
+        pushed_out++;
+      end
       line.push_back(single_in);
       accept_at[now] = 1'b1;
       single_at[now] = single_in;
@@ -326,7 +332,12 @@ module window_delayed_tb;
         $error("cycle %0d: delayed event chosen while a prompt event held the port", cycle);
         errors++;
       end
+      if (overflow !== overflow_at.exists(cycle)) begin
+        $error("cycle %0d: overflow %b, expected %b", cycle, overflow, bit'(overflow_at.exists(cycle)));
+        errors++;
+      end
       expected.delete(cycle);
+      overflow_at.delete(cycle);
     end
   end
 
@@ -417,7 +428,7 @@ module window_delayed_tb;
     seen_events = 0;
     seen_drops = 0;
     busy_drops = 0;
-    forced_releases = 0;
+    pushed_out = 0;
     worst_latency = 0;
   endtask
 
@@ -427,8 +438,8 @@ module window_delayed_tb;
              count_drops);
       errors++;
     end
-    $display("%s: events %0d drops %0d (%0d behind prompt events) forced releases %0d worst latency %0d", name,
-             seen_events, seen_drops, busy_drops, forced_releases, worst_latency);
+    $display("%s: events %0d drops %0d (%0d behind prompt events) pushed out %0d worst latency %0d", name,
+             seen_events, seen_drops, busy_drops, pushed_out, worst_latency);
   endtask
 
   initial begin
@@ -477,13 +488,22 @@ module window_delayed_tb;
     random_run(6000, 700, 10, 80, 10, 0);
     check_totals("offset below the window");
 
+    // Without a separation, singles of one module pair and the earlier key goes first
+    reset_counts();
+    window_bins = 12'd256;
+    delay_offset = 13'd3200;
+    separation = 5'd0;
+    tof_shift = 4'd4;
+    random_run(3000, 600, 20, 60, 20, 0);
+    check_totals("no separation");
+
     reset_counts();
     window_bins = 12'd4095;
     delay_offset = 13'd6400;
     separation = 5'd8;
     random_run(3000, 20, 0, 90, 10, 0);
     check_totals("dense stream, full delay buffer");
-    if (forced_releases == 0) begin
+    if (pushed_out == 0) begin
       $error("the full delay buffer was not exercised");
       errors++;
     end

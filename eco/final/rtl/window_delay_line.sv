@@ -16,6 +16,7 @@ module window_delay_line
   output logic                release_valid,
   output logic [SINGLE_W-1:0] release_single,
   output logic [KEY_W-1:0]    release_key,    // key of the released single plus the offset
+  output logic                pushed_out,     // a new single found the buffer full and dropped the head
   output logic                delayed_valid,
   output logic [KEY_W-1:0]    delayed_time    // earliest delayed key still to come
 );
@@ -40,6 +41,7 @@ module window_delay_line
   logic [KEY_W-1:0]     age;
   logic                 due;
   logic                 full;
+  logic                 advance;
 
   // NEWEST PROMPT KEY
   assign time_valid = now_valid || last_valid;
@@ -61,14 +63,17 @@ module window_delay_line
     end
   end
 
-  // RELEASE
-  // A full buffer lets its head go early: an early release only keeps the head longer in the window.
+  // RELEASE AND PUSH-OUT
+  // A single that finds the buffer full drops the head without a probe, unless the head is due and
+  // leaves in this cycle anyway.
   assign head = entry[read_pointer];
   assign second = entry[read_pointer + POINTER_W'(1)];
   assign age = time_key - single_key(head);
   assign due = time_valid && !age[KEY_W-1] && age > KEY_W'(hold_bins);
   assign full = count == COUNT_W'(DEPTH);
-  assign release_valid = count != '0 && (due || full) && !flush;
+  assign release_valid = count != '0 && due && !flush;
+  assign pushed_out = full && push && !due && !flush;
+  assign advance = release_valid || pushed_out;
   assign release_single = head;
 
   // DELAYED TIME AFTER THIS CYCLE
@@ -77,13 +82,13 @@ module window_delay_line
   assign second_later = single_key(second) + KEY_W'(offset);
   assign push_later = single_key(push_single) + KEY_W'(offset);
   assign time_later = time_key + KEY_W'(offset);
-  assign count_after = count + COUNT_W'(push) - COUNT_W'(release_valid);
+  assign count_after = count + COUNT_W'(push) - COUNT_W'(advance);
   assign delayed_valid = time_valid && !flush;
 
   always_comb begin
     if (count_after == '0) begin
       delayed_time = time_later;
-    end else if (release_valid) begin
+    end else if (advance) begin
       delayed_time = count >= COUNT_W'(2) ? second_later : push_later;
     end else begin
       delayed_time = count != '0 ? release_key : push_later;
@@ -101,7 +106,7 @@ module window_delay_line
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (release_valid) begin
+      if (advance) begin
         read_pointer <= read_pointer + POINTER_W'(1);
       end
       if (push) begin

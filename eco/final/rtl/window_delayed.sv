@@ -17,7 +17,8 @@ module window_delayed
   output logic                ev_valid,
   output logic [EVENT_W-1:0]  ev_data,
   output logic                events,
-  output logic [3:0]          event_drops
+  output logic [3:0]          event_drops,
+  output logic                overflow      // a single pushed out of the full delay buffer
 );
 
   localparam int ENTRIES = 16;
@@ -134,6 +135,7 @@ module window_delayed
   logic                line_release;
   logic [SINGLE_W-1:0] line_single;
   logic [KEY_W-1:0]    line_release_key;
+  logic                line_pushed_out;
   logic                line_delayed_valid;
   logic [KEY_W-1:0]    line_delayed_time;
 
@@ -152,6 +154,7 @@ module window_delayed
     .release_valid (line_release),
     .release_single(line_single),
     .release_key   (line_release_key),
+    .pushed_out    (line_pushed_out),
     .delayed_valid (line_delayed_valid),
     .delayed_time  (line_delayed_time)
   );
@@ -169,9 +172,11 @@ module window_delayed
     if (!rst_n) begin
       probe_valid <= 1'b0;
       delayed_valid <= 1'b0;
+      overflow <= 1'b0;
     end else begin
       probe_valid <= line_release;
       delayed_valid <= line_delayed_valid;
+      overflow <= line_pushed_out;
     end
   end
 
@@ -329,9 +334,12 @@ module window_delayed
   assign send_partner_key = partner_key[send_index];
   assign send_wait = wait_cycles[send_index];
 
-  // Lower module first; with equal modules the prompt single is first. The difference is taken in
-  // the order of the event, so no negation follows it.
-  assign delayed_first = single_module(delayed_single) < single_module(prompt_single);
+  // Lower module first. With equal modules the delayed single goes first unless its delayed key
+  // equals the prompt key, where the prompt single entered first. The difference is taken in the
+  // order of the event, so no negation follows it.
+  assign delayed_first = single_module(delayed_single) < single_module(prompt_single)
+                         || single_module(delayed_single) == single_module(prompt_single)
+                            && send_partner_key != prompt_single[KEY_LSB +: DIFF_W];
   assign tof_full = delayed_first ? $signed(prompt_single[KEY_LSB +: DIFF_W] - send_partner_key)
                                   : $signed(send_partner_key - prompt_single[KEY_LSB +: DIFF_W]);
   assign tof_shifted = tof_full >>> lead_shift[send_index];
