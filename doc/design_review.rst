@@ -6,8 +6,13 @@ The plan was reviewed before design work by working concrete cases through it,
 with small scripts of the merge and of the heap schedule and without running
 any flow. Each finding below was shown with a failing case, and the plan was
 fixed. Rows R1 to R11 come from that review.
-Rows S1 to S4 come from a second review of the fixed plan. The fixes are part
-of the Budgie-CP specification.
+Rows S1 to S4 come from a second review of the fixed plan. Rows T1 to T7 come
+from a review of the heap's storage by bit position, which was tried in place
+of banks by child after the routed base missed setup on wires round the bank
+channels. That review read only the requirements and the changed plan, worked
+its cases with small scripts, and ran no RTL. The change routed worse and was
+not kept (run record "Closure of the base"), so only the fixes that hold for
+banks by child (T2, T7) are part of the Budgie-CP specification.
 
 The last column gives the state of the test or run that covers a row. "Passed"
 names the runs that were made and passed; "planned" means the covering run has
@@ -205,3 +210,81 @@ not been made yet.
      - Bench run ``common_reset`` (both resets low while an AXI write to LAG
        is in flight, LAG at its reset value afterwards).
      - passed: bench ``common_reset``, ``make model`` (link handshake model)
+   * - T1
+     - The plan said that a forward replaces the word of one bank. With banks
+       by bit position a child lies in both banks, so a forward of one bank
+       leaves half of the child stale: t written to level 10 node 0 and t+1
+       reading that word lose t or break the heap order (a script of the
+       heap with one-bank forwards gave 894 to 1,035 late singles in 30,000
+       slots, none with whole-child forwards).
+     - high
+     - A forward replaces one child, both halves, chosen by the lowest bit of
+       t's node, and the level 10 capture takes it the same way. The RTL
+       forwards whole children after the banks are read, so only the plan's
+       text was wrong.
+     - Unit bench ``heap_lane`` (every node compared with the model after
+       each burst, forwards into levels 1 to 10 counted); a copy of the lane
+       whose mask writes both children on every write fails it.
+     - passed on the changed RTL: unit bench ``heap_lane`` seeds 1 and 2
+       (5,577 forwards into level 10 on seed 1) and the top-level bench; the
+       change was not kept
+   * - T2
+     - INIT writes a word on every edge, so a token still in flight when
+       INIT starts could write a level 10 word after INIT had cleared it, and
+       a flushed single would survive.
+     - medium
+     - While INIT runs, every write of the lane is INIT's, so a token's write
+       in that time is replaced. The plan states it.
+     - Bench run ``time_base_load`` (loads in mid-traffic, no single of the
+       old time base leaves afterwards).
+     - passed: bench ``time_base_load`` on the changed RTL; holds for the kept
+       RTL as well, whose INIT writes replace every other write of the lane
+   * - T3
+     - The requirements describe the SRAM levels as left and right child
+       banks. Banks by bit position depart from that wording: each bank holds
+       half of both children.
+     - medium
+     - Kept as a deliberate change of the plan, with its reason in the
+       Storage section: the routed base missed setup by 1.9 ns on wires that
+       banks by child send across the spine. Every function of the
+       requirements is unchanged.
+     - Listed as a deviation in the project's record of the change.
+     - closed: the change was not kept, so the banks stay by child as the
+       requirements describe them
+   * - T4
+     - The channel count left out the bit mask. Driven per bit from the
+       spine, a bank's mask would take 64 more wires and a channel 167 um.
+     - medium
+     - Two mask nets per bank (even and odd bits), data bit j on both pins 2j
+       and 2j+1, hold delay ahead of the fan-out: 31 data and 2 mask wires a
+       bank.
+     - Global route of the changed layout (gcell edges over capacity).
+     - passed on the changed RTL: global route with 2 edges short of free
+       tracks, against 21 before the change; the change was not kept
+   * - T5
+     - The map of word bits to pins was stated twice and did not say where
+       the spare bits and the order of j went.
+     - low
+     - One map: spare word bits [63:62] on pins [1:0], key bits (j = 13 to
+       30) on pins [63:28], facing the spine.
+     - Floorplan check of macro orientation.
+     - not run on the changed RTL, which was not kept
+   * - T6
+     - The address path's 0.85 mm of wire is short: by the LEF the farthest
+       key pin and the address pins are about 1.14 mm apart across the spine.
+     - low
+     - The figure stands as a budget. The routed layout's address paths are
+       timed by sign-off.
+     - Sign-off slack at the slow corner with maximum RC.
+     - the changed layout routed at -3.191 ns and was not kept; the kept
+       layout's address paths are timed by sign-off (run record "Closure of
+       the base")
+   * - T7
+     - Nothing said that a core reset leaves the lanes not initialised, while
+       an asynchronous clear mid-write may leave a word half written in both
+       banks.
+     - low
+     - A core reset clears the initialised flag, so INIT rewrites every word
+       before the next slot. The plan states it.
+     - Bench run ``core_reset`` (reset in mid-traffic and during INIT).
+     - passed: bench ``core_reset``, on the changed and on the kept RTL

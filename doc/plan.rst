@@ -490,8 +490,11 @@ run bit. Loading TIME_BASE sets the time-valid flag.
        keys and the window time become invalid.
    * - INIT
      - After every FLUSH, whether run is set or not
-     - The heaps write EMPTY into all words (512 cycles). Goes on to RUNNING
-       if run is still set, otherwise to STOPPED with the lanes initialised.
+     - The heaps write EMPTY into all words (512 cycles). A write of a token
+       still in flight that falls in INIT is replaced by INIT's write, so no
+       token lands in a cleared word. Goes on to RUNNING if run is still set,
+       otherwise to STOPPED with the lanes initialised. A core reset clears
+       the initialised flag, so INIT runs again before the next slot.
    * - RUNNING
      - After INIT, or from STOPPED when run is set and the lanes are
        initialised
