@@ -4,6 +4,7 @@ source flow/open.tcl
 set_propagated_clock [all_clocks]
 apply_routing_settings
 set reports $build_dir/eco
+set_via_resistance
 set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 
 # TIMING FROM THE ROUTED WIRES

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
 set reports $build_dir/finish
+set_via_resistance
 
 # CHECKS
 check_placement

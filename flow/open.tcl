@@ -72,6 +72,19 @@ proc drop_regions {} {
     }
 }
 
+# VIA RESISTANCE
+# Extraction leaves the vias without resistance unless their cut layers carry it, which sign-off
+# sets. Without it a 1 mm net of the base read 1,912 ohm where sign-off read 6,405, and the
+# routed stages saw a slew of 1.29 ns where sign-off saw 3.05 ns. The values are the technology
+# LEF's, per cut. The stages before routing estimate their wires otherwise and are left as they are.
+proc set_via_resistance {} {
+    global via_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
 # RC CORNERS
 # Sign-off reads every capacitance of the nominal extraction 12% higher at the slow corner and 12%
 # lower at the fast one. The routed stages extract with copies of the rules whose capacitance

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 set_propagated_clock [all_clocks]
 set reports $build_dir/route
+set_via_resistance
 
 # FILL
 # Fill cells go in ahead of the wires, so that the router sees them. Decap cells are left out:

@@ -78,3 +78,5 @@ set signal_layers {Metal1 Metal5}
 set clock_layers {Metal4 Metal5}
 set free_layers {TopMetal2}
 set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.0}
+# Ohms per cut, as the technology LEF gives them.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
