@@ -20,11 +20,25 @@ def figures(stage_dir):
         if not log.exists():
             raise SystemExit(f"check_stage: {log} is missing")
         # The router's warnings name the edges over their adjusted capacity (GRT-9016) and those with
-        # more wires than free tracks (GRT-9014, also after an incremental route); the last one
-        # stands, and no warning means none.
-        counts = re.findall(r"(?:GRT-9016\] (\d+) gcell edges exceed|GRT-9014\] (\d+) gcell edges have more wires)",
-                            log.read_text())
-        found["overflow"] = int(next(value for value in counts[-1] if value)) if counts else 0
+        # more wires than free tracks (GRT-9014, also after an incremental route). A route that ends
+        # congested (GRT-0115) counts the edges over their adjusted capacity in the congestion
+        # report that it wrote, which an incremental route can leave with no GRT-9014 at all. The
+        # last of these stands, and none of them means no overflow.
+        text = log.read_text()
+        events = re.findall(r"GRT-9016\] (\d+) gcell edges exceed|GRT-9014\] (\d+) gcell edges have more wires"
+                            r"|(GRT-0115)\]", text)
+        if not events:
+            found["overflow"] = 0
+        elif events[-1][2]:
+            report = stage_dir / "congestion.rpt"
+            if not report.exists():
+                raise SystemExit(f"check_stage: the route ended congested (GRT-0115) and {report} is missing")
+            edges = report.read_text().count("violation type:")
+            if not edges:
+                raise SystemExit(f"check_stage: the route ended congested (GRT-0115) and {report} lists no edge")
+            found["overflow"] = edges
+        else:
+            found["overflow"] = int(events[-1][0] or events[-1][1])
     return found
 
 
