@@ -921,9 +921,10 @@ Arrangement
 * In the final revision the delayed window has a region of its own: the east
   column over the whole core height and the east end of the band beside it,
   next to the prompt window and the event port, held at 75% of its rows. The
-  band ends there and is sized for its own group, so the channels become
-  about 91 um instead of 117 um. A band grown by the delayed window's area
-  alone would have left channels of 53 um.
+  band ends there and is held at 80% instead of 74%, so the channels become
+  102 um instead of 117 um. A band grown by the delayed window's area alone
+  would have left channels of 53 um, and the band at 74% left 91 um, whose
+  mouths at the spine overflowed at global route.
 * The AXI pins and ``clk_cfg_out`` sit on the north edge and reach the band
   down the spines or along the east edge. The scan ports, ``test_mode`` and the
   resets sit on the south edge.

@@ -173,6 +173,9 @@ set band_x1 $core_x1
 set band_height [expr {$band_area / $band_density / ($band_x1 - $band_x0)}]
 if {[llength $delayed_group]} {
     # The band's share of the window and the band's height depend on each other; a few rounds settle them.
+    # Channels of 91 um overflowed at the spine's mouths in both lanes, so the band is held denser
+    # in this revision to give the channels height back.
+    set band_density 0.80
     set column_area [expr {($core_x1 - $east_x0) * $core_height}]
     set share 0.0
     for {set round 0} {$round < 8} {incr round} {
