@@ -329,7 +329,9 @@ The figures come from ``flow/forwarded_clock.tcl``, run once for each corner
 c5697a4, with the SPEF files that ``signoff run signoff/budgie_cp.toml --only
 slack,clocks`` extracted from that layout. With the script's own extraction the
 skew is 1.237, 0.725 and 0.436 ns. On the routed base of commit c88ea57, with
-the script's own extraction, it is 1.236, 0.732 and 0.448 ns.
+the script's own extraction, it is 1.236, 0.732 and 0.448 ns, and on that of
+commit ee8242f, whose routed stages give the vias their resistance, 1.299,
+0.778 and 0.482 ns.
 
 Because the budgets count from the pin, the skew is part of every AXI path
 that the layout repairs and sign-off times. A later edge lets the AXI outputs
@@ -341,8 +343,9 @@ counted from the pin at each corner: 7.2 ns for setup and 0 ns for hold on
 inputs and outputs. The routed base of commit c5697a4, laid out while the
 budgets counted from the registers' mean, missed output hold on six AXI outputs
 at each corner, by up to 0.524 ns at the slow corner (``s_axi_arready``). The
-layout of commit c88ea57 was repaired against the budgets from the pin, and its
-flow reports hold met at every endpoint.
+layout of commit ee8242f was repaired against the budgets from the pin, and
+sign-off finds output hold met at every corner (worst hold of the block +0.077
+ns at the fast corner).
 
 Output loads
 ------------

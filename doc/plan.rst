@@ -934,10 +934,12 @@ A channel carries the wires of two macros to the spine. Each macro needs 62
 data inputs, 62 data outputs, up to 9 address bits and 4 control pins, so about
 2 x 137 = 274 wires pass the spine end of the channel. With Metal3 and Metal5
 at 0.42 um pitch and half of their tracks taken by these wires, a channel needs
-about 115 um. The channels as built are 117.2 um. Global routing found room in
-them, but detailed routing took about 1,500 nets round them, and the routed
-base misses setup by about 1.9 ns, so half of the tracks is too much to leave to
-the banks' wires once the stage logic shares the channel.
+about 115 um. The channels as built are 117.2 um. Global routing finds room in
+them, but detailed routing takes about 1,000 nets round them (640 mm of wire
+beyond their half perimeters), so half of the tracks is too much to leave to
+the banks' wires once the stage logic shares the channel. The routed base
+meets setup only after its ECO stage has buffered those nets, and then misses
+by 0.045 ns (run record "Closure of the base").
 
 The merge FIFOs are about 7,900 flops (0.55 mm2 of scan flops before their
 read multiplexers). They are the largest item in the band, which therefore
@@ -1244,8 +1246,10 @@ SRAM clock-to-out and setup figures, and checked the read loop budget against
 those tables. The merge FIFO table comes from the reference model's sizing run,
 the outline and height tables from the trial synthesis of both revisions and
 the floorplan as built. The IR drop table comes from sign-off's analysis of
-the routed base, fed at the 870 points of each net where the chip's TopMetal2
-straps cross ours. The channels (117 um) carry the banks' wires, but detailed
-routing takes about 1,500 nets round them, so the base misses setup by about
-1.9 ns; the final revision does not fit the floorplan. Both are open in the
+the routed base of the first full pass, fed at the 870 points of each net where
+the chip's TopMetal2 straps cross ours; the base of commit ee8242f reads 0.05%
+and 0.08%. The channels (117 um) carry the banks' wires, but detailed routing
+takes about 1,000 nets round them, so the base misses setup by 0.045 ns after
+its ECO stage; the final revision reaches global route in its own region with
+congested channel mouths and has not been routed again. Both are open in the
 sign-off list of open items.

@@ -83,6 +83,54 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
      - 2,089 nets over 1,841 tracks into lane 1
      - 6,877 after routing, 210 at the finish check
      - 3.30
+   * - Base, storage split by bit position (``closure.rst``, attempt 1, not kept)
+     - ECO
+     - -3.101 (maximum RC)
+     - n/a
+     - n/a
+     - 2 before routing
+     - 0 after routing
+     - not recorded
+   * - Base, pipeline fenced about the spine (``closure.rst``, attempt 2, stopped)
+     - placement
+     - -0.982
+     - n/a
+     - n/a
+     - 6,498 short of tracks in the placement's estimate
+     - not run
+     - n/a
+   * - Base, pins in bit order, rebuilds B1 to B7a (``closure.rst``)
+     - finish
+     - -2.366 to +0.032 (maximum RC)
+     - -425.8 to 0.00
+     - +0.047 to +0.082
+     - 0 to 131
+     - 0 after routing
+     - not recorded
+   * - Base, vias with resistance, B7b (``closure.rst``, commit ee8242f)
+     - GDS, whole sign-off
+     - -0.092 (flow, maximum RC), SIGNOFF_WNS (sign-off)
+     - -0.22 (flow)
+     - +0.083 (flow)
+     - 0
+     - 0
+     - 2.61
+   * - Final revision, delayed window in its own region, F2 (``closure.rst``)
+     - global route
+     - -0.029
+     - -0.03
+     - +0.100
+     - 257 short of free tracks, 3,238 over adjusted capacity
+     - not run
+     - 3.10 (placement)
+   * - Final revision, band at 80%, F3 (``closure.rst``, commit 8386eff)
+     - global route
+     - -0.030
+     - -0.04
+     - +0.064
+     - 2,434 over adjusted capacity
+     - not run
+     - not recorded
 
 Records
 -------
@@ -94,3 +142,5 @@ Records
 * ``mutants.rst``: the mutation check, before and after the new bench cases.
 * ``first-pass.rst``: both revisions to GDS and whole sign-off runs, the detours along the bank
   channels, and the final revision's overflow.
+* ``closure.rst``: the classes of the base's setup miss, the corrections to the flow's timing, three
+  structural attempts, the rebuilds with the pins in bit order, and the final revision's region.

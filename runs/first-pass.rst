@@ -270,7 +270,7 @@ items; none was listed when the run started.
 .. image:: layout-final.png
    :width: 600
 
-.. image:: layout.png
+.. image:: layout-first-pass.png
    :width: 600
 
 The picture shows the routed base without supply straps and fill. The channels between the bank

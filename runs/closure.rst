@@ -1,0 +1,325 @@
+Closure of the base
+===================
+
+The routed base of the first full pass missed setup by 1.908 ns at the slow corner with maximum RC
+(sign-off, commit 1beb2c9). This record gives where that miss comes from, the corrections to the
+flow's timing, the three structural attempts made on it, and the rebuild with the pins in bit
+order. Figures are at the slow corner with maximum RC unless a row says otherwise.
+
+Where the miss comes from
+-------------------------
+
+``make path-classes`` with sign-off's own SPEF of that layout reads -1.908 ns on 370 endpoints,
+as sign-off does. The heap holds 294 of them. In every class the cell delay is 94 to 100% of the
+path and the wire's own delay at most 6%, but 30 to 70% of each worst path is spent in cells that
+drive more than 200 um of routed wire, mostly ``buf_2``, ``inv_2`` and small gates on 300 to
+500 fF.
+
+.. code-block:: text
+
+   class                   stage detail    ends   worst      TNS   skew   routed   hpwl
+   SRAM address                3 L5           5  -1.507   -3.860 -0.563    5016   3522
+   SRAM address                5 L7           4  -1.770   -5.320 -0.293    4936   3129
+   SRAM data and controls      5 L5 A_DIN    21  -0.933   -9.859 -0.548    5855   3367
+   SRAM data and controls      6 L6 A_DIN    39  -1.848  -18.427 -0.414    6093   3464
+   outcome flags               0 dir_q        2  -1.908   -2.280 -0.301    5413   1808
+   child words                 4             30  -0.535   -6.255 -0.096    3429   1766
+   child words                 5             38  -0.754   -9.637 -0.005    3430   2118
+   root levels                 4 L4          74  -0.692  -12.294 -0.375    2811   1502
+   other                         u_window    45  -1.420  -15.336 -0.026    2631   1684
+   other                         u_arbiter   24  -0.826   -3.932 -0.210    3281   2334
+
+``make detours`` finds 1,080 nets routed over 1.8 times their pins' half perimeter, 659 mm of
+wire beyond it, and 974 of these nets have pins on both sides of an SRAM row. Over the rows only
+Metal5 is free and it runs across, so a net between two channels goes round through the spine or
+a row end. The worst path, ``stay_q[2]`` to ``dir_q[1]`` of lane 0, runs between flops 351 um
+apart but crosses the L5 row four times, and nets of 96 to 148 um half perimeter are routed 780 to
+950 um. It is not the root strip's width: only 330 of lane 0's 1,922 root flops sit in the 98 um
+strip, 911 sit in the east column and the rest in the spine and the channels. Stages 4, 6 and 8
+write a level from data read a row away (root from L5, L6 from L7, L8 from L9), so their 62-bit
+write values cross a row, which the L5 and L6 data-input classes show.
+
+Corrections to the flow's timing
+--------------------------------
+
+- The routed stages now time setup, slew and load at the slow corner with maximum RC and hold at
+  the fast corner with minimum RC, from copies of the extraction rules with every capacitance
+  12% up or down, as sign-off reads them (commit b30199a). On the last pass's routed database the
+  flow's nominal reading was -1.609 ns; at maximum RC it is -2.095 ns.
+- The ECO stage repairs setup and limits at maximum RC and hold at minimum RC. On that database
+  it left -1.756 ns and no slew or load over its limit, where the nominal rounds had left -1.625 ns
+  (nominal) and let 10 slews and a load through to sign-off.
+- The standard cells are timed with the Liberty that sign-off reads, the OpenROAD platform's copy
+  (commit 698dfa6). The kit's later release read the worst path 0.2 ns worse than sign-off. The
+  platform's SRAM views give ``A_DOUT`` a maximum capacitance of the string ``6.4e-14``, read as
+  pF; a run with them buffered the SRAM outputs and left 1,488 of them over the limit after
+  routing, so the SRAMs keep the kit's views, which are the same otherwise.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 16 14 14
+
+   * - Attempt
+     - Placement WNS (ns)
+     - Global route WNS (ns), edges over
+     - Routed WNS at maximum RC (ns)
+     - After the ECO stage (ns)
+     - Detours (nets, extra mm)
+   * - Last pass, for reference (commit 53af247)
+     - -0.034
+     - +0.019, 21
+     - -2.095
+     - -1.756 (-1.908 at sign-off)
+     - 1,080, 659
+   * - 1. Banks split by bit position (RTL, not kept)
+     - +0.228
+     - +0.141, 2
+     - -3.191
+     - -3.101
+     - 952, 588
+   * - 2. Each lane's pipeline fenced about the spine (not kept)
+     - -0.982
+     - stopped: 41% of the die over its routing capacity at placement
+     -
+     -
+     -
+   * - 3. ECO rounds that keep any gain (kept)
+     - as last pass
+     - as last pass
+     - -2.097
+     - -1.376
+     - n/a
+
+1. Banks split by bit position. Each bank held half of the bits of both children, so that the
+   payload stays in its column and only the key comparison crosses the spine (RTL of
+   ``heap_lane`` and the SRAM wrappers with a bit mask; unit and top-level benches passed; the
+   change was reviewed against the requirements and the changed plan, and that review's findings
+   are rows T1 to T7 of the design review). Placement and global route improved, but detailed
+   routing read -3.191 ns and the ECO stage could not recover it. The row crossings of stages 4,
+   6 and 8 stayed (the L6 data input was again the worst class, -3.03 ns), every comparison now
+   took half of its key bits from the other column, and the lane arbiters' paths got worse
+   (126 failing endpoints, -2.43 ns, on nets from the skid column routed round through the
+   spine). The change was not kept, since the routed report gives it no
+   reason. ``layout-attempt-storage.png`` shows the routed layout.
+2. Each lane's root and stage pipeline fenced into a region about the spine, as wide as its rows
+   need at 65% (1,037 um wide, 20,766 cells a lane). Placement read -0.982 ns and reported 6,498
+   gcell edges short of tracks, 41% of the die over its capacity, so the run was stopped at
+   placement. Pulling the logic to the spine concentrates the wires that the spine must carry.
+3. ECO rounds that keep any gain and shorten late nets that go round, at maximum RC, on the last
+   pass's routed database: -2.097 ns before, -1.376 ns after six rounds (TNS -199 ns), against
+   -1.756 ns for rounds that must close timing. Kept in the flow.
+
+Rebuild with the pins in bit order
+----------------------------------
+
+The pins went to a script that places each bus in bit order (commit 614384e), so the base was
+laid out again. Four causes showed in these runs and were fixed, each in a commit of its own:
+
+- The platform's SRAM Liberty (B1): every SRAM output seemed over its load limit, repair buffered
+  them, and global route fell from -0.071 ns (B3, the kit's Liberty) to -1.429 ns with 131 gcell
+  edges over their tracks. The SRAMs now keep the kit's views (commit 698dfa6).
+- Buffers pushed out of the placement regions. Legalization keeps a cell out of a region unless it
+  belongs to the region's group, and repair and the clock tree add cells to no group. In B3,
+  1,817 buffers and 226 inverters whose loads all lay in the band stood just outside its edge,
+  and a leaf clock buffer of the window stood 350 um from its seven registers, which gave the
+  first pass's 172 ps of clock slew. New cells now join the group of the region they are placed
+  in during placement (commit bc850f6), and the regions go before the clock tree, whose builder
+  legalizes its own buffers (commit ef27f57; B5 still had 1,311 such buffers at global route).
+- The ECO stage's last pass at maximum RC after the hold rounds mends a slew that the hold buffers
+  had pushed over an SRAM pin's limit (commit 4d42499).
+- Repair at high effort in the ECO stage (commit 5f52673).
+- Vias without resistance. A whole sign-off run of B7a read -0.205 ns on 8 endpoints and two slews
+  over their limit (worst 3.046 ns against 2.507 ns on a 1 mm net), where the flow read +0.032 ns
+  and no limit broken. The layout tool's extraction leaves vias without resistance unless their
+  cut layers carry it, and sign-off sets them: that net read 1,912 ohm in the flow and 6,405 ohm
+  in sign-off's SPEF, 6,358 ohm with the cut resistances set. The routed stages now set them
+  (commit ee8242f). The stages before routing estimate wires from the platform's values, which
+  give a via 2 ohm, and were left as they are so that placement and global route repeat.
+
+.. list-table:: Rebuilds, each stage's own report (slow corner; maximum RC after routing)
+   :header-rows: 1
+   :widths: 34 10 10 14 12 12 8
+
+   * - Run
+     - Placement (ns)
+     - Clock tree (ns)
+     - Global route (ns), edges over
+     - Routed (ns), TNS
+     - After the ECO stage (ns), TNS
+     - Hold (ns)
+   * - B3: pins in bit order, kit Liberty (2880537), ECO keeping any gain
+     - -0.108
+     - -0.191
+     - -0.071, 11
+     - -1.999, -131.5
+     - -0.643, -23.8
+     - +0.080
+   * - B1: the platform's Liberty for cells and SRAMs
+     - -0.281
+     - -0.221
+     - -1.429, 131
+     - -3.711, -767.8
+     - -2.366, -425.8
+     - +0.081
+   * - B5: kit SRAM views, new cells adopted into regions (bc850f6)
+     - +0.092
+     - -0.119
+     - -0.002, 0
+     - -2.961, -309.7
+     - -1.876, -105.4
+     - +0.081
+   * - B6: regions dropped before the clock tree (ef27f57, B5's placement)
+     - +0.092
+     - +0.018
+     - -0.170, 0
+     - -3.501, -196.5
+     - -0.068, -0.4
+     - +0.047
+   * - B7: port loads and AXI budgets from clk_cfg_out (the constraints of c88ea57)
+     - +0.081
+     - +0.001
+     - +0.115, 0
+     - -2.602, -183.9
+     - -1.046, -67.9
+     - +0.082
+   * - B7a: B7's routed database, ECO at high effort (c88ea57)
+     - +0.081
+     - +0.001
+     - +0.115, 0
+     - -2.602, -183.9
+     - +0.032, 0.0
+     - +0.082
+   * - B7b: vias given their resistance before extraction (ee8242f)
+     - +0.081
+     - +0.001
+     - +0.115, 0
+     - -3.776, -236.3
+     - -0.092, -0.22
+     - +0.083
+
+B7b is the base at commit ee8242f: it reuses B7a's database up to global route, which a clean
+build at 7 threads repeats (B8, a clean rebuild of commit c88ea57 at 7 threads, gave B7a's figures at every stage, from
++0.081 ns at placement to +0.032 ns after the ECO stage), and the stages after it were run again
+with the via resistance. Detailed routing still takes 1,028 nets round, 643 mm beyond their
+half perimeters (``make detours``), and the routed reading swings by about a nanosecond between
+runs that differ in small ways (B5 and B6 differ only in the regions at the clock tree). The ECO
+stage's rounds now close most of that gap by buffering and resizing on the long nets and
+shortening some of them; B7 at normal effort stopped at -1.046 ns on the same database. With the
+vias' resistance the last rounds stall at about -0.09 ns on five SRAM address paths; a last pass
+of six rounds aimed 0.2 ns above zero (B7c) ended at -0.096 ns, so it was not kept. A change that moves the
+placement can therefore land anywhere in that band, and the ECO stage has to be read with it.
+
+.. image:: layout.png
+   :width: 600
+
+The routed base of B7b, without supply straps and fill.
+
+Final revision
+--------------
+
+The delayed window was trimmed from 37,161 to 30,954 cells (make REVISION=final synth, commit
+2880537), and the floorplan now gives it a region of its own: the east column over the core's
+whole height and the band's east end beside it, held at 75% of its rows, next to the prompt
+window and the event port (commit 3beb243). The band ends there and is held at 80% (commit
+8386eff), so the final revision's channels are 102.1 um where the base's are 117.2 um; a band
+grown by the window's area alone would have left 53 um, and the band at 74% left 90.7 um.
+
+.. list-table:: Final revision to global route
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Run
+     - Placement (ns)
+     - Global route (ns)
+     - Gcell edges over their free tracks
+   * - F1: region, commit 2880537 with the platform's Liberty for cells and SRAMs
+     - -0.378
+     - -1.500
+     - 1,535
+   * - F2: region, commit c88ea57 (kit SRAM views, regions dropped before the tree, new constraints)
+     - +0.138
+     - -0.029
+     - 257 short of free tracks, 3,238 over their adjusted capacity
+   * - F3: band at 80%, channels of 102.1 um (commit 8386eff)
+     - +0.070
+     - -0.030
+     - 2,434 over their adjusted capacity
+
+F2's congested gcell edges lie mostly at the spine's channel mouths in both lanes (x 800 to
+1,200 um), in the delayed window's part of the east column beside lane 0 (x 2,000 um, y 2,400 um)
+and at the west column's edge beside lane 1, where the skid buffers' data enter the arbiter's
+channel. F3's incremental route ended congested without a count of edges short of tracks, which
+the CI stage gate read as no overflow; the gate now counts the congestion report's edges in that
+case (commit d650b29). The final revision was not routed in this pass, and its routed figures in
+the list of open items are those of the first full pass.
+
+What is open
+------------
+
+- The base misses setup by 0.045 ns on 2 endpoints (sign-off below), on SRAM read-to-address
+  paths that detailed routing takes round the bank channels. The three structural attempts did
+  not close the miss; the flow's corrections and the ECO stage bring it to within 0.05 ns.
+- The hand-off timing models of the base differ from the flat block beyond 20 ps on 252 port
+  checks at the slow corner and 10 at the fast corner (``make handoff-check``).
+- Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
+  free tracks for them, so the flow's figures before routing do not foretell the routed ones.
+- The final revision reaches global route with 2,434 gcell edges over their adjusted capacity,
+  not none, and has not been routed again.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/budgie_cp.toml -j 8 --record`` on the layout of commit ee8242f (B7b), with
+the list of open items of commit fb80462, 41 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 161 s
+   PASS  placement    3 of 3 items passed, 215 s
+   PASS  bench        15 of 15 items passed, 235 s
+   PASS  crossings    3 of 3 items passed, 288 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  grid         7 of 7 items passed, 322 s
+   PASS  antenna      1 of 1 items passed, 344 s
+   PASS  equiv        6 of 6 items passed, 413 s
+   PASS  parasitics   3 of 3 items passed, 823 s
+   PASS  electrical   19 of 19 items passed, 823 s
+   OPEN  slack        35 of 36 items passed, 832 s
+           fail setup/func/slow_1p08V_125C: -0.045063 ns (at least 0), g_lane[1].u_heap.g_level[6].g_bank[1].g_small.u_sram.u_macro/A_DOUT[44] to g_lane[1].u_heap.
+   PASS  corners      12 of 12 items passed, 833 s
+   PASS  gatesim      24 of 24 items passed, 1008 s
+   PASS  macros       15 of 15 items passed, 1107 s
+   PASS  exceptions   3 of 3 items passed, 1758 s
+   PASS  constrained  19 of 19 items passed, 1759 s
+   PASS  clocks       16 of 16 items passed, 1759 s
+   PASS  sdc          20 of 20 items passed, 1761 s
+   PASS  power        3 of 3 items passed, 1930 s
+   PASS  lvs          12 of 12 items passed, 2021 s
+   PASS  drc          3 of 3 items passed, 2053 s
+   PASS  mutants      2 of 2 items passed, 2204 s
+   PASS  routing      6 of 6 items passed, 2358 s
+   PASS  ir           2 of 2 items passed, 2433 s
+   PASS  rtl          7 of 7 items passed, 2444 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN budgie_cp (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Electrical limits, clock slew and port skew now pass, as do hold in both modes at every corner
+(worst +0.077 ns at the fast corner) and output hold on the AXI ports counted from clk_cfg_out.
+The static drop is 0.05% on VDD and 0.08% on VSS (0.57 and 0.94 mV) at 253.1 mW, against
+0.35% and 0.22% in the first pass with the same grid and feed points; the cause of that difference
+was not looked into. A whole run of B7a, before the vias had their
+resistance in the flow, read -0.205 ns on 8 endpoints and two slews over their limit, and passed
+clocks, sdc, constrained and power; it was stopped after those checks. A clean-clone CI run of
+commit b184bb9 rebuilt the layout to the same stage figures (finish -0.093 ns, hold +0.083 ns,
+no overflow) in 28 min 29 s, with eqcheck proving the routed netlist equal to the RTL.

@@ -10,14 +10,15 @@ for randoms estimation in the same outline and pins.
 
 ![Routed base layout](runs/layout.png)
 
-**Status: not signed off.** Both revisions have been taken to a routed database and GDS at full
-size, and sign-off has run whole on each. The base routes clean (no router, DRC, LVS or antenna
-violation, static IR drop within 3%) but misses setup at the slow corner by 1.908 ns (sign-off of
-commit 1beb2c9), because
-detailed routing detours about 1,500 nets along the channels between the SRAM rows. The final
-revision does not fit its floorplan: its detailed routing stopped with shorts and opens, setup
-misses by 6.736 ns (same run), and the top-level bench does not yet check its delayed window. Every open item is
-listed in `signoff/pending` with its figure; `runs/first-pass.rst` records the pass.
+**Status: not signed off.** The base routes clean and passes 28 of sign-off's checks,
+DRC, LVS, routing, antennas, IR drop, electrical limits, clocks and hold among them; setup at the
+slow corner with maximum RC misses by 0.045 ns on 2 of 43,608 endpoints (whole sign-off run of
+commit ee8242f's layout, `SIGNOFF OPEN`). The miss is on SRAM read-to-address paths whose wires
+detailed routing takes round the bank channels. The final revision reaches global route in a
+region of its own for its delayed window, with 2,434 gcell edges still over capacity, and has not
+been routed again; one of its bench runs (delayed_latency) fails. Every open item is listed in
+`signoff/pending` with its figure; `runs/closure.rst` records this pass and
+`runs/first-pass.rst` the one before.
 
 ## RTL freeze
 
@@ -35,29 +36,32 @@ only through `eco/final/`.
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with 5% derates and 240 ps setup uncertainty,
-from the runs named; `runs/` has the records.
+Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
+uncertainty unless a row says otherwise, from the runs named; `runs/` has the records. The base's
+layout figures are of commit ee8242f, whose layout a clean build repeats at the pinned 7 threads;
+later commits change documents, the open items and CI only.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -1.908 ns at slow with maximum RC (370 endpoints), met at typical and fast; the flow reads -1.625 ns; final revision -6.736 ns | `make finish`, commit 53af247; `signoff run`, commit 1beb2c9 |
-| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.036 ns at fast); final revision -0.805 ns | as above |
-| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast | `signoff run`, commit 1beb2c9 |
-| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | constrained from the mean clock arrival; sign-off's sdc and constrained checks pass | `signoff run`, commit 1beb2c9 |
-| throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, `signoff run`, commit 1beb2c9 |
-| window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run (bench bound, RTL assertion) | `make bench`, commit ccefec3 |
-| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6.74 mm2), core aspect 1.40 | trial synthesis, `runs/outline.rst` (commit 0157009); `signoff run` (die_area_um2), commit 1beb2c9 |
-| utilization | final 64%, base about 59% | final 64.0%, base 49.6% (the final revision adds 28.9%, not 8%) | `make utilization`, commit 4a0f1c3 |
-| size | about 100,000 placed cells, 24 SRAMs | 117,159 synthesised cells, 150,942 placed and routed, 24 SRAMs | `make synth` and `make finish`, commit 53af247; `signoff run` (size), commit 1beb2c9 |
-| routing | no overflow, no DRC | base: 21 gcell edges short of free tracks after the SRAM clock reroute, 0 router, DRC, LVS and antenna violations; final revision: 1 open, 270 shorts and 55 spacing violations left | `make finish`, commit 53af247; `signoff run`, commit 1beb2c9 |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.35% (4.1 mV), VSS 0.22% (2.6 mV) | `signoff run`, commit 1beb2c9 |
-| mutants | 26 of 30, 14 of 20 in control | base 29 of 30, 16 of 20; final revision 25 of 30, 11 of 20 | `signoff run`, commit 1beb2c9 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run`, commit 1beb2c9 |
-| sign-off | SIGNOFF PASS | base: 26 checks pass, open on slack, electrical and clocks; final revision: 21 pass (frozen outline and pins among them), 9 fail and are listed | `signoff run` of both configurations, commit 1beb2c9 |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.045 ns at slow with maximum RC (2 endpoints), +2.165 ns at typical, +3.022 ns at fast; the flow reads -0.093 ns; final revision not routed again (-6.736 ns in the first pass) | `signoff run` of commit ee8242f's layout; `make finish`, commit ee8242f |
+| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast) | `signoff run`, commit ee8242f |
+| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast; shift setup +25.9 ns at slow | as above |
+| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | sl_ and ev_ from the mean clock arrival, s_axi_ from clk_cfg_out at its pin; outputs loaded with 65 fF for setup and 10 fF for hold; sign-off's sdc, constrained and slack checks pass on the ports | as above |
+| forwarded clock | counted in the AXI budgets | clk_cfg_out leaves 1.299, 0.778 and 0.482 ns after clk_cfg reaches the cfg registers (slow, typical, fast) | `flow/forwarded_clock.tcl` on the layout of commit ee8242f |
+| throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, `signoff run`, commit ee8242f |
+| window close to event | <= 6 cycles | at most 6 in every base run, 5 in the workload run; the final revision's delayed events miss it (delayed_latency) | `make bench`, `signoff run`, commit ee8242f |
+| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40 | `signoff run` (goals), commit ee8242f |
+| utilization | final 64%, base about 59% | base 49.2%; final revision 62.4% (it adds 25.7%, not 8%) | `make utilization`, commit ee8242f; `make REVISION=final synth`, commit 2880537 |
+| size | about 100,000 placed cells, 24 SRAMs | 116,485 synthesised standard cells, 151,428 placed and routed, 24 SRAMs | `signoff run`, commit ee8242f |
+| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 2,434 congested gcell edges at global route | `signoff run`, commit ee8242f; `make REVISION=final global-route`, commit 8386eff |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.05% (0.57 mV), VSS 0.08% (0.94 mV), at 253.1 mW | `signoff run`, commit ee8242f |
+| mutants | 26 of 30, 14 of 20 in control | base 29 of 30, 16 of 20; final revision 29 of 30, 16 of 20 | `signoff run`, commit ee8242f; `signoff run --only mutants` of the final, commit 0299aa5 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run`, commit ee8242f |
+| sign-off | SIGNOFF PASS | base: SIGNOFF OPEN, 28 checks pass, slack open; final revision: not run whole in this pass (9 checks failed in the first pass) | `signoff run`, commit ee8242f; commit 1beb2c9 |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
-(117,159 synthesised, 150,942 placed and routed with scan, port buffers, the clock tree and repair,
-by `make finish` at commit 53af247).
+(116,509 synthesised, 151,428 placed and routed with scan, port buffers, the clock tree and
+repair, by `make finish` at commit ee8242f).
 One lane would come nearer in count, but it halves the throughput to 500 singles per kcycle,
 below the 1,000 that the specification asks for, and leaves 12 of the 24 SRAMs, so the design
 keeps two lanes.
@@ -76,12 +80,15 @@ keeps two lanes.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make feed-points` | writes the IR analysis's feed points from the routed grid |
 | `make picture` | draws the routed layout |
+| `make path-classes`, `make detours` | the routed design's failing setup endpoints by heap stage and path type, and the nets routed far round |
+| `make handoff`, `make handoff-check` | the hand-off views of the current revision, read back and compared with the flat block |
+| `make signoff` | both revisions from the sources to GDS, sign-off of each, then the project's own checks |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `signoff run signoff/budgie_cp.toml` | sign-off of the base, the project's required tool |
 | `signoff run signoff/budgie_cp_final.toml` | sign-off of the final revision (after `make REVISION=final finish gds`) |
 
 `make test` is the test command that CI runs. `build/` should be a link to a folder under
-`/var/cache`, so that results outlive the work tree. The flow runs with 8 threads
+`/var/cache`, so that results outlive the work tree. The flow runs with 7 threads
 (`THREADS`), and a stage repeats exactly at the same count.
 
 The tools that the flow runs, their versions and which step each one takes are described in
