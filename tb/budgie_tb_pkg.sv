@@ -133,11 +133,23 @@ package budgie_tb_pkg;
     return value;
   endfunction
 
+  // TOF field: the key difference shifted down and held to the 7-bit signed range.
+  function automatic logic [6:0] saturated_tof(longint difference, int tof_shift);
+    longint shifted;
+    shifted = difference >>> tof_shift;
+    if (shifted > 63) begin
+      shifted = 63;
+    end
+    if (shifted < -64) begin
+      shifted = -64;
+    end
+    return shifted[6:0];
+  endfunction
+
   function automatic logic [127:0] make_event(logic [59:0] earlier, logic [59:0] later, int tof_shift);
     logic [59:0] first;
     logic [59:0] second;
     longint difference;
-    longint shifted;
     logic [6:0] tof;
     if (single_module(later) < single_module(earlier)) begin
       first = later;
@@ -147,14 +159,7 @@ package budgie_tb_pkg;
       second = later;
     end
     difference = key_distance(single_key(second), single_key(first));
-    shifted = difference >>> tof_shift;
-    if (shifted > 63) begin
-      shifted = 63;
-    end
-    if (shifted < -64) begin
-      shifted = -64;
-    end
-    tof = shifted[6:0];
+    tof = saturated_tof(difference, tof_shift);
     return {1'b0, tof, second, first};
   endfunction
 
@@ -174,7 +179,6 @@ package budgie_tb_pkg;
     logic [33:0] delayed_key;
     bit delayed_first;
     longint difference;
-    longint shifted;
     logic [6:0] tof;
     prompt_key = single_key(prompt);
     delayed_key = single_key(delayed) + 34'(effective_offset(offset));
@@ -188,14 +192,7 @@ package budgie_tb_pkg;
     end else begin
       difference = key_distance(delayed_key, prompt_key);
     end
-    shifted = difference >>> tof_shift;
-    if (shifted > 63) begin
-      shifted = 63;
-    end
-    if (shifted < -64) begin
-      shifted = -64;
-    end
-    tof = shifted[6:0];
+    tof = saturated_tof(difference, tof_shift);
     return delayed_first ? {1'b1, tof, prompt, delayed} : {1'b1, tof, delayed, prompt};
   endfunction
 
