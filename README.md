@@ -22,15 +22,17 @@ been routed again; one of its bench runs (delayed_latency) fails. Every open ite
 
 ## RTL freeze
 
-The base RTL is frozen as of this README's commit, with the outline that the trial synthesis of
-both revisions gave (`runs/outline.rst`, trial synthesis of the final revision at 64.0%):
+The base RTL is frozen as of commit e82287b, with the outline that the trial synthesis of both
+revisions gave (`runs/outline.rst`, trial synthesis of the final revision at 64.0%):
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
 | die | 2196.0 | 3069.36 | 6,740,315 (`die_area_um2`) |
 | core | 2175.84 | 3046.68 | 6,629,088 |
 
-The core's aspect is 1.40, and the pins are those of `flow/pins.tcl`. From now on an RTL change
+The core's aspect is 1.40, and the pins are those of `flow/pins.tcl`, which since commit 614384e
+places every bus in bit order, the same for both revisions (pin map in the interface
+specification). From now on an RTL change
 needs a reason from a report, a review or a failing test, and the final revision changes the RTL
 only through `eco/final/`.
 
