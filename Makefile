@@ -1,7 +1,7 @@
 TOP := budgie_cp
 BUILD := build
-# Every layout stage repeats exactly at one thread count, and the base of commit c88ea57 was laid
-# out at this one.
+# Every layout stage repeats exactly at one thread count, and the bases of commits c88ea57 and
+# ee8242f were laid out at this one.
 THREADS := 7
 PYTHON_EXE ?= python3
 .DEFAULT_GOAL := test

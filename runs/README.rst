@@ -109,7 +109,7 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
      - not recorded
    * - Base, vias with resistance, B7b (``closure.rst``, commit ee8242f)
      - GDS, whole sign-off
-     - -0.092 (flow, maximum RC), SIGNOFF_WNS (sign-off)
+     - -0.092 (flow, maximum RC), -0.045 (sign-off)
      - -0.22 (flow)
      - +0.083 (flow)
      - 0
