@@ -310,28 +310,27 @@ the derates of 0.95 and 1.05 and the output loads below.
      - Skew
    * - slow
      - max (x1.12)
-     - 3.074
-     - 1.801 (1.767 to 1.844)
-     - 1.272
+     - 3.062
+     - 1.763 (1.742 to 1.778)
+     - 1.299
    * - typical
      - nominal
-     - 1.916
-     - 1.163 (1.142 to 1.186)
-     - 0.753
+     - 1.903
+     - 1.126 (1.113 to 1.135)
+     - 0.778
    * - fast
      - min (x0.88)
-     - 1.253
-     - 0.795 (0.782 to 0.807)
-     - 0.458
+     - 1.246
+     - 0.764 (0.756 to 0.771)
+     - 0.482
 
 The figures come from ``flow/forwarded_clock.tcl``, run once for each corner
 (``CORNER=slow``, ``typical`` and ``fast``) on the routed base of commit
-c5697a4, with the SPEF files that ``signoff run signoff/budgie_cp.toml --only
-slack,clocks`` extracted from that layout. With the script's own extraction the
-skew is 1.237, 0.725 and 0.436 ns. On the routed base of commit c88ea57, with
-the script's own extraction, it is 1.236, 0.732 and 0.448 ns, and on that of
-commit ee8242f, whose routed stages give the vias their resistance, 1.299,
-0.778 and 0.482 ns.
+ee8242f, whose routed stages give the vias their resistance, with the script's
+own extraction. On the routed base of commit c5697a4, with the SPEF files that
+``signoff run signoff/budgie_cp.toml --only slack,clocks`` extracted, the skew
+was 1.272, 0.753 and 0.458 ns, and with the script's own extraction 1.237, 0.725
+and 0.436 ns. On that of commit c88ea57 it was 1.236, 0.732 and 0.448 ns.
 
 Because the budgets count from the pin, the skew is part of every AXI path
 that the layout repairs and sign-off times. A later edge lets the AXI outputs

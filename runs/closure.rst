@@ -322,4 +322,4 @@ was not looked into. A whole run of B7a, before the vias had their
 resistance in the flow, read -0.205 ns on 8 endpoints and two slews over their limit, and passed
 clocks, sdc, constrained and power; it was stopped after those checks. A clean-clone CI run of
 commit b184bb9 rebuilt the layout to the same stage figures (finish -0.093 ns, hold +0.083 ns,
-no overflow) in 28 min 29 s, with eqcheck proving the routed netlist equal to the RTL.
+no overflow) in 28 min 29 s, with the equivalence check proving the routed netlist equal to the RTL.
