@@ -151,8 +151,10 @@ equivalence: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
 # SIGN-OFF
 # Both revisions from their sources to GDS, then the sign-off command on each configuration and the
 # project's own checks. Every part runs even when one before it fails; the target fails if any did.
+# A release is the same run under the release bars, from a clean checkout of the release commit.
 SIGNOFF_JOBS := 8
-.PHONY: signoff project-checks
+SIGNOFF_FLAGS := --record
+.PHONY: signoff release project-checks
 
 project-checks:
 	$(MAKE) test
@@ -165,10 +167,13 @@ signoff:
 	$(MAKE) finish gds
 	$(MAKE) REVISION=final finish gds
 	status=0; \
-	signoff run signoff/budgie_cp.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/budgie_cp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
 
 # ROUTED TIMING BY PATH CLASS AND DETOURS
 # The failing setup endpoints of the finished layout at maximum RC by heap stage and path type, and
