@@ -20,7 +20,7 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
-HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl
+HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl tools/handoff.tcl
 
 .PHONY: handoff handoff-check handoff-check-fail
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/handoff.tcl
 
 set handoff $::env(HANDOFF_DIR)
 set view $::env(VIEW)
@@ -101,6 +102,9 @@ switch $view {
         read_db $database
         read_spef $::env(SPEF)
         read_sdc $handoff/${top}_$mode.sdc
+        # The top's timer takes each input of a gate on its own, also where two inputs carry one
+        # signal, so the models are written that way too.
+        time_gate_inputs_apart
         write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top \
             $handoff/${top}_${mode}_$corner.lib
     }
