@@ -7,6 +7,80 @@ set reports $build_dir/eco
 set_via_resistance
 set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 
+# SRAM CLOCKS
+# A bank whose read paths fail while its own inputs have slack is clocked earlier: its pin buffer
+# moves to a net of the same tree, near it and with room under the fanout limit, that arrives
+# earlier by as much as the bank's inputs can give up with the margin left. The banks hang on
+# leaves chosen at global route, and the routed clock wires can leave a bank later than the bank
+# that it addresses.
+proc advance_sram_clocks {margin reach} {
+    global clock_cluster_size
+    set block [ord::get_db_block]
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$driver eq "" || $loads >= $clock_cluster_size} continue
+        lappend tree_nets $net $driver
+    }
+    set moved {}
+    dict for {name entry} [sram_clock_pins] {
+        lassign $entry pin root
+        set macro [string map {\\ {}} $name]
+        set launch [find_timing_paths -from [get_pins $macro/A_CLK] -path_delay max -group_path_count 1]
+        if {![llength $launch]} continue
+        set out_slack [get_property [lindex $launch 0] slack]
+        if {$out_slack >= 0.0} continue
+        set in_slack 1e30
+        foreach input [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+            if {[string match *CLK [get_name $input]]} continue
+            set slack [get_property $input slack_max]
+            if {$slack ne "" && $slack < $in_slack} { set in_slack $slack }
+        }
+        set net [$pin getNet]
+        lassign [box_center [[$pin getInst] getBBox]] x y
+        set before [get_property [get_pins $macro/A_CLK] arrival_max_rise]
+        set candidates {}
+        foreach {candidate driver} $tree_nets {
+            if {$candidate eq $net || [tree_root $candidate] ne $root} continue
+            set distance 1e30
+            foreach iterm [$candidate getITerms] {
+                lassign [box_center [[$iterm getInst] getBBox]] cx cy
+                set distance [expr {min($distance, abs($cx - $x) + abs($cy - $y))}]
+            }
+            if {$distance > $reach} continue
+            set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            lappend candidates [list $candidate [get_property $driver_pin arrival_max_rise]]
+        }
+        set taken ""
+        set advance 0.0
+        foreach candidate [lsort -real -index 1 $candidates] {
+            set target [lindex $candidate 0]
+            $pin disconnect
+            $pin connect $target
+            set advance [expr {$before - [get_property [get_pins $macro/A_CLK] arrival_max_rise]}]
+            if {$advance > 0.01 && $in_slack - $advance >= $margin} {
+                set taken $target
+                break
+            }
+            $pin disconnect
+            $pin connect $net
+        }
+        if {$taken eq ""} {
+            puts [format "%s: read paths %.3f ns, inputs %.3f ns, no earlier net within reach" $macro $out_slack $in_slack]
+            continue
+        }
+        lappend moved $taken $net
+        puts [format "%s: read paths %.3f ns, inputs %.3f ns, clocked %.3f ns earlier from %s" $macro $out_slack \
+            $in_slack $advance [$taken getName]]
+    }
+    return $moved
+}
+
 # TIMING FROM THE ROUTED WIRES
 extract_for_timing [dict get $rc_rules max]
 report_worst_slack -max -digits 3 > $reports/before.rpt
@@ -24,6 +98,15 @@ remove_fillers
 set_repair_effort high
 repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.1 -skip_hold -any_gain \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
+# With the late paths buffered, the banks whose reads still fail are clocked earlier where their
+# inputs allow, and the moved clock nets are routed before the hold rounds.
+extract_for_timing [dict get $rc_rules max]
+global_route -start_incremental
+set moved_clock_nets [advance_sram_clocks 0.03 200.0]
+global_route -end_incremental
+if {[llength $moved_clock_nets]} {
+    route_detailed 1200 {*}$signal_layers
+}
 repair_routed_design -rules [dict get $rc_rules min] -rounds 3 -setup_margin 0.1 -hold_margin 0.08 \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1200
 # The hold buffers can push a slew over its limit at maximum RC, so a last pass there mends the
