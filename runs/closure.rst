@@ -256,18 +256,70 @@ the CI stage gate read as no overflow; the gate now counts the congestion report
 case (commit d650b29). The final revision was not routed in this pass, and its routed figures in
 the list of open items are those of the first full pass.
 
+Attempt 4: banks clocked earlier in the ECO stage (kept)
+-------------------------------------------------------
+
+Sign-off's two failing paths of B7b run from the level 6 banks of lane 1 to the address of the
+level 7 banks. The launching bank 1 was clocked 0.233 ns after the capturing bank 0 (1.954 and
+1.721 ns at the slow corner), because the banks take the leaves that were nearest and best
+timed at global route, and the routed clock wires moved the arrivals. Its inputs had 0.264 ns
+in hand at sign-off, while the level 7 banks' own reads had 0.053 to 0.091 ns, so moving the
+capture later could not close both paths, and the ECO rounds had stalled on them at -0.09 ns.
+
+After its first setup pass the ECO stage now moves the pin buffer of each bank whose reads fail
+and whose inputs have slack onto an earlier net of the same tree within 200 um, by as much as
+the inputs can give with 0.03 ns left, and routes the moved clock nets before the hold rounds
+(commit 835af63). Every run below starts from B7b's routed database.
+
+.. list-table:: ECO stage on B7b's routed database (slow corner, maximum RC)
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Run
+     - ECO stage (ns), TNS
+     - Sign-off setup (ns)
+     - Banks moved
+   * - B7b as built, for reference
+     - -0.093, -0.22
+     - -0.045 (2 endpoints)
+     -
+   * - E1: rounds with the tool's extra rounds for near misses
+     - -0.093, -0.22
+     - not run
+     - none
+   * - E3: each failing bank's buffer to the parent of its leaf
+     - -0.053, -0.11
+     - -0.009 (1 endpoint)
+     - lane 0 L5 bank 1 (0.241 ns), lane 1 L6 bank 1 (0.160 ns)
+   * - E4: E3, a second move after the hold rounds and six last rounds
+     - -0.074, -0.15
+     - not run
+     - as E3; the second move found none
+   * - E5: nearest earlier net within 200 um (kept)
+     - -0.045, -0.09
+     - +0.003
+     - lane 0 L5 bank 1 (0.484 ns) and L6 bank 1 (0.047 ns), lane 1 L6 bank 1 (0.160 ns) and L10
+       bank 1 (0.016 ns)
+
+E1 ran at 7 threads and E3 to E5 at 4. A run at 4 threads that moved no bank ended its rounds at
+B7b's -0.092 ns, so the thread count did not change them.
+``signoff run --only slack,electrical,clocks`` on E5 met setup at every corner (+0.003 ns at the
+slow corner, worst hold +0.077 ns at the fast corner) and passed the electrical limits. The
+flow's own reading stays 0.048 ns below sign-off's on these paths, so the stage gate still
+lists the flow's figure. Lane 1's level 6 bank 0 could not move, since the flow read its inputs
+at -0.022 ns where sign-off reads +0.131 ns.
+
 What is open
 ------------
 
-- The base misses setup by 0.045 ns on 2 endpoints (sign-off below), on SRAM read-to-address
-  paths that detailed routing takes round the bank channels. The three structural attempts did
-  not close the miss; the flow's corrections and the ECO stage bring it to within 0.05 ns.
-- The hand-off timing models of the base differ from the flat block beyond 20 ps on 252 port
-  checks at the slow corner and 10 at the fast corner (``make handoff-check``).
+- Sign-off's slack check on the base passes on the layout of commit 835af63 (``signoff run
+  --only slack,electrical,clocks``, setup +0.003 ns). The flow's own figure after the ECO stage
+  is -0.045 ns, about 0.05 ns below sign-off's on the same paths, and stays listed for the stage
+  gate. The base's whole sign-off is that of the release run.
 - Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
   free tracks for them, so the flow's figures before routing do not foretell the routed ones.
-- The final revision reaches global route with 2,434 gcell edges over their adjusted capacity,
-  not none, and has not been routed again.
+- The final revision now routes with no violation but misses setup by 1.767 ns after the ECO
+  stage (make REVISION=final finish, commit bdb998f); see the run record of the final revision.
 
 Sign-off of the base
 --------------------
