@@ -246,15 +246,57 @@ grown by the window's area alone would have left 53 um, and the band at 74% left
    * - F3: band at 80%, channels of 102.1 um (commit 8386eff)
      - +0.070
      - -0.030
-     - 2,434 over their adjusted capacity
+     - 229 short of free tracks, 2,434 over their adjusted capacity
+   * - F4: band at 86%, window at 80%, channels of 117.2 um (commit bdb998f)
+     - -0.038
+     - +0.108
+     - 22 short of free tracks, 2,448 over their adjusted capacity
+   * - F5: F4 with the spine's inner part held at 55% and the band at 83% (not kept)
+     - -3.370
+     - stopped at placement: 58% of the die over its routing capacity
+     -
 
 F2's congested gcell edges lie mostly at the spine's channel mouths in both lanes (x 800 to
 1,200 um), in the delayed window's part of the east column beside lane 0 (x 2,000 um, y 2,400 um)
 and at the west column's edge beside lane 1, where the skid buffers' data enter the arbiter's
 channel. F3's incremental route ended congested without a count of edges short of tracks, which
 the CI stage gate read as no overflow; the gate now counts the congestion report's edges in that
-case (commit d650b29). The final revision was not routed in this pass, and its routed figures in
-the list of open items are those of the first full pass.
+case (commit d650b29).
+
+In F3 the delayed window's region took the whole east column, where a fifth of the lanes' logic
+stands in the base (212,000 of 1,021,000 um2 of the lanes' cells at placement), and that logic
+moved into the channels (+155,000 um2) and the spine (+61,000 um2). F4 holds the band and the
+window denser, so the channels get back the base's 117.2 um. The congestion in the east column
+went, and the edges short of free tracks fell from 229 to 22; the spine beside the level 8 rows
+and the west column's edge stay crowded, by vertical wires of the heap's token, child and root
+registers. F4 is the first layout of the final revision since the first full pass that detailed
+routing closes (make REVISION=final finish at 7 threads, commit bdb998f):
+
+.. list-table:: F4 through the flow (slow corner; maximum RC after routing)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Detailed route
+     - 150,860 violations after the first pass, 71,261 after the second, 0 after the sixth, in
+       about 30 minutes (the base: 76,765, then 101, then 0)
+   * - Routed
+     - -2.316 ns, TNS -298.4 ns, hold +0.016 ns
+   * - After the ECO stage
+     - -1.767 ns, TNS -187.5 ns, hold +0.080 ns
+   * - Failing endpoints (make path-classes)
+     - 592, spread over every heap class (root level 4 123, SRAM data inputs 72, window 82,
+       arbiters 52), in paths whose cells drive long wires (2.4 to 6.1 ns of each worst path in
+       stages that drive over 200 um)
+
+The final revision's lanes thus lose the east column to the delayed window and spread their
+logic over longer wires, which the ECO stage recovers only in part. F5 tried to relieve the spine
+by holding its inner part at 55%, and the placement pushed the lanes' logic into the root strips
+and failed. ``layout-final-f4.png`` shows F4 routed.
+
+.. image:: layout-final-f4.png
+   :width: 600
 
 Attempt 4: banks clocked earlier in the ECO stage (kept)
 -------------------------------------------------------
@@ -319,7 +361,7 @@ What is open
 - Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
   free tracks for them, so the flow's figures before routing do not foretell the routed ones.
 - The final revision now routes with no violation but misses setup by 1.767 ns after the ECO
-  stage (make REVISION=final finish, commit bdb998f); see the run record of the final revision.
+  stage (make REVISION=final finish, commit bdb998f, section Final revision above).
 
 Sign-off of the base
 --------------------
