@@ -162,7 +162,7 @@ not been made yet.
      - The band is sized from its flop count with room for the final
        revision, in the same outline derivation as R10.
      - Placement of the final revision in the base outline with no overflow.
-     - planned: the final revision is not placed yet
+     - partly: the final revision is placed and routed in the base outline with no router violation, with the band at 86% and channels of 117.2 um (commit bdb998f); global route still reports 2,448 congested gcell edges and setup misses by 1.767 ns
    * - S1
      - A sector whose timestamps restart 50 ms behind fills every slot of its
        lane with late singles. The heap output drops each one, the lane sends
