@@ -152,6 +152,7 @@ equivalence: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
 # Both revisions from their sources to GDS, then the sign-off command on each configuration and the
 # project's own checks. Every part runs even when one before it fails; the target fails if any did.
 # A release is the same run under the release bars, from a clean checkout of the release commit.
+# It compares its figures with runs/signoff.csv, which only a run of make signoff writes.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS := --record
 .PHONY: signoff release project-checks
@@ -173,7 +174,7 @@ signoff:
 	exit $$status
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # ROUTED TIMING BY PATH CLASS AND DETOURS
 # The failing setup endpoints of the finished layout at maximum RC by heap stage and path type, and
