@@ -158,11 +158,13 @@ SIGNOFF_FLAGS := --record
 .PHONY: signoff release project-checks
 
 project-checks:
-	$(MAKE) test
-	$(MAKE) check-floorplan utilization pin-map layout-checks-fail scan-shift scan-shift-broken equivalence
-	$(MAKE) REVISION=final equivalence
-	$(MAKE) handoff handoff-check handoff-check-fail detours-fail
-	$(MAKE) REVISION=final handoff handoff-check
+	status=0; \
+	$(MAKE) test || status=1; \
+	$(MAKE) -k check-floorplan utilization pin-map layout-checks-fail scan-shift scan-shift-broken equivalence || status=1; \
+	$(MAKE) REVISION=final equivalence || status=1; \
+	$(MAKE) -k handoff handoff-check handoff-check-fail detours-fail || status=1; \
+	$(MAKE) -k REVISION=final handoff handoff-check || status=1; \
+	exit $$status
 
 signoff:
 	$(MAKE) finish gds
