@@ -1046,6 +1046,11 @@ base freezes, so the outline comes from its real area.
 Size of the delayed window
 --------------------------
 
+This subsection measures the first arrangement of the delayed window, which
+compared a delayed single with the entries when the buffer released it.
+Delayed pairs within the 6-cycle bound describes the arrangement that replaced
+it.
+
 Synthesis gave the final revision 28.9% more scan-inserted area than the base
 instead of about 8%. To see where it goes, we synthesised both revisions with
 the windows and the delay buffer kept as modules of their own, otherwise as
@@ -1237,6 +1242,100 @@ next level's SRAM address, and the heap RTL is unchanged. The estimate of
 these paths moves by tenths of a nanosecond with any edit of the window (a
 one-line edit gave a miss of 0.15 ns), and the base misses by 0.18 ns in the
 merge. Routed timing of the final revision has not been rerun.
+
+Delayed pairs within the 6-cycle bound
+--------------------------------------
+
+The interface specification bounds every event at 6 cycles after the cycle in
+which the single or tick that closed its later member was at the window input.
+In a delayed pair the later member is the prompt single, because the delayed
+key lies at or before it. The first arrangement compared each delayed single
+with the entries when the buffer released it, one a cycle, and decided a pair
+only after all of them. The three delayed events of one close reached the port
+7, 8 and 9 cycles after their tick, and dropping the late ones would have lost
+events that the delayed_port run requires.
+
+The delayed window now knows every partner of an entry when the entry closes,
+and decides it in the same cycle as the prompt window would:
+
+* Each accepted single is compared, as it arrives, with every single held in
+  the delay buffer. A held single is a partner when its key plus the offset
+  lies within W of the new key and the modules are separated. The new single
+  counts these partners, takes its first partner from the buffer when it has
+  exactly one, and marks each held partner as having a prompt partner.
+* The new single is also compared, as a delayed single, with the 16 entries.
+  This adds the partners that arrive after an entry, which happens only with
+  an offset of at most W.
+* An entry closes when a key passes its own by more than W. It makes an event
+  when it has exactly one partner, that partner came from the buffer, lies at
+  or before it and has no other prompt partner. The event then takes the
+  prompt path to the port, 4 cycles after the close, behind the prompt events
+  of its cycle and at most 6 cycles after the close.
+* A later prompt single that finds the same held single undoes the pair. A
+  partner that is pushed out of the full buffer takes no part in the pair. A
+  partner that leaves the buffer as due already has all its prompt partners,
+  so it keeps the pair, and the single written into its slot later does not
+  count for it.
+
+A pair thus needs its delayed single in the buffer before the prompt single
+arrives. With an offset of 0 and two partners of equal key, only the pair
+whose delayed member entered first is made, so each prompt pair has exactly
+one delayed twin. The top-level testbench's model leaves this case open.
+
+The 32 comparisons are the new logic. Each compares the lower 13 key bits with
+bounds that all slots share, and 6 more bits for equality, 19 bits in all. This
+is exact because no held key lies 2^19 bins or more behind the newest key. Due
+singles leave one a cycle, and the key advances by at most the hold time
+(offset plus W, at most 10,495 bins) in each cycle. A key that jumps further
+empties the buffer at once, because every held single is then due. The probe
+registers, the delayed time, the buffer's second read port and the upper
+window bound of each entry were removed.
+
+.. list-table:: Final revision before and after the change, whole design (make REVISION=final THREADS=3 synth, before on commit 51716c8, after with the change described here)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Before
+     - After
+   * - Cells
+     - 149,607
+     - 151,812
+   * - Registers
+     - 25,883
+     - 25,859
+   * - Scan-inserted area
+     - 2.920 mm2
+     - 2.929 mm2
+
+The change adds 2,205 cells (1.5%) and 0.009 mm2 (0.3%). The final revision
+now adds 26.1% to the base's scan-inserted area, and by the same ratio it
+would fill the outline to about 62.6%. The layout estimate of synthesis meets
+the clock with 0.18 ns to spare, and its latest path still runs between heap
+lane SRAMs.
+
+Sign-off's mutant check first left five mutants of the new window alive, each
+a fault of one entry, or of one pair of entries, that no run reached. A sixth
+delayed run, delayed_entries, now places the prompt member of a pair in every
+entry, with a later prompt single that takes its delayed member, with a later
+delayed partner, beside three prompt pairs, and as the fourth of four pairs
+that close together with a fifth pair closing one cycle later. The
+window_cases run carries it on the final revision. With it, sign-off's lock,
+design, bench and mutant checks pass on the final revision (signoff run with
+--only lock,design,bench,mutants): 30 of 30 mutants and 18 of 20 control
+mutants are caught, and the two left alter the heap lanes.
+
+All twelve sign-off bench runs pass on both revisions in the simulator, and
+all eighteen runs of the final revision pass in the simulator and in
+Verilator. The delayed_latency run now sees delayed events 5 and 6 cycles
+after their tick, and the third delayed event of a close beside a prompt event
+is dropped and counted. The window_delayed unit testbench models the new
+timing cycle by cycle (seeds 1 to 3). It also pushes a partner out of a full
+buffer, reuses the slot of a released partner, and places held keys 2^18 and
+2^19 bins behind the newest, where fewer key bits or no emptying of the buffer
+would make a false pair. The final revision's coinc_window unit testbench
+passes with seeds 1 and 2. The final revision has not been laid out again, and
+its routed timing has not been rerun.
 
 Status
 ======

@@ -1966,6 +1966,8 @@ module budgie_cp_tb;
       delayed_offsets_part();
       start_delayed_part();
       delayed_member_order_part();
+      start_delayed_part();
+      delayed_entries_part();
     end
   endtask
 
@@ -2190,6 +2192,8 @@ module budgie_cp_tb;
       delayed_port_part();
       start_delayed_part();
       delayed_buffer_full_part();
+      start_delayed_part();
+      delayed_latency_part();
     end
   endtask
 
@@ -2935,6 +2939,12 @@ module budgie_cp_tb;
   // cycles, and so shows the cycle of that tick at the port. Keys lie in the lower half of a coarse cycle so that
   // one tick closes them all.
   task automatic run_delayed_latency();
+    power_on();
+    require_final();
+    delayed_latency_part();
+  endtask
+
+  task automatic delayed_latency_part();
     settings_t settings;
     logic [33:0] slot;
     logic [59:0] reference [4][2];
@@ -2946,8 +2956,6 @@ module budgie_cp_tb;
     int dropped;
     longint counters [COUNTERS];
     settings = make_settings(256, 0, 1023, 16, 4);
-    power_on();
-    require_final();
     configure(settings);
     write_offset(OFFSET_LIMIT);
     load_time_base(0);
@@ -2993,9 +3001,10 @@ module budgie_cp_tb;
       wait_cycles(100);
     end
     drain();
-    check_both(0, CHECK_FULL);
+    check_both(segment, CHECK_FULL);
 
-    // Each delayed event leaves within 6 cycles of the tick, or is dropped
+    // Each delayed event leaves within 6 cycles of the tick, or is dropped. The prompt event of case 2 leaves at the
+    // planned latency, so the port cycles after it up to the bound carry the first delayed events in key order.
     dropped = 0;
     for (int c = 0; c < 4; c++) begin
       longint tick_cycle;
@@ -3005,6 +3014,10 @@ module budgie_cp_tb;
         port_cycle = seen_at(make_delayed_event(prompt_member[c][i], delayed_member[c][i], offsets[c], 4));
         $display("case %0d, delayed pair %0d: on the port %0d cycles after the tick that closed its prompt member", c, i,
                  port_cycle < 0 ? -1 : port_cycle - tick_cycle);
+        if (c == 2 && i < latency_bound - PLANNED_LATENCY && port_cycle != tick_cycle + PLANNED_LATENCY + 1 + i) begin
+          fail($sformatf("delayed pair %0d of case 2 did not take port cycle %0d after the tick", i,
+                         PLANNED_LATENCY + 1 + i));
+        end
         if (port_cycle < 0) begin
           dropped++;
         end else if (port_cycle - tick_cycle > longint'(latency_bound)) begin
@@ -3106,6 +3119,193 @@ module budgie_cp_tb;
     end
   endtask
 
+  // RUN: DELAYED ENTRIES
+  // Groups of singles that place the prompt member of a delayed pair in each entry of the delayed window, behind
+  // fillers of one module that pair with nothing. Each delayed member is 1,514 bins ahead of its prompt member,
+  // within W of it after the offset of 500. Singles outside the energy bounds, which take no entry, close the
+  // delayed members just before the group and the group at least two cycles after its last single, so that each
+  // group finds every entry free. Codes: filler, pair, pair whose delayed member a later prompt single also takes,
+  // pair with a later delayed partner of the prompt member, prompt pair, and a pair that closes one cycle after
+  // the rest of the group. For that one, the group is closed from one lane and the pair from the other, in
+  // consecutive cycles.
+  localparam int ENTRY_FILLER = 0;
+  localparam int ENTRY_PAIR = 1;
+  localparam int ENTRY_TAKEN = 2;
+  localparam int ENTRY_LATER = 3;
+  localparam int ENTRY_PROMPT = 4;
+  localparam int ENTRY_NEXT = 5;
+  localparam int ENTRY_OFFSET = 500;
+  localparam int ENTRY_LEAD = 1514;
+  localparam int ENTRY_REJECTED = 1010;
+
+  logic [59:0] entry_prompt[$];
+  logic [59:0] entry_delayed[$];
+  int entry_code[$];
+  int entry_group_of[$];
+  int entry_expect[$];  // 1 sent, 0 not sent
+  int entry_drops;
+
+  task automatic run_delayed_entries();
+    power_on();
+    require_final();
+    delayed_entries_part();
+  endtask
+
+  // Feeds one group. expect_pairs gives, for each pair in arrival order, whether its event must be sent.
+  task automatic entry_group(int codes[$], int expect_pairs[$], int group);
+    logic [33:0] base;
+    int position;
+    int pair_index;
+    int pair_module;
+    int prompt_module;
+    settle();
+    base = key_in(20) + 34'd64;
+    position = 0;
+    pair_index = 0;
+    pair_module = 0;
+    prompt_module = 1;
+    void'(feed_single(base - 34'd40, 3, ENTRY_REJECTED));
+    foreach (codes[c]) begin
+      logic [59:0] unused;
+      logic [33:0] key;
+      key = base + 34'(8 * position);
+      case (codes[c])
+        ENTRY_FILLER: begin
+          unused = feed_single(key, 2);
+          position++;
+        end
+        ENTRY_PROMPT: begin
+          unused = feed_single(key, prompt_module);
+          unused = feed_single(key + 34'd8, prompt_module + 16);
+          prompt_module += 4;
+          position += 2;
+        end
+        ENTRY_NEXT: begin
+          entry_delayed.push_back(feed_single(base + 34'(316 - ENTRY_LEAD), 22));
+          entry_prompt.push_back(feed_single(base + 34'd316, 6));
+          entry_code.push_back(ENTRY_PAIR);
+          entry_group_of.push_back(group);
+          entry_expect.push_back(expect_pairs[pair_index]);
+          unused = feed_single(base + 34'd1336, 17, ENTRY_REJECTED);
+          unused = feed_single(base + 34'd1346, 2, ENTRY_REJECTED);
+          pair_index++;
+        end
+        default: begin
+          entry_delayed.push_back(feed_single(key - 34'(ENTRY_LEAD), pair_module + 16));
+          entry_prompt.push_back(feed_single(key, pair_module));
+          entry_code.push_back(codes[c]);
+          entry_group_of.push_back(group);
+          entry_expect.push_back(codes[c] == ENTRY_PAIR ? expect_pairs[pair_index] : 0);
+          if (codes[c] == ENTRY_TAKEN) begin
+            unused = feed_single(key + 34'd8, pair_module);
+          end else if (codes[c] == ENTRY_LATER) begin
+            unused = feed_single(key + 34'd8, pair_module + 16);
+          end
+          position += codes[c] == ENTRY_PAIR ? 1 : 2;
+          pair_index++;
+          pair_module += 4;
+        end
+      endcase
+    end
+    void'(feed_single(base + 34'd1400, 3, ENTRY_REJECTED));
+    wait_cycles(30);
+  endtask
+
+  task automatic delayed_entries_part();
+    settings_t settings;
+    int group;
+    longint counters [COUNTERS];
+    settings = make_settings(1024, 0, 1000, 16, 4);
+    configure(settings);
+    write_offset(ENTRY_OFFSET);
+    load_time_base(0);
+    start_lanes();
+    start_feeder();
+    epoch_settings = '{settings};
+    epoch_offset = '{ENTRY_OFFSET};
+    entry_prompt.delete();
+    entry_delayed.delete();
+    entry_code.delete();
+    entry_group_of.delete();
+    entry_expect.delete();
+    entry_drops = 0;
+    group = 0;
+
+    // A pair in entry k, the first prompt single to use that entry
+    for (int k = 0; k < 16; k++) begin
+      int codes[$];
+      repeat (k) codes.push_back(ENTRY_FILLER);
+      codes.push_back(ENTRY_PAIR);
+      entry_group(codes, '{1}, group++);
+    end
+
+    // A later prompt single takes the delayed member, or a later delayed single partners the prompt member
+    for (int code = ENTRY_TAKEN; code <= ENTRY_LATER; code++) begin
+      for (int k = 0; k < 15; k++) begin
+        int codes[$];
+        repeat (k) codes.push_back(ENTRY_FILLER);
+        codes.push_back(code);
+        entry_group(codes, '{0}, group++);
+      end
+    end
+
+    // A pair in entry k closes beside three prompt pairs, which take the port cycles up to the bound
+    for (int k = 0; k < 16; k++) begin
+      int codes[$];
+      if (k < 10) begin
+        repeat (k) codes.push_back(ENTRY_FILLER);
+        codes.push_back(ENTRY_PAIR);
+        repeat (3) codes.push_back(ENTRY_PROMPT);
+      end else begin
+        repeat (3) codes.push_back(ENTRY_PROMPT);
+        repeat (k - 6) codes.push_back(ENTRY_FILLER);
+        codes.push_back(ENTRY_PAIR);
+      end
+      entry_group(codes, '{0}, group++);
+      entry_drops++;
+    end
+
+    // Four pairs close together in entries a < b < c < d: the first three leave and the one in entry d is dropped.
+    // A fifth pair closes one cycle later and takes the port cycle after them, at the bound.
+    for (int d = 3; d < 16; d++) begin
+      for (int first = 0; first < d; first += 3) begin
+        int codes[$];
+        for (int x = 0; x <= d; x++) begin
+          bit ahead;
+          ahead = x >= first && x < first + 3 || first + 3 > d && x >= d - 3 && x < d;
+          codes.push_back(ahead || x == d ? ENTRY_PAIR : ENTRY_FILLER);
+        end
+        if (d < 15) begin
+          codes.push_back(ENTRY_NEXT);
+        end
+        entry_group(codes, '{1, 1, 1, 0, 1}, group++);
+        entry_drops++;
+      end
+    end
+
+    drain();
+    check_both(segment, CHECK_FULL);
+
+    foreach (entry_prompt[i]) begin
+      logic [127:0] expected;
+      bit seen;
+      expected = make_delayed_event(entry_prompt[i], entry_delayed[i], ENTRY_OFFSET, 4);
+      seen = delayed_seen(expected);
+      if (entry_code[i] == ENTRY_PAIR && seen != entry_expect[i][0]) begin
+        fail($sformatf("group %0d: delayed pair %s: %s", entry_group_of[i], seen ? "sent, though it could not leave in time"
+                       : "not sent", describe_event(expected)));
+      end
+      if (entry_code[i] != ENTRY_PAIR && delayed_pair_seen(entry_prompt[i], entry_delayed[i])) begin
+        fail($sformatf("group %0d: delayed pair sent, though %s: %s", entry_group_of[i],
+                       entry_code[i] == ENTRY_TAKEN ? "a later prompt single took its delayed member"
+                       : "its prompt member has a later delayed partner", describe_event(expected)));
+      end
+    end
+    $display("delayed entries: %0d groups, %0d pairs, %0d dropped", group, entry_prompt.size(), entry_drops);
+    read_counters(counters);
+    expect_counter(counters, DELAYED_DROPS, longint'(entry_drops));
+  endtask
+
   // RUN SELECTION AND WATCHDOG
   initial begin
     for (int k = 0; k < SECTOR_COUNT; k++) begin
@@ -3145,6 +3345,7 @@ module budgie_cp_tb;
       "delayed_latency": run_delayed_latency();
       "delayed_buffer_full": run_delayed_buffer_full();
       "delayed_member_order": run_delayed_member_order();
+      "delayed_entries": run_delayed_entries();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -28,15 +28,15 @@ module window_delayed_tb;
   window_delayed dut (.*);
 
   // REFERENCE MODEL
-  // Prompt entries refer to their delayed partner by value, so no slot numbers appear here.
+  // Entries refer to their delayed partner by its number in the line, so no slot numbers appear here.
   typedef struct {
     int id;
     logic [SINGLE_W-1:0] single;
     int count;
+    int partner;
     logic [SINGLE_W-1:0] partner_single;
     bit partner_ok;
     longint diff;
-    bit closed;
     bit pending;
     bit lead;
     int waited;
@@ -46,22 +46,32 @@ module window_delayed_tb;
   } entry_t;
 
   typedef struct {
+    int id;
+    logic [SINGLE_W-1:0] single;
+  } held_t;
+
+  typedef struct {
     logic [EVENT_W-1:0] data;
     int close_cycle;
   } expected_t;
 
+  typedef int found_t[$];
+
   entry_t window[$];
-  logic [SINGLE_W-1:0] line[$];
+  held_t line[$];
   int next_id = 0;
+  int next_line_id = 0;
   bit time_valid = 1'b0;
   logic [KEY_W-1:0] time_key;
-  // per cycle: released probe, delayed time, accepted single
-  bit probe_at[int];
-  logic [SINGLE_W-1:0] probe_single_at[int];
-  bit delayed_valid_at[int];
-  logic [KEY_W-1:0] delayed_time_at[int];
+  bit claimed[int];  // a line single that has a prompt partner, by its number
+  logic [SINGLE_W-1:0] line_single[int];
+  // per cycle: key, accepted single, its number in the line and the line singles it found
+  bit key_at[int];
+  logic [KEY_W-1:0] key_value_at[int];
   bit accept_at[int];
   logic [SINGLE_W-1:0] single_at[int];
+  int line_id_at[int];
+  found_t found_at[int];
   expected_t expected[int];
   int shift_at[int];
   bit port_busy_seen[int];
@@ -78,6 +88,10 @@ module window_delayed_tb;
   int busy_drops = 0;
   int pushed_out = 0;
   longint total_events = 0;
+  longint total_claimed_refusals = 0;  // a partner that had another prompt partner already
+  longint total_taken_again = 0;       // a pair undone by a later prompt single
+  longint total_later_partners = 0;    // a delayed single counted by an entry that arrived before it
+  longint total_partners_pushed_out = 0;  // a pair undone because its delayed single was pushed out
 
   function automatic int offset_bins();
     return delay_offset > 6400 ? 6400 : int'(delay_offset);
@@ -94,6 +108,15 @@ module window_delayed_tb;
     int distance;
     distance = a > b ? a - b : b - a;
     return distance > 16 ? 32 - distance : distance;
+  endfunction
+
+  // A prompt single and a delayed single are partners when the delayed key lies within W of the
+  // prompt key on either side and their modules are separated.
+  function automatic bit partners(logic [SINGLE_W-1:0] prompt, logic [SINGLE_W-1:0] delayed);
+    longint distance;
+    distance = signed_distance(single_key(prompt), single_key(delayed) + KEY_W'(offset_bins()));
+    return distance >= -longint'(window_bins) && distance <= longint'(window_bins)
+           && ring_separation(single_module(prompt), single_module(delayed)) >= int'(separation);
   endfunction
 
   function automatic int find(int id);
@@ -120,7 +143,7 @@ module window_delayed_tb;
     return {1'b1, 7'(tof), delayed, prompt};
   endfunction
 
-  // The window at the decision stage of cycle now.
+  // The window at the decision stage of cycle now, for the key and single of the cycle before.
   task automatic model_window(int now);
     int start_live;
     int chosen;
@@ -128,6 +151,11 @@ module window_delayed_tb;
     int victim_id;
     bit room;
     int pair_ids[$];
+    found_t found;
+    int found_count;
+    int found_id;
+    bit fresh_ok;
+    longint fresh_diff;
     start_live = window.size();
 
     // port
@@ -174,40 +202,13 @@ module window_delayed_tb;
       else window.delete(find(victim_id));
     end
 
-    // probe released two cycles ago, applied before the closes
-    if (probe_at.exists(now - 2)) begin
-      logic [SINGLE_W-1:0] probe;
-      logic [KEY_W-1:0] probe_key;
-      int partners[$];
-      probe = probe_single_at[now - 2];
-      probe_key = single_key(probe) + KEY_W'(offset_bins());
+    // closes by the key of the cycle before, on the partners counted up to then
+    if (key_at.exists(now - 1)) begin
       foreach (window[i]) begin
         longint distance;
-        distance = signed_distance(single_key(window[i].single), probe_key);
-        if (distance >= -longint'(window_bins) && distance <= longint'(window_bins)
-            && ring_separation(single_module(probe), single_module(window[i].single)) >= separation) begin
-          partners.push_back(i);
-        end
-      end
-      foreach (partners[k]) begin
-        int i;
-        i = partners[k];
-        if (window[i].count == 0) begin
-          window[i].partner_single = probe;
-          window[i].partner_ok = partners.size() == 1 && signed_distance(single_key(window[i].single), probe_key) >= 0;
-          window[i].diff = signed_distance(single_key(window[i].single), probe_key);
-        end
-        if (window[i].count < 2) window[i].count++;
-      end
-    end
-
-    // closes by the delayed time of two cycles ago
-    if (delayed_valid_at.exists(now - 2)) begin
-      foreach (window[i]) begin
-        longint distance;
-        distance = longint'(KEY_W'(delayed_time_at[now - 2] - single_key(window[i].single)));
-        if (!window[i].closed && distance > longint'(window_bins) && distance < KEY_SPAN / 2 && window[i].leave_at < 0) begin
-          window[i].closed = 1'b1;
+        distance = longint'(KEY_W'(key_value_at[now - 1] - single_key(window[i].single)));
+        if (!window[i].pending && window[i].leave_at < 0 && distance > longint'(window_bins)
+            && distance < KEY_SPAN / 2) begin
           if (window[i].count == 1 && window[i].partner_ok) begin
             pair_ids.push_back(window[i].id);
           end else begin
@@ -232,6 +233,45 @@ module window_delayed_tb;
       end
     end
 
+    // the single of the cycle before, as a delayed single for the entries and as a prompt single
+    // for the line singles it found
+    found_count = 0;
+    fresh_ok = 1'b0;
+    fresh_diff = 0;
+    found_id = -1;
+    if (accept_at.exists(now - 1)) begin
+      logic [SINGLE_W-1:0] newcomer;
+      bit any;
+      newcomer = single_at[now - 1];
+      any = 1'b0;
+      foreach (window[i]) begin
+        if (partners(window[i].single, newcomer)) begin
+          any = 1'b1;
+          if (window[i].count < 2) window[i].count++;
+          if (!window[i].pending) total_later_partners++;
+        end
+      end
+      claimed[line_id_at[now - 1]] = any;
+
+      found = found_at[now - 1];
+      found_count = found.size();
+      if (found_count == 1) begin
+        found_id = found[0];
+        fresh_diff = signed_distance(single_key(newcomer), single_key(line_single[found_id]) + KEY_W'(offset_bins()));
+        fresh_ok = !claimed[found_id] && fresh_diff >= 0;
+        if (claimed[found_id] && fresh_diff >= 0) total_claimed_refusals++;
+      end
+      foreach (found[k]) begin
+        foreach (window[i]) begin
+          if (window[i].partner == found[k]) begin
+            if (window[i].partner_ok && !window[i].pending) total_taken_again++;
+            window[i].partner_ok = 1'b0;
+          end
+        end
+        claimed[found[k]] = 1'b1;
+      end
+    end
+
     for (int i = window.size() - 1; i >= 0; i--) begin
       if (window[i].leave_at == now) window.delete(i);
     end
@@ -241,11 +281,11 @@ module window_delayed_tb;
       entry_t fresh;
       fresh.id = next_id++;
       fresh.single = single_at[now - 1];
-      fresh.count = 0;
-      fresh.partner_single = '0;
-      fresh.partner_ok = 1'b0;
-      fresh.diff = 0;
-      fresh.closed = 1'b0;
+      fresh.count = found_count > 2 ? 2 : found_count;
+      fresh.partner = found_id;
+      fresh.partner_single = found_id >= 0 ? line_single[found_id] : '0;
+      fresh.partner_ok = fresh_ok;
+      fresh.diff = fresh_diff;
       fresh.pending = 1'b0;
       fresh.lead = 1'b0;
       fresh.waited = 0;
@@ -257,37 +297,52 @@ module window_delayed_tb;
 
   // The delay line in cycle now.
   task automatic model_line(int now);
-    bit released;
-    logic [KEY_W-1:0] after;
+    bit full_push;
+    found_t found;
     if (key_valid) begin
       time_valid = 1'b1;
       time_key = key;
+      key_at[now] = 1'b1;
+      key_value_at[now] = key;
     end
-    released = 1'b0;
-    if (line.size() > 0) begin
+    // Due singles leave before the new one is compared. None of them could be its partner, and a
+    // line that holds them drops the due head rather than push out a single.
+    while (line.size() > 0 && time_valid) begin
       longint age;
-      age = longint'(KEY_W'(time_key - single_key(line[0])));
-      if (time_valid && age < KEY_SPAN / 2 && age > offset_bins() + window_bins) begin
-        probe_at[now] = 1'b1;
-        probe_single_at[now] = line.pop_front();
-        released = 1'b1;
+      age = longint'(KEY_W'(time_key - single_key(line[0].single)));
+      if (age >= KEY_SPAN / 2 || age <= offset_bins() + window_bins) break;
+      void'(line.pop_front());
+    end
+    if (accept) begin
+      // a single that finds the buffer full pushes out the oldest, which takes no part
+      full_push = line.size() == LINE_DEPTH;
+      foreach (line[k]) begin
+        if (!(full_push && k == 0) && partners(single_in, line[k].single)) begin
+          found.push_back(line[k].id);
+        end
       end
     end
     if (accept) begin
-      // a single that finds the buffer full pushes out the oldest, which makes no probe
-      if (line.size() == LINE_DEPTH) begin
+      held_t item;
+      if (full_push) begin
+        foreach (window[i]) begin
+          if (window[i].partner == line[0].id) begin
+            if (window[i].partner_ok && !window[i].pending) total_partners_pushed_out++;
+            window[i].partner_ok = 1'b0;
+          end
+        end
         void'(line.pop_front());
         overflow_at[now + 1] = 1'b1;
         pushed_out++;
       end
-      line.push_back(single_in);
+      item.id = next_line_id++;
+      item.single = single_in;
+      line.push_back(item);
+      line_single[item.id] = single_in;
+      line_id_at[now] = item.id;
+      found_at[now] = found;
       accept_at[now] = 1'b1;
       single_at[now] = single_in;
-    end
-    if (time_valid) begin
-      after = line.size() > 0 ? single_key(line[0]) : time_key;
-      delayed_valid_at[now] = 1'b1;
-      delayed_time_at[now] = after + KEY_W'(offset_bins());
     end
   endtask
 
@@ -297,9 +352,9 @@ module window_delayed_tb;
       window.delete();
       line.delete();
       time_valid = 1'b0;
-      probe_at.delete();
-      delayed_valid_at.delete();
+      key_at.delete();
       accept_at.delete();
+      found_at.delete();
       return;
     end
     model_window(now);
@@ -421,6 +476,89 @@ module window_delayed_tb;
     repeat (40) step();
   endtask
 
+  task automatic send_single(logic [KEY_W-1:0] single_key_value, int module_id);
+    key_valid = 1'b1;
+    key = single_key_value;
+    single_in = make_single(single_key_value, module_id);
+    accept = 1'b1;
+    step();
+  endtask
+
+  task automatic send_tick(logic [KEY_W-1:0] tick_key);
+    key_valid = 1'b1;
+    key = tick_key;
+    step();
+  endtask
+
+  // A prompt single whose only delayed partner leaves the full line before the prompt single closes.
+  // A partner that is due leaves as usual, and the single that takes its slot finds a partner of its
+  // own, which must not undo the pair. A partner pushed out of the line takes no part in the pair.
+  task automatic partner_leaves_line(bit push_out, bit single_between);
+    logic [KEY_W-1:0] base;
+    longint events_before;
+    flush = 1'b1;
+    step();
+    window_bins = 12'd1000;
+    delay_offset = 13'd1000;
+    separation = 5'd16;
+    events_before = count_events;
+    base = now_key;
+    send_single(base + 1000, 0);
+    for (int k = 0; k < 30 - int'(single_between); k++) begin
+      send_single(base + KEY_W'(1060 + 60 * k), 2);
+    end
+    send_single(base + 2950, 16);
+    if (single_between) begin
+      send_single(base + 2960, 2);
+    end
+    send_single(base + (push_out ? 2990 : 3010), 4);
+    send_single(base + 3500, 20);
+    send_tick(base + 6000);
+    repeat (20) step();
+    now_key = base + 7000;
+    if (count_events - events_before != (push_out ? 0 : 1)) begin
+      $error("partner leaves the line%s: %0d events in the model, expected %0d", push_out ? " pushed out" : "",
+             count_events - events_before, push_out ? 0 : 1);
+      errors++;
+    end
+  endtask
+
+  // Line singles far behind the newest key, which a comparison of fewer key bits would take for
+  // partners: a backlog of due singles left by keys that advance by just under the hold time, and
+  // singles made due at once by a newcomer 2^19 bins ahead. Only the last single of the bunch is
+  // separated from the newcomer, so that it alone would pair.
+  task automatic far_line_singles(bit one_jump);
+    logic [KEY_W-1:0] base;
+    logic [KEY_W-1:0] last;
+    longint events_before;
+    flush = 1'b1;
+    step();
+    window_bins = 12'd4095;
+    delay_offset = 13'd6400;
+    separation = 5'd16;
+    events_before = count_events;
+    base = now_key;
+    for (int k = 0; k < 32; k++) begin
+      send_single(base + KEY_W'(k), k == 31 ? 0 : 2);
+    end
+    last = base + 31;
+    if (one_jump) begin
+      send_single(last + KEY_W'((1 << 19) + 6400), 16);
+    end else begin
+      for (int k = 1; k <= 25; k++) begin
+        send_tick(last + KEY_W'(10494 * k));
+      end
+      send_single(last + KEY_W'((1 << 18) + 6400), 16);
+    end
+    send_tick(last + KEY_W'((1 << 20)));
+    repeat (20) step();
+    now_key = last + KEY_W'((1 << 20) + 1000);
+    if (count_events != events_before) begin
+      $error("far line singles: the model expects %0d events", count_events - events_before);
+      errors++;
+    end
+  endtask
+
   task automatic reset_counts();
     total_events += seen_events;
     count_events = 0;
@@ -508,8 +646,43 @@ module window_delayed_tb;
       errors++;
     end
 
+    reset_counts();
+    for (int variant = 0; variant < 4; variant++) begin
+      partner_leaves_line(variant[0], variant[1]);
+    end
+    check_totals("partner leaves the line");
+    if (pushed_out != 2) begin
+      $error("partner leaves the line: %0d singles pushed out, expected 2", pushed_out);
+      errors++;
+    end
+
+    reset_counts();
+    far_line_singles(1'b0);
+    far_line_singles(1'b1);
+    check_totals("far line singles");
+
+    // The line fills about as fast as it releases, so pairs form beside pushed-out singles and line
+    // slots that are written again while their old single still has an open prompt partner.
+    reset_counts();
+    window_bins = 12'd64;
+    delay_offset = 13'd6400;
+    separation = 5'd4;
+    random_run(6000, 400, 0, 90, 10, 0);
+    check_totals("crowded line, narrow window");
+    if (pushed_out == 0 || seen_events == 0) begin
+      $error("crowded line: no pushed-out single or no event");
+      errors++;
+    end
+
     if (total_events < 1000) begin
       $error("only %0d delayed events", total_events);
+      errors++;
+    end
+    $display("pairs refused on a claimed partner %0d, undone by a later prompt single %0d or a push-out %0d, later partners %0d",
+             total_claimed_refusals, total_taken_again, total_partners_pushed_out, total_later_partners);
+    if (total_claimed_refusals == 0 || total_taken_again == 0 || total_later_partners == 0
+        || total_partners_pushed_out == 0) begin
+      $error("a partner rule was not exercised");
       errors++;
     end
     if (errors == 0) begin

@@ -23,6 +23,8 @@ module window_delayed
 
   localparam int ENTRIES = 16;
   localparam int INDEX_W = 4;
+  localparam int DEPTH = 32;
+  localparam int SLOT_W = 5;
   localparam int DIFF_W = 13;
   localparam int ORDER_W = ENTRIES * (ENTRIES - 1) / 2;
   localparam int LAST_WAIT = 2;  // a queued event at this wait that does not leave now would be late
@@ -65,6 +67,17 @@ module window_delayed
     return result;
   endfunction
 
+  function automatic logic [SLOT_W-1:0] slot_of(input logic [DEPTH-1:0] onehot);
+    logic [SLOT_W-1:0] result;
+    result = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      if (onehot[j]) begin
+        result |= SLOT_W'(j);
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [4:0] ones_of(input logic [ENTRIES-1:0] bits);
     logic [4:0] result;
     result = '0;
@@ -86,30 +99,22 @@ module window_delayed
     return result;
   endfunction
 
-  function automatic logic exactly_one(input logic [ENTRIES-1:0] bits);
+  // None, one, or two and more set bits.
+  function automatic logic [1:0] up_to_two(input logic [DEPTH-1:0] bits);
     logic seen;
     logic twice;
     seen = 1'b0;
     twice = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      twice |= seen && bits[i];
-      seen |= bits[i];
+    for (int j = 0; j < DEPTH; j++) begin
+      twice |= seen && bits[j];
+      seen |= bits[j];
     end
-    return seen && !twice;
+    return twice ? 2'd2 : {1'b0, seen};
   endfunction
 
   // Bit of the age order for entries i < j, set when entry i entered first.
   function automatic int order_bit(input int i, input int j);
     return i * (2 * ENTRIES - i - 1) / 2 + j - i - 1;
-  endfunction
-
-  function automatic logic separated(input logic [MODULE_W-1:0] a, input logic [MODULE_W-1:0] b,
-                                     input logic [4:0] minimum);
-    logic [MODULE_W-1:0] distance;
-    logic [MODULE_W:0] ring;
-    distance = a - b;
-    ring = distance[MODULE_W-1] ? 6'd32 - 6'(distance) : 6'(distance);
-    return ring >= 6'(minimum);
   endfunction
 
   // Key a at or after key b, taken modulo 2^34 as the prompt window does.
@@ -119,72 +124,65 @@ module window_delayed
 
   // The sign of the prompt key less the delayed key, from their lower bits alone, because a
   // partner is at most 4,095 bins away.
-  function automatic logic at_or_after(input logic [KEY_W-1:0] prompt_key, input logic [KEY_W-1:0] delayed_key);
-    return !(prompt_key[DIFF_W-1] ^ delayed_key[DIFF_W-1]
-             ^ (prompt_key[DIFF_W-2:0] < delayed_key[DIFF_W-2:0]));
+  function automatic logic at_or_after(input logic [DIFF_W-1:0] prompt_key, input logic [DIFF_W-1:0] delayed_key);
+    return !(prompt_key[DIFF_W-1] ^ delayed_key[DIFF_W-1] ^ (prompt_key[DIFF_W-2:0] < delayed_key[DIFF_W-2:0]));
+  endfunction
+
+  // Modules a and b are separated by at least S when (a - S - b) mod 32 lies in [0, 32 - 2S].
+  function automatic logic separated(input logic [MODULE_W-1:0] base, input logic [MODULE_W-1:0] other,
+                                     input logic [MODULE_W:0] reach);
+    logic [MODULE_W-1:0] turn;
+    turn = base - other;
+    return {1'b0, turn} <= reach;
   endfunction
 
   // SETTINGS
-  logic [12:0] offset;
-  logic [13:0] hold_bins;
+  logic [12:0]         offset;
+  logic                separable;
+  logic [MODULE_W-1:0] module_base;
+  logic [MODULE_W:0]   module_span;
 
   assign offset = delay_offset > OFFSET_LIMIT ? OFFSET_LIMIT : delay_offset;
-  assign hold_bins = 14'(offset) + 14'(window_bins);
+
+  assign separable = separation <= 5'd16;
+  assign module_base = single_module(single_in) - MODULE_W'(separation);
+  assign module_span = 6'd32 - {separation, 1'b0};
 
   // DELAY LINE
-  logic                line_release;
-  logic [SINGLE_W-1:0] line_single;
-  logic [KEY_W-1:0]    line_release_key;
+  // Every accepted single is compared with the delayed singles held in the line as it arrives, so
+  // that the partners before a prompt single are known when it enters the window.
+  logic [SLOT_W-1:0]   line_slot;
   logic                line_pushed_out;
-  logic                line_delayed_valid;
-  logic [KEY_W-1:0]    line_delayed_time;
+  logic [DEPTH-1:0]    line_partner;
+  logic [SLOT_W-1:0]   line_read_slot;
+  logic [SINGLE_W-1:0] line_read_single;
 
   window_delay_line #(
-    .DEPTH(32)
+    .DEPTH(DEPTH)
   ) u_line (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .flush         (flush),
-    .now_valid     (key_valid),
-    .now_key       (key),
-    .offset        (offset),
-    .hold_bins     (hold_bins),
-    .push          (accept),
-    .push_single   (single_in),
-    .release_valid (line_release),
-    .release_single(line_single),
-    .release_key   (line_release_key),
-    .pushed_out    (line_pushed_out),
-    .delayed_valid (line_delayed_valid),
-    .delayed_time  (line_delayed_time)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (flush),
+    .now_valid    (key_valid),
+    .now_key      (key),
+    .offset       (offset),
+    .window_bins  (window_bins),
+    .separation   (separation),
+    .push         (accept),
+    .push_single  (single_in),
+    .push_slot    (line_slot),
+    .pushed_out   (line_pushed_out),
+    .partner      (line_partner),
+    .read_slot    (line_read_slot),
+    .read_single  (line_read_single)
   );
-
-  // PROBE AND DELAYED TIME
-  // Every later probe carries a delayed key at or after the delayed time, so an entry that the
-  // delayed time has passed by more than the window can have no further partner.
-  logic                probe_valid;
-  logic [SINGLE_W-1:0] probe_single;
-  logic [KEY_W-1:0]    probe_key;
-  logic                delayed_valid;
-  logic [KEY_W-1:0]    delayed_time;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      probe_valid <= 1'b0;
-      delayed_valid <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      probe_valid <= line_release;
-      delayed_valid <= line_delayed_valid;
       overflow <= line_pushed_out;
     end
-  end
-
-  // The probe registers load in every cycle, because they are read only beside probe_valid.
-  always_ff @(posedge clk) begin
-    probe_single <= line_single;
-    probe_key <= line_release_key;
-    delayed_time <= line_delayed_time;
   end
 
   // ENTRY STATE
@@ -192,13 +190,16 @@ module window_delayed
   logic [ENTRIES-1:0]  valid;
   logic [ENTRIES-1:0]  pending;
   logic [ENTRIES-1:0]  lead;
-  logic [ENTRIES-1:0]  partner_ok;    // the first partner had no other and lies at or before
+  logic [ENTRIES-1:0]  partner_ok;    // first partner from the line, at or before this key, no other prompt partner
+  logic [ENTRIES-1:0]  partner_live;  // the partner's line slot still holds it
   logic [1:0]          count [ENTRIES];
-  logic [DIFF_W-1:0]   partner_key [ENTRIES];  // lower bits of the first partner's delayed key
+  logic [SLOT_W-1:0]   partner_slot [ENTRIES];
+  logic [DIFF_W-1:0]   partner_key [ENTRIES];  // lower bits of the partner's delayed key
   logic [1:0]          wait_cycles [ENTRIES];
   logic [3:0]          lead_shift [ENTRIES];
   logic [SINGLE_W-1:0] single [ENTRIES];
   logic [SINGLE_W-1:0] partner_single [ENTRIES];
+  logic [DEPTH-1:0]    claimed;  // the line single has a prompt partner
   logic [ORDER_W-1:0]  order;
   logic [ENTRIES-1:0]  older [ENTRIES];  // older[j][i]: entry j entered before entry i
   logic                leaving_valid [3];
@@ -221,67 +222,55 @@ module window_delayed
   end
 
   // COMPARE STAGE
-  // Partners lie within the window on either side of the delayed key, as the prompt window counts
-  // partners before and after a single. The bounds are shared, so each entry needs only
-  // comparisons.
+  // The new single is also a delayed single for the entries. Their keys are at or before its own,
+  // so only the lower bound of the window is tested. It adds to the partner counts but never pairs
+  // with an entry, because an entry pairs only with singles that reached the line before it.
   logic                decide_accept;
   logic [SINGLE_W-1:0] decide_single;
+  logic [SLOT_W-1:0]   decide_slot;
   logic [3:0]          decide_tof_shift;
-  logic                decide_probe;
-  logic [SINGLE_W-1:0] decide_probe_single;
-  logic [DIFF_W-1:0]   decide_probe_key;
+  logic [DEPTH-1:0]    decide_line_partner;
   logic [ENTRIES-1:0]  decide_partner;
   logic [ENTRIES-1:0]  decide_close;
-  logic [ENTRIES-1:0]  decide_after;
   logic                decide_partner_previous;
   logic                decide_close_previous;
-  logic                decide_after_previous;
   logic [KEY_W-1:0]    near_low;
-  logic [KEY_W-1:0]    near_high;
   logic [KEY_W-1:0]    close_bound;
   logic [ENTRIES-1:0]  compare_partner;
   logic [ENTRIES-1:0]  compare_close;
-  logic [ENTRIES-1:0]  compare_after;
   logic                compare_partner_previous;
   logic                compare_close_previous;
-  logic                compare_after_previous;
 
-  assign near_low = probe_key - KEY_W'(window_bins);
-  assign near_high = probe_key + KEY_W'(window_bins);
-  assign close_bound = delayed_time - KEY_W'(window_bins) - KEY_W'(1);
+  assign near_low = key + KEY_W'(offset) - KEY_W'(window_bins);
+  assign close_bound = key - KEY_W'(window_bins) - KEY_W'(1);
 
-  // An entry closes once the delayed time is after its key by more than the window but by less
-  // than half the key range.
+  // An entry closes once a key is after its own by more than the window but by less than half the
+  // key range.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      compare_partner[i] = probe_valid && not_before(single_key(single[i]), near_low)
-                           && not_before(near_high, single_key(single[i]))
-                           && separated(single_module(probe_single), single_module(single[i]), separation);
-      compare_close[i] = delayed_valid && not_before(delayed_time, single_key(single[i]))
+      compare_partner[i] = accept && not_before(single_key(single[i]), near_low)
+                           && separable
+                           && separated(module_base, single_module(single[i]), module_span);
+      compare_close[i] = key_valid && not_before(key, single_key(single[i]))
                          && not_before(close_bound, single_key(single[i]));
-      compare_after[i] = at_or_after(single_key(single[i]), probe_key);
     end
-    compare_partner_previous = probe_valid && decide_accept
-                               && not_before(single_key(decide_single), near_low)
-                               && not_before(near_high, single_key(decide_single))
-                               && separated(single_module(probe_single), single_module(decide_single), separation);
-    compare_close_previous = delayed_valid && decide_accept
-                             && not_before(delayed_time, single_key(decide_single))
+    compare_partner_previous = accept && decide_accept && not_before(single_key(decide_single), near_low)
+                               && separable && separated(module_base, single_module(decide_single), module_span);
+    compare_close_previous = key_valid && decide_accept && not_before(key, single_key(decide_single))
                              && not_before(close_bound, single_key(decide_single));
-    compare_after_previous = at_or_after(single_key(decide_single), probe_key);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_accept <= 1'b0;
-      decide_probe <= 1'b0;
+      decide_line_partner <= '0;
       decide_partner <= '0;
       decide_close <= '0;
       decide_partner_previous <= 1'b0;
       decide_close_previous <= 1'b0;
     end else begin
       decide_accept <= accept && !flush;
-      decide_probe <= probe_valid && !flush;
+      decide_line_partner <= line_partner;
       decide_partner <= compare_partner;
       decide_close <= compare_close;
       decide_partner_previous <= compare_partner_previous;
@@ -289,14 +278,11 @@ module window_delayed
     end
   end
 
-  // These load in every cycle, because each is read only beside decide_accept or decide_probe.
+  // These load in every cycle, because each is read only beside decide_accept.
   always_ff @(posedge clk) begin
     decide_tof_shift <= tof_shift;
     decide_single <= single_in;
-    decide_probe_single <= probe_single;
-    decide_probe_key <= probe_key[DIFF_W-1:0];
-    decide_after <= compare_after;
-    decide_after_previous <= compare_after_previous;
+    decide_slot <= line_slot;
   end
 
   // SELECT STAGE
@@ -371,15 +357,27 @@ module window_delayed
   assign allocate_slot = !allocate ? '0 : any_free ? lowest_of(start_free) : victim;
   assign alive = valid & ~victim;
 
-  // PROBE COUNTS AND DECISIONS
-  // The probe is applied before the closes of the same cycle, because the delayed time can be
-  // past a prompt entry that is still within the window of this probe. A pair also needs the
-  // delayed single at or before the prompt single, so that each pair of singles counts once,
-  // as in the prompt window.
+  // NEWCOMER
+  // Its first partner is read from the line when it has exactly one. The line single must have had
+  // no other prompt partner so far, and a later one clears partner_ok again.
+  logic [1:0]          new_count;
+  logic [DIFF_W-1:0]   new_partner_key;
+  logic                new_partner_ok;
+
+  assign new_count = up_to_two(decide_line_partner);
+  assign line_read_slot = slot_of(decide_line_partner);
+  assign new_partner_key = line_read_single[KEY_LSB +: DIFF_W] + DIFF_W'(offset);
+  assign new_partner_ok = new_count == 2'd1 && !claimed[line_read_slot]
+                          && at_or_after(decide_single[KEY_LSB +: DIFF_W], new_partner_key);
+
+  // DECISIONS AT CLOSE
+  // Every partner of an entry has arrived before the key that closes it, so the pair is decided on
+  // the counts alone. A partner pushed out of the line takes no part. One that was released already
+  // has all its prompt partners, so a later single in its slot must not clear the pair.
   logic [ENTRIES-1:0] partner;
   logic [ENTRIES-1:0] closing;
-  logic [ENTRIES-1:0] after_now;
-  logic               probe_ok;
+  logic [ENTRIES-1:0] taken_again;
+  logic [ENTRIES-1:0] overwritten;
   logic [ENTRIES-1:0] pair;
   logic [ENTRIES-1:0] keep;
   logic [ENTRIES-1:0] drop;
@@ -388,21 +386,11 @@ module window_delayed
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      partner[i] = alive[i] && decide_probe && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
+      partner[i] = alive[i] && (previous_slot[i] ? decide_partner_previous : decide_partner[i]);
       closing[i] = alive[i] && !pending[i] && (previous_slot[i] ? decide_close_previous : decide_close[i]);
-      after_now[i] = previous_slot[i] ? decide_after_previous : decide_after[i];
-    end
-  end
-
-  assign probe_ok = exactly_one(partner);
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic only_one;
-      logic first_ok;
-      only_one = count[i] == 2'd1 && !partner[i] || count[i] == 2'd0 && partner[i];
-      first_ok = count[i] == 2'd0 ? probe_ok && after_now[i] : partner_ok[i];
-      pair[i] = closing[i] && only_one && first_ok;
+      taken_again[i] = partner_live[i] && decide_line_partner[partner_slot[i]];
+      overwritten[i] = accept && line_slot == partner_slot[i];
+      pair[i] = closing[i] && count[i] == 2'd1 && partner_ok[i];
     end
   end
 
@@ -431,6 +419,8 @@ module window_delayed
       pending <= '0;
       lead <= '0;
       partner_ok <= '0;
+      partner_live <= '0;
+      claimed <= '0;
       previous_slot <= '0;
       order <= '0;
       for (int k = 0; k < 3; k++) begin
@@ -453,13 +443,21 @@ module window_delayed
       leaving_valid[0] <= send;
       leaving_valid[1] <= leaving_valid[0];
       leaving_valid[2] <= leaving_valid[1];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (decide_accept && decide_slot == SLOT_W'(j)) begin
+          claimed[j] <= |partner;
+        end else if (decide_line_partner[j]) begin
+          claimed[j] <= 1'b1;
+        end
+      end
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate_slot[i]) begin
           valid[i] <= 1'b1;
           pending[i] <= 1'b0;
           lead[i] <= 1'b0;
-          partner_ok[i] <= 1'b0;
-          count[i] <= 2'd0;
+          count[i] <= new_count;
+          partner_ok[i] <= new_partner_ok && !(line_pushed_out && line_slot == line_read_slot);
+          partner_live[i] <= !(accept && line_slot == line_read_slot);
           wait_cycles[i] <= 2'd0;
         end else if (free_now[i]) begin
           valid[i] <= 1'b0;
@@ -475,13 +473,14 @@ module window_delayed
           end else if (lead[i]) begin
             wait_cycles[i] <= wait_cycles[i] + 2'd1;
           end
-          if (partner[i]) begin
-            if (count[i] == 2'd0) begin
-              partner_ok[i] <= probe_ok && after_now[i];
-            end
-            if (count[i] != 2'd2) begin
-              count[i] <= count[i] + 2'd1;
-            end
+          if (partner[i] && count[i] != 2'd2) begin
+            count[i] <= count[i] + 2'd1;
+          end
+          if (taken_again[i] || overwritten[i] && line_pushed_out) begin
+            partner_ok[i] <= 1'b0;
+          end
+          if (overwritten[i]) begin
+            partner_live[i] <= 1'b0;
           end
         end
       end
@@ -504,9 +503,9 @@ module window_delayed
     for (int i = 0; i < ENTRIES; i++) begin
       if (allocate_slot[i]) begin
         single[i] <= decide_single;
-      end else if (partner[i] && count[i] == 2'd0) begin
-        partner_single[i] <= decide_probe_single;
-        partner_key[i] <= decide_probe_key;
+        partner_single[i] <= line_read_single;
+        partner_key[i] <= new_partner_key;
+        partner_slot[i] <= line_read_slot;
       end
       if (keep[i]) begin
         lead_shift[i] <= decide_tof_shift;
@@ -517,7 +516,7 @@ module window_delayed
   // EVENT OUTPUT
   // Drops are counted one cycle after their decision, which keeps the count off the decision path.
   // A dropped pair has just closed and a late event closed earlier, so one register holds both.
-  logic [2:0]         ev_age;  // cycles from the close at the comparators to this register
+  logic [2:0]         ev_age;  // cycles from the closing key at the window input to this register
   logic [ENTRIES-1:0] lost_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -543,6 +542,7 @@ module window_delayed
     end
   end
 
+  // The port register in event_out adds one cycle, so five here is the six-cycle limit.
   assert property (@(posedge clk) disable iff (!rst_n) !(ev_valid && ev_age > 3'd5));
 
   assign events = ev_valid;
