@@ -9,15 +9,17 @@ and the final revision have the same outline and the same pins, and software
 tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
-These notes collect what the chip needs from the block. Unless a table says
-otherwise, figures are of the base as laid out at commit ee8242f and come from
-the whole sign-off run on it (``signoff run signoff/budgie_cp.toml -j 8
---record``, 41 minutes, verdict ``SIGNOFF OPEN``). Commit 835af63 changed only
-its ECO stage, which moves four banks' clocks, and closed its setup miss. The
-block is not signed off. What is still open is listed
-at the end.
+These notes collect what the chip needs from the block. The base is signed
+off: its release run (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
+the layout that a clean checkout built, commit 38b1b7b) gave ``SIGNOFF PASS``
+with all 30 checks passing. The final revision is handed over open, since it
+misses setup at the slow corner (see What is open). Figures in the tables
+below are of the base as laid out at commit ee8242f and come from the whole
+sign-off run on it (``signoff run signoff/budgie_cp.toml -j 8 --record``, 41
+minutes) unless a table says otherwise. The release layout differs from it
+only in its ECO stage, which since commit 835af63 clocks four banks earlier.
 
-.. list-table:: The block (sign-off run of commit ee8242f)
+.. list-table:: The block (release run of the base, commit 38b1b7b)
    :header-rows: 1
    :widths: 40 60
 
@@ -29,13 +31,14 @@ at the end.
      - 2175.84 x 3046.68 um, 10.08 um in from the west and east edges and
        11.34 um from the north and south edges
    * - Cells
-     - 151,428 placed and routed (116,485 synthesised), 20,889 registers
+     - 116,485 synthesised, 20,889 registers (151,428 placed and routed at
+       commit ee8242f)
    * - SRAMs
      - 24: 12 of 64x64, 8 of 256x64 and 4 of 512x64 bits
    * - Setup at slow, typical and fast (func)
-     - -0.045 ns, +2.165 ns, +3.022 ns
+     - +0.003 ns, +2.165 ns, +3.022 ns (-0.045 ns at slow at commit ee8242f)
    * - Hold at slow, typical and fast (func)
-     - +0.195 ns, +0.151 ns, +0.077 ns
+     - +0.232 ns, +0.150 ns, +0.077 ns
 
 Pins
 ====
@@ -609,28 +612,26 @@ synth``, commit 2880537).
 What is open
 ============
 
-The block is not signed off. The items below are in the sign-off list of open
+The base is signed off. The items below are in the sign-off list of open
 items unless marked otherwise.
 
-* Base setup missed by 0.045 ns at the slow corner with maximum RC in the whole
-  sign-off run of commit ee8242f, on 2 of 43,608 endpoints. Since commit 835af63
-  the ECO stage clocks the failing banks earlier, and ``signoff run --only
-  slack,electrical,clocks`` on that layout meets setup with +0.003 ns. The flow's
-  own reading after its ECO stage is -0.045 ns.
-* The final revision routes with no violation since commit bdb998f but misses
-  setup by 1.767 ns at the slow corner after the ECO stage (``make
-  REVISION=final finish``), on 592 endpoints spread over the heap lanes, whose
-  logic loses the east column to the delayed window. Global route still ends
-  with 2,448 gcell edges over their adjusted capacity, 22 of them short of free
-  tracks.
-* The final revision's bench run ``delayed_latency`` fails. Delayed events of
-  one close reach the port 7, 8 and 9 cycles after the tick that closed their
-  prompt member, against the 6-cycle bound.
+* The final revision misses setup by 1.666 ns at the slow corner with maximum
+  RC on 435 endpoints, and recovery by 0.228 ns on 6 reset pins of the time
+  base, in its release run (commit 8cbbed9). It routes with no violation and
+  passes the other 29 checks, the frozen outline and pins among them. Its
+  delayed window takes the east column, where the base keeps a fifth of the
+  heap lanes' logic, and that logic spreads over longer wires. Global route
+  still ends with 2,448 gcell edges over their adjusted capacity, 22 of them
+  short of free tracks.
+* The release's final revision fails the bench run ``delayed_latency``:
+  delayed events of one close reach the port 7, 8 and 9 cycles after the tick
+  that closed their prompt member, against the 6-cycle bound. The delayed
+  window was changed after the release (commit ad37022) and passes it, but
+  that change has not been laid out.
 * The base fills 49.2% of the free core, not about 59%, because the final
   revision adds 25.7% of cells rather than 8%.
 
-Not run or not checked (from the sign-off run of commit ee8242f and the
-records named):
+Not run or not checked (from the release run and the records named):
 
 * The IR difference between the first full pass and commit ee8242f.
 * Metal density and the kit's extra DRC rules, which the sign-off
@@ -641,7 +642,9 @@ records named):
 * Scan capture, and the clock gates' function-mode enables, in simulation
   (Scan shift simulation, section Limits).
 * Glitch power.
-* Forwarded-clock skew, hand-off views and scan shift of the final revision.
+* Forwarded-clock skew and scan shift of the final revision. Its hand-off
+  views were written and checked in the release run (func models within
+  8.4 ps at slow and 3.1 ps at fast).
 * The chip-side assumptions: TopMetal2 straps every 100 um, receivers within
   300 um of each output, and equal routes for ``clk_cfg_out`` and the AXI
   signals. The chip must confirm them.

@@ -354,10 +354,9 @@ at -0.022 ns where sign-off reads +0.131 ns.
 What is open
 ------------
 
-- Sign-off's slack check on the base passes on the layout of commit 835af63 (``signoff run
-  --only slack,electrical,clocks``, setup +0.003 ns). The flow's own figure after the ECO stage
-  is -0.045 ns, about 0.05 ns below sign-off's on the same paths, and stays listed for the stage
-  gate. The base's whole sign-off is that of the release run.
+- The base is signed off: its release run gives ``SIGNOFF PASS`` with all 30 checks (setup
+  +0.003 ns, run record Release 1.0). The flow's own figure after the ECO stage is -0.045 ns,
+  about 0.05 ns below sign-off's on the same paths, and stays listed for the stage gate.
 - Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
   free tracks for them, so the flow's figures before routing do not foretell the routed ones.
 - The final revision now routes with no violation but misses setup by 1.767 ns after the ECO
