@@ -131,6 +131,38 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
      - 2,434 over adjusted capacity
      - not run
      - not recorded
+   * - Base, banks clocked earlier in the ECO stage, E5 (``closure.rst``, attempt 4, commit 835af63)
+     - finish, sign-off slack, electrical and clocks
+     - -0.045 (flow, maximum RC), +0.003 (sign-off)
+     - -0.09 (flow)
+     - +0.082 (flow)
+     - 0
+     - 0 after routing
+     - 2.61
+   * - Final revision, band at 86% and window at 80%, F4 (``closure.rst``, commit bdb998f)
+     - finish, sign-off slack, electrical, clocks, routing, antenna, parasitics
+     - -1.767 (flow, maximum RC), -1.666 (sign-off)
+     - -187.5 (flow)
+     - +0.080 (flow), +0.005 (sign-off, fast)
+     - 22 short of free tracks, 2,448 over adjusted capacity
+     - 0 after routing
+     - 3.24
+   * - Release 1.0, base (``release.rst``, commit 38b1b7b)
+     - GDS, whole sign-off under the release bars
+     - +0.003 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0
+     - 2.61
+   * - Release 1.0, final revision (``release.rst``, commits 38b1b7b and 8cbbed9)
+     - GDS, whole sign-off, then under the release bars
+     - -1.666 (sign-off)
+     - -137.6 (sign-off)
+     - +0.005 (sign-off, fast)
+     - 22 short of free tracks, 2,448 over adjusted capacity
+     - 0
+     - 3.24
 
 Records
 -------
@@ -143,4 +175,6 @@ Records
 * ``first-pass.rst``: both revisions to GDS and whole sign-off runs, the detours along the bank
   channels, and the final revision's overflow.
 * ``closure.rst``: the classes of the base's setup miss, the corrections to the flow's timing, three
-  structural attempts, the rebuilds with the pins in bit order, and the final revision's region.
+  structural attempts, the rebuilds with the pins in bit order, the banks clocked earlier in the
+  ECO stage, and the final revision's region and routed layout.
+* ``release.rst``: release 1.0 of both revisions from a clean checkout, with the sign-off lines.

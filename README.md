@@ -8,17 +8,23 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Routed base layout](runs/layout.png)
+![Routed base layout of release 1.0](runs/layout-release.png)
 
-**Status: not signed off.** The base routes clean and passes 28 of sign-off's checks,
-DRC, LVS, routing, antennas, IR drop, electrical limits, clocks and hold among them; setup at the
-slow corner with maximum RC misses by 0.045 ns on 2 of 43,608 endpoints (whole sign-off run of
-commit ee8242f's layout, `SIGNOFF OPEN`). The miss is on SRAM read-to-address paths whose wires
-detailed routing takes round the bank channels. The final revision reaches global route in a
-region of its own for its delayed window, with 2,434 gcell edges still over capacity, and has not
-been routed again; one of its bench runs (delayed_latency) fails. Every open item is listed in
-`signoff/pending` with its figure; `runs/closure.rst` records this pass and
-`runs/first-pass.rst` the one before.
+**Status: release 1.0. The base is signed off; the final revision is not.** In the release run
+(clean checkout, commit 8cbbed9 for the final revision and 38b1b7b for the base, whose layout inputs
+are the same), `signoff run signoff/budgie_cp.toml --release` gives `SIGNOFF PASS` for the base,
+with all 30 checks passing and setup met by +0.003 ns at the slow corner with maximum RC. The final
+revision routes clean in the base's outline and pins and passes every sign-off check but slack
+(30 pass), the frozen outline and pins among them. It misses setup by 1.666 ns and recovery by
+0.228 ns at the slow corner, so its release run ends `SIGNOFF FAIL` on that open item. Its delayed window takes the east column,
+and the lanes' logic that the base keeps there spreads over longer wires. Every open item is listed
+in `signoff/pending` with its figure and cause. `runs/release.rst` records the release,
+`runs/closure.rst` the closure of the base, and `doc/integration.rst` is the hand-off note for chip
+integration.
+
+The final revision's delayed window was redesigned after the release, so that its events meet
+the 6-cycle bound (bench run delayed_latency), and that change has not been laid out yet. The
+release's final revision has the earlier window, whose delayed_latency run fails.
 
 ## RTL freeze
 
@@ -39,27 +45,30 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise, from the runs named; `runs/` has the records. The base's
-layout figures are of commit ee8242f, whose layout a clean build repeats at the pinned 7 threads;
-later commits change documents, the open items and CI only.
+uncertainty unless a row says otherwise, from the release run (`runs/release.rst`): the base's
+`signoff run --release` at commit 38b1b7b and the final revision's whole run at commit 38b1b7b
+and release run at commit 8cbbed9, all on the layouts that a clean checkout of commit 060c1ff
+built at 7 threads.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.045 ns at slow with maximum RC (2 endpoints), +2.165 ns at typical, +3.022 ns at fast; the flow reads -0.093 ns; final revision not routed again (-6.736 ns in the first pass) | `signoff run` of commit ee8242f's layout; `make finish`, commit ee8242f |
-| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast) | `signoff run`, commit ee8242f |
-| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast; shift setup +25.9 ns at slow | as above |
-| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | sl_ and ev_ from the mean clock arrival, s_axi_ from clk_cfg_out at its pin; outputs loaded with 65 fF for setup and 10 fF for hold; sign-off's sdc, constrained and slack checks pass on the ports | as above |
-| forwarded clock | counted in the AXI budgets | clk_cfg_out leaves 1.299, 0.778 and 0.482 ns after clk_cfg reaches the cfg registers (slow, typical, fast) | `flow/forwarded_clock.tcl` on the layout of commit ee8242f |
-| throughput | 1,000 singles per kcycle | 1,000 | bench `workload`, `signoff run`, commit ee8242f |
-| window close to event | <= 6 cycles | at most 6 in every base run, 5 in the workload run; the final revision's delayed events miss it (delayed_latency) | `make bench`, `signoff run`, commit ee8242f |
-| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40 | `signoff run` (goals), commit ee8242f |
-| utilization | final 64%, base about 59% | base 49.2%; final revision 62.4% (it adds 25.7%, not 8%) | `make utilization`, commit ee8242f; `make REVISION=final synth`, commit 2880537 |
-| size | about 100,000 placed cells, 24 SRAMs | 116,485 synthesised standard cells, 151,428 placed and routed, 24 SRAMs | `signoff run`, commit ee8242f |
-| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 2,434 congested gcell edges at global route | `signoff run`, commit ee8242f; `make REVISION=final global-route`, commit 8386eff |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.05% (0.57 mV), VSS 0.08% (0.94 mV), at 253.1 mW | `signoff run`, commit ee8242f |
-| mutants | 26 of 30, 14 of 20 in control | base 29 of 30, 16 of 20; final revision 29 of 30, 16 of 20 | `signoff run`, commit ee8242f; `signoff run --only mutants` of the final, commit 0299aa5 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | `signoff run`, commit ee8242f |
-| sign-off | SIGNOFF PASS | base: SIGNOFF OPEN, 28 checks pass, slack open; final revision: not run whole in this pass (9 checks failed in the first pass) | `signoff run`, commit ee8242f; commit 1beb2c9 |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.003 ns at slow, +2.165 ns at typical, +3.022 ns at fast (the flow reads -0.045 ns); final revision -1.666 ns at slow on 435 endpoints, +1.807 ns at typical, +2.520 ns at fast | release run |
+| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast); final revision met (worst +0.005 ns at fast) | release run |
+| recovery | >= 0 | base met; final revision -0.228 ns on 6 reset pins of the time base | release run |
+| clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast; base shift setup +25.9 ns at slow | release run |
+| port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | sl_ and ev_ from the mean clock arrival, s_axi_ from clk_cfg_out at its pin; outputs loaded with 65 fF for setup and 10 fF for hold; sign-off's sdc, constrained and slack checks pass on the ports of both revisions | release run |
+| forwarded clock | counted in the AXI budgets | clk_cfg_out leaves 1.299, 0.778 and 0.482 ns after clk_cfg reaches the cfg registers (slow, typical, fast) | `flow/forwarded_clock.tcl` on the base layout of commit ee8242f |
+| throughput | 1,000 singles per kcycle | 1,000 in both revisions | bench `workload`, release run |
+| window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run; the release's final revision misses it for delayed events (delayed_latency), which the later window change mends | `make bench`, release run; commit ad37022 |
+| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40; the final revision's outline and pins equal the base's (frozen check) | release run |
+| utilization | final 64%, base about 59% | base 49.2%; final revision 62.4% (it adds 25.7%, not 8%) | `make utilization` in the release run; `make REVISION=final synth`, commit 2880537 |
+| size | about 100,000 placed cells, 24 SRAMs | base 116,485 synthesised standard cells, 24 SRAMs; final revision 149,583 | release run |
+| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 0 router, DRC, LVS and antenna violations, with 2,448 gcell edges over their adjusted capacity at global route | release run; `make REVISION=final global-route`, commit bdb998f |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | base VDD 0.047%, VSS 0.078% at 253.1 mW; final revision VDD 0.076%, VSS 0.099% at 289.1 mW | release run |
+| mutants | 26 of 30, 14 of 20 in control | base and final revision pass | release run |
+| coverage | 90% of lines and branches | pass on both revisions | release run |
+| hand-off views | models within 20 ps of the flat block | base and final revision: every port within 8.4 ps at slow and 3.3 ps at fast | `make -k project-checks` in the release run |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks; final revision: 30 checks pass, slack open (SIGNOFF FAIL under the release bars) | release run |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
 (116,509 synthesised, 151,428 placed and routed with scan, port buffers, the clock tree and
@@ -84,7 +93,8 @@ keeps two lanes.
 | `make picture` | draws the routed layout |
 | `make path-classes`, `make detours` | the routed design's failing setup endpoints by heap stage and path type, and the nets routed far round |
 | `make handoff`, `make handoff-check` | the hand-off views of the current revision, read back and compared with the flat block |
-| `make signoff` | both revisions from the sources to GDS, sign-off of each, then the project's own checks |
+| `make signoff` | both revisions from the sources to GDS, sign-off of each with the figures recorded, then the project's own checks |
+| `make release` | the same under the release bars, from a clean checkout of the release commit |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `signoff run signoff/budgie_cp.toml` | sign-off of the base, the project's required tool |
 | `signoff run signoff/budgie_cp_final.toml` | sign-off of the final revision (after `make REVISION=final finish gds`) |
@@ -114,5 +124,5 @@ measure.
 | `tools/` | tool commands, the synthesis script and notes on the tools |
 | `eco/final/` | the final revision as a patch on the base RTL |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, design review and chip integration notes |
 | `runs/` | records of the runs that decided something |
