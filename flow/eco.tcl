@@ -25,7 +25,7 @@ proc advance_sram_clocks {margin reach} {
             if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
         }
         if {$driver eq "" || $loads >= $clock_cluster_size} continue
-        lappend tree_nets $net $driver
+        lappend tree_nets $net $driver [tree_root $net]
     }
     set moved {}
     dict for {name entry} [sram_clock_pins] {
@@ -45,8 +45,8 @@ proc advance_sram_clocks {margin reach} {
         lassign [box_center [[$pin getInst] getBBox]] x y
         set before [get_property [get_pins $macro/A_CLK] arrival_max_rise]
         set candidates {}
-        foreach {candidate driver} $tree_nets {
-            if {$candidate eq $net || [tree_root $candidate] ne $root} continue
+        foreach {candidate driver candidate_root} $tree_nets {
+            if {$candidate eq $net || $candidate_root ne $root} continue
             set distance 1e30
             foreach iterm [$candidate getITerms] {
                 lassign [box_center [[$iterm getInst] getBBox]] cx cy
