@@ -140,7 +140,7 @@ puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_ar
 # column over the core's whole height and as much of the band's east end as it needs beside it,
 # next to the prompt window and the event port. Grown by the window's area alone, the band would
 # leave channels of 53 um. The base has no delayed window and no region.
-set delayed_density 0.80
+set delayed_density 0.75
 set delayed_group {}
 set delayed_area 0.0
 foreach inst [$block getInsts] {
@@ -174,9 +174,10 @@ set band_height [expr {$band_area / $band_density / ($band_x1 - $band_x0)}]
 if {[llength $delayed_group]} {
     # The band's share of the window and the band's height depend on each other; a few rounds settle them.
     # Channels of 91 um and of 102 um overflowed at the spine's mouths in both lanes, so in this
-    # revision the band and the window are held denser, which gives the channels the base's height
-    # of 117.2 um. The band showed no congestion at 80%.
-    set band_density 0.86
+    # revision the band is held denser, which gives the channels the base's height of 117.2 um.
+    # The band showed no congestion at 86%. At 80% the window's delay line filled the column's
+    # vertical tracks above the band, so the window is held at 75% and the band pays for its share.
+    set band_density 0.90
     set column_area [expr {($core_x1 - $east_x0) * $core_height}]
     set share 0.0
     for {set round 0} {$round < 8} {incr round} {

@@ -17,9 +17,9 @@ apply_routing_settings
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
-# A clean route of this block takes a few minutes; the limit ends a congested one with its
-# violations left, for the checks to list.
-route_detailed 2400 {*}$signal_layers -output_drc $reports/drc.rpt
+# The base routes in a few minutes and the final revision in about 40; the limit ends a congested
+# route with its violations left, for the checks to list.
+route_detailed 3600 {*}$signal_layers -output_drc $reports/drc.rpt
 
 write_db $build_dir/route/$top.odb
 write_def $build_dir/route/$top.def
