@@ -606,8 +606,8 @@ how a late change is made without touching the base:
    handoff-check`` follow, as for the base.
 
 The outline was sized for the final revision's first synthesis at 64.0% of
-the free core. The trimmed final revision fills 62.4% (``make REVISION=final
-synth``, commit 2880537).
+the free core. The final revision fills 62.6% (``make REVISION=final
+utilization``, commit fa4e250, with the redesigned delayed window).
 
 What is open
 ============
@@ -615,19 +615,19 @@ What is open
 The base is signed off. The items below are in the sign-off list of open
 items unless marked otherwise.
 
-* The final revision misses setup by 1.666 ns at the slow corner with maximum
-  RC on 435 endpoints, and recovery by 0.228 ns on 6 reset pins of the time
-  base, in its release run (commit 8cbbed9). It routes with no violation and
-  passes the other 29 checks, the frozen outline and pins among them. Its
-  delayed window takes the east column, where the base keeps a fifth of the
-  heap lanes' logic, and that logic spreads over longer wires. Global route
-  still ends with 2,448 gcell edges over their adjusted capacity, 22 of them
-  short of free tracks.
-* The release's final revision fails the bench run ``delayed_latency``:
-  delayed events of one close reach the port 7, 8 and 9 cycles after the tick
-  that closed their prompt member, against the 6-cycle bound. The delayed
-  window was changed after the release (commit ad37022) and passes it, but
-  that change has not been laid out.
+* The final revision, with the redesigned delayed window (commit fa4e250),
+  misses setup by 0.519 ns at the slow corner with maximum RC on 468
+  endpoints, and recovery by 0.271 ns on 3 reset pins of lane 1's flight
+  flags, in its whole sign-off run. It routes with no violation and passes the
+  other 29 checks, the frozen outline and pins among them. Its delayed window
+  takes the east column, where the base keeps many of the heap lanes' root
+  registers, and that logic spreads over longer wires. Global route still
+  ends with 3 gcell edges short of free tracks, in the spine beside the level
+  6 and 8 rows.
+* Release 1.0's final revision has the earlier delayed window and fails the
+  bench run ``delayed_latency`` (delayed events 7, 8 and 9 cycles after the
+  tick that closed their prompt member, against the 6-cycle bound). The
+  layout of commit fa4e250 passes it.
 * The base fills 49.2% of the free core, not about 59%, because the final
   revision adds 25.7% of cells rather than 8%.
 
@@ -643,8 +643,8 @@ Not run or not checked (from the release run and the records named):
   (Scan shift simulation, section Limits).
 * Glitch power.
 * Forwarded-clock skew and scan shift of the final revision. Its hand-off
-  views were written and checked in the release run (func models within
-  8.4 ps at slow and 3.1 ps at fast).
+  views of commit fa4e250 were written and checked (func models within
+  12.1 ps at slow and 3.7 ps at fast).
 * The chip-side assumptions: TopMetal2 straps every 100 um, receivers within
   300 um of each output, and equal routes for ``clk_cfg_out`` and the AXI
   signals. The chip must confirm them.

@@ -163,6 +163,23 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
      - 22 short of free tracks, 2,448 over adjusted capacity
      - 0
      - 3.24
+   * - Base, whole sign-off on a clean checkout (``closure.rst``, commit 706bf77)
+     - GDS, whole sign-off with the record
+     - +0.003 (sign-off)
+     - 0.00
+     - +0.077 (sign-off, fast)
+     - 0
+     - 0
+     - 2.61
+   * - Final revision, redesigned window, window at 75% and band at 90%, F8 (``closure.rst``,
+       commit fa4e250)
+     - GDS, whole sign-off with the record
+     - -0.561 (flow, maximum RC), -0.519 (sign-off)
+     - -158.3 (flow), -101.8 (sign-off)
+     - +0.081 (flow), +0.080 (sign-off, fast)
+     - 3 short of free tracks, 4,704 over adjusted capacity
+     - 0 after routing
+     - 3.22
 
 Records
 -------
@@ -176,5 +193,6 @@ Records
   channels, and the final revision's overflow.
 * ``closure.rst``: the classes of the base's setup miss, the corrections to the flow's timing, three
   structural attempts, the rebuilds with the pins in bit order, the banks clocked earlier in the
-  ECO stage, and the final revision's region and routed layout.
+  ECO stage, the final revision's region and routed layout, the redesigned window's floorplans
+  (F6 to F10), and the whole sign-off runs of commit 706bf77 (base) and fa4e250 (final revision).
 * ``release.rst``: release 1.0 of both revisions from a clean checkout, with the sign-off lines.

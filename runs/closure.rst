@@ -298,8 +298,148 @@ and failed. ``layout-final-f4.png`` shows F4 routed.
 .. image:: layout-final-f4.png
    :width: 600
 
+Final revision with the redesigned window
+-----------------------------------------
+
+The delayed window of commit ad37022 (every new single compared with the delay buffer as it
+arrives) grew the window's region group from 578,550 to 605,454 um2 (34,121 cells). Laid out in
+F4's floorplan (F6), its placement was predicted to leave 72,128 violations after a first detailed
+route, against F4's 6,869, and global routing ended with 32 gcell edges short of free tracks. The
+worst of them lay in the east column just above the band (x 2,000 to 2,190 um, y 1,990 to
+2,260 um), crowded by the delay line's entries (``u_line.entry``), which the placer had spread
+over the column's northern half, 1.4 mm tall, and which every partner comparison and both 32-way
+selects read.
+
+.. list-table:: Final revision with the redesigned window, to global route (slow corner)
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Run
+     - Placement (ns)
+     - Global route (ns)
+     - Gcell edges short of free tracks (over adjusted capacity)
+   * - F6: F4's floorplan
+     - -0.473 (reset recovery)
+     - -0.002
+     - 8 after the first route, 32 at the end (5,199)
+   * - F7: the delay line in a slice of the column centred on the band, the rest of the window
+       at the column's ends (not kept)
+     - -0.051
+     - not recorded
+     - 2,915 (8,068)
+   * - F8: window at 75%, band at 90% (kept)
+     - +0.030
+     - -0.021
+     - 3 (4,704)
+   * - F9: F8 with the spine beside the level 6 and 8 rows held at 50% (not kept)
+     - -1.154
+     - -1.183
+     - 260 (6,282)
+   * - F10: F8 with the band at 93% and the column beside the root strips left to the lanes
+       (not kept)
+     - -0.018
+     - not recorded
+     - 832
+
+F7 cut the window's logic in two, and the comparisons and selects between the parts crowded both
+ends of the slice and the right banks' east ends. F8 keeps one region for the window but gives it
+room: at 75% its share of the band grows and the band, held at 90% to pay for it, keeps its
+height and the channels their 117.2 um. The band showed no congestion at 86% and little at 90%.
+The column's congestion then falls to a few crowded gcells, and what remains is the spine at the
+pin edges of the level 6 and 8 rows (x 1,030 to 1,152 um, at y 2,217 and 2,477 um in lane 0 and
+576 and 835 um in lane 1), where the vertical wires of the heap's root, token and child
+registers leave the channels for the outer rows. The root's 4,444 registers stand in every
+channel of both lanes in the final revision, where the base keeps 1,925 of its 4,429 in the east
+column.
+
+F9 and F10 tried to relieve the spine. Each moved so much logic that the placement changed
+everywhere, and both ended far worse. F8 is kept, with three gcell edges short of free tracks.
+
+F8 through the flow (make REVISION=final finish gds at 7 threads, commit fa4e250; slow corner,
+maximum RC after routing):
+
+.. list-table:: F8 through the flow
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Global route
+     - -0.021 ns, hold +0.100 ns; 3 gcell edges short of free tracks, 4,704 over their adjusted
+       capacity
+   * - Detailed route
+     - 159,183 violations after the first pass, 80,929 after the third, 606 after the sixth and 0
+       after the eleventh, in 1,773 s
+   * - Routed
+     - -4.227 ns, TNS -739.4 ns, hold +0.032 ns; the worst paths run through a few weak gates on
+       long nets (slews up to 6.5 ns)
+   * - After the ECO stage
+     - -0.561 ns, TNS -158.3 ns, hold +0.081 ns
+   * - Finish
+     - 0 DRC and antenna markers
+
+F8 routes as cleanly as F4 and ends the ECO stage 1.2 ns closer to closure (-0.561 against
+-1.767 ns), although global routing still sees three crowded gcell edges.
+``layout-final-f8.png`` shows it routed.
+
+.. image:: layout-final-f8.png
+   :width: 600
+
+``signoff run signoff/budgie_cp_final.toml -j 8 --record`` on F8 (commit fa4e250, signoff 1.6d,
+55 minutes) passed 29 checks, the frozen outline and pins among them, and left slack open:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 157 s
+   PASS  bench        15 of 15 items passed, 273 s
+   PASS  placement    3 of 3 items passed, 282 s
+   PASS  crossings    3 of 3 items passed, 336 s
+   PASS  grid         7 of 7 items passed, 352 s
+   PASS  antenna      1 of 1 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 467 s
+   PASS  coverage     3 of 3 items passed, 495 s
+   PASS  parasitics   3 of 3 items passed, 909 s
+   PASS  electrical   19 of 19 items passed, 910 s
+   PASS  corners      12 of 12 items passed, 916 s
+   OPEN  slack        34 of 36 items passed, 920 s
+           fail recovery/func/slow_1p08V_125C: -0.27055 ns (at least 0), core_release$_DFF_PP0_/Q to g_lane[1].u_heap.flight_q[6]$_DFF_PP0_/RESET_B; 3 of 1890 endpoints miss, by 0.7618 ns in all
+           fail setup/func/slow_1p08V_125C: -0.51898 ns (at least 0), g_lane[0].u_heap.init_busy_q$_DFFE_PP0P_/Q_N to g_lane[0].u_heap.heap_q[0][34]$_DFFE_PP_/D; 468 of 53525 endpoints miss, by 101.8 ns in all
+   PASS  macros       15 of 15 items passed, 995 s
+   PASS  frozen       2 of 2 items passed, 1014 s
+   PASS  gatesim      24 of 24 items passed, 1035 s
+   PASS  mutants      2 of 2 items passed, 1385 s
+   PASS  exceptions   3 of 3 items passed, 2229 s
+   PASS  constrained  19 of 19 items passed, 2230 s
+   PASS  clocks       16 of 16 items passed, 2230 s
+   PASS  sdc          20 of 20 items passed, 2232 s
+   PASS  power        3 of 3 items passed, 2311 s
+   PASS  lvs          12 of 12 items passed, 2388 s
+   PASS  drc          3 of 3 items passed, 2474 s
+   PASS  rtl          7 of 7 items passed, 2771 s
+   PASS  ir           2 of 2 items passed, 2986 s
+   PASS  routing      6 of 6 items passed, 3259 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN budgie_cp_final (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+Setup misses by 0.519 ns on 468 endpoints at the slow corner with maximum RC, against 1.666 ns on
+435 in release 1.0's final revision; typical (+1.877 ns) and fast (+2.962 ns) meet it. Recovery
+misses by 0.271 ns on 3 reset pins of lane 1's flight flags, driven from ``core_release``. Hold is
+met at every corner (+0.080 ns at fast). The static drop is 0.080% on VDD and 0.085% on VSS at
+291.0 mW. ``make REVISION=final equivalence`` proved the finished netlist EQUIVALENT to the RTL,
+and ``make REVISION=final handoff handoff-check`` passed (every func model port within 12.1 ps at
+slow and 3.7 ps at fast). The 660 endpoints that fail at the flow's maximum RC after the ECO stage
+(``make REVISION=final path-classes``) spread over every class: prompt window 154, arbiters 126,
+root level 4 94, merge 70, delayed window 67, SRAM data inputs 50.
+
 Attempt 4: banks clocked earlier in the ECO stage (kept)
--------------------------------------------------------
+--------------------------------------------------------
 
 Sign-off's two failing paths of B7b run from the level 6 banks of lane 1 to the address of the
 level 7 banks. The launching bank 1 was clocked 0.233 ns after the capturing bank 0 (1.954 and
@@ -359,8 +499,10 @@ What is open
   about 0.05 ns below sign-off's on the same paths, and stays listed for the stage gate.
 - Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
   free tracks for them, so the flow's figures before routing do not foretell the routed ones.
-- The final revision now routes with no violation but misses setup by 1.767 ns after the ECO
-  stage (make REVISION=final finish, commit bdb998f, section Final revision above).
+- The final revision, with the redesigned window in floorplan F8, routes with no violation but
+  misses setup by 0.519 ns and recovery by 0.271 ns in its sign-off run (commit fa4e250, section
+  Final revision with the redesigned window), and its global route leaves 3 gcell edges short of
+  free tracks.
 
 Sign-off of the base
 --------------------
@@ -416,3 +558,56 @@ resistance in the flow, read -0.205 ns on 8 endpoints and two slews over their l
 clocks, sdc, constrained and power; it was stopped after those checks. A clean-clone CI run of
 commit b184bb9 rebuilt the layout to the same stage figures (finish -0.093 ns, hold +0.083 ns,
 no overflow) in 28 min 29 s, with the equivalence check proving the routed netlist equal to the RTL.
+
+Sign-off of the base on a clean checkout
+----------------------------------------
+
+``make finish gds`` on a clean checkout of commit 706bf77, at 7 threads, rebuilt the base's layout
+byte for byte as release 1.0 has it (routed DEF sha256 343e78d4..., finished DEF a08a6010...).
+``signoff run signoff/budgie_cp.toml -j 8 --record`` on it (signoff 1.6d) then passed, and its
+figures are now the base's rows of ``signoff.csv``. The whole run, rebuild included, took 54
+minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 141 s
+   PASS  placement    3 of 3 items passed, 247 s
+   PASS  antenna      1 of 1 items passed, 283 s
+   PASS  grid         7 of 7 items passed, 292 s
+   PASS  crossings    3 of 3 items passed, 389 s
+   PASS  equiv        6 of 6 items passed, 408 s
+   PASS  bench        15 of 15 items passed, 432 s
+   PASS  coverage     3 of 3 items passed, 448 s
+   PASS  parasitics   3 of 3 items passed, 595 s
+   PASS  electrical   19 of 19 items passed, 596 s
+   PASS  slack        36 of 36 items passed, 602 s
+   PASS  corners      12 of 12 items passed, 602 s
+   PASS  macros       15 of 15 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 979 s
+   PASS  power        3 of 3 items passed, 990 s
+   PASS  exceptions   3 of 3 items passed, 1493 s
+   PASS  constrained  19 of 19 items passed, 1494 s
+   PASS  clocks       16 of 16 items passed, 1494 s
+   PASS  sdc          20 of 20 items passed, 1495 s
+   PASS  lvs          12 of 12 items passed, 1873 s
+   PASS  drc          3 of 3 items passed, 2084 s
+   PASS  routing      6 of 6 items passed, 2128 s
+   PASS  mutants      2 of 2 items passed, 2224 s
+   PASS  ir           2 of 2 items passed, 2352 s
+   PASS  rtl          7 of 7 items passed, 2394 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS budgie_cp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is met by +0.003 ns at the slow corner with maximum RC (lane 1's level 6 read to the level 7
+address), hold by +0.077 ns at the fast corner, and recovery by +1.349 ns. The static drop is
+0.047% on VDD and 0.078% on VSS at 253.1 mW. The base's floorplan and routed DEF were built again
+after the final revision's floorplan and the routing time limit changed (commit fa4e250), and
+both stayed byte-identical.
