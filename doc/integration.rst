@@ -627,7 +627,8 @@ items unless marked otherwise.
 * Release 1.0's final revision has the earlier delayed window and fails the
   bench run ``delayed_latency`` (delayed events 7, 8 and 9 cycles after the
   tick that closed their prompt member, against the 6-cycle bound). The
-  layout of commit fa4e250 passes it.
+  revision of commit fa4e250 passes it in its sign-off bench check, whose
+  event_queue run holds the delayed_latency case.
 * The base fills 49.2% of the free core, not about 59%, because the final
   revision adds 25.7% of cells rather than 8%.
 

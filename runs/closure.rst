@@ -341,8 +341,11 @@ selects read.
      - not recorded
      - 832
 
-F7 cut the window's logic in two, and the comparisons and selects between the parts crowded both
-ends of the slice and the right banks' east ends. F8 keeps one region for the window but gives it
+F6 ran at 8 threads on commit 706bf77. F7 (on F6, at 7 threads), F9 (at 8) and F10 (at 4) were
+trial edits of the floorplan script and are not committed. F8 ran first as such a trial at 8
+threads and then from commit fa4e250 at 7, with the same figures. F7 crowded the column at both
+ends of the slice, the right banks' east ends in lane 1 (up to 355% of what detailed routing
+fills, near x 1,858 um, y 994 um), the spine and the west column. F8 keeps one region for the window but gives it
 room: at 75% its share of the band grows and the band, held at 90% to pay for it, keeps its
 height and the channels their 117.2 um. The band showed no congestion at 86% and little at 90%.
 The column's congestion then falls to a few crowded gcells, and what remains is the spine at the
@@ -352,8 +355,11 @@ registers leave the channels for the outer rows. The root's 4,444 registers stan
 channel of both lanes in the final revision, where the base keeps 1,925 of its 4,429 in the east
 column.
 
-F9 and F10 tried to relieve the spine. Each moved so much logic that the placement changed
-everywhere, and both ended far worse. F8 is kept, with three gcell edges short of free tracks.
+F9 and F10 tried to give the heap's registers room beside the spine and the root strips. F9's
+placement missed by 1.154 ns, and its most crowded place moved to the column beside lane 1 (near
+x 2,002 um, y 950 um). F10's most crowded place was the spine beside lane 1's level 8 row (near
+x 979 um, y 562 um). Neither was looked into further. F8 is kept, with three gcell edges short of
+free tracks.
 
 F8 through the flow (make REVISION=final finish gds at 7 threads, commit fa4e250; slow corner,
 maximum RC after routing):
