@@ -161,7 +161,7 @@ project-checks:
 	status=0; \
 	$(MAKE) test || status=1; \
 	$(MAKE) -k check-floorplan utilization pin-map layout-checks-fail scan-shift scan-shift-broken equivalence || status=1; \
-	$(MAKE) REVISION=final equivalence || status=1; \
+	$(MAKE) -k REVISION=final utilization pin-map equivalence || status=1; \
 	$(MAKE) -k handoff handoff-check handoff-check-fail detours-fail || status=1; \
 	$(MAKE) -k REVISION=final handoff handoff-check || status=1; \
 	exit $$status
