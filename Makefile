@@ -36,6 +36,7 @@ include tools/tools.mk
 include model/model.mk
 include tests/tests.mk
 include flow/handoff.mk
+include flow/pictures.mk
 
 # FLOW
 # Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE.
