@@ -192,6 +192,15 @@ path-classes: $(BUILD)/finish/$(TOP).odb flow/path_classes.tcl
 	  > $(BUILD)/finish/path_classes_log.txt 2>&1 || { tail -20 $(BUILD)/finish/path_classes_log.txt; false; }
 	sed -n '1,/^WORST PATH/p' $(BUILD)/finish/path_classes.rpt
 
+# Cell outputs that reach 100 or more pins through buffers and inverters, such as resets and wide
+# controls, with their buffer trees, at the parasitics that the path class report extracted.
+.PHONY: tree-report
+tree-report: $(BUILD)/finish/$(TOP).odb flow/tree_report.tcl
+	test -f $(BUILD)/finish/path_classes.spef || $(MAKE) path-classes
+	ODB=$< SPEF=$(BUILD)/finish/path_classes.spef OUT=$(BUILD)/finish/trees.rpt BUILD_DIR=$(BUILD) \
+	  $(call pnr,flow/tree_report.tcl) > $(BUILD)/finish/trees_log.txt 2>&1 || { tail -20 $(BUILD)/finish/trees_log.txt; false; }
+	head -40 $(BUILD)/finish/trees.rpt
+
 detours: $(BUILD)/route/$(TOP).def flow/detours.py
 	python3 flow/detours.py $(DETOUR_LEFS) $< --tsv $(BUILD)/route/detours.tsv > $(BUILD)/route/detours.rpt
 	head -20 $(BUILD)/route/detours.rpt
