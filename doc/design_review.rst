@@ -12,7 +12,9 @@ of banks by child after the routed base missed setup on wires round the bank
 channels. That review read only the requirements and the changed plan, worked
 its cases with small scripts, and ran no RTL. The change routed worse and was
 not kept (run record "Closure of the base"), so only the fixes that hold for
-banks by child (T2, T7) are part of the Budgie-CP specification.
+banks by child (T2, T7) are part of the Budgie-CP specification. Rows D1 to D9
+come from the review of the redesigned delayed window (section Review of the
+redesigned delayed window).
 
 The last column gives the state of the test or run that covers a row. "Passed"
 names the runs that were made and passed; "planned" means the covering run has
@@ -92,7 +94,13 @@ not been made yet.
        cycles of its close is dropped and counted in DELAYED_DROPS.
      - Final-revision bench run with this burst (every event within 6 cycles,
        drops counted), and the latency assertion in the RTL.
-     - partly: the delayed-window unit bench burst passes; the final revision's top-level bench has no burst run yet
+     - passed: the delayed-window unit bench burst, and the final
+       revision's top-level runs ``delayed_port`` and ``delayed_latency``,
+       which the ``event_queue`` run carries on the final revision (plan,
+       section "Delayed pairs within the 6-cycle bound", records all eighteen
+       final-revision runs passing). The review of the redesigned delayed
+       window worked the burst again and found no fault beyond the port
+       order of D1.
    * - R6
      - The flop that enables the clk_cfg gate, if reset by ``rst_core_n``,
        stops clk_cfg during a core reset, so no SLVERR is returned and
@@ -288,3 +296,185 @@ not been made yet.
        before the next slot. The plan states it.
      - Bench run ``core_reset`` (reset in mid-traffic and during INIT).
      - passed: bench ``core_reset``, on the changed and on the kept RTL
+
+Review of the redesigned delayed window
+=======================================
+
+The delayed window was redesigned so that each new single is compared with the
+delay buffer as it arrives (plan, section "Delayed pairs within the 6-cycle
+bound"). This change had a review of its own, held on the requirements and the
+changed plan, with the interface specification. The review worked the cases
+below through the plan's rules in small scripts, without the RTL. In rows D1
+to D8 the RTL already behaved as the fix states, so the fixes are to the
+documents, and directed cases for them were added to the window_delayed unit
+testbench. ``make unit`` runs it with seeds 1 and 2, and both pass. Where a row
+says so, the case was also seen to fail on a copy of the window with the fault
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 28 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Pair A closes in cycle 0 with one prompt event and two delayed events,
+       and three prompt pairs close in cycle 2. If prompt events always go
+       first, port cycles 4 to 8 carry P, D, P, P, P (EVENTS +4,
+       DELAYED_DROPS 1). If events leave in the order of their close, they
+       carry P, D, D, P, P (EVENTS +3, EVENT_DROPS 1). The interface said the
+       first in one place and the second in another, and the plan said the
+       second.
+     - medium
+     - Prompt events keep their base-revision cycles and order. A delayed
+       event takes only a cycle that no prompt event takes, 4 to 6 cycles
+       after its close, oldest close first and then in key order of its
+       prompt member. Equal keys go in the order they entered the window.
+       Interface specification, section Event port, with the plan reworded
+       to match.
+     - Unit case ``delayed_behind_later_prompt``, with prompt events imitated
+       on ``port_busy``: one delayed event of pair A with TOF -1, 4 cycles
+       after its close, and one drop. Seen to fail with ``port_busy``
+       ignored.
+     - passed: ``make unit``, seeds 1 and 2
+   * - D2
+     - Offset 0, W = 256, S = 8. a (0, module 0), b (64, module 16), c (128,
+       module 30), a tick at 400. b has two prompt partners, but the plan's
+       steps made the delayed event (c, b') because b's count missed a, which
+       arrived before b. On random streams the steps broke the pair rule at
+       offsets below W (200 of 200 seeds at offset 0).
+     - medium
+     - A new single that matches an open entry as a delayed single enters the
+       buffer marked as having a prompt partner, so no later prompt single
+       pairs with it. A delayed event needs a delayed single with no other
+       prompt partner, earlier or later. Plan, section "Delayed pairs within
+       the 6-cycle bound".
+     - Unit case ``offset_below_window_pairs`` (the case above makes no
+       event). Seen to fail with the marking removed. Random traffic at
+       offset 0 gave 5,567 prompt events and 5,566 delayed twins, the missing
+       one matching one DELAYED_DROPS from port contention.
+     - passed: ``make unit``, seeds 1 and 2
+   * - D3
+     - Offset 3,200, W = 256, S = 8, 13 singles held up to key X, and
+       TIME_BASE loaded about 1,020 cycles back. A new single at X - 522,088
+       matches a held one at X - 1,000 in the 19-bit comparison and pairs
+       singles from before and after the flush. Counting the held singles or
+       a queued delayed event in FLUSHED would count them twice.
+     - medium
+     - The flush also empties the delay buffer and the delayed window, with
+       its delayed events not yet in the port register, and makes the delayed
+       window's time invalid. None of these is counted in FLUSHED or
+       DELAYED_DROPS. A delayed event already in the port register is sent.
+       Interface specification, section Run control. The plan's 19-bit
+       argument notes that it depends on this.
+     - Unit case ``flush_with_delayed_state`` (a held key 2^19 behind). Seen
+       to fail with the buffer or the entries kept through the flush.
+     - passed: ``make unit``, seeds 1 and 2
+   * - D4
+     - WINDOW 256 to 1,024 at offset 3,200, S = 8. H1 (0, module 0), H2 (500,
+       module 1), a tick at 3,500 releases H1, the write, a tick at 3,600,
+       then E (4,100, module 16). Neither value alone makes an event, but the
+       change makes (E, H2'). A DELAY_OFFSET write from 0 to 6,400 and a cfg
+       reset do the same, and the interface's row for writes while running
+       left out DELAY_OFFSET.
+     - medium
+     - Settings apply to every comparison from the next cycle, and a held
+       single leaves once the newest key passes it by the offset plus W then
+       in force. Delayed decisions within the larger hold time plus the
+       larger W of the first key under the new value may mix the two values,
+       and later ones follow the new value. A cfg reset acts the same way.
+       Interface specification, sections Requests that meet and Resets.
+     - Unit cases ``settings_change`` 0, 1 and 2 (WINDOW 256 to 1,024,
+       DELAY_OFFSET 0 to 6,400, offset 0 to the reset settings). Each makes
+       one event of H2 and E inside the interval and none when replayed well
+       after. Seen to fail with a fixed hold time.
+     - passed: ``make unit``, seeds 1 and 2
+   * - D5
+     - W = 256 and 17 accepted singles with keys 0, 10, ..., 160 in 17
+       consecutive cycles. The 17th finds all 16 delayed entries open, and
+       the plan gave eviction and its count for the prompt window only.
+     - low
+     - The delayed window evicts its oldest entry that holds no decided
+       event. That prompt single makes no delayed event, and the eviction is
+       not counted, so WINDOW_OVERFLOW keeps at most two increments a cycle.
+       Plan, section Final revision.
+     - Unit cases ``delayed_entries_full`` (15) and (16), with 16 and 17 open
+       entries. The pair is sent with 16 and not with 17, and no overflow is
+       signalled. Seen to fail with the eviction disabled.
+     - passed: ``make unit``, seeds 1 and 2. Open: an eviction of the delayed
+       window in a cycle where the prompt window does not evict would show in
+       no counter, and whether it can happen was not checked.
+   * - D6
+     - The 8-single cluster of S2 (S = 13, W = 4 ns) preceded 100 ns earlier
+       by the same cluster. One close gives 4 prompt and 8 delayed events, so
+       3 prompt events leave, EVENT_DROPS takes 1 and DELAYED_DROPS 8. The
+       interface's row on several increments of one counter in a cycle did
+       not list DELAYED_DROPS.
+     - low
+     - DELAYED_DROPS joins the row of several increments in one cycle (all
+       added, saturating). A drop counts at its close when three delayed
+       events are ahead, otherwise when its last port cycle has been taken.
+       Interface specification, sections Requests that meet and Event port.
+     - Unit case ``eight_pairs_one_close``: eight delayed pairs close beside
+       three prompt events, 5 drops are counted at the close and 3 when their
+       last port cycle is taken. Seen to fail with one drop per cycle. A
+       counter clear in the cycle of the drops is not in the case.
+     - passed: ``make unit``, seeds 1 and 2
+   * - D7
+     - Offset 3,200, TOF_SHIFT 4, H (K, module 0) and E (K + 3,250, module
+       16). With the delayed key the TOF is +3, with the raw keys 203,
+       saturated to +63. The interface did not say which.
+     - low
+     - Both singles are carried raw. For the TOF and the order of equal
+       modules the delayed member's key is its key plus the offset that
+       applied when the prompt single entered the window. Interface
+       specification, section Data formats.
+     - Unit case ``delayed_tof`` (+3 and -4 at shift 4, +63 and -64 at shift
+       0).
+     - passed: ``make unit``, seeds 1 and 2
+   * - D8
+     - After a DELAY_OFFSET write of 8,000 a read could return 8,000 or
+       6,400.
+     - low
+     - A read returns the value written, and values above 6,400 act as
+       6,400. Interface specification, section Registers.
+     - Unit case ``offset_above_limit`` (pairs at 6,400 with 8,000 written).
+       No unit bench reads the value back, because the cfg_regs unit bench
+       runs on the base. The top-level run ``delayed_offsets`` reads back a
+       written 7,000.
+     - passed: ``make unit``, seeds 1 and 2, for the pairing
+   * - D9
+     - The plan (section Modes and scan) said the final revision adds about
+       3,400 flops, but its own synthesis gives 25,859 - 20,889 = 4,970
+       registers, about 1,616 flops per chain and 64.7 us per load.
+     - low
+     - The synthesized counts and the chain length derived from them replace
+       the estimate. Plan, section Modes and scan.
+     - A documentation fix with no test.
+     - fixed in the plan, not tested
+
+The review found no fault in these cases:
+
+* The R5 burst (W = 2 ns, offset 100 ns, S = 13), also with closes one cycle
+  apart. All 40 prompt events are sent, 36 delayed events are sent and 34 are
+  counted in DELAYED_DROPS, and none leaves later than 6 cycles after its
+  close.
+* A full delay buffer. A push-out happens only when all 32 held singles are
+  not due, and it is counted once. A partner is never pushed out after its
+  entry has closed, so no pair is both sent and cancelled.
+* The timing of undoing a pair. Every later prompt partner of a held single
+  reaches the window before the entry closes.
+* The 19-bit comparison in steady operation. A held key lags by at most
+  346,335 bins, below 2^19.
+* Key wrap and offsets near the wrap, with the 19-bit and the full
+  comparison.
+* Core, cfg and common resets, the ports and the first accesses after them.
+* The counters (clear against increment, one-cycle reads, saturation).
+* Delayed window entries at the full rate up to W = 56 ns (14 in use plus the
+  new one).
+* One-sided pairing, whose random rate equals the prompt window's.
+* The size, area and utilization figures of the plan, apart from D9.

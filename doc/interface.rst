@@ -663,6 +663,11 @@ TOF is the key of the second single less the key of the first, taken as a
 signed fine-bin difference, shifted right arithmetically by TOF_SHIFT and
 saturated to [-64, +63].
 
+A delayed event carries both singles with their raw 60 bits. For the TOF and
+for the order of equal modules, the key of the delayed member is taken as its
+key plus the DELAY_OFFSET that applied when the prompt single entered the
+window.
+
 Sector links
 ============
 
@@ -693,12 +698,20 @@ An event is valid in each cycle where ``ev_valid`` is high, one event per
 cycle, with no handshake. ``ev_data`` has no meaning while ``ev_valid`` is low.
 
 An event is on the port at most 6 cycles after the cycle in which the single or
-time tick that closed its later member was at the window input. An event that
-cannot make this is dropped and counted in EVENT_DROPS. When several events
-wait, they leave in the order of their close, and events of one close leave in
-the key order of their later member. In the final revision prompt events go
-before delayed events, and a delayed event that cannot leave within 6 cycles
-is counted in DELAYED_DROPS.
+time tick that closed its later member was at the window input. A prompt
+event that cannot make this is dropped and counted in EVENT_DROPS. When several
+prompt events wait, they leave in the order of their close, and events of one
+close leave in the key order of their later member, with equal keys in the
+order in which they entered the window.
+
+In the final revision the later member of a delayed event is its prompt
+single. Prompt events keep the port cycles and order that they have in the
+base revision. A delayed event leaves only in a cycle that no prompt event
+takes, 4 to 6 cycles after its close. Delayed events leave oldest close first
+and then in the same key order of their prompt member, so a delayed event can
+leave after a prompt event of a later close. A delayed event is dropped and counted
+in DELAYED_DROPS at its close when three delayed events are already ahead of
+it, and otherwise when its last port cycle has been taken by other events.
 
 The events leave in time order, about 2,047 lane slots (32.75 us) plus the
 marker lag after their singles arrived.
@@ -797,9 +810,9 @@ no effect, except for the counters, where a write clears.
      - RW
      - 3200
      - In the final revision, [12:0] is the delayed-window offset in fine
-       bins, at most 6400 (100 ns), and larger values act as 6400. In the base
-       revision the register reads 0, and a write completes with OKAY and is
-       ignored.
+       bins, at most 6400 (100 ns). A read returns the value written, and
+       larger values act as 6400. In the base revision the register reads 0,
+       and a write completes with OKAY and is ignored.
    * - 0x40 to 0x68
      - counters
      - core
@@ -863,7 +876,7 @@ clk_core cycle.
      - Singles outside the energy bounds
    * - 0x50
      - WINDOW_OVERFLOW
-     - Window entries evicted before their decision (and, in the final
+     - Prompt window entries evicted before their decision (and, in the final
        revision, singles pushed out of the full delay buffer)
    * - 0x54
      - MULTIPLES
@@ -909,8 +922,13 @@ Setting run again resumes at once without a new initialisation.
 
 A TIME_BASE write in any state flushes the block. Skid buffers, heaps, merge
 FIFOs and window are emptied, the singles they held are added to FLUSHED, and
-the last emitted keys and the window time become invalid. The lanes then
-initialise again, and the block runs if run is set.
+the last emitted keys and the window time become invalid. In the final
+revision the flush also empties the delay buffer and the delayed window,
+including delayed events that have not reached the port register, and makes
+the delayed window's time invalid, so no pair joins singles from before and
+after the flush. None of these are counted in FLUSHED or DELAYED_DROPS,
+because their singles are already accounted for on the prompt path. The lanes
+then initialise again, and the block runs if run is set.
 
 Resets
 ======
@@ -972,7 +990,9 @@ reset.
      - Reset values
    * - Data path (skid buffers, lanes, merge, window, event port)
      - Emptied without counts, lanes need initialising
-     - Unchanged. Singles from then on are judged with the reset settings.
+     - Unchanged. Singles from then on are judged with the reset settings,
+       except that delayed decisions within the interval of a write while
+       running may mix the old and reset settings (see Requests that meet).
 
 A core reset releases two clk_core edges after ``rst_core_n`` rises. A cfg
 reset releases two clk_cfg edges after ``rst_cfg_n`` rises. After a reset in
@@ -1004,22 +1024,33 @@ which the reset port is sampled high.
      - The clear wins and that increment is lost.
    * - Several increments of one counter in one cycle (SINGLES_IN, LATE_LANE
        from entry and output, MULTIPLES, EVENT_DROPS, FLUSHED, and in the final
-       revision WINDOW_OVERFLOW from the prompt window and the delay buffer)
+       revision WINDOW_OVERFLOW from the prompt window and the delay buffer,
+       and DELAYED_DROPS)
      - All are added, saturating at all ones.
    * - TIME_BASE write while running
      - FLUSH starts on the clk_core edge on which the core performs the write.
        ``sl_ready`` is a register output, so it falls one cycle after that
        edge. A single transferred on that edge or in that cycle is flushed and
-       counted. Events whose members are still in the window are
-       not sent and their singles count in FLUSHED. An event already in the
+       counted. Prompt events whose members are still in the window are not
+       sent and their singles count in FLUSHED. Queued delayed events are
+       discarded without a count (see Run control). An event already in the
        port register is sent.
    * - TIME_BASE write during FLUSH or INIT
      - The flush starts again and is followed by a full initialisation.
    * - run cleared during INIT
      - INIT completes and the block stops with the lanes initialised.
-   * - WINDOW, ENERGY, SEPARATION or TOF_SHIFT written while running
-     - The new value applies from the next clk_core cycle. Pairs whose members
-       straddle the change may be decided with either value (order free).
+   * - WINDOW, ENERGY, SEPARATION, TOF_SHIFT or DELAY_OFFSET written while
+       running
+     - The new value applies to every comparison from the next clk_core cycle
+       on. Prompt pairs whose members straddle the change may be decided with
+       either value (order free). A single held for the delayed window leaves
+       the delay buffer once the newest key passes it by more than the
+       DELAY_OFFSET plus WINDOW in force then. The interval of the change is
+       the larger of the old and new hold times (DELAY_OFFSET plus WINDOW)
+       plus the larger WINDOW, counted from the first key seen under the new
+       value. Delayed decisions about prompt singles whose keys lie within
+       this interval may mix the two values (order free), and later ones
+       follow the new value.
    * - LAG written while running
      - Markers use the new lag at once. Markers that fall before the last
        emitted key of their lane are dropped without a count. Singles within
@@ -1055,4 +1086,5 @@ which the reset port is sampled high.
      - They leave oldest close first, then in key order of the later member,
        one per cycle. Those that cannot leave within 6 cycles are dropped.
    * - Prompt and delayed event ready in the same cycle (final revision)
-     - The prompt event goes first.
+     - The prompt event takes the cycle, and the delayed event waits or is
+       dropped as Event port states.

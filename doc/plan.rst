@@ -804,7 +804,10 @@ are tied off.
 
 From the register widths we estimate about 20,000 flops in the base revision,
 so a chain holds about 1,250 flops and one load takes about 50 us at 25 MHz.
-The final revision adds about 3,400 flops.
+Synthesis of the final revision gives 25,859 registers against the base's
+20,889 (sections Size of the delayed window and Delayed pairs within the
+6-cycle bound), that is 4,970 more, so its chains hold about 1,616 flops and
+one load takes about 64.7 us.
 
 .. list-table:: Flop estimate from register widths (not from synthesis)
    :header-rows: 1
@@ -1025,9 +1028,10 @@ coincidences for randoms estimation:
 * A second 16-entry window that pairs each new single with singles delayed by
   DELAY_OFFSET (up to 6,400 bins, 100 ns) under the same energy, time and
   separation rules.
-* Events from that window set bit 127. At the port prompt events go first. A
-  delayed event that cannot leave within 6 cycles of its close is dropped and
-  counted in DELAYED_DROPS, and sent ones are counted in DELAYED_EVENTS.
+* Events from that window set bit 127. At the port prompt events keep their
+  cycles and delayed events take the cycles left. A delayed event that cannot
+  leave within 6 cycles of its close is dropped and counted in DELAYED_DROPS,
+  and sent ones are counted in DELAYED_EVENTS.
 * The ID register reads revision 1.
 
 A single that finds the delay buffer full pushes out the oldest delayed single,
@@ -1035,6 +1039,11 @@ which is counted in WINDOW_OVERFLOW. The single pushed out takes no part in
 delayed pairs. A head that is due leaves the buffer as usual in that cycle, so
 only a head that is not yet due is pushed out. The count joins the prompt
 window's evictions, and both are added when they fall in one cycle.
+
+A single that finds all 16 entries of the delayed window in use evicts the
+oldest entry that holds no decided event, as in the prompt window. The evicted
+prompt single then makes no delayed event. This eviction is not counted, so
+WINDOW_OVERFLOW takes at most two increments in a cycle.
 
 The plan expected the extra logic to be about 8% of the base. The final
 revision is a patch applied to a copy of the frozen base RTL, with a sign-off
@@ -1265,12 +1274,14 @@ and decides it in the same cycle as the prompt window would:
   exactly one, and marks each held partner as having a prompt partner.
 * The new single is also compared, as a delayed single, with the 16 entries.
   This adds the partners that arrive after an entry, which happens only with
-  an offset of at most W.
+  an offset of at most W. A new single that matches an open entry this way
+  enters the buffer already marked as having a prompt partner, so no later
+  prompt single pairs with it.
 * An entry closes when a key passes its own by more than W. It makes an event
   when it has exactly one partner, that partner came from the buffer, lies at
-  or before it and has no other prompt partner. The event then takes the
-  prompt path to the port, 4 cycles after the close, behind the prompt events
-  of its cycle and at most 6 cycles after the close.
+  or before it and has no other prompt partner, earlier or later. The event
+  then takes a port cycle that no prompt event takes, 4 to 6 cycles after the
+  close, or is dropped (interface specification, section Event port).
 * A later prompt single that finds the same held single undoes the pair. A
   partner that is pushed out of the full buffer takes no part in the pair. A
   partner that leaves the buffer as due already has all its prompt partners,
@@ -1287,9 +1298,11 @@ bounds that all slots share, and 6 more bits for equality, 19 bits in all. This
 is exact because no held key lies 2^19 bins or more behind the newest key. Due
 singles leave one a cycle, and the key advances by at most the hold time
 (offset plus W, at most 10,495 bins) in each cycle. A key that jumps further
-empties the buffer at once, because every held single is then due. The probe
-registers, the delayed time, the buffer's second read port and the upper
-window bound of each entry were removed.
+empties the buffer at once, because every held single is then due. The bound
+also holds across a TIME_BASE load only because the flush empties the buffer
+(interface specification, section Run control). The probe registers, the
+delayed time, the buffer's second read port and the upper window bound of each
+entry were removed.
 
 .. list-table:: Final revision before and after the change, whole design (make REVISION=final THREADS=3 synth, before on commit 51716c8, after with the change described here)
    :header-rows: 1

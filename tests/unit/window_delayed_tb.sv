@@ -93,6 +93,13 @@ module window_delayed_tb;
   longint total_later_partners = 0;    // a delayed single counted by an entry that arrived before it
   longint total_partners_pushed_out = 0;  // a pair undone because its delayed single was pushed out
 
+  // outputs seen since the start of a directed case
+  int event_cycles[$];
+  logic [EVENT_W-1:0] event_log[$];
+  int drop_cycles[$];
+  int drop_log[$];
+  int overflow_seen = 0;
+
   function automatic int offset_bins();
     return delay_offset > 6400 ? 6400 : int'(delay_offset);
   endfunction
@@ -391,6 +398,15 @@ module window_delayed_tb;
         $error("cycle %0d: overflow %b, expected %b", cycle, overflow, bit'(overflow_at.exists(cycle)));
         errors++;
       end
+      if (ev_valid) begin
+        event_cycles.push_back(cycle);
+        event_log.push_back(ev_data);
+      end
+      if (event_drops != 0) begin
+        drop_cycles.push_back(cycle);
+        drop_log.push_back(event_drops);
+      end
+      if (overflow) overflow_seen++;
       expected.delete(cycle);
       overflow_at.delete(cycle);
     end
@@ -476,10 +492,13 @@ module window_delayed_tb;
     repeat (40) step();
   endtask
 
+  logic [SINGLE_W-1:0] last_sent;
+
   task automatic send_single(logic [KEY_W-1:0] single_key_value, int module_id);
     key_valid = 1'b1;
     key = single_key_value;
     single_in = make_single(single_key_value, module_id);
+    last_sent = single_in;
     accept = 1'b1;
     step();
   endtask
@@ -557,6 +576,356 @@ module window_delayed_tb;
       $error("far line singles: the model expects %0d events", count_events - events_before);
       errors++;
     end
+  endtask
+
+  // DIRECTED CASES
+  // Each starts from a flush, with the settings given, and checks the outputs it saw against
+  // events worked out by hand, beside the model.
+  task automatic start_case(int window, int offset, int minimum, int shift);
+    flush = 1'b1;
+    step();
+    window_bins = 12'(window);
+    delay_offset = 13'(offset);
+    separation = 5'(minimum);
+    tof_shift = 4'(shift);
+    event_cycles.delete();
+    event_log.delete();
+    drop_cycles.delete();
+    drop_log.delete();
+    overflow_seen = 0;
+  endtask
+
+  task automatic end_case(logic [KEY_W-1:0] last_key);
+    repeat (12) step();
+    now_key = last_key + KEY_W'(20000);
+  endtask
+
+  task automatic expect_outputs(string name, int wanted_events, int wanted_drops);
+    int drops;
+    drops = 0;
+    foreach (drop_log[k]) drops += drop_log[k];
+    if (event_log.size() != wanted_events || drops != wanted_drops) begin
+      $error("%s: %0d events and %0d drops, expected %0d and %0d", name, event_log.size(), drops, wanted_events,
+             wanted_drops);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_event(string name, int index, logic [SINGLE_W-1:0] first, logic [SINGLE_W-1:0] second,
+                              int tof);
+    logic [EVENT_W-1:0] wanted;
+    wanted = {1'b1, 7'(tof), second, first};
+    if (index >= event_log.size()) begin
+      $error("%s: no event %0d", name, index);
+      errors++;
+    end else if (event_log[index] !== wanted) begin
+      $error("%s: event %0d is %h, expected %h", name, index, event_log[index], wanted);
+      errors++;
+    end
+  endtask
+
+  // Two delayed events of one close meet three prompt events of a close two cycles later. Prompt
+  // events keep their port cycles, so the older delayed event takes the one free cycle between them
+  // and the other is dropped.
+  task automatic delayed_behind_later_prompt();
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] b1;
+    logic [SINGLE_W-1:0] a1;
+    int cluster_keys[6] = '{64, 70, 76, 82, 88, 96};
+    int cluster_modules[6] = '{4, 20, 8, 24, 12, 28};
+    int close;
+    start_case(128, 6400, 13, 4);
+    base = now_key + KEY_W'(6400);
+    send_single(base - KEY_W'(6400), 16);
+    b1 = last_sent;
+    send_single(base - KEY_W'(6397), 0);
+    repeat (2) step();
+    send_single(base + KEY_W'(6), 0);
+    a1 = last_sent;
+    send_single(base + KEY_W'(13), 16);
+    for (int k = 0; k < 6; k++) begin
+      send_single(base + KEY_W'(cluster_keys[k]), cluster_modules[k]);
+    end
+    close = cycle;
+    send_tick(base + KEY_W'(160));
+    step();
+    port_busy = 1'b1;
+    send_tick(base + KEY_W'(230));
+    step();
+    repeat (3) begin
+      port_busy = 1'b1;
+      step();
+    end
+    end_case(base + KEY_W'(230));
+    expect_outputs("delayed events behind a later close", 1, 1);
+    expect_event("delayed events behind a later close", 0, a1, b1, -1);
+    if (event_cycles.size() > 0 && event_cycles[0] != close + 4) begin
+      $error("delayed events behind a later close: event in cycle %0d after its close, expected 4",
+             event_cycles[0] - close);
+      errors++;
+    end
+  endtask
+
+  // With an offset below W, b is a prompt partner of a before c finds b in the line, so c makes
+  // no event. Without a, the prompt pair (b, c) has exactly one delayed twin, and so has a pair of
+  // equal keys.
+  task automatic offset_below_window_pairs();
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] first;
+    logic [SINGLE_W-1:0] second;
+    start_case(256, 0, 8, 4);
+    base = now_key;
+    send_single(base, 0);
+    send_single(base + KEY_W'(64), 16);
+    send_single(base + KEY_W'(128), 30);
+    send_tick(base + KEY_W'(400));
+    end_case(base + KEY_W'(400));
+    expect_outputs("offset 0, three singles", 0, 0);
+
+    start_case(256, 0, 8, 4);
+    base = now_key;
+    send_single(base + KEY_W'(64), 16);
+    first = last_sent;
+    send_single(base + KEY_W'(128), 30);
+    second = last_sent;
+    send_tick(base + KEY_W'(400));
+    end_case(base + KEY_W'(400));
+    expect_outputs("offset 0, one prompt pair", 1, 0);
+    expect_event("offset 0, one prompt pair", 0, first, second, 4);
+
+    start_case(256, 0, 8, 4);
+    base = now_key;
+    send_single(base, 0);
+    first = last_sent;
+    send_single(base, 16);
+    second = last_sent;
+    send_tick(base + KEY_W'(300));
+    end_case(base + KEY_W'(300));
+    expect_outputs("offset 0, equal keys", 1, 0);
+    expect_event("offset 0, equal keys", 0, first, second, 0);
+  endtask
+
+  // A flush with 13 singles held and a delayed event queued behind prompt events. The event is
+  // neither sent nor counted, and a single 2^19 bins less the offset behind a held key finds no
+  // partner. A pair after the flush is made as usual.
+  task automatic flush_with_delayed_state();
+    logic [KEY_W-1:0] base;
+    logic [KEY_W-1:0] alias_key;
+    logic [SINGLE_W-1:0] first;
+    logic [SINGLE_W-1:0] second;
+    start_case(256, 3200, 13, 4);
+    base = now_key;
+    send_single(base, 0);
+    for (int k = 1; k <= 12; k++) begin
+      send_single(base + KEY_W'(100 * k), k == 12 ? 0 : 10);
+    end
+    send_single(base + KEY_W'(3220), 16);
+    send_tick(base + KEY_W'(3477));
+    step();
+    port_busy = 1'b1;
+    step();
+    flush = 1'b1;
+    step();
+    alias_key = base + KEY_W'(1200 + 3200) - KEY_W'(1 << 19);
+    send_single(alias_key, 16);
+    send_tick(alias_key + KEY_W'(300));
+    repeat (12) step();
+    expect_outputs("flush with a queued event and an alias key", 0, 0);
+
+    send_single(alias_key + KEY_W'(1000), 0);
+    first = last_sent;
+    send_single(alias_key + KEY_W'(1000 + 3200 + 30), 16);
+    second = last_sent;
+    send_tick(alias_key + KEY_W'(1000 + 3200 + 330));
+    end_case(alias_key + KEY_W'(5000));
+    expect_outputs("pair after a flush", 1, 0);
+    expect_event("pair after a flush", 0, first, second, 1);
+  endtask
+
+  // A held single leaves under the hold time in force when it becomes due, so a prompt single soon
+  // after a change sees only the partners still held: H1 has left and E pairs with H2 alone. The
+  // same stream long after the change follows the new setting.
+  task automatic settings_change(int variant);
+    string name;
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] first;
+    logic [SINGLE_W-1:0] second;
+    int second_key;
+    int leave_key;
+    int tick_key;
+    int prompt_key;
+    int tof;
+    case (variant)
+      0: begin
+        name = "WINDOW 256 to 1024";
+        start_case(256, 3200, 8, 4);
+        second_key = 500;
+        leave_key = 3500;
+        tick_key = 3600;
+        prompt_key = 4100;
+        tof = 25;
+      end
+      1: begin
+        name = "DELAY_OFFSET 0 to 6400";
+        start_case(256, 0, 8, 4);
+        second_key = 100;
+        leave_key = 300;
+        tick_key = 320;
+        prompt_key = 6550;
+        tof = 3;
+      end
+      default: begin
+        name = "offset 0 to the reset settings";
+        start_case(256, 0, 8, 4);
+        second_key = 200;
+        leave_key = 300;
+        tick_key = 310;
+        prompt_key = 3450;
+        tof = 3;
+      end
+    endcase
+    base = now_key;
+    send_single(base, 0);
+    send_single(base + KEY_W'(second_key), 1);
+    first = last_sent;
+    send_tick(base + KEY_W'(leave_key));
+    step();
+    case (variant)
+      0: window_bins = 12'd1024;
+      1: delay_offset = 13'd6400;
+      default: begin
+        window_bins = 12'd256;
+        delay_offset = 13'd3200;
+        separation = 5'd8;
+        tof_shift = 4'd4;
+      end
+    endcase
+    send_tick(base + KEY_W'(tick_key));
+    send_single(base + KEY_W'(prompt_key), 16);
+    second = last_sent;
+    send_tick(base + KEY_W'(prompt_key + 2000));
+    repeat (12) step();
+    expect_outputs({name, " in mid-traffic"}, 1, 0);
+    expect_event({name, " in mid-traffic"}, 0, first, second, tof);
+
+    // a key jump empties the line, and all of the stream is judged with the new setting
+    event_log.delete();
+    drop_log.delete();
+    base = base + KEY_W'(prompt_key + 20000);
+    send_single(base, 0);
+    send_single(base + KEY_W'(second_key), 1);
+    send_tick(base + KEY_W'(leave_key));
+    step();
+    send_tick(base + KEY_W'(tick_key));
+    send_single(base + KEY_W'(prompt_key), 16);
+    send_tick(base + KEY_W'(prompt_key + 2000));
+    end_case(base + KEY_W'(prompt_key + 2000));
+    expect_outputs({name, ", new setting only"}, 0, 0);
+  endtask
+
+  // A prompt single with one delayed partner, followed within W by 15 or 16 singles that have
+  // none. The seventeenth single evicts the oldest entry, which then makes no event and no count.
+  task automatic delayed_entries_full(int others);
+    string name;
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] first;
+    logic [SINGLE_W-1:0] second;
+    name = $sformatf("delayed window with %0d singles", others + 1);
+    start_case(256, 3200, 8, 4);
+    base = now_key;
+    send_single(base, 0);
+    first = last_sent;
+    send_single(base + KEY_W'(3210), 16);
+    second = last_sent;
+    for (int k = 1; k <= others; k++) begin
+      send_single(base + KEY_W'(3210 + 5 * k), 1 + k % 4);
+    end
+    send_tick(base + KEY_W'(3610));
+    end_case(base + KEY_W'(3610));
+    expect_outputs(name, others < 16 ? 1 : 0, 0);
+    if (others < 16) expect_event(name, 0, first, second, 0);
+    if (overflow_seen != 0) begin
+      $error("%s: overflow pulsed %0d times", name, overflow_seen);
+      errors++;
+    end
+  endtask
+
+  // Eight prompt pairs of opposite modules 100 ns after the same eight pairs, so that eight delayed
+  // pairs close together beside three prompt events. Five are dropped at the close, and the three
+  // kept ones when their last port cycle is taken.
+  task automatic eight_pairs_one_close();
+    logic [KEY_W-1:0] base;
+    int close;
+    start_case(256, 6400, 16, 4);
+    base = now_key;
+    for (int k = 0; k < 16; k++) begin
+      send_single(base + KEY_W'(8 * k), k / 2 + 16 * (k % 2));
+    end
+    for (int k = 0; k < 16; k++) begin
+      send_single(base + KEY_W'(6400 + 8 * k), k / 2 + 16 * (k % 2));
+    end
+    close = cycle;
+    send_tick(base + KEY_W'(6800));
+    step();
+    repeat (3) begin
+      port_busy = 1'b1;
+      step();
+    end
+    end_case(base + KEY_W'(6800));
+    expect_outputs("eight pairs in one close", 0, 8);
+    if (drop_log.size() != 2 || drop_log[0] != 5 || drop_log[1] != 3 || drop_cycles[0] != close + 3
+        || drop_cycles[1] != close + 6) begin
+      $error("eight pairs in one close: drop counts %p in cycles %p, expected 5 and 3 in cycles %0d and %0d",
+             drop_log, drop_cycles, close + 3, close + 6);
+      errors++;
+    end
+  endtask
+
+  // TOF of delayed events from the delayed key, with both signs and at both limits. The prompt
+  // single lies after the delayed key, and the sign follows the module order.
+  task automatic delayed_tof();
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] held_single [4];
+    logic [SINGLE_W-1:0] prompt [4];
+    start_case(256, 3200, 8, 4);
+    base = now_key;
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2) tof_shift = 4'd0;
+      send_single(base, k % 2 == 0 ? 0 : 16);
+      held_single[k] = last_sent;
+      send_single(base + KEY_W'(k < 2 ? 3250 : 3400), k % 2 == 0 ? 16 : 0);
+      prompt[k] = last_sent;
+      send_tick(base + KEY_W'(4200));
+      base = base + KEY_W'(20000);
+    end
+    end_case(base);
+    expect_outputs("delayed TOF", 4, 0);
+    expect_event("delayed TOF, positive", 0, held_single[0], prompt[0], 3);
+    expect_event("delayed TOF, negative", 1, prompt[1], held_single[1], -4);
+    expect_event("delayed TOF, upper limit", 2, held_single[2], prompt[2], 63);
+    expect_event("delayed TOF, lower limit", 3, prompt[3], held_single[3], -64);
+  endtask
+
+  // DELAY_OFFSET above 6400 pairs at 6400.
+  task automatic offset_above_limit();
+    logic [KEY_W-1:0] base;
+    logic [SINGLE_W-1:0] first;
+    logic [SINGLE_W-1:0] second;
+    start_case(256, 8000, 8, 4);
+    base = now_key;
+    send_single(base, 0);
+    first = last_sent;
+    send_single(base + KEY_W'(6410), 16);
+    second = last_sent;
+    send_tick(base + KEY_W'(6700));
+    base = base + KEY_W'(20000);
+    send_single(base, 0);
+    send_tick(base + KEY_W'(4000));
+    send_single(base + KEY_W'(8000), 16);
+    send_tick(base + KEY_W'(8300));
+    end_case(base + KEY_W'(8300));
+    expect_outputs("DELAY_OFFSET 8000", 1, 0);
+    expect_event("DELAY_OFFSET 8000", 0, first, second, 0);
   endtask
 
   task automatic reset_counts();
@@ -673,6 +1042,20 @@ module window_delayed_tb;
       $error("crowded line: no pushed-out single or no event");
       errors++;
     end
+
+    reset_counts();
+    delayed_behind_later_prompt();
+    offset_below_window_pairs();
+    flush_with_delayed_state();
+    for (int variant = 0; variant < 3; variant++) begin
+      settings_change(variant);
+    end
+    delayed_entries_full(15);
+    delayed_entries_full(16);
+    eight_pairs_one_close();
+    delayed_tof();
+    offset_above_limit();
+    check_totals("directed cases");
 
     if (total_events < 1000) begin
       $error("only %0d delayed events", total_events);
