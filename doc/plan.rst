@@ -768,6 +768,52 @@ held low by this flop. After a common reset the sequence is as follows:
 #. The hold flop clears on the next clk_core edge, and the core leaves reset
    once the core synchroniser has also released.
 
+In the final revision the core reset leaves its synchroniser through one
+release flop for each unit that it clears, all with the same input, so every
+unit leaves reset on the same clk_core edge. In the base one flop drove 1,275
+reset pins over the whole die through a buffer chain 23 deep, and in the first
+layout of the final revision its release reached lane 1's flight flags 0.271 ns
+after the recovery limit. Each copy now drives only its own unit, so its tree
+spans one unit's region and no more.
+
+.. list-table:: Core reset release copies in the final revision (pins from the final revision's synthesis)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Copy
+     - Reset pins
+     - Region of its loads
+   * - Time base
+     - 64
+     - middle band
+   * - Registers and event port
+     - 487
+     - middle band, east end
+   * - Merge
+     - 58
+     - middle band, west part
+   * - Prompt window
+     - 575
+     - middle band, east part
+   * - Delayed window
+     - 453
+     - east column and band end
+   * - Heap of each lane
+     - 88
+     - the lane's root and SRAM rows
+   * - Skid buffers and arbiter of each lane
+     - 28
+     - the lane's half of the west column
+
+The release is a single-cycle path from a copy to each of its reset pins,
+checked for recovery at the slow corner like any other path, so the copy's
+clock-to-output and its buffer tree must fit in the clock period less the
+recovery time and the uncertainty. The copies sit in the wrapper
+``core_reset_release``, behind the core synchroniser, and in shift mode each
+passes ``rst_core_n`` directly. The placer leaves the copies together beside
+their shared inputs, so the placement stage moves each copy to the centre of
+its reset pins before the nets are buffered.
+
 What each reset does to the ports and registers is given in the Budgie-CP
 interface specification, section Resets.
 

@@ -1,7 +1,54 @@
 diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
---- a/rtl/budgie_cp.sv	2026-12-21 19:58:43.384685387 +0000
-+++ b/rtl/budgie_cp.sv	2026-12-21 19:58:43.387325599 +0000
-@@ -125,6 +125,7 @@
+--- a/rtl/budgie_cp.sv	2026-12-22 20:25:51.955327447 +0000
++++ b/rtl/budgie_cp.sv	2026-12-22 20:26:08.425341542 +0000
+@@ -57,8 +57,17 @@
+   logic cfg_rst_n;
+   logic cfg_phase;
+   logic common_hold;
+-  logic core_release;
+-  logic core_rst_n;
++  // core reset copies: time base, registers and event port, merge, prompt window, delayed window,
++  // then each lane's heap, then each lane's skids and arbiter
++  localparam int RELEASE_TIME_BASE = 0;
++  localparam int RELEASE_REGISTERS = 1;
++  localparam int RELEASE_MERGE = 2;
++  localparam int RELEASE_WINDOW = 3;
++  localparam int RELEASE_DELAYED = 4;
++  localparam int RELEASE_HEAP = 5;
++  localparam int RELEASE_FRONT = RELEASE_HEAP + LANES;
++  localparam int RELEASE_COPIES = RELEASE_FRONT + LANES;
++  logic [RELEASE_COPIES-1:0] core_rst_n;
+ 
+   // Only a reset of both domains together stops clk_cfg, so either reset alone keeps the other side clocked.
+   reset_sync u_common_reset_sync (
+@@ -109,15 +118,17 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
+-    if (!core_sync_rst_n) begin
+-      core_release <= 1'b0;
+-    end else begin
+-      core_release <= !common_hold;
+-    end
+-  end
+-
+-  assign core_rst_n = test_mode ? rst_core_n : core_release;
++  // Each unit takes its own copy of the core reset release, placed beside its loads.
++  core_reset_release #(
++    .COPIES(RELEASE_COPIES)
++  ) u_core_release (
++    .clk       (clk_core),
++    .rst_in_n  (core_sync_rst_n),
++    .hold      (common_hold),
++    .test_mode (test_mode),
++    .test_rst_n(rst_core_n),
++    .rst_out_n (core_rst_n)
++  );
+ 
+   // CONFIGURATION
+   logic [11:0] window_bins;
+@@ -125,6 +136,7 @@
    logic [9:0]  energy_high;
    logic [4:0]  separation;
    logic [3:0]  tof_shift;
@@ -9,7 +56,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
    logic        core_req;
    logic        core_we;
    logic [5:0]  core_addr;
-@@ -159,6 +160,7 @@
+@@ -159,6 +171,7 @@
      .energy_high  (energy_high),
      .separation   (separation),
      .tof_shift    (tof_shift),
@@ -17,7 +64,52 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .core_req     (core_req),
      .core_we      (core_we),
      .core_addr    (core_addr),
-@@ -314,6 +316,11 @@
+@@ -189,7 +202,7 @@
+     .LANES(LANES)
+   ) u_time_base (
+     .clk           (clk_core),
+-    .rst_n         (core_rst_n),
++    .rst_n         (core_rst_n[RELEASE_TIME_BASE]),
+     .run           (run),
+     .lag           (lag),
+     .load          (time_load),
+@@ -217,7 +230,7 @@
+   for (genvar k = 0; k < SECTORS; k++) begin : g_sector
+     sector_skid u_skid (
+       .clk      (clk_core),
+-      .rst_n    (core_rst_n),
++      .rst_n    (core_rst_n[RELEASE_FRONT + k / SECTORS_PER_LANE]),
+       .flush    (flush),
+       .accept_en(accept_en),
+       .sl_valid (sl_valid[k]),
+@@ -248,7 +261,7 @@
+       .SECTORS(SECTORS_PER_LANE)
+     ) u_arbiter (
+       .clk           (clk_core),
+-      .rst_n         (core_rst_n),
++      .rst_n         (core_rst_n[RELEASE_FRONT + l]),
+       .slot          (lane_slot[l]),
+       .skip          (merge_nearly_full[l]),
+       .running       (running),
+@@ -265,7 +278,7 @@
+ 
+     heap_lane u_heap (
+       .clk           (clk_core),
+-      .rst_n         (core_rst_n),
++      .rst_n         (core_rst_n[RELEASE_HEAP + l]),
+       .init_start    (init_start),
+       .init_busy     (lane_init_busy[l]),
+       .ready         (lane_ready[l]),
+@@ -293,7 +306,7 @@
+     .LANES(LANES)
+   ) u_merge (
+     .clk        (clk_core),
+-    .rst_n      (core_rst_n),
++    .rst_n      (core_rst_n[RELEASE_MERGE]),
+     .flush      (flushing),
+     .in_valid   (heap_out_valid),
+     .in_token   (heap_out_token),
+@@ -314,16 +327,23 @@
    logic               events;
    logic [3:0]         event_drops;
    logic [4:0]         window_held;
@@ -29,7 +121,12 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
  
    coinc_window u_window (
      .clk            (clk_core),
-@@ -324,6 +331,7 @@
+-    .rst_n          (core_rst_n),
++    .rst_n          (core_rst_n[RELEASE_WINDOW]),
++    .delayed_rst_n  (core_rst_n[RELEASE_DELAYED]),
+     .flush          (flushing),
+     .window_bins    (window_bins),
+     .energy_low     (energy_low),
      .energy_high    (energy_high),
      .separation     (separation),
      .tof_shift      (tof_shift),
@@ -37,7 +134,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .in_valid       (merge_valid),
      .in_single      (merge_single),
      .tick_valid     (tick_valid),
-@@ -335,7 +343,12 @@
+@@ -335,15 +355,22 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -51,7 +148,9 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
    );
  
    event_out u_event_out (
-@@ -344,6 +357,8 @@
+     .clk     (clk_core),
+-    .rst_n   (core_rst_n),
++    .rst_n   (core_rst_n[RELEASE_REGISTERS]),
      .flush   (flushing),
      .in_valid(window_ev_valid),
      .in_data (window_ev_data),
@@ -60,7 +159,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .ev_valid(ev_valid),
      .ev_data (ev_data)
    );
-@@ -352,7 +367,8 @@
+@@ -352,10 +379,11 @@
    core_regs #(
      .LANES        (LANES),
      .MULTIPLES_W  ($bits(multiples)),
@@ -69,8 +168,12 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
 +    .DELAYED_DROPS_W($bits(delayed_drops))
    ) u_core_regs (
      .clk            (clk_core),
-     .rst_n          (core_rst_n),
-@@ -379,6 +395,9 @@
+-    .rst_n          (core_rst_n),
++    .rst_n          (core_rst_n[RELEASE_REGISTERS]),
+     .cfg_phase      (cfg_phase),
+     .core_req       (core_req),
+     .core_we        (core_we),
+@@ -379,6 +407,9 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -81,8 +184,8 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flushing       (flushing),
      .skid_held      (skid_held),
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-21 19:58:43.396927140 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-21 19:58:43.399590416 +0000
+--- a/rtl/cfg_regs.sv	2026-12-22 20:25:51.955532742 +0000
++++ b/rtl/cfg_regs.sv	2026-12-22 20:25:51.972357020 +0000
 @@ -28,6 +28,7 @@
    output logic [9:0]  energy_high,
    output logic [4:0]  separation,
@@ -125,9 +228,16 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        endcase
      end
 diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
---- a/rtl/coinc_window.sv	2026-12-21 19:58:43.408840408 +0000
-+++ b/rtl/coinc_window.sv	2026-12-21 19:58:43.411578955 +0000
-@@ -10,6 +10,7 @@
+--- a/rtl/coinc_window.sv	2026-12-22 20:25:51.955750400 +0000
++++ b/rtl/coinc_window.sv	2026-12-22 20:26:08.425889128 +0000
+@@ -4,12 +4,14 @@
+ (
+   input  logic                clk,
+   input  logic                rst_n,
++  input  logic                delayed_rst_n,
+   input  logic                flush,
+   input  logic [11:0]         window_bins,
+   input  logic [9:0]          energy_low,
    input  logic [9:0]          energy_high,
    input  logic [4:0]          separation,
    input  logic [3:0]          tof_shift,
@@ -135,7 +245,7 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    input  logic                in_valid,
    input  logic [SINGLE_W-1:0] in_single,
    input  logic                tick_valid,
-@@ -21,7 +22,12 @@
+@@ -21,7 +23,12 @@
    output logic [4:0]          multiples,
    output logic                events,
    output logic [3:0]          event_drops,
@@ -149,7 +259,7 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
  );
  
    localparam int ENTRIES = 16;
-@@ -519,6 +525,32 @@
+@@ -519,6 +526,32 @@
    // The port register drops an event that is still in ev_valid when a flush starts.
    assign events = ev_valid && !flush;
  
@@ -158,7 +268,7 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
 +
 +  window_delayed u_delayed (
 +    .clk         (clk),
-+    .rst_n       (rst_n),
++    .rst_n       (delayed_rst_n),
 +    .flush       (flush),
 +    .window_bins (window_bins),
 +    .separation  (separation),
@@ -183,8 +293,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    // Members of an event in the port register or already sent are not counted. The event in this
    // unit's own output register is dropped at the port, so its members count with the rest.
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv	2026-12-21 19:58:43.420857921 +0000
-+++ b/rtl/core_regs.sv	2026-12-21 19:58:43.423479760 +0000
+--- a/rtl/core_regs.sv	2026-12-22 20:25:51.955888600 +0000
++++ b/rtl/core_regs.sv	2026-12-22 20:25:51.972910558 +0000
 @@ -2,7 +2,8 @@
  module core_regs #(
    parameter int LANES = 2,
@@ -262,8 +372,8 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-21 19:58:43.432908887 +0000
-+++ b/rtl/event_out.sv	2026-12-21 19:58:43.435637175 +0000
+--- a/rtl/event_out.sv	2026-12-22 20:25:51.955996291 +0000
++++ b/rtl/event_out.sv	2026-12-22 20:25:51.973145749 +0000
 @@ -7,6 +7,8 @@
    input  logic               flush,
    input  logic               in_valid,
@@ -295,9 +405,81 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
 +  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && delayed_valid));
 +
  endmodule
+diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
+--- a/rtl/heap_lane.sv	2026-12-22 20:25:51.956111698 +0000
++++ b/rtl/heap_lane.sv	2026-12-22 20:32:29.290596857 +0000
+@@ -36,6 +36,8 @@
+   logic       ready_q;
+   logic       init_busy_q;
+   logic [8:0] init_count_q;
++  logic       init_node_q [0:FLOP_NODES-1];     // copies of init_busy_q, one beside each flop node
++  logic       init_level_q [0:DEPTH-FLOP_LEVELS-1];  // and one beside each SRAM level's ports
+   logic       entry_q;
+ 
+   // DESCENT PIPELINE
+@@ -124,6 +126,30 @@
+     end
+   end
+ 
++  // INIT COPIES
++  // The clear of the flop levels and the SRAM words reaches about 2,000 registers and the ports of
++  // twelve banks, so each node and each level takes a copy of init_busy_q that is placed beside it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      init_node_q <= '{default: 1'b0};
++      init_level_q <= '{default: 1'b0};
++    end else if (init_start) begin
++      init_node_q <= '{default: 1'b1};
++      init_level_q <= '{default: 1'b1};
++    end else if (init_busy_q && &init_count_q) begin
++      init_node_q <= '{default: 1'b0};
++      init_level_q <= '{default: 1'b0};
++    end
++  end
++
++  for (genvar n = 0; n < FLOP_NODES; n++) begin : g_init_node
++    assert property (@(posedge clk) disable iff (!rst_n) init_node_q[n] == init_busy_q);
++  end
++
++  for (genvar L = FLOP_LEVELS; L < DEPTH; L++) begin : g_init_level
++    assert property (@(posedge clk) disable iff (!rst_n) init_level_q[L - FLOP_LEVELS] == init_busy_q);
++  end
++
+   // ENTRY AND SCHEDULE
+   // Reads and register loads follow the schedule alone, so a token that has stopped still reads
+   // its way down; only the writes look at the outcome.
+@@ -324,8 +350,8 @@
+   always_ff @(posedge clk) begin
+     for (int L = 0; L < FLOP_LEVELS; L++) begin
+       for (int p = 0; p < (1 << L); p++) begin
+-        if (init_busy_q || (level_write[L] && int'(level_node[L]) == p)) begin
+-          heap_q[(1 << L) - 1 + p] <= init_busy_q ? '0 : level_value[L];
++        if (init_node_q[(1 << L) - 1 + p] || (level_write[L] && int'(level_node[L]) == p)) begin
++          heap_q[(1 << L) - 1 + p] <= init_node_q[(1 << L) - 1 + p] ? '0 : level_value[L];
+         end
+       end
+     end
+@@ -345,12 +371,12 @@
+ 
+     assign read_enable = in_flight[L-2];
+     assign read_word = {stage_node[L-2][NODE_W-2:0], dir[L-2]};
+-    assign port_write = init_busy_q || level_write[L];
+-    assign port_word = init_busy_q ? node_t'(init_count_q) : level_node[L] >> 1;
++    assign port_write = init_level_q[L - FLOP_LEVELS] || level_write[L];
++    assign port_word = init_level_q[L - FLOP_LEVELS] ? node_t'(init_count_q) : level_node[L] >> 1;
+     assign address = ADDR_W'(port_write ? port_word : read_word);
+-    assign bank_write[0] = init_busy_q || (level_write[L] && !level_node[L][0]);
+-    assign bank_write[1] = init_busy_q || (level_write[L] && level_node[L][0]);
+-    assign write_data = init_busy_q ? '0 : {2'b00, level_value[L]};
++    assign bank_write[0] = init_level_q[L - FLOP_LEVELS] || (level_write[L] && !level_node[L][0]);
++    assign bank_write[1] = init_level_q[L - FLOP_LEVELS] || (level_write[L] && level_node[L][0]);
++    assign write_data = init_level_q[L - FLOP_LEVELS] ? '0 : {2'b00, level_value[L]};
+ 
+     for (genvar side = 0; side < 2; side++) begin : g_bank
+       logic enable;
 diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
---- a/tests/unit/coinc_window.f	2026-12-21 19:58:43.445292958 +0000
-+++ b/tests/unit/coinc_window.f	2026-12-21 19:58:43.447999144 +0000
+--- a/tests/unit/coinc_window.f	2026-12-22 20:25:51.959881617 +0000
++++ b/tests/unit/coinc_window.f	2026-12-22 20:25:51.973324905 +0000
 @@ -1,4 +1,6 @@
  rtl/budgie_pkg.sv
  rtl/coinc_window.sv
@@ -306,8 +488,8 @@ diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
  rtl/event_out.sv
  tests/unit/coinc_window_tb.sv
 diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
---- a/tests/unit/coinc_window_tb.sv	2026-12-21 19:58:43.455350735 +0000
-+++ b/tests/unit/coinc_window_tb.sv	2026-12-21 19:58:46.129826927 +0000
+--- a/tests/unit/coinc_window_tb.sv	2026-12-22 20:25:51.959999879 +0000
++++ b/tests/unit/coinc_window_tb.sv	2026-12-22 20:32:19.538616236 +0000
 @@ -12,6 +12,7 @@
    logic [9:0] energy_high = 10'd1023;
    logic [4:0] separation = 5'd8;
@@ -316,7 +498,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    logic in_valid = 1'b0;
    logic [SINGLE_W-1:0] in_single = '0;
    logic tick_valid = 1'b0;
-@@ -26,18 +27,24 @@
+@@ -26,18 +27,25 @@
    logic events;
    logic [3:0] event_drops;
    logic [4:0] held;
@@ -330,7 +512,8 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
  
    coinc_window dut (
 -    .clk, .rst_n, .flush, .window_bins, .energy_low, .energy_high, .separation, .tof_shift,
-+    .clk, .rst_n, .flush, .window_bins, .energy_low, .energy_high, .separation, .tof_shift, .delay_offset,
++    .clk, .rst_n, .delayed_rst_n(rst_n), .flush, .window_bins, .energy_low, .energy_high, .separation, .tof_shift,
++    .delay_offset,
      .in_valid, .in_single, .tick_valid, .tick_key,
      .ev_valid(window_valid), .ev_data(window_data),
 -    .energy_reject, .window_overflow, .multiples, .events, .event_drops, .held
@@ -344,7 +527,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
      .ev_valid(port_valid), .ev_data(port_data)
    );
  
-@@ -89,6 +96,9 @@
+@@ -89,6 +97,9 @@
    longint seen_drops;
    longint seen_flushed;
    int errors;
@@ -354,7 +537,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    bit shift_changes = 1'b0;
    int dropped_newcomers;
    int voided_by_eviction;
-@@ -408,7 +418,11 @@
+@@ -408,7 +419,11 @@
          $error("cycle %0d: window event %h, expected %h", cycle, window_data, expected_window[cycle].data);
          errors++;
        end
@@ -367,7 +550,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
          $error("cycle %0d: port valid %b, expected %b", cycle, port_valid, expected_port.exists(cycle));
          errors++;
        end else if (port_valid) begin
-@@ -582,6 +596,29 @@
+@@ -582,6 +597,29 @@
      now_key = base + 2000;
    endtask
  
@@ -397,7 +580,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
    // Random sorted stream; gap sets the density and so the coincidence and overflow rate.
    task automatic random_run(int cycles, int gap, int burst_percent, int tick_percent, int idle_percent,
                              int flush_permille);
-@@ -705,6 +742,24 @@
+@@ -705,6 +743,24 @@
  
      flush_window();
  
@@ -422,7 +605,7 @@ diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
      reset_counts();
      energy_low = 10'd100;
      energy_high = 10'd900;
-@@ -764,6 +819,13 @@
+@@ -764,6 +820,13 @@
        errors++;
      end
  
