@@ -137,10 +137,14 @@ set band_area [scan_area $band_group]
 puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_area $band_area [llength $band_group]]
 
 # The final revision's delayed window (u_window.u_delayed) has a region of its own: the east
-# column over the core's whole height and as much of the band's east end as it needs beside it,
-# next to the prompt window and the event port. Grown by the window's area alone, the band would
-# leave channels of 53 um. The base has no delayed window and no region.
-set delayed_density 0.75
+# column's outer parts and as much of the band's east end as it needs, next to the prompt window
+# and the event port. Grown by the window's area alone, the band would leave channels of 53 um.
+# The base has no delayed window and no region.
+set delayed_density 0.80
+# The east column beside each lane's root strip, 450 um beyond it, is left to the lanes, as in the
+# base, where the root's registers stand in that column. With the whole column given to the
+# window they spread into the outer channels and reached the root round the rows of SRAMs.
+set root_pocket 450.0
 set delayed_group {}
 set delayed_area 0.0
 foreach inst [$block getInsts] {
@@ -151,6 +155,10 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# The root strip placed at about 40% with 121 um, so it gives two rows to each channel, whose
+# mouths at the spine overflowed at global route; the band keeps its height and the event pins.
+set root_height 98.28
 
 # REGIONS OF THE CORE
 # West to east: skid column, left banks, spine, right banks, east column. North to south: lane 0,
@@ -175,10 +183,10 @@ if {[llength $delayed_group]} {
     # The band's share of the window and the band's height depend on each other; a few rounds settle them.
     # Channels of 91 um and of 102 um overflowed at the spine's mouths in both lanes, so in this
     # revision the band is held denser, which gives the channels the base's height of 117.2 um.
-    # The band showed no congestion at 86%. At 80% the window's delay line filled the column's
-    # vertical tracks above the band, so the window is held at 75% and the band pays for its share.
+    # The band showed no congestion at 86%. With the whole column at 80% the window's delay line
+    # filled its vertical tracks above the band; beyond the root's pockets the window holds 80%.
     set band_density 0.90
-    set column_area [expr {($core_x1 - $east_x0) * $core_height}]
+    set column_area [expr {($core_x1 - $east_x0) * ($core_height - 2 * ($root_height + $root_pocket))}]
     set share 0.0
     for {set round 0} {$round < 8} {incr round} {
         set band_height [expr {$band_area / $band_density / ($east_x0 - $share - $band_x0)}]
@@ -192,9 +200,6 @@ set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}
 # Rows pair face to face across a channel (L5/L6, L7/L8, L9/L10) and stand back to back between
 # pairs. The root strip between band and L5 holds the flop levels 0-4.
 set back_gap 11.34
-# The root strip placed at about 40% with 121 um, so it gives two rows to each channel, whose
-# mouths at the spine overflowed at global route; the band keeps its height and the event pins.
-set root_height 98.28
 set outer_margin 18.9
 set bank_height [dict create]
 foreach sram $sram_masters level_list {{5 6 7} {8 9} {10}} {
@@ -300,8 +305,11 @@ for {set sector 0} {$sector < 16} {incr sector} {
 set band_y0 [expr {$centre_y - $band_height / 2.0}]
 set band_y1 [expr {$centre_y + $band_height / 2.0}]
 if {[llength $delayed_group]} {
-    fence delayed [list $east_x0 $core_y0 $core_x1 $core_y1] $delayed_group \
-        [list [list $band_x1 $band_y0 $east_x0 $band_y1]]
+    set root_y1 [expr {$band_y1 + $root_height}]
+    set root_y0 [expr {$band_y0 - $root_height}]
+    fence delayed [list $band_x1 $band_y0 $core_x1 $band_y1] $delayed_group \
+        [list [list $east_x0 $core_y0 $core_x1 [expr {$root_y0 - $root_pocket}]] \
+              [list $east_x0 [expr {$root_y1 + $root_pocket}] $core_x1 $core_y1]]
 }
 fence band [list $band_x0 $band_y0 $band_x1 $band_y1] $band_group
 
