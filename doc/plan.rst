@@ -812,7 +812,7 @@ recovery time and the uncertainty. The copies sit in the wrapper
 ``core_reset_release``, behind the core synchroniser, and in shift mode each
 passes ``rst_core_n`` directly. The placer leaves the copies together beside
 their shared inputs, so the placement stage moves each copy to the centre of
-its reset pins before the nets are buffered.
+the cells that its net drives before the nets are buffered.
 
 What each reset does to the ports and registers is given in the Budgie-CP
 interface specification, section Resets.

@@ -22,6 +22,8 @@ insert_buffer -net [get_name [get_nets -of_objects [get_ports test_mode]]] -buff
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+source flow/reset_release.tcl
+
 # REPAIR
 # A second timing round after legalization takes up what the first left on long nets, chiefly
 # the reset's recovery paths.
