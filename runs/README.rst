@@ -4,7 +4,12 @@ Runs
 Each row is one run of the flow or of a sign-off check that decided something. Figures are at the
 slow corner (1.08 V, 125 C) with 5% derates and 240 ps setup uncertainty. Before the clock tree
 the clocks are ideal. The layout picture (``layout.png``) is drawn from the routed DEF of the base by
-``flow/picture.tcl`` (``make picture``), without supply straps and fill.
+``flow/picture.tcl`` (``make picture``), without supply straps and fill. The placement pictures
+(``placement-*.png``) are drawn from a placed DEF and its global route's congestion report by
+``flow/placement_picture.py`` (``make placement-picture``), with the cells coloured by unit and
+the gcells over capacity marked: ``placement-base.png`` is the base of releases 1.0 and 1.1,
+``placement-final.png`` the final revision of release 1.1 (run F19), and
+``placement-final-f8.png`` and ``placement-final-f15.png`` its runs F8 and F15.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +185,33 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
      - 3 short of free tracks, 4,704 over adjusted capacity
      - 0 after routing
      - 3.22
+   * - Final revision, copied reset release and init flags in F8's floorplan, F11
+       (``closure.rst``, commit b7066c8 with F8's floorplan)
+     - detailed routing, stopped (14,078 violations in the sixth iteration)
+     - -0.070 (global route)
+     - -0.37 (global route)
+     - +0.100 (global route)
+     - 386 short of free tracks
+     - not finished
+     - not recorded
+   * - Final revision, the east column beside the root strips left to the lanes, window at 80%,
+       F15 (``closure.rst``, commit 536a403)
+     - finish, sign-off slack check
+     - -0.727 (flow), -0.758 (sign-off)
+     - -143.9 (flow), -97.3 (sign-off)
+     - +0.079 (flow)
+     - 669 short of free tracks
+     - 0 after routing
+     - 3.25
+   * - Final revision, F15 with the reset release copies moved to their loads, F19
+       (``closure.rst``, commit 2126230)
+     - finish
+     - -0.789 (flow)
+     - -62.3 (flow)
+     - +0.059 (flow)
+     - 596 short of free tracks
+     - 0 after routing
+     - 3.27
 
 Records
 -------
@@ -194,5 +226,8 @@ Records
 * ``closure.rst``: the classes of the base's setup miss, the corrections to the flow's timing, three
   structural attempts, the rebuilds with the pins in bit order, the banks clocked earlier in the
   ECO stage, the final revision's region and routed layout, the redesigned window's floorplans
-  (F6 to F10), and the whole sign-off runs of commit 706bf77 (base) and fa4e250 (final revision).
-* ``release.rst``: release 1.0 of both revisions from a clean checkout, with the sign-off lines.
+  (F6 to F10), the whole sign-off runs of commit 706bf77 (base) and fa4e250 (final revision), and
+  the final revision's routed layout read by detours, path classes and buffer trees with the
+  attempts F11 to F19 that followed.
+* ``release.rst``: releases 1.1 and 1.0 of both revisions from a clean checkout, with the sign-off
+  lines.

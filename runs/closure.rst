@@ -497,6 +497,138 @@ flow's own reading stays 0.048 ns below sign-off's on these paths, so the stage 
 lists the flow's figure. Lane 1's level 6 bank 0 could not move, since the flow read its inputs
 at -0.022 ns where sign-off reads +0.131 ns.
 
+Final revision: what the routed layout shows, and the attempts of F11 to F19
+----------------------------------------------------------------------------
+
+We read F8's routed database before changing anything (``make REVISION=final detours``,
+``path-classes`` and the new ``tree-report``, commit 841a4a8's layout rebuilt at 7 threads with
+the same figures as before: global route -0.021 ns, routed -4.227 ns, ECO stage -0.561 ns).
+
+- Detours. 1,545 nets are routed over 1.8 times their pins' half perimeter, 994 mm of wire beyond
+  it (the base has 1,028 such nets and 632 mm). The longest run from a channel over the left banks
+  to the west edge of the core (x 4 to 50 um) and back, or to the spine's edge (x 905 to 915 um):
+  ``g_lane[0].u_heap.heap_q[2][36]`` has pins at y 2,210 and 2,387 um, 209 um of half perimeter,
+  and 2,350 um of wire. Its two registers stand in different channels, so the wire has to pass a
+  row of SRAMs, which leaves only horizontal Metal5 free, at the row's end.
+- Where the root stands. The placement picture (``placement-final-f8.png``, below) shows the root's
+  registers of both lanes spread over the channels and the spine, since the delayed window fills
+  the east column where the base keeps them. A rough count from the placed DEFs, taking the first
+  channel to end 764 um from the centre line, puts 2,309 of the final revision's 4,444 root
+  registers farther out in the banks' channels and the spine, against 857 of the base's 4,429,
+  whose east column holds 2,221.
+- Classes. After the ECO stage every class fails by 0.4 to 0.56 ns (prompt window 154 endpoints,
+  arbiters 126, root level 4 94, merge 70, delayed window 67, SRAM data inputs 50), with capture
+  clocks up to 0.8 ns earlier than launch on the heap's SRAM paths.
+- Trees. The core reset's release drives 1,796 reset pins over the whole die through 549 buffers,
+  45 deep, reaching lane 1's flight flags 3,477 um away at 10.2 ns (recovery -0.305 ns at the
+  flow's extraction). Lane 0's ``init_busy_q`` reaches 473 gate inputs through 118 buffers, 14
+  deep and 1,545 um away (-0.54 ns), and lane 1's 404 and 295 from its two outputs.
+
+.. code-block:: text
+
+   sinks  bufs  depth far_um   arr_ns   slack_ns  register
+   1796   549   45    3477     10.215   -0.305    _157311_/X at (1798, 1932)        core reset release
+   473    118   14    1545     6.866    -0.54     g_lane[0].u_heap.init_busy_q/Q_N at (1335, 2737)
+   295    74    10    1761     7.144    -0.495    g_lane[1].u_heap.init_busy_q/Q_N at (1085, 336)
+
+The fixes that follow from this went into one RTL change and a few floorplans, each judged at
+global route and the best ones routed:
+
+- The core reset's release is copied for each unit (plan, section Resets): time base, registers
+  and event port, merge, prompt window, delayed window, each lane's heap, each lane's skids and
+  arbiter. The copies are in the wrapper ``core_reset_release`` in the final revision's patch.
+- Each heap lane copies ``init_busy_q`` once for each of its 31 flop nodes and 6 SRAM levels
+  (``init_node_q``, ``init_level_q``), and an assertion holds each copy equal to it.
+- The east column beside each lane's root strip is left to the lanes (``root_pocket``), as in the
+  base, where the root's registers stood, and the delayed window takes the column's outer parts.
+
+.. list-table:: Final revision, runs F11 to F19 (slow corner; make REVISION=final, commit of each row's RTL b7066c8)
+   :header-rows: 1
+   :widths: 38 11 11 14 26
+
+   * - Run
+     - Placement (ns)
+     - Global route (ns)
+     - Gcell edges short of free tracks
+     - Routed and after the ECO stage
+   * - F11: new RTL in F8's floorplan
+     - -1.189
+     - -0.070
+     - 386
+     - detailed routing still had 14,078 violations in its sixth iteration after 29 minutes;
+       stopped
+   * - F12: F11 with each lane's root fenced into its strip and 300 um of the east column beside
+       it, window at 78%
+     - -2.305
+     - -0.928
+     - 52,622
+     - not routed
+   * - F13: as F12 with 200 um and the window at 80%
+     - -0.008
+     - -1.312
+     - 47,122
+     - not routed
+   * - F14: 300 um of the column beside each root strip left to the lanes, no fence, window at 78%
+     - -1.105
+     - -0.063
+     - 777
+     - not routed
+   * - F15: as F14 with 450 um and the window at 80% (kept)
+     - 0.000
+     - 0.000
+     - 669
+     - routed -3.843 ns (TNS -366), 0 violations in 13 minutes; ECO stage -0.727 ns (TNS -143.9),
+       hold +0.079 ns
+   * - F16: F11 with the copies moved to their loads (faulty step, see below)
+     - -0.170
+     - -0.414
+     - 1,181
+     - not routed
+   * - F17: F15 with the window at 86%
+     - -0.036
+     - -0.066
+     - 714
+     - 4,126 violations in the sixth iteration after 30 minutes; stopped
+   * - F18: 350 um and the window at 85%
+     - -0.040
+     - -0.087
+     - 555
+     - 2,757 violations in the sixth iteration after 31 minutes; stopped
+   * - F19: F15 with each copy of the reset release moved to its loads (kept)
+     - -0.913
+     - +0.057
+     - 596
+     - routed -3.881 ns (TNS -445), 0 violations in 12 minutes; ECO stage -0.789 ns (TNS -62.3),
+       hold +0.059 ns after finish
+
+All ran at 4 threads except F11's routing (7). F12 and F13 packed each lane's 8,100 root cells
+into the 98 um strip, and their wires to the spine ran over the rows of SRAMs on Metal5 alone: the
+whole width of the level 5 to 7 rows overflowed. Without a fence (F14, F15) the root took the
+pockets as it does in the base (``placement-final-f15.png``), the east column lost its hot spots,
+and what stays crowded is the spine at the level 7 and 8 rows and the west ends of the rows. The
+pockets cost the band room, so the channels narrow from 117.2 to 105.8 um (F14) and 98.3 um (F15).
+F17 and F18 gave some of that back by packing the window tighter, and their detailed routing did
+not converge. F16's step counted the scan chain's next flop as a load of each copy, so it moved each copy only to
+between its multiplexer and that flop; why F16 then placed and routed worse was not traced. With
+the scan pins left out (F19), the flow's recovery is met by +1.40 ns, where F15 missed by 0.20 ns
+(sign-off -0.145 ns on 9 pins of lane 0's heap from ``release_q[5]``).
+
+``signoff run signoff/budgie_cp_final.toml --only slack`` on F15 read setup -0.758 ns on 484
+endpoints (TNS -97.3 ns, worst ``g_lane[1].u_heap.stay_q[2]`` to ``stay_q[1]``) and recovery
+-0.145 ns. After the ECO stage F15's failing endpoints (``path-classes``) fall from F8's 660 to
+585 and spread over every class again: prompt window 55 (F8 154), arbiters 123, merge 80, root
+level 4 45 (F8 94), delayed window 64, SRAM addresses 27 and SRAM data 55. Detailed routing still takes
+1,369 nets (F15) and 1,378 (F19) round, 873 and 895 mm beyond their half perimeters, so global
+route's reading (0.000 and +0.057 ns) stays about 3.9 ns above the routed one. The aim of a
+global route within 0.5 ns of the routed figure is not met.
+
+.. image:: placement-final-f8.png
+   :width: 600
+
+.. image:: placement-final-f15.png
+   :width: 600
+
+
 What is open
 ------------
 
@@ -505,10 +637,16 @@ What is open
   about 0.05 ns below sign-off's on the same paths, and stays listed for the stage gate.
 - Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
   free tracks for them, so the flow's figures before routing do not foretell the routed ones.
-- The final revision, with the redesigned window in floorplan F8, routes with no violation but
-  misses setup by 0.519 ns and recovery by 0.271 ns in its sign-off run (commit fa4e250, section
-  Final revision with the redesigned window), and its global route leaves 3 gcell edges short of
-  free tracks.
+- The final revision (RTL of commit b7066c8, floorplan F15 with the reset release placed at its
+  loads, F19) routes with no violation. In release 1.1 it misses setup by 0.620 ns at sign-off
+  (210 endpoints, 37.1 ns in all, against F8's 468 and 101.8 ns), recovery from ``rst_cfg_n`` to
+  the common synchroniser by 0.184 ns (the synchroniser now stands away from the south pins),
+  and the capacitance limit on three output port buffers, and its global route leaves 596 gcell
+  edges short of free tracks (run record Release 1.1).
+- Global route still reads about 3.9 ns above the routed figure, since detailed routing takes
+  about 1,400 nets round the SRAM rows; the ECO stage carries the difference.
+- The final revision's mutant check leaves one mutant of the 30 alive (the cfg synchroniser's
+  test_mode bypass held at 0), which no test yet reaches.
 
 Sign-off of the base
 --------------------
