@@ -10,9 +10,10 @@ tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
 These notes collect what the chip needs from the block. The base is signed
-off: its release run (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
-the layout that a clean checkout built, commit 38b1b7b) gave ``SIGNOFF PASS``
-with all 30 checks passing. The final revision is handed over open, since it
+off: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
+the layout that a clean checkout built, commit 38b1b7b for release 1.0 and
+2126230 for release 1.1, the same layout) gave ``SIGNOFF PASS`` with all 30
+checks passing. The final revision is handed over open, since it
 misses setup at the slow corner (see What is open). Figures in the tables
 below are of the base as laid out at commit ee8242f and come from the whole
 sign-off run on it (``signoff run signoff/budgie_cp.toml -j 8 --record``, 41
@@ -606,8 +607,8 @@ how a late change is made without touching the base:
    handoff-check`` follow, as for the base.
 
 The outline was sized for the final revision's first synthesis at 64.0% of
-the free core. The final revision fills 62.6% (``make REVISION=final
-utilization``, commit fa4e250, with the redesigned delayed window).
+the free core. The final revision fills 62.9% (``make REVISION=final
+utilization`` in the release 1.1 run, with the redesigned delayed window).
 
 What is open
 ============
@@ -615,15 +616,19 @@ What is open
 The base is signed off. The items below are in the sign-off list of open
 items unless marked otherwise.
 
-* The final revision, with the redesigned delayed window (commit fa4e250),
-  misses setup by 0.519 ns at the slow corner with maximum RC on 468
-  endpoints, and recovery by 0.271 ns on 3 reset pins of lane 1's flight
-  flags, in its whole sign-off run. It routes with no violation and passes the
-  other 29 checks, the frozen outline and pins among them. Its delayed window
-  takes the east column, where the base keeps many of the heap lanes' root
-  registers, and that logic spreads over longer wires. Global route still
-  ends with 3 gcell edges short of free tracks, in the spine beside the level
-  6 and 8 rows.
+* The final revision of release 1.1 (commit 2126230) misses setup by 0.620 ns
+  at the slow corner with maximum RC on 210 endpoints, recovery by 0.184 ns on
+  the two flops of the common reset synchroniser, reached from ``rst_cfg_n``,
+  and the 300 fF limit on three output port buffers of ``ev_data``. Every copy
+  of its core reset release meets recovery. It routes with no violation, and
+  its frozen outline and pins pass. Its delayed window fills most of the east
+  column, where the base keeps many of the heap lanes' root registers, and the
+  lanes' logic in the channels drives wires round the SRAM rows. Global route
+  ends with 596 gcell edges short of free tracks. Sign-off's RTL check does
+  not pair the registers that read the copies of the init flag, which the
+  equivalence check proves equal to the RTL. Its whole sign-off run ran
+  out of memory before its last checks, which were run alone (run record
+  Release 1.1).
 * Release 1.0's final revision has the earlier delayed window and fails the
   bench run ``delayed_latency`` (delayed events 7, 8 and 9 cycles after the
   tick that closed their prompt member, against the 6-cycle bound). The
@@ -644,8 +649,8 @@ Not run or not checked (from the release run and the records named):
   (Scan shift simulation, section Limits).
 * Glitch power.
 * Forwarded-clock skew and scan shift of the final revision. Its hand-off
-  views of commit fa4e250 were written and checked (func models within
-  12.1 ps at slow and 3.7 ps at fast).
+  views of release 1.1 were written and checked (func models within 12.7 ps
+  at slow and 3.0 ps at fast).
 * The chip-side assumptions: TopMetal2 straps every 100 um, receivers within
   300 um of each output, and equal routes for ``clk_cfg_out`` and the AXI
   signals. The chip must confirm them.

@@ -967,13 +967,14 @@ Arrangement
   reach the next channel through the spine, past at most 240 um of rows.
 * The middle band holds the merge, the window, the event port, the registers,
   the time base and the counters. The 129 event pins sit at its east end.
-* In the final revision the delayed window has a region of its own: the east
-  column over the whole core height and the east end of the band beside it,
-  next to the prompt window and the event port, held at 75% of its rows. The
-  band ends there and is held at 80% instead of 74%, so the channels become
-  102 um instead of 117 um. A band grown by the delayed window's area alone
-  would have left channels of 53 um, and the band at 74% left 91 um, whose
-  mouths at the spine overflowed at global route.
+* In the final revision the delayed window has a region of its own: the
+  east column beyond a pocket of 450 um outside each lane's root strip, and
+  the east end of the band beside the prompt window and the event port, held
+  at 80% of its rows. The pockets stay with the lanes, whose root registers
+  stand there as in the base. With the whole column given to the window they
+  spread into the outer channels and reached the root round the rows. The
+  band is held at 90% and grows to 933 um, so the channels become 98.3 um
+  instead of 117.2 um.
 * The AXI pins and ``clk_cfg_out`` sit on the north edge and reach the band
   down the spines or along the east edge. The scan ports, ``test_mode`` and the
   resets sit on the south edge.
@@ -1407,7 +1408,8 @@ the floorplan as built. The IR drop table comes from sign-off's analysis of
 the routed base of the first full pass, fed at the 870 points of each net where
 the chip's TopMetal2 straps cross ours; the base of commit ee8242f reads 0.05%
 and 0.08%. The channels (117 um) carry the banks' wires, but detailed routing
-takes about 1,000 nets round them, so the base misses setup by 0.045 ns after
-its ECO stage; the final revision reaches global route in its own region with
-congested channel mouths and has not been routed again. Both are open in the
-sign-off list of open items.
+takes about 1,000 nets round them. The flow reads the base 0.045 ns short after
+its ECO stage, and sign-off meets it by 0.003 ns. The final revision, with its
+channels at 98.3 um, routes with no violation and misses setup at the slow
+corner by 0.620 ns in release 1.1 (run record Release 1.1), which the sign-off
+list of open items carries with its other misses.

@@ -1,3 +1,210 @@
+Release 1.1
+===========
+
+Release 1.1 hands over both revisions again from one clean checkout of commit 2126230. The base
+is the layout of release 1.0, rebuilt byte for byte and signed off again under the release bars.
+The final revision now has the core reset release copied for each unit, the heap lanes' init flag
+copied for each node and level, and a floorplan that leaves the east column beside each root strip
+to the lanes (run F19 of the closure record). It is routed clean in the base's outline and pins,
+and it is not signed off: it misses setup at the slow corner, recovery from a reset port to the
+common synchroniser and the capacitance limit on three output port buffers, and sign-off's RTL
+check does not pair the registers that read the copies of the init flag.
+
+How it was run
+--------------
+
+A fresh clone with an empty build folder, both revisions built side by side at 7 threads, then
+sign-off, one run at a time, and the project's checks:
+
+.. code-block:: text
+
+   make finish gds                                            # base, 14 min
+   make REVISION=final finish gds                             # final revision, 37 min
+   signoff run signoff/budgie_cp.toml -j 8 --release          # 34 min
+   signoff run signoff/budgie_cp_final.toml -j 8 --record     # stopped by the kernel at 2,053 s
+   make -k project-checks                                     # 18 min, beside the run above
+   signoff run signoff/budgie_cp_final.toml --only power,lvs,drc,routing,ir,rtl -j 6
+
+The base's routed and finished DEFs equal release 1.0's (sha256 343e78d4... and a08a6010...).
+The final revision's routed DEF equals that of run F19 at 4 threads (6a31178b...). Its ECO stage
+did not repeat exactly at the other thread count: -0.767 ns (TNS -60.8 ns) at 7 threads against
+-0.789 ns (TNS -62.3 ns) at 4.
+
+The final revision's whole run with ``--record`` ran out of memory at 2,053 s, with ``lvs``,
+``drc``, ``routing``, ``ir``, ``power``, ``rtl`` and ``record`` still running, and the kernel
+stopped it, so it wrote no figures and ``runs/signoff.csv`` still holds those of F8 (commit
+fa4e250). The checks it had not finished were then run alone (last line of the block above).
+The run under the release bars was not made for the final revision in this release.
+
+Base
+----
+
+``signoff run signoff/budgie_cp.toml -j 8 --release``, 34 min:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  placement    3 of 3 items passed, 224 s
+   PASS  grid         7 of 7 items passed, 258 s
+   PASS  crossings    3 of 3 items passed, 291 s
+   PASS  antenna      1 of 1 items passed, 313 s
+   PASS  bench        15 of 15 items passed, 357 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  coverage     3 of 3 items passed, 394 s
+   PASS  electrical   19 of 19 items passed, 540 s
+   PASS  parasitics   3 of 3 items passed, 543 s
+   PASS  slack        36 of 36 items passed, 547 s
+   PASS  corners      12 of 12 items passed, 548 s
+   PASS  gatesim      24 of 24 items passed, 945 s
+   PASS  macros       15 of 15 items passed, 1032 s
+   PASS  power        3 of 3 items passed, 1117 s
+   PASS  exceptions   3 of 3 items passed, 1391 s
+   PASS  constrained  19 of 19 items passed, 1400 s
+   PASS  clocks       16 of 16 items passed, 1400 s
+   PASS  sdc          20 of 20 items passed, 1401 s
+   PASS  lvs          12 of 12 items passed, 1621 s
+   PASS  drc          3 of 3 items passed, 1797 s
+   PASS  routing      6 of 6 items passed, 1842 s
+   PASS  mutants      2 of 2 items passed, 1982 s
+   PASS  ir           2 of 2 items passed, 2031 s
+   PASS  rtl          7 of 7 items passed, 2050 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS budgie_cp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup is met by +0.003 ns and hold by +0.077 ns, at 253.1 mW, the same figures as release 1.0.
+
+Final revision
+--------------
+
+``signoff run signoff/budgie_cp_final.toml -j 8 --record``, as far as it ran:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  bench        15 of 15 items passed, 167 s
+   PASS  structure    7 of 7 items passed, 178 s
+   PASS  placement    3 of 3 items passed, 244 s
+   PASS  grid         7 of 7 items passed, 325 s
+   PASS  crossings    3 of 3 items passed, 340 s
+   PASS  antenna      1 of 1 items passed, 356 s
+   PASS  equiv        6 of 6 items passed, 437 s
+   PASS  coverage     3 of 3 items passed, 475 s
+   PASS  macros       15 of 15 items passed, 822 s
+   PASS  parasitics   3 of 3 items passed, 826 s
+   FAIL  electrical   17 of 19 items passed, 826 s
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst output30071/X 319.8 fF (at most 300), output30010/X 306.8 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: 3 pins over; worst output30071/X 319.8 fF (at most 300), output30010/X 306.8 fF (at most 300)
+   PASS  corners      12 of 12 items passed, 850 s
+   OPEN  slack        34 of 36 items passed, 853 s
+           fail recovery/func/slow_1p08V_125C: -0.18381 ns (at least 0), rst_cfg_n to u_common_reset_sync.stage1$_DFF_PP0_/RESET_B; 2 of 1972 endpoints miss, by 0.3671 ns in all
+           fail setup/func/slow_1p08V_125C: -0.62018 ns (at least 0), g_lane[0].u_heap.stay_q[2]$_DFFE_PP_/Q_N to g_lane[0].u_heap.dir_q[1]$_DFFE_PP_/D; 210 of 53744 endpoints miss, by 37.08 ns in all
+   PASS  gatesim      24 of 24 items passed, 1028 s
+   PASS  frozen       2 of 2 items passed, 1046 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  exceptions   3 of 3 items passed, 2050 s
+   PASS  constrained  19 of 19 items passed, 2051 s
+   PASS  clocks       16 of 16 items passed, 2051 s
+   PASS  sdc          20 of 20 items passed, 2053 s
+
+The checks that the whole run had not finished, run alone with ``--only
+power,lvs,drc,routing,ir,rtl -j 6`` (41 min):
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1016 s
+   PASS  lvs          12 of 12 items passed, 1807 s
+   PASS  drc          3 of 3 items passed, 2050 s
+   PASS  routing      6 of 6 items passed, 2295 s
+   FAIL  rtl          4 of 6 items passed, 2300 s
+           fail registers: 3720 of 25906 registers' next states differ from the RTL: g_lane[0].u_heap.heap_q[0][0], g_lane[0].u_heap.heap_q[0][10], g_lane[0].u_heap.heap_q[0][11], g_lane[0].u_heap.heap_q[0][12], g_lane[0].u_heap.heap_q[0][13] and 3715 m
+           fail macros: 1732 of 6728 macro inputs differ from the RTL: g_lane[1].u_heap.g_level[9].g_bank[1].g_medium.u_sram.u_macro/A_ADDR[0], g_lane[1].u_heap.g_level[9].g_bank[1].g_medium.u_sram.u_macro/A_ADDR[1], g_lane[1].u_heap.g_level[9].g_bank[1
+   PASS  ir           2 of 2 items passed, 2466 s
+   SIGNOFF FAIL budgie_cp_final (not signed off): 5 passed; failed: rtl; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, frozen, placement, macros, grid, antenna, corners, parasitics, slack, clocks, electrica
+
+LVS, DRC, routing and power pass, and the static drop is 0.080% on VDD and 0.121% on VSS
+at 295.5 mW. The RTL check fails on 3,720 registers of the heap lanes' flop levels and 1,732 SRAM
+inputs, all of which read the copies of the init flag. The copies are equal in every cycle, and
+we take it that synthesis let the flop nodes and bank ports share copies, which a
+register-by-register comparison with the RTL cannot pair; this was not traced. ``make REVISION=final equivalence`` proves the routed
+netlist EQUIVALENT to the RTL (project checks below).
+
+.. list-table:: Final revision figures of release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup, function mode
+     - -0.620 ns at slow on 210 of 53,744 endpoints (37.1 ns in all), +1.395 ns at typical,
+       +2.257 ns at fast
+   * - Recovery and reset ports
+     - every copy of the core reset release meets recovery; the path from ``rst_cfg_n`` to the
+       two flops of ``u_common_reset_sync``, which the constraints bound to 4 ns, misses by
+       0.184 ns
+   * - Hold
+     - met at every corner, worst +0.072 ns at fast
+   * - Capacitance
+     - 3 output port buffers over 300 fF, worst 319.8 fF on ``ev_data[5]``
+   * - Utilization
+     - 62.9% of the free core with scan-inserted cells (``make REVISION=final utilization``)
+
+Project checks
+--------------
+
+``make -k project-checks`` in the release tree, 18 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - ``make test``
+     - the 15 unit bench runs (the delayed window's new cases among them), the 12 top-level runs,
+       the latency bound and the four-state reset check pass; the model tests did not run, since
+       the fresh machine had no pytest, and passed (44 tests) once it was installed
+   * - ``make check-floorplan``, ``pin-map``, ``layout-checks-fail``
+     - pass; the planted bad inputs fail as planned
+   * - ``make utilization``, ``make REVISION=final utilization``
+     - fail as listed: the base fills 49.2% of the free core, the final revision 62.9%
+   * - ``make REVISION=final pin-map``
+     - pass, and the pins equal the base's
+   * - ``make scan-shift``, ``scan-shift-broken``
+     - 16 chains shift on the routed base netlist; two crossed chains are caught
+   * - ``make equivalence``, ``make REVISION=final equivalence``
+     - both routed netlists EQUIVALENT to their RTL
+   * - ``make handoff handoff-check``, base
+     - every view read back; the func models within 5.6 ps (slow) and 3.3 ps (fast) of the flat
+       block on 2,490 figures of 1,256 ports
+   * - ``make handoff-check-fail``, ``detours-fail``
+     - the planted model error (+32.3 ps on ``ev_valid``), the missing abstract and the bad DEFs
+       fail as planned
+   * - ``make REVISION=final handoff handoff-check``
+     - every view read back; the func models within 12.7 ps (slow) and 3.0 ps (fast)
+
+What is open
+------------
+
+- The final revision is not signed off. Setup misses by 0.620 ns at the slow corner, recovery from
+  ``rst_cfg_n`` to the common synchroniser by 0.184 ns, three output port buffers exceed 300 fF,
+  and the RTL check fails on the registers that read the init flag's copies (``signoff/pending``).
+- Its whole sign-off run with ``--record`` and its run under the release bars were not completed,
+  so ``runs/signoff.csv`` holds the final revision's figures of F8.
+- The base fills 49.2% and the final revision 62.9% of the free core, outside their bands.
+- The final revision's mutant check leaves one of its 30 mutants alive, the cfg synchroniser's
+  test_mode bypass held at 0, which no bench run reaches yet.
+
 Release 1.0
 ===========
 

@@ -10,19 +10,21 @@ for randoms estimation in the same outline and pins.
 
 ![Routed base layout of release 1.0](runs/layout-release.png)
 
-**Status: the base is signed off; the final revision is not.** A clean checkout of commit 706bf77
-builds the base's layout byte for byte as release 1.0 has it, and `signoff run
-signoff/budgie_cp.toml --record` on it gives `SIGNOFF PASS` (29 checks pass, setup met by
-+0.003 ns at the slow corner with maximum RC). Release 1.0's release run passed the same layout
-under the release bars (`runs/release.rst`). The final revision now carries the redesigned delayed
-window, whose events meet the 6-cycle bound, laid out in floorplan F8 (commit fa4e250). It routes
-with no violation in the base's outline and pins, and its whole sign-off run passes 29 checks, the
-frozen outline and pins among them, but misses setup by 0.519 ns and recovery by 0.271 ns at the
-slow corner (`SIGNOFF OPEN`). Its delayed window takes the east column, and the lanes' logic that
-the base keeps there spreads over longer wires. Global route of the final revision still leaves 3
-gcell edges short of free tracks. Every open item is listed in `signoff/pending` with its figure
-and cause. `runs/closure.rst` records the closure of both revisions, and `doc/integration.rst` is
-the hand-off note for chip integration.
+**Status: the base is signed off; the final revision is not.** Release 1.1 (`runs/release.rst`)
+rebuilt both revisions from a clean checkout of commit 2126230. The base came out byte for byte
+as release 1.0 has it, and `signoff run signoff/budgie_cp.toml --release` on it gives `SIGNOFF
+PASS` (30 checks, setup met by +0.003 ns at the slow corner with maximum RC). The final revision
+now copies the core reset release for each unit and the heap lanes' init flag for each node and
+level, and its floorplan leaves the east column beside each root strip to the lanes (run F19). It
+routes with no violation in the base's outline and pins, and every copy of the reset release meets
+recovery, but it misses setup by 0.620 ns at the slow corner on 210 endpoints, recovery from
+`rst_cfg_n` to the common synchroniser by 0.184 ns, and the 300 fF limit on three output port
+buffers, and sign-off's RTL check cannot pair the registers that read the init flag's copies,
+although the equivalence check proves the routed netlist equal to the RTL. Its whole sign-off run
+ran out of memory before its last checks, which then ran alone.
+Global route of the final revision leaves 596 gcell edges short of free tracks. Every open item
+is listed in `signoff/pending` with its figure and cause. `runs/closure.rst` records the closure of
+both revisions, and `doc/integration.rst` is the hand-off note for chip integration.
 
 ## RTL freeze
 
@@ -43,31 +45,30 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. The base's are from the release run (`runs/release.rst`,
-`signoff run --release` at commit 38b1b7b); the whole run on a clean checkout of commit 706bf77
-read the same layout to the same figures. The final revision's are from its whole run with
-`--record` at commit fa4e250, on the layout of `make REVISION=final finish gds` at 7 threads
-(the final run in the table).
+uncertainty unless a row says otherwise. They are from the release 1.1 run (`runs/release.rst`,
+commit 2126230): the base's from `signoff run --release`, the final revision's from its run with
+`--record`, which stopped before its last checks, and from those checks run alone (the final run
+in the table).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.003 ns at slow, +2.165 ns at typical, +3.022 ns at fast (the flow reads -0.045 ns); final revision -0.519 ns at slow on 468 endpoints, +1.877 ns at typical, +2.962 ns at fast | release run; final run |
-| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast); final revision met (worst +0.080 ns at fast) | release run; final run |
-| recovery | >= 0 | base met; final revision -0.271 ns on 3 reset pins of lane 1's flight flags | release run; final run |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.003 ns at slow, +2.165 ns at typical, +3.022 ns at fast (the flow reads -0.045 ns); final revision -0.620 ns at slow on 210 endpoints, +1.395 ns at typical, +2.257 ns at fast | release run; final run |
+| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast); final revision met (worst +0.072 ns at fast) | release run; final run |
+| recovery | >= 0 | base met; final revision: every copy of the core reset release meets it, the path from `rst_cfg_n` to the common synchroniser misses by 0.184 ns on 2 pins | release run; final run |
 | clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast; base shift setup +25.9 ns at slow | release run |
 | port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | sl_ and ev_ from the mean clock arrival, s_axi_ from clk_cfg_out at its pin; outputs loaded with 65 fF for setup and 10 fF for hold; sign-off's sdc, constrained and slack checks pass on the ports of both revisions | release run |
 | forwarded clock | counted in the AXI budgets | clk_cfg_out leaves 1.299, 0.778 and 0.482 ns after clk_cfg reaches the cfg registers (slow, typical, fast) | `flow/forwarded_clock.tcl` on the base layout of commit ee8242f |
 | throughput | 1,000 singles per kcycle | 1,000 in both revisions | bench `workload`, release run |
 | window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run, in both revisions; release 1.0's final revision misses it for delayed events (delayed_latency) | `make bench`, final run; release run |
 | outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40; the final revision's outline and pins equal the base's (frozen check) | release run |
-| utilization | final 64%, base about 59% | base 49.2%; final revision 62.6% (it adds 25.7%, not 8%) | `make utilization` in the release run; `make REVISION=final utilization`, commit fa4e250 |
-| size | about 100,000 placed cells, 24 SRAMs | base 116,485 synthesised standard cells, 24 SRAMs; final revision 151,788 | release run; final run |
-| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 0 router, DRC, LVS and antenna violations, with 3 gcell edges short of free tracks at global route | release run; final run; `make REVISION=final global-route`, commit fa4e250 |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | base VDD 0.047%, VSS 0.078% at 253.1 mW; final revision VDD 0.080%, VSS 0.085% at 291.0 mW | release run; final run |
-| mutants | 26 of 30, 14 of 20 in control | base and final revision pass (final revision 30 of 30, 18 of 20) | release run; final run |
+| utilization | final 64%, base about 59% | base 49.2%; final revision 62.9% (it adds 25.7%, not 8%) | `make utilization` and `make REVISION=final utilization` in the release run |
+| size | about 100,000 placed cells, 24 SRAMs | base 116,485 synthesised standard cells, 24 SRAMs; final revision 152,111 | release run; final run |
+| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 0 router violations, 596 gcell edges short of free tracks at global route | release run; final run |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | base VDD 0.047%, VSS 0.078% at 253.1 mW; final revision VDD 0.080%, VSS 0.121% at 295.5 mW | release run; final run |
+| mutants | 26 of 30, 14 of 20 in control | base and final revision pass (final revision 29 of 30, 18 of 20; the survivor holds the cfg synchroniser's test_mode bypass at 0) | release run; final run |
 | coverage | 90% of lines and branches | pass on both revisions | release run; final run |
-| hand-off views | models within 20 ps of the flat block | base within 5.6 ps at slow and 3.3 ps at fast; final revision within 12.1 ps and 3.7 ps | `make -k project-checks` in the release run; `make REVISION=final handoff handoff-check`, commit fa4e250 |
-| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars, 29 in the clean-checkout run; final revision: 29 checks pass, slack open (SIGNOFF OPEN) | release run; commit 706bf77; final run |
+| hand-off views | models within 20 ps of the flat block | base within 5.6 ps at slow and 3.3 ps at fast; final revision within 12.7 ps and 3.0 ps | `make -k project-checks` in the release run |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars; final revision: not signed off, slack open, electrical and rtl failed, the rest of its checks pass | release run; final run |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
 (116,509 synthesised, 151,428 placed and routed with scan, port buffers, the clock tree and
@@ -90,7 +91,8 @@ keeps two lanes.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make feed-points` | writes the IR analysis's feed points from the routed grid |
 | `make picture` | draws the routed layout |
-| `make path-classes`, `make detours` | the routed design's failing setup endpoints by heap stage and path type, and the nets routed far round |
+| `make path-classes`, `make detours`, `make tree-report` | the routed design's failing setup endpoints by heap stage and path type, the nets routed far round, and the buffer trees of wide nets such as resets |
+| `make placement-picture` | draws the placed design with the cells coloured by unit and the congestion marked |
 | `make handoff`, `make handoff-check` | the hand-off views of the current revision, read back and compared with the flat block |
 | `make signoff` | both revisions from the sources to GDS, sign-off of each with the figures recorded, then the project's own checks |
 | `make release` | the same under the release bars, from a clean checkout of the release commit |
