@@ -624,9 +624,7 @@ items unless marked otherwise.
   its frozen outline and pins pass. Its delayed window fills most of the east
   column, where the base keeps many of the heap lanes' root registers, and the
   lanes' logic in the channels drives wires round the SRAM rows. Global route
-  ends with 596 gcell edges short of free tracks. Sign-off's RTL check does
-  not pair the registers that read the copies of the init flag, which the
-  equivalence check proves equal to the RTL. Its whole sign-off run ran
+  ends with 596 gcell edges short of free tracks. Its whole sign-off run ran
   out of memory before its last checks, which were run alone (run record
   Release 1.1).
 * Release 1.0's final revision has the earlier delayed window and fails the

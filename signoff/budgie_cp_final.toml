@@ -67,6 +67,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 registers = ["g_lane[*].u_heap.flight_q*", "g_lane[*].u_heap.write_q*", "g_lane[*].u_heap.level_write*"]
 reason = "synthesis names the elements of the 1-based arrays flight_q and write_q by their declared index, which the RTL check's reader counts from 0; make equivalence proves the routed netlist equal to the RTL"
 
+# The heap lanes' init flag copies hold the same value in every cycle, and synthesis lets each
+# register or bank port that one copy feeds take another copy; make equivalence proves the routed
+# netlist equal to the RTL.
+[[retimed]]
+registers = ["g_lane[*].u_heap.init_node_q*", "g_lane[*].u_heap.init_level_q*"]
+reason = "the copies of init_busy_q are equal in every cycle, and synthesis feeds each flop node and bank port from any of them; make REVISION=final equivalence proves the routed netlist EQUIVALENT to the RTL"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

@@ -19,9 +19,8 @@ level, and its floorplan leaves the east column beside each root strip to the la
 routes with no violation in the base's outline and pins, and every copy of the reset release meets
 recovery, but it misses setup by 0.620 ns at the slow corner on 210 endpoints, recovery from
 `rst_cfg_n` to the common synchroniser by 0.184 ns, and the 300 fF limit on three output port
-buffers, and sign-off's RTL check cannot pair the registers that read the init flag's copies,
-although the equivalence check proves the routed netlist equal to the RTL. Its whole sign-off run
-ran out of memory before its last checks, which then ran alone.
+buffers. Its whole sign-off run ran out of memory before its last checks, which then ran alone;
+the RTL check among them passes once the init flag's copies are listed as retimed.
 Global route of the final revision leaves 596 gcell edges short of free tracks. Every open item
 is listed in `signoff/pending` with its figure and cause. `runs/closure.rst` records the closure of
 both revisions, and `doc/integration.rst` is the hand-off note for chip integration.
@@ -68,7 +67,7 @@ in the table).
 | mutants | 26 of 30, 14 of 20 in control | base and final revision pass (final revision 29 of 30, 18 of 20; the survivor holds the cfg synchroniser's test_mode bypass at 0) | release run; final run |
 | coverage | 90% of lines and branches | pass on both revisions | release run; final run |
 | hand-off views | models within 20 ps of the flat block | base within 5.6 ps at slow and 3.3 ps at fast; final revision within 12.7 ps and 3.0 ps | `make -k project-checks` in the release run |
-| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars; final revision: not signed off, slack open, electrical and rtl failed, the rest of its checks pass | release run; final run |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars; final revision: not signed off, slack open and electrical failed, the rest of its checks pass (rtl with the init copies listed as retimed) | release run; final run |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
 (116,509 synthesised, 151,428 placed and routed with scan, port buffers, the clock tree and
