@@ -776,7 +776,7 @@ layout of the final revision its release reached lane 1's flight flags 0.271 ns
 after the recovery limit. Each copy now drives only its own unit, so its tree
 spans one unit's region and no more.
 
-.. list-table:: Core reset release copies in the final revision (pins from the final revision's synthesis)
+.. list-table:: Core reset release copies in the final revision (reset pins counted by make tree-report on run F11's global route)
    :header-rows: 1
    :widths: 40 20 40
 
