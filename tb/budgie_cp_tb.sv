@@ -549,6 +549,23 @@ module budgie_cp_tb;
     end
   endtask
 
+  // Waits for the response of a read that was driven by hand.
+  task automatic wait_read_response(output logic [31:0] data, output logic [1:0] response);
+    int edges;
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+    end while (s_axi_rvalid !== 1'b1 && edges < 32);
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    if (s_axi_rvalid !== 1'b1) begin
+      fail("read got no response");
+    end
+    @(posedge clk_cfg_out);
+    settle();
+  endtask
+
   task automatic read_value(input logic [7:0] address, output logic [31:0] data);
     logic [1:0] response;
     axi_read(address, data, response);
@@ -588,6 +605,19 @@ module budgie_cp_tb;
     read_value(ADDR_ID, identity);
     revision = int'(identity[15:8]);
     wait_core_ready();
+  endtask
+
+  // A reset of both domains, with test mode set while it is held.
+  task automatic reset_both(bit test_mode_value);
+    settle();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    test_mode = test_mode_value;
+    repeat (8) @(posedge clk_core);
+    settle();
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
   endtask
 
   // Polls a core register until the core domain has left reset and answers OKAY.
@@ -1508,10 +1538,47 @@ module budgie_cp_tb;
     logic [31:0] read_data;
     int write_edge;
     int read_edge;
+    int edges;
+    bit accepted;
     programmed = make_settings(320, 40, 980, 10, 5);
     restored = DEFAULT_SETTINGS;
     restored.window = 12'd200;
     power_on();
+
+    // Cfg reset alone in test mode
+    // The bypassed synchroniser lets the cfg registers out at the release itself, so arready rises on the first
+    // clk_cfg edge after it and the read is taken on the second. Its two stages would make that the fourth. No
+    // link is busy yet, so test mode is entered and left with resets of both domains in segment 0.
+    reset_both(1'b1);
+    write_expect(ADDR_WINDOW, 32'd300);
+    settle();
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg_out);
+    cfg_drive_point();
+    rst_cfg_n = 1'b1;
+    s_axi_araddr = ADDR_WINDOW;
+    s_axi_arvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      accepted = s_axi_arready === 1'b1;
+      @(negedge clk_cfg_out);
+    end while (!accepted && edges < 16);
+    s_axi_arvalid = 1'b0;
+    if (edges != 2) begin
+      fail($sformatf("read offered at a cfg reset release in test mode taken after %0d clk_cfg edges, expected 2",
+                     edges));
+    end
+    wait_read_response(read_data, read_response);
+    if (read_response !== RESP_OKAY || read_data !== {20'b0, DEFAULT_SETTINGS.window}) begin
+      fail($sformatf("WINDOW read at a cfg reset release in test mode: response %b data %h", read_response,
+                     read_data));
+    end
+    reset_both(1'b0);
+    repeat (6) @(posedge clk_cfg_out);
+    wait_core_ready();
+
     configure(programmed);
     write_lag(48);
     load_time_base(0);
@@ -1681,6 +1748,48 @@ module budgie_cp_tb;
     if (release_edges[1] >= release_edges[0]) begin
       fail("test mode did not shorten the reset release, so the synchronisers were not bypassed");
     end
+
+    // Core reset alone in test mode
+    // A core read is issued one clk_cfg edge after it is taken and sampled by the core on the next core edge. The
+    // bypass lets the core out at the release, so a release just after the issue edge answers OKAY and one a core
+    // cycle later SLVERR, where the release flop would make both SLVERR. The core synchroniser's own bypass only
+    // feeds that flop and cannot be seen while test mode stays on.
+    for (int pass = 0; pass < 2; pass++) begin
+      settle();
+      rst_core_n = 1'b0;
+      segment++;
+      event_segment++;
+      wait_cycles(8);
+      cfg_drive_point();
+      s_axi_araddr = ADDR_CTRL;
+      s_axi_arvalid = 1'b1;
+      edges = 0;
+      do begin
+        @(negedge clk_core);
+        edges++;
+        accepted = s_axi_arready === 1'b1;
+        @(negedge clk_cfg_out);
+      end while (!accepted && edges < 16);
+      s_axi_arvalid = 1'b0;
+      if (!accepted) begin
+        fail("CTRL read during a core reset in test mode not accepted");
+      end
+      @(negedge clk_cfg_out);
+      if (pass == 1) begin
+        @(negedge clk_core);
+      end
+      rst_core_n = 1'b1;
+      wait_read_response(data, response);
+      if (pass == 0 && response !== RESP_OKAY) begin
+        fail($sformatf("test mode CTRL read, core released before the request sample: response %b, expected OKAY",
+                       response));
+      end
+      if (pass == 1 && response !== RESP_SLVERR) begin
+        fail($sformatf("test mode CTRL read, core released after the request sample: response %b, expected SLVERR",
+                       response));
+      end
+    end
+    read_expect(ADDR_CTRL, 32'h0);
 
     // Leave test mode under reset
     settle();
