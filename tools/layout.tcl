@@ -27,6 +27,13 @@ proc route_detailed {time_limit_s bottom_layer top_layer args} {
         -droute_time_limit $time_limit_s
 }
 
+# ESTIMATES FROM EXTRACTION RULES
+# Placement and global-route estimates take their wire values from these rules, not from the
+# platform's layer values.
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
 # ROUTED REPAIR
 # Rounds that repair on freshly extracted wires, route their changes and extract again, each
 # undone if it loses. Options (all but -rules may be left out):
