@@ -84,7 +84,7 @@ $(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl $(LAYOU
 $(BUILD)/power/inputs.sha256: $(BUILD)/scan/$(TOP).odb flow/power.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/power/$(TOP).odb flow/place.tcl flow/reset_release.tcl flow/stitch.tcl flow/heap_report.tcl \
+$(BUILD)/place/inputs.sha256: $(BUILD)/power/$(TOP).odb flow/place.tcl flow/reset_release.tcl flow/pin_cells.tcl flow/stitch.tcl flow/heap_report.tcl \
     $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 

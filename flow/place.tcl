@@ -23,6 +23,7 @@ insert_buffer -net [get_name [get_nets -of_objects [get_ports test_mode]]] -buff
 global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/reset_release.tcl
+source flow/pin_cells.tcl
 
 # REPAIR
 # A second timing round after legalization takes up what the first left on long nets, chiefly
