@@ -104,7 +104,7 @@ $(BUILD)/finish/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/finish.tcl flow/repo
 	$(call stamp,$(PNR_VERSION))
 
 $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(TOP).odb): $(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha256
-	$(call logged,BUILD_DIR=$(BUILD) $(call pnr,flow/$*.tcl))
+	$(call logged,BUILD_DIR=$(BUILD) REVISION=$(REVISION) $(call pnr,flow/$*.tcl))
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 $(BUILD)/finish/$(TOP).def: $(BUILD)/finish/$(TOP).odb

@@ -76,7 +76,7 @@ proc drop_regions {} {
 # Extraction leaves the vias without resistance unless their cut layers carry it, which sign-off
 # sets. Without it a 1 mm net of the base read 1,912 ohm where sign-off read 6,405, and the
 # routed stages saw a slew of 1.29 ns where sign-off saw 3.05 ns. The values are the technology
-# LEF's, per cut. The stages before routing estimate their wires otherwise and are left as they are.
+# LEF's, per cut. The base's stages before routing estimate their wires otherwise (see WIRE ESTIMATES).
 proc set_via_resistance {} {
     global via_resistance
     set tech [ord::get_db_tech]
@@ -301,4 +301,17 @@ proc hang_sram_clocks {pins} {
         puts [format "%s/A_CLK on %s: %.3f ns against %.3f%s" $name [$net getName] $arrival $aim \
             [expr {[$net getName] in $near ? ", beside its registers" : ""}]]
     }
+}
+
+# WIRE ESTIMATES
+# The platform's layer values give about a third of the wire capacitance that extraction finds on
+# the same routes (0.054 pF for a net of run F21 at global route, 0.143 pF once routed), so the
+# repairs before routing left weak gates on long wires, which lost up to 2 ns once routed. The
+# final revision's stages estimate from the extraction rules at maximum RC, with the cuts'
+# resistance: global route then read -0.187 ns and the routed layout -0.414 ns (run F23), where
+# the platform's values read +0.056 and -2.437 ns (F22). The base met sign-off on the platform's
+# values and keeps them.
+if {$estimate_rules ne ""} {
+    set_via_resistance
+    estimate_from_rules [rc_corner_rules $estimate_rules $build_dir/estimate.rules]
 }

@@ -12,6 +12,9 @@ set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set cell_liberty_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_liberty_dir $kit/sg13g2_sram/lib
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+# Wire estimates before routing: the platform's layer values, or the extraction rules at a scale.
+set estimate_rules [dict get {base {} final 1.12} $revision]
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist}
 # Setup is repaired at the slow corner and hold at both; the fast SRAM views are characterised at
@@ -50,6 +53,7 @@ set macro_strap_layer Metal5
 
 # PLACEMENT
 set place_density 0.68
+
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The tree
