@@ -154,7 +154,10 @@ equivalence: $(BUILD)/$(EQUIVALENCE_STAGE)/$(TOP).v $(BUILD)/synth/$(TOP).v
 # project's own checks. Every part runs even when one before it fails; the target fails if any did.
 # A release is the same run under the release bars, from a clean checkout of the release commit.
 # It compares its figures with runs/signoff.csv, which only a run of make signoff writes.
+# The final revision's whole run ran out of the machine's 47 GB at 8 jobs (release 1.1), so it
+# runs at 4.
 SIGNOFF_JOBS := 8
+SIGNOFF_JOBS_FINAL := 4
 SIGNOFF_FLAGS := --record
 .PHONY: signoff release project-checks
 
@@ -172,7 +175,7 @@ signoff:
 	$(MAKE) REVISION=final finish gds
 	status=0; \
 	signoff run signoff/budgie_cp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/budgie_cp_final.toml -j $(SIGNOFF_JOBS_FINAL) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
