@@ -113,6 +113,60 @@ repair_routed_design -rules [dict get $rc_rules min] -rounds 3 -setup_margin 0.1
 # limits and what setup they cost; a round that loses hold is undone.
 repair_routed_design -rules [dict get $rc_rules max] -rounds 3 -setup_margin 0.1 -skip_hold -any_gain \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 900
+
+# PORT BUFFERS
+# Repair takes out a port's buffer where its loads stand at the pin, as it did for rst_cfg_n beside
+# the final revision's synchronisers (run F23), and sign-off asks for a buffer or an inverter
+# between each port and its logic. Such a port gets a buffer again at its pin, routed before fill.
+proc port_logic_pins {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk_core"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![regexp {^sg13g2_(buf|inv|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $pins]} {
+            dict set found [$bterm getName] $pins
+        }
+    }
+    return $found
+}
+set bare [port_logic_pins]
+if {[dict size $bare]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    global_route -start_incremental
+    dict for {name pins} $bare {
+        set box [[[ord::get_db_block] findBTerm $name] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set port [get_ports $name]
+        set label [regsub -all {\W} $name _]
+        if {[get_property $port direction] eq "input"} {
+            set loads {}
+            foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+                if {[get_full_name $pin] in $pins} { lappend loads $pin }
+            }
+            insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+                -buffer_name ${label}_buffer -net_name ${label}_buffered
+        } else {
+            insert_buffer -load_pins $port -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+                -buffer_name ${label}_buffer -net_name ${label}_unbuffered
+        }
+        puts "port buffer put back at $name before [join $pins {, }]"
+    }
+    detailed_placement
+    global_route -end_incremental
+    route_detailed 1200 {*}$signal_layers
+}
+if {[dict size [port_logic_pins]]} {
+    error "ports that still meet logic: [dict keys [port_logic_pins]]"
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
