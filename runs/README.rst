@@ -8,8 +8,9 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
 (``placement-*.png``) are drawn from a placed DEF and its global route's congestion report by
 ``flow/placement_picture.py`` (``make placement-picture``), with the cells coloured by unit and
 the gcells over capacity marked: ``placement-base.png`` is the base of releases 1.0 and 1.1,
-``placement-final.png`` the final revision of release 1.1 (run F19), and
-``placement-final-f8.png`` and ``placement-final-f15.png`` its runs F8 and F15.
+``placement-final.png`` the final revision of release 1.1's second run (run F24), and
+``placement-final-f8.png``, ``placement-final-f15.png`` and ``placement-final-f19.png`` its runs
+F8, F15 and F19. ``layout-release-final.png`` is the routed final revision of that run.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,51 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
      - 596 short of free tracks
      - 0 after routing
      - 3.27
+   * - Final revision, F19 with the pin cells and area priced at 20% for 1% of period in every
+       stage, F20 (``closure.rst``)
+     - detailed routing, 90 violations left after 58 min; stopped in the ECO stage
+     - -3.119 (routed)
+     - -542.5 (routed)
+     - -0.092 (routed)
+     - 1,234 short of free tracks
+     - 90 after routing
+     - not recorded
+   * - Final revision, F19 with the pin cells and that price in the ECO stage alone, F21
+       (``closure.rst``)
+     - finish
+     - -1.823 (flow)
+     - -149.1 (flow)
+     - +0.084 (flow)
+     - 530 short of free tracks
+     - 0 after routing
+     - not recorded
+   * - Final revision, F21's routed layout with the ECO stage at the default price, F22
+       (``closure.rst``)
+     - ECO stage
+     - -1.796 (flow)
+     - -139.1 (flow)
+     - +0.083 (flow)
+     - 530 short of free tracks
+     - 0 after routing
+     - not recorded
+   * - Final revision, F22 with the wire estimates from the extraction rules, F23
+       (``closure.rst``, commit b212fc8)
+     - finish, sign-off slack and electrical checks
+     - -0.272 (flow), -0.263 (sign-off)
+     - -5.89 (flow), -4.35 (sign-off)
+     - +0.080 (flow), +0.034 (sign-off)
+     - 784 short of free tracks
+     - 0 after routing
+     - not recorded
+   * - Final revision, F23 with the ECO stage's port buffer step, F24 (``release.rst``, release
+       1.1 second run, commit 61f8089)
+     - GDS, whole sign-off
+     - -0.272 (flow), -0.263 (sign-off)
+     - -5.87 (flow), -4.33 (sign-off)
+     - +0.080 (flow), +0.034 (sign-off)
+     - 784 short of free tracks
+     - 0
+     - 3.28
 
 Records
 -------
@@ -228,6 +274,7 @@ Records
   ECO stage, the final revision's region and routed layout, the redesigned window's floorplans
   (F6 to F10), the whole sign-off runs of commit 706bf77 (base) and fa4e250 (final revision), and
   the final revision's routed layout read by detours, path classes and buffer trees with the
-  attempts F11 to F19 that followed.
-* ``release.rst``: releases 1.1 and 1.0 of both revisions from a clean checkout, with the sign-off
-  lines.
+  attempts F11 to F19 that followed, and the ports at the window's region and the wire estimates
+  of F20 to F24.
+* ``release.rst``: releases 1.1 (two runs) and 1.0 of both revisions from a clean checkout, with
+  the sign-off lines.

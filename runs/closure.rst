@@ -629,24 +629,113 @@ global route within 0.5 ns of the routed figure is not met.
    :width: 600
 
 
+Final revision: ports at the window's region, wire estimates, and runs F20 to F24
+---------------------------------------------------------------------------------
+
+Release 1.1's first run left three classes open on F19: setup -0.620 ns, recovery -0.184 ns from
+``rst_cfg_n`` to the common synchroniser, and three output buffers over 300 fF. We read the placed
+and routed databases of F19 for each.
+
+- Ports. The delayed window's region reaches the east edge and the east ends of the north and
+  south edges, where the event, AXI, reset, test and scan pins stand, and only the window's cells
+  may stand in it. So the placer left those ports' buffers outside: the 126 event port buffers
+  415 to 1,238 um from their pins, just south of the region, with their wires to the pins 300 fF
+  and more. The reset synchronisers stood 1,000 um from the south pins, and the path to them went
+  through 28 buffers (3.96 ns of the 4 ns bound). The placement step ``flow/pin_cells.tcl`` moves
+  each buffer of a pin on the region's edge to its pin (253 of them in F23), and each synchroniser
+  flop with the gates before its reset pin beside the reset pins (6 flops), before repair.
+  Legalization takes them into the region. The base has no such region and is not changed.
+- Repair's price of area. The ECO stage's log ended every round with the note that 1% of the
+  period was worth only 1.1% of area, with 34.8% of the core free. F20 and F21 priced 1% of the
+  period at 20% of area.
+- Wire estimates. On F21, the most delayed net of the worst path (``_060078_``, an ``o21ai_1``
+  driving four pins across the level 6 and 7 rows) read 0.054 pF at global route and 0.143 pF
+  routed. Estimated again from the extraction rules at maximum RC with the cuts' resistance, the
+  same global route read 0.167 pF for it, and -3.47 ns worst slack against the routed -2.44 ns,
+  where the platform's layer values had read +0.069 ns. The repairs before routing had sized and
+  buffered for a third of the real capacitance. From F23 on, the final revision's stages estimate
+  from the extraction rules (``flow/open.tcl``, section WIRE ESTIMATES); the base keeps the
+  platform's values, on which it met sign-off.
+
+.. list-table:: Final revision, runs F20 to F24 (slow corner, maximum RC, make REVISION=final at 7 threads)
+   :header-rows: 1
+   :widths: 34 11 11 12 32
+
+   * - Run
+     - Placement (ns)
+     - Global route (ns)
+     - Gcell edges short of free tracks
+     - Routed and after the ECO stage
+   * - F19 (release 1.1, first run)
+     - -0.913
+     - +0.057
+     - 596
+     - routed -3.881 (TNS -445); ECO stage -0.767 (TNS -60.8); sign-off -0.620 on 210 endpoints
+   * - F20: F19 with the pin cells, and area at 20% for 1% of period in every stage
+     - +0.031
+     - -0.171
+     - 1,234
+     - detailed routing 58 min, 90 violations left; routed -3.119 (TNS -542.5); stopped in the
+       ECO stage
+   * - F21: F19 with the pin cells, and that price in the ECO stage alone
+     - -0.942
+     - +0.056
+     - 530
+     - routed -2.437 (TNS -175.1), 0 violations in 8 min; ECO stage -1.823 (TNS -149.1)
+   * - F22: F21's routed layout, ECO stage at the default price
+     - as F21
+     - as F21
+     - as F21
+     - ECO stage -1.796 (TNS -139.1), hold +0.083; reset ports to the synchronisers +3.15 ns of
+       the 4 ns bound; no load or slew over its limit
+   * - F23: F22 with the wire estimates from the extraction rules
+     - -0.307
+     - -0.187
+     - 784
+     - routed -0.414 (TNS -8.26), 0 violations in 7 min; ECO stage -0.272 (TNS -5.89), hold
+       +0.080; sign-off ``--only slack,electrical``: setup -0.263 on 65 endpoints (TNS -4.35),
+       hold +0.034, recovery met, no load over its limit, ``port_buffers`` failed on ``rst_cfg_n``
+   * - F24: F23 with the ECO stage's port buffer step (release 1.1, second run)
+     - as F23
+     - as F23
+     - as F23
+     - ECO stage -0.272 (TNS -5.87); whole sign-off under the release bars: setup -0.263 on 65
+       endpoints, every other check passed but ``record`` (run record Release 1.1, second run)
+
+The area price bought placement slack in F20 but doubled the gcell edges short of tracks, and its
+detailed routing did not converge within the hour. In the ECO stage alone (F21) its rounds resized
+55,503 cells at a time, so their routing left 247 violations and the rounds were undone; F22 at
+the default price ended at the same place. Both stuck on the same paths: weak gates whose routed
+wires were three times what the stages before routing had priced. With the wire estimates from
+the extraction rules (F23), global route reads 0.23 ns above the routed figure instead of 2.5 ns,
+which meets the aim of a global route within 0.5 ns of the routed layout, and the ECO stage has
+only the last 0.27 ns to carry. Detailed routing still takes 1,376 nets round the SRAM rows (900
+mm beyond their half perimeters, ``flow/detours.py`` on F23's routed DEF), about as many as in F19,
+but the stages before routing now pay for them.
+
+Repair took out ``rst_cfg_n``'s port buffer once its loads stood at the pin, and sign-off's
+``port_buffers`` check failed on it (F23). The ECO stage now puts a buffer back at any port that
+meets logic and checks that none is left (F24). What binds in F23 are the SRAM reads of lane 1's
+level 10 into ``leaf_left_q`` (-0.263 ns at sign-off), where the bank's inputs have no slack to give
+for an earlier clock (-0.068 ns).
+
 What is open
 ------------
 
-- The base is signed off: its release run gives ``SIGNOFF PASS`` with all 30 checks (setup
-  +0.003 ns, run record Release 1.0). The flow's own figure after the ECO stage is -0.045 ns,
-  about 0.05 ns below sign-off's on the same paths, and stays listed for the stage gate.
-- Detailed routing still takes about 1,000 nets round (640 mm of extra wire). Global routing sees
-  free tracks for them, so the flow's figures before routing do not foretell the routed ones.
-- The final revision (RTL of commit b7066c8, floorplan F15 with the reset release placed at its
-  loads, F19) routes with no violation. In release 1.1 it misses setup by 0.620 ns at sign-off
-  (210 endpoints, 37.1 ns in all, against F8's 468 and 101.8 ns), recovery from ``rst_cfg_n`` to
-  the common synchroniser by 0.184 ns (the synchroniser now stands away from the south pins),
-  and the capacitance limit on three output port buffers, and its global route leaves 596 gcell
-  edges short of free tracks (run record Release 1.1).
-- Global route still reads about 3.9 ns above the routed figure, since detailed routing takes
-  about 1,400 nets round the SRAM rows; the ECO stage carries the difference.
-- The final revision's mutant check leaves one mutant of the 30 alive (the cfg synchroniser's
-  test_mode bypass held at 0), which no test yet reaches.
+- The base is signed off: its release runs give ``SIGNOFF PASS`` with all 30 checks (setup
+  +0.003 ns, run records Release 1.0 and 1.1). The flow's own figure after the ECO stage is
+  -0.045 ns, about 0.05 ns below sign-off's on the same paths, and stays listed for the stage gate.
+  Its stages before routing still estimate wires from the platform's values, on which it met
+  sign-off; it was not rebuilt with the estimates from the extraction rules.
+- The final revision (RTL of commit b7066c8, floorplan F15, layout F24) routes with no violation
+  and meets hold, recovery and every electrical limit, and misses setup at the slow corner by
+  0.263 ns on 65 endpoints (sign-off on F24), on the SRAM reads of the heap lanes' lower levels,
+  whose banks have no input slack left for an earlier clock. Its global route leaves 784 gcell
+  edges short of free tracks, and global route now reads within 0.23 ns of the routed figure.
+- Detailed routing still takes about 1,400 nets of the final revision round the SRAM rows, since
+  no layer that the signals may use crosses a row upright.
+- The final revision's mutant check leaves one mutant of the 30 alive, which no bench case can
+  reach at the ports (``mutants.rst``).
 
 Sign-off of the base
 --------------------
