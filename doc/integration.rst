@@ -616,17 +616,13 @@ What is open
 The base is signed off. The items below are in the sign-off list of open
 items unless marked otherwise.
 
-* The final revision of release 1.1 (commit 2126230) misses setup by 0.620 ns
-  at the slow corner with maximum RC on 210 endpoints, recovery by 0.184 ns on
-  the two flops of the common reset synchroniser, reached from ``rst_cfg_n``,
-  and the 300 fF limit on three output port buffers of ``ev_data``. Every copy
-  of its core reset release meets recovery. It routes with no violation, and
-  its frozen outline and pins pass. Its delayed window fills most of the east
-  column, where the base keeps many of the heap lanes' root registers, and the
-  lanes' logic in the channels drives wires round the SRAM rows. Global route
-  ends with 596 gcell edges short of free tracks. Its whole sign-off run ran
-  out of memory before its last checks, which were run alone (run record
-  Release 1.1).
+* The final revision of release 1.1 (second run, commit 61f8089) misses setup
+  by 0.263 ns at the slow corner with maximum RC on 65 endpoints, the SRAM
+  reads of the heap lanes' lower levels into their leaf and level registers.
+  It meets hold, recovery and every electrical limit, routes with no violation,
+  and its frozen outline and pins pass. Global route ends with 784 gcell edges
+  short of free tracks, and detailed routing still takes about 1,400 nets round
+  the SRAM rows (run record Release 1.1, second run).
 * Release 1.0's final revision has the earlier delayed window and fails the
   bench run ``delayed_latency`` (delayed events 7, 8 and 9 cycles after the
   tick that closed their prompt member, against the 6-cycle bound). The

@@ -974,7 +974,11 @@ Arrangement
   stand there as in the base. With the whole column given to the window they
   spread into the outer channels and reached the root round the rows. The
   band is held at 90% and grows to 933 um, so the channels become 98.3 um
-  instead of 117.2 um.
+  instead of 117.2 um. The region takes in the event pins and the east ends
+  of the north and south edges, so the buffers of those pins stand at their
+  pins inside it, and the three reset synchronisers stand beside the south
+  reset pins. Left outside, the event port's buffers drove more than their
+  load limit, and the reset ports reached the synchronisers through 28 buffers.
 * The AXI pins and ``clk_cfg_out`` sit on the north edge and reach the band
   down the spines or along the east edge. The scan ports, ``test_mode`` and the
   resets sit on the south edge.
@@ -1411,5 +1415,5 @@ and 0.08%. The channels (117 um) carry the banks' wires, but detailed routing
 takes about 1,000 nets round them. The flow reads the base 0.045 ns short after
 its ECO stage, and sign-off meets it by 0.003 ns. The final revision, with its
 channels at 98.3 um, routes with no violation and misses setup at the slow
-corner by 0.620 ns in release 1.1 (run record Release 1.1), which the sign-off
-list of open items carries with its other misses.
+corner by 0.263 ns in the second run of release 1.1 (run record Release 1.1),
+which the sign-off list of open items carries.

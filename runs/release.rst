@@ -1,5 +1,202 @@
-Release 1.1
-===========
+Release 1.1, second run
+=======================
+
+This run hands over both revisions again from a clean checkout of commit 61f8089, and supersedes
+the first run of release 1.1 below. The base is the layout of release 1.0, rebuilt byte for byte,
+and is signed off again under the release bars. The final revision now places the buffers of the
+pins on the delayed window's region and the reset synchronisers at their pins, its stages before
+routing estimate wires from the extraction rules, and its ECO stage puts back a port buffer that
+repair took out (layout F24 of the closure record). It routes clean in the base's outline and
+pins, meets hold, recovery and every electrical limit, and misses setup at the slow corner by
+0.263 ns on 65 endpoints, so it is not signed off.
+
+How it was run
+--------------
+
+A fresh clone with an empty build folder, both revisions built side by side at 7 threads, then the
+steps of ``make release`` in its order, with the base's sign-off beside the final revision's
+layout run:
+
+.. code-block:: text
+
+   make finish gds                                                   # base, 16 min
+   make REVISION=final finish gds                                    # final revision, 25 min
+   signoff run signoff/budgie_cp.toml -j 8 --release                 # 33 min
+   signoff run signoff/budgie_cp_final.toml -j 4 --release --record  # 69 min
+   make -k project-checks                                            # 17 min
+
+The base's routed and finished DEFs equal release 1.0's (sha256 343e78d4... and a08a6010...), and
+the final revision's routed and finished DEFs equal those of runs F23 and F24 (b2975a27... and
+b6a74298...). The final revision's sign-off ran at commit b97d0e4, which differs from 61f8089
+only in ``signoff/pending``, where the electrical row that F24 no longer needs was removed and
+the slack row was given F24's figures. A run under the release bars writes no figures, so
+``runs/signoff.csv`` kept F8's figures for the final revision and its ``record`` check failed
+against them.
+The final revision's run at 4 jobs stayed within the machine's memory.
+
+Base
+----
+
+``signoff run signoff/budgie_cp.toml -j 8 --release``, 33 min:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  placement    3 of 3 items passed, 206 s
+   PASS  crossings    3 of 3 items passed, 250 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  bench        15 of 15 items passed, 256 s
+   PASS  grid         7 of 7 items passed, 291 s
+   PASS  antenna      1 of 1 items passed, 352 s
+   PASS  parasitics   3 of 3 items passed, 593 s
+   PASS  electrical   19 of 19 items passed, 593 s
+   PASS  corners      12 of 12 items passed, 597 s
+   PASS  slack        36 of 36 items passed, 597 s
+   PASS  coverage     3 of 3 items passed, 599 s
+   PASS  gatesim      24 of 24 items passed, 748 s
+   PASS  power        3 of 3 items passed, 891 s
+   PASS  macros       15 of 15 items passed, 993 s
+   PASS  exceptions   3 of 3 items passed, 1419 s
+   PASS  constrained  19 of 19 items passed, 1420 s
+   PASS  clocks       16 of 16 items passed, 1420 s
+   PASS  sdc          20 of 20 items passed, 1422 s
+   PASS  lvs          12 of 12 items passed, 1601 s
+   PASS  drc          3 of 3 items passed, 1736 s
+   PASS  mutants      2 of 2 items passed, 1887 s
+   PASS  ir           2 of 2 items passed, 1931 s
+   PASS  routing      6 of 6 items passed, 1951 s
+   PASS  rtl          7 of 7 items passed, 1960 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS budgie_cp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup is met by +0.003 ns and hold by +0.077 ns, at 253.1 mW, the same figures as release 1.0.
+
+Final revision
+--------------
+
+``signoff run signoff/budgie_cp_final.toml -j 4 --release --record``, 69 min:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 413 s
+   PASS  placement    3 of 3 items passed, 457 s
+   PASS  crossings    3 of 3 items passed, 549 s
+   PASS  antenna      1 of 1 items passed, 600 s
+   PASS  frozen       2 of 2 items passed, 624 s
+   PASS  bench        15 of 15 items passed, 1085 s
+   PASS  grid         7 of 7 items passed, 1174 s
+   PASS  electrical   19 of 19 items passed, 1276 s
+   PASS  parasitics   3 of 3 items passed, 1278 s
+   PASS  corners      12 of 12 items passed, 1280 s
+   FAIL  slack        35 of 36 items passed, 1280 s
+           fail setup/func/slow_1p08V_125C: -0.26282 ns (at least 0), g_lane[1].u_heap.g_level[10].g_bank[0].g_large.u_sram.u_macro/A_DOUT[3] to g_lane[1].u_heap.leaf_left_q
+   PASS  drc          3 of 3 items passed, 2163 s
+   PASS  coverage     3 of 3 items passed, 2193 s
+   PASS  power        3 of 3 items passed, 2332 s
+   PASS  macros       15 of 15 items passed, 2365 s
+   PASS  gatesim      24 of 24 items passed, 2968 s
+   PASS  lvs          12 of 12 items passed, 2979 s
+   PASS  exceptions   3 of 3 items passed, 3147 s
+   PASS  constrained  19 of 19 items passed, 3148 s
+   PASS  clocks       16 of 16 items passed, 3148 s
+   PASS  sdc          20 of 20 items passed, 3149 s
+   PASS  rtl          7 of 7 items passed, 3286 s
+   PASS  ir           2 of 2 items passed, 3550 s
+   PASS  routing      6 of 6 items passed, 3878 s
+   PASS  mutants      2 of 2 items passed, 4132 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       15 of 18 items passed, 0 s
+           fail excepted_endpoints: 36, recorded as 22 (within 0.02)
+           fail power_mw: 297.57, recorded as 291 (within 5.82)
+           fail setup_slack_ns: -0.26282, recorded as -0.51898 (within 0.16)
+   SIGNOFF FAIL budgie_cp_final (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+.. list-table:: Final revision, layout F24
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup, function mode
+     - -0.263 ns at slow on 65 of 53,744 endpoints (TNS -4.33 ns), +1.402 ns at typical,
+       +2.274 ns at fast
+   * - Hold
+     - +0.034 ns at fast, +0.106 ns at typical, +0.231 ns at slow, in both modes
+   * - Recovery and removal
+     - +0.184 ns and +0.145 ns (worst at slow and at fast)
+   * - Shift mode setup
+     - +25.3 ns at slow
+   * - Power, static drop
+     - 297.6 mW; 0.10% on VDD and 0.13% on VSS
+   * - Size
+     - 152,111 synthesised standard cells, 3.28 mm2 of cells, 15.3 m of wire
+   * - Utilization
+     - 62.9% of the free core with scan-inserted cells (``make REVISION=final utilization``)
+
+The worst path reads lane 1's level 10 bank 0 (clock to ``A_DOUT[3]`` 6.81 ns at slow) into
+``leaf_left_q[1]``; the bank is clocked 0.32 ns after the capturing register, and its own input
+paths have no slack left to clock it earlier.
+
+Project checks
+--------------
+
+``make -k project-checks`` in the release tree, 17 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - ``make test``
+     - the 44 model tests, the 15 unit bench runs, the 12 top-level runs (with the test-mode reset
+       cases), the latency bound and the four-state reset check pass
+   * - ``make check-floorplan``, ``pin-map``, ``layout-checks-fail``
+     - pass; the planted bad inputs fail as planned
+   * - ``make utilization``, ``make REVISION=final utilization``
+     - fail as listed: the base fills 49.2% of the free core, the final revision 62.9%
+   * - ``make REVISION=final pin-map``
+     - pass, and the pins equal the base's
+   * - ``make scan-shift``, ``scan-shift-broken``
+     - 16 chains shift on the routed base netlist; two crossed chains are caught
+   * - ``make equivalence``, ``make REVISION=final equivalence``
+     - both routed netlists EQUIVALENT to their RTL
+   * - ``make handoff handoff-check``, base
+     - every view read back; the func models within 5.6 ps (slow) and 3.3 ps (fast) of the flat
+       block on 2,490 figures of 1,256 ports
+   * - ``make handoff-check-fail``, ``detours-fail``
+     - the planted model error (+32.3 ps on ``ev_valid``), the missing abstract and the bad DEFs
+       fail as planned
+   * - ``make REVISION=final handoff handoff-check``
+     - every view read back; the func models within 16.2 ps (slow) and 3.0 ps (fast)
+
+What is open
+------------
+
+- The final revision is not signed off: setup misses by 0.263 ns at the slow corner on the SRAM
+  reads of the heap lanes' lower levels (``signoff/pending``). Every other check passes but
+  ``record``, which compared the figures with F8's.
+- Its global route leaves 784 gcell edges short of free tracks; detailed routing closes clean.
+- The base fills 49.2% and the final revision 62.9% of the free core, outside their bands.
+- The final revision's mutant check leaves one of its 30 mutants alive (``mutants.rst``).
+
+Release 1.1, first run
+======================
 
 Release 1.1 hands over both revisions again from one clean checkout of commit 2126230. The base
 is the layout of release 1.0, rebuilt byte for byte and signed off again under the release bars.
