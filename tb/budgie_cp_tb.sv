@@ -549,6 +549,20 @@ module budgie_cp_tb;
     end
   endtask
 
+  // Offers a read by hand from a cfg drive point and counts the clk_cfg edges until it is taken.
+  task automatic offer_read(input logic [7:0] address, output int edges, output bit accepted);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      accepted = s_axi_arready === 1'b1;
+      @(negedge clk_cfg_out);
+    end while (!accepted && edges < 16);
+    s_axi_arvalid = 1'b0;
+  endtask
+
   // Waits for the response of a read that was driven by hand.
   task automatic wait_read_response(output logic [31:0] data, output logic [1:0] response);
     int edges;
@@ -1556,16 +1570,7 @@ module budgie_cp_tb;
     repeat (4) @(posedge clk_cfg_out);
     cfg_drive_point();
     rst_cfg_n = 1'b1;
-    s_axi_araddr = ADDR_WINDOW;
-    s_axi_arvalid = 1'b1;
-    edges = 0;
-    do begin
-      @(negedge clk_core);
-      edges++;
-      accepted = s_axi_arready === 1'b1;
-      @(negedge clk_cfg_out);
-    end while (!accepted && edges < 16);
-    s_axi_arvalid = 1'b0;
+    offer_read(ADDR_WINDOW, edges, accepted);
     if (edges != 2) begin
       fail($sformatf("read offered at a cfg reset release in test mode taken after %0d clk_cfg edges, expected 2",
                      edges));
@@ -1761,16 +1766,7 @@ module budgie_cp_tb;
       event_segment++;
       wait_cycles(8);
       cfg_drive_point();
-      s_axi_araddr = ADDR_CTRL;
-      s_axi_arvalid = 1'b1;
-      edges = 0;
-      do begin
-        @(negedge clk_core);
-        edges++;
-        accepted = s_axi_arready === 1'b1;
-        @(negedge clk_cfg_out);
-      end while (!accepted && edges < 16);
-      s_axi_arvalid = 1'b0;
+      offer_read(ADDR_CTRL, edges, accepted);
       if (!accepted) begin
         fail("CTRL read during a core reset in test mode not accepted");
       end
