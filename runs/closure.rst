@@ -645,7 +645,7 @@ and routed databases of F19 for each.
   each buffer of a pin on the region's edge to its pin (253 of them in F23), and each synchroniser
   flop with the gates before its reset pin beside the reset pins (6 flops), before repair.
   Legalization takes them into the region. The base has no such region and is not changed.
-- Repair's price of area. The ECO stage's log ended every round with the note that 1% of the
+- Repair's price of area. The ECO stage's setup rounds of F19 ended with the note that 1% of the
   period was worth only 1.1% of area, with 34.8% of the core free. F20 and F21 priced 1% of the
   period at 20% of area.
 - Wire estimates. On F21, the most delayed net of the worst path (``_060078_``, an ``o21ai_1``
