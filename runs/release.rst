@@ -31,7 +31,10 @@ b6a74298...). The final revision's sign-off ran at commit b97d0e4, which differs
 only in ``signoff/pending``, where the electrical row that F24 no longer needs was removed and
 the slack row was given F24's figures. A run under the release bars writes no figures, so
 ``runs/signoff.csv`` kept F8's figures for the final revision and its ``record`` check failed
-against them.
+against them. A whole ``signoff run signoff/budgie_cp_final.toml -j 4 --record`` on the same
+layout followed (84 min): ``SIGNOFF OPEN``, 29 checks passed, slack open with the same setup miss
+(-0.263 ns on 65 endpoints), and its 16 figures are now the final revision's rows of
+``runs/signoff.csv``.
 The final revision's run at 4 jobs stayed within the machine's memory.
 
 Base

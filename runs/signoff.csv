@@ -18,16 +18,16 @@ budgie_cp,wire_length_um,1.21898e+07
 budgie_cp_final,bench_cycles,12314
 budgie_cp_final,bench_singles_per_kcycle,1000
 budgie_cp_final,bench_window_port_latency_max,5
-budgie_cp_final,cell_area_um2,3.22435e+06
+budgie_cp_final,cell_area_um2,3.2797e+06
 budgie_cp_final,core_area_um2,6.62909e+06
 budgie_cp_final,die_area_um2,6.74031e+06
-budgie_cp_final,excepted_endpoints,22
+budgie_cp_final,excepted_endpoints,36
 budgie_cp_final,exceptions,7
-budgie_cp_final,hold_slack_ns,0.080055
+budgie_cp_final,hold_slack_ns,0.033991
 budgie_cp_final,max_delays_ns,4
 budgie_cp_final,period_ns,8
-budgie_cp_final,power_mw,290.997
-budgie_cp_final,setup_slack_ns,-0.518977
-budgie_cp_final,synth_cells,151788
-budgie_cp_final,timed_endpoints,109338
-budgie_cp_final,wire_length_um,1.50238e+07
+budgie_cp_final,power_mw,297.566
+budgie_cp_final,setup_slack_ns,-0.262824
+budgie_cp_final,synth_cells,152111
+budgie_cp_final,timed_endpoints,109851
+budgie_cp_final,wire_length_um,1.52937e+07

@@ -18,7 +18,8 @@ revision (layout F24) routes with no violation in the base's outline and pins an
 checks under the release bars, hold, recovery and every electrical limit among them. It misses
 setup by 0.263 ns at the slow corner on 65 endpoints, the SRAM reads of the heap lanes' lower
 levels, and its `record` check failed against the figures of layout F8 that `runs/signoff.csv`
-held. Its global route leaves 784 gcell edges short of
+held; a whole `--record` run on the same layout then wrote F24's figures there (`SIGNOFF OPEN`,
+slack open). Its global route leaves 784 gcell edges short of
 free tracks. Every open item is listed in `signoff/pending` with its figure and cause.
 `runs/closure.rst` records the closure of both revisions, and `doc/integration.rst` is the
 hand-off note for chip integration.
