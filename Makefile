@@ -204,6 +204,19 @@ tree-report: $(BUILD)/finish/$(TOP).odb flow/tree_report.tcl
 	  $(call pnr,flow/tree_report.tcl) > $(BUILD)/finish/trees_log.txt 2>&1 || { tail -20 $(BUILD)/finish/trees_log.txt; false; }
 	head -40 $(BUILD)/finish/trees.rpt
 
+# The heap lanes' SRAM read loops bank by bank at the slow corner, on the parasitics of the last
+# sign-off run of the revision. PAIRS names reads to follow pin by pin, such as another layout's
+# failing ones (bank_loops_pairs.txt).
+SIGNOFF_NAME := $(if $(filter final,$(REVISION)),budgie_cp_final,budgie_cp)
+BANK_LOOPS_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef
+.PHONY: bank-loops
+bank-loops: $(BUILD)/finish/$(TOP).odb flow/bank_loops.tcl
+	@test -f $(BANK_LOOPS_SPEF) || { echo "bank-loops: $(BANK_LOOPS_SPEF) is missing (sign-off first)"; exit 1; }
+	ODB=$< SPEF=$(BANK_LOOPS_SPEF) OUT=$(BUILD)/finish/bank_loops.rpt PAIRS_OUT=$(BUILD)/finish/bank_loops_pairs.txt \
+	  $(if $(PAIRS),PAIRS=$(PAIRS)) BUILD_DIR=$(BUILD) $(call pnr,flow/bank_loops.tcl) \
+	  > $(BUILD)/finish/bank_loops_log.txt 2>&1 || { tail -20 $(BUILD)/finish/bank_loops_log.txt; false; }
+	column -t -s "$$(printf '\t')" $(BUILD)/finish/bank_loops.tsv
+
 detours: $(BUILD)/route/$(TOP).def flow/detours.py
 	python3 flow/detours.py $(DETOUR_LEFS) $< --tsv $(BUILD)/route/detours.tsv > $(BUILD)/route/detours.rpt
 	head -20 $(BUILD)/route/detours.rpt
