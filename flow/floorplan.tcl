@@ -200,7 +200,11 @@ set band_height [expr {ceil($band_height / (2 * $row_height)) * 2 * $row_height}
 # Rows pair face to face across a channel (L5/L6, L7/L8, L9/L10) and stand back to back between
 # pairs. The root strip between band and L5 holds the flop levels 0-4.
 set back_gap 11.34
-set outer_margin 18.9
+# Between the outer rows of banks and the core's edge. The base keeps five rows there. In the final
+# revision's F24 the placer filled those rows with the level 10 banks' read registers, behind the
+# macros' backs and up to 1,500 um from their pins (bank loop report), so there the outer rows
+# stand one row from the edge, inside their keep-out, and the channels take the height.
+set outer_margin [dict get {base 18.9 final 3.78} $revision]
 set bank_height [dict create]
 foreach sram $sram_masters level_list {{5 6 7} {8 9} {10}} {
     set master [[ord::get_db] findMaster $sram]
