@@ -81,6 +81,100 @@ proc advance_sram_clocks {margin reach} {
     return $moved
 }
 
+# CAPTURE CLOCKS
+# A register that captures an SRAM read with less than the margin, where the paths that leave it
+# have the slack, is clocked later: clock buffers go in front of its clock pin, one after another,
+# until the read has its margin, and never beyond what the paths that leave it can give up with
+# the reserve left. The level 10 read registers' low bits pass the compare by and have over 5 ns
+# on the paths that leave them (bank loop report of F24). Reads within the margin count too,
+# since on F25's layout sign-off failed one read by 3 ps that the flow had read as met. Reads
+# that end at another SRAM are left to the banks' clocks. The base, signed off without this
+# step, keeps its layout.
+proc delay_read_captures {margin reserve max_stages} {
+    global clock_buffers
+    set buffer_cell [lindex $clock_buffers 0]
+    set delayed [dict create]
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set start [get_property $end startpoint]
+        if {[get_property $start is_port]} continue
+        set start_master [[ord::get_db] findMaster [get_property [get_cells -of_objects $start] ref_name]]
+        if {![$start_master isBlock]} continue
+        set name [get_full_name $cell]
+        if {[dict exists $delayed $name]} continue
+        set need [expr {$margin - [get_property $end slack]}]
+        set leaving 1e30
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "" && $slack < $leaving} { set leaving $slack }
+        }
+        set budget [expr {$leaving - $reserve}]
+        if {$need > $budget} {
+            puts [format "%s: read %.3f ns, leaving %.3f ns, not clocked later" $name [get_property $end slack] $leaving]
+            continue
+        }
+        set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+        set before [get_property $clock_pin arrival_max_rise]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+        lassign [box_center [$inst getBBox]] x y
+        set delay 0.0
+        for {set stage 0} {$stage < $max_stages && $delay < $need} {incr stage} {
+            insert_buffer -load_pins $clock_pin -buffer_cell $buffer_cell -location [list $x $y] \
+                -buffer_name capture_clock -net_name capture_clock
+            set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+        }
+        dict set delayed $name [list $need $budget $delay $stage]
+        puts [format "%s: read %.3f ns, leaving %.3f ns, clocked %.3f ns later through %d buffers" $name \
+            [get_property $end slack] $leaving $delay $stage]
+    }
+    return $delayed
+}
+
+# Each register clocked later, with its added delay and its worst setup and hold slack in and out,
+# at the corner and extraction where each is judged.
+proc report_read_captures {delayed file} {
+    global rc_rules
+    set out [open $file w]
+    puts $out "registers clocked later: [dict size $delayed]"
+    puts $out "register  need  budget  delay_planned  buffers  hold_in_fast_minrc  setup_in  setup_out  (ns, setup at slow maxrc)"
+    extract_for_timing [dict get $rc_rules min]
+    set hold [dict create]
+    dict for {name entry} $delayed {
+        set worst 1e30
+        foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+            if {[get_property $input is_clock]} continue
+            set ends [find_timing_paths -path_delay min -scenes fast -to $input -group_path_count 1]
+            foreach end $ends {
+                set worst [expr {min($worst, [get_property $end slack])}]
+            }
+        }
+        dict set hold $name $worst
+    }
+    extract_for_timing [dict get $rc_rules max]
+    dict for {name entry} $delayed {
+        set setup_in 1e30
+        set setup_out 1e30
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || [get_property $pin is_clock]} continue
+            if {[get_property $pin direction] eq "output"} {
+                set setup_out [expr {min($setup_out, $slack)}]
+            } else {
+                set setup_in [expr {min($setup_in, $slack)}]
+            }
+        }
+        puts $out [format "%s  %.3f  %.3f  %.3f  %d  %.3f  %.3f  %.3f" $name {*}$entry [dict get $hold $name] \
+            $setup_in $setup_out]
+    }
+    close $out
+}
+
 # TIMING FROM THE ROUTED WIRES
 extract_for_timing [dict get $rc_rules max]
 report_worst_slack -max -digits 3 > $reports/before.rpt
@@ -103,8 +197,15 @@ repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.
 extract_for_timing [dict get $rc_rules max]
 global_route -start_incremental
 set moved_clock_nets [advance_sram_clocks 0.03 200.0]
+set delayed_captures {}
+if {$revision eq "final"} {
+    set delayed_captures [delay_read_captures 0.05 0.1 4]
+}
+if {[dict size $delayed_captures]} {
+    detailed_placement
+}
 global_route -end_incremental
-if {[llength $moved_clock_nets]} {
+if {[llength $moved_clock_nets] || [dict size $delayed_captures]} {
     route_detailed 1200 {*}$signal_layers
 }
 repair_routed_design -rules [dict get $rc_rules min] -rounds 3 -setup_margin 0.1 -hold_margin 0.08 \
@@ -176,3 +277,4 @@ write_db $build_dir/eco/$top.odb
 # REPORTS
 source flow/reports.tcl
 report_routed_timing $reports 5
+report_read_captures $delayed_captures $reports/capture_clocks.rpt
