@@ -225,11 +225,11 @@ foreach lane {0 1} {
             }
             set paths $longer
         }
-        set cycle [expr {$best_sum eq "" ? "-" : [ns $best_sum]}]
+        set cycle [expr {$best_sum eq "" ? "-" : "[ns $best_sum]"}]
         set cycle_names [lmap node $best_cycle { regsub {^g_lane\[\d\]\.u_heap\.} $node {} short; set short }]
 
         puts $table [join [list $lane $level $side [ns [$read slack]] $read_end [ns [$inputs slack]] \
-            [expr {$leaving eq "" ? "-" : [ns [$leaving slack]]}] $leaving_end [ns3 $bank_clock] $reached_min $reached_max \
+            [expr {$leaving eq "" ? "-" : "[ns [$leaving slack]]"}] $leaving_end [ns3 $bank_clock] $reached_min $reached_max \
             [ns $launch] [ns $clock_to_out] [ns $wire] [ns $cells] [ns $setup] [ns $capture] $cycle \
             [join $cycle_names " > "]] \t]
         flush $table
