@@ -182,7 +182,8 @@ set band_height [expr {$band_area / $band_density / ($band_x1 - $band_x0)}]
 if {[llength $delayed_group]} {
     # The band's share of the window and the band's height depend on each other; a few rounds settle them.
     # Channels of 91 um and of 102 um overflowed at the spine's mouths in both lanes, so in this
-    # revision the band is held denser, which gives the channels the base's height of 117.2 um.
+    # revision the band is held denser. With the delayed window's share the channels still come
+    # out below the base's 117.2 um (105.8 um with the outer rows at the edge).
     # The band showed no congestion at 86%. With the whole column at 80% the window's delay line
     # filled its vertical tracks above the band; beyond the root's pockets the window holds 80%.
     set band_density 0.90
