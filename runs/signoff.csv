@@ -23,11 +23,11 @@ budgie_cp_final,core_area_um2,6.62909e+06
 budgie_cp_final,die_area_um2,6.74031e+06
 budgie_cp_final,excepted_endpoints,36
 budgie_cp_final,exceptions,7
-budgie_cp_final,hold_slack_ns,0.033991
+budgie_cp_final,hold_slack_ns,0.071564
 budgie_cp_final,max_delays_ns,4
 budgie_cp_final,period_ns,8
 budgie_cp_final,power_mw,297.566
-budgie_cp_final,setup_slack_ns,-0.262824
+budgie_cp_final,setup_slack_ns,0.019
 budgie_cp_final,synth_cells,152111
 budgie_cp_final,timed_endpoints,109851
 budgie_cp_final,wire_length_um,1.52937e+07
