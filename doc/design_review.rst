@@ -478,3 +478,90 @@ The review found no fault in these cases:
   new one).
 * One-sided pairing, whose random rate equals the prompt window's.
 * The size, area and utilization figures of the plan, apart from D9.
+
+Review of the final revision's floorplan with the outer rows at the edge
+========================================================================
+
+In layout F24 the placer put 115 of the level 10 read registers in the five
+rows between the outer bank rows and the core edge, behind the macros' backs,
+up to 1,500 um from their pins (run record "Closure of the base", section
+"Final revision: the SRAM read loops, and runs F25 to F29"). The changed
+floorplan puts those rows one row from the edge, inside their keep-out, and
+gives the height to the channels. It was reviewed before its first placement,
+on the requirements, the plan and the floorplan scripts alone. The floorplan
+script had been run once to give the sizes in its log, but its database was
+not written (the stage folder was missing), so the review worked from the
+macro boxes in the log and the script's arithmetic, in small scripts, and
+read no placement or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Status
+   * - P1
+     - The floorplan stage wrote no database in the trial run, so rows,
+       regions and blockages could not be read from one.
+     - high
+     - The stage runs through ``make``, which creates the folder. F28's
+       floorplan was built that way before placement.
+     - fixed in run F28
+   * - P2
+     - Outline, pin sides, macro count and orientation, and the key bits'
+       pins toward the spine are as the plan gives them. No pin row depends on
+       the changed margin.
+     - none
+     - none
+     - no change
+   * - P3
+     - Both level 10 rows lie inside the core on the row grid (lane 0 5.22 um
+       from the top edge after snapping, lane 1 3.78 um from the bottom). No
+       pin, tap, ring or grid strap needs the strip behind them. The macros'
+       x origins are 0.42 um off the 0.48 um site grid, as before.
+     - low
+     - none for the edge; the x offset is older than this change and was not
+       looked into
+     - open (x offset)
+   * - P4
+     - Removing the rows does not by itself bind the read registers to their
+       pins. The spine's rows beside level 10 still reach the core edge, so
+       the registers can still stand far from their pins there, against the
+       plan's 0.53 ns for wire.
+     - medium
+     - The registers' distance to their pins is measured in the next layout
+       (bank loop report). Placing them at their pins by script was tried as
+       a separate run (F27).
+     - open: F27 not kept; F28 has no register behind a macro, 127 of its
+       277 leaf registers stand in the spine
+   * - P5
+     - The change removes 7 usable rows behind the macros (42,573 um2) and
+       gives the channels 6 (36,492 um2). The other 2 go to the band.
+     - low
+     - Giving the 2 rows to the level 9 and 10 channels was proposed.
+     - not done
+   * - P6
+     - The sizes quoted for the previous floorplan (channels 102.1 um, band
+       910.6 um) do not follow from this netlist, which gives 98.3 um and
+       933.3 um with the old margin.
+     - medium
+     - The figures were taken from an older build. F24's own floorplan log
+       gives 98.3 um and 933.3 um, and the records use those.
+     - fixed in the records
+   * - P7
+     - The band's height is the remainder after whole-row channels, so its
+       edges and the regions' boxes fall mid-row, and snapped channels come
+       out at 104.24 to 109.52 um rather than 105.8 um.
+     - low
+     - Sizing the band in whole rows was proposed.
+     - not done
+   * - P8
+     - The band is 89.2% full with scan flops before repair, and a comment
+       gave the channels the base's 117.2 um.
+     - low
+     - The comment now gives the final revision's height. The band's
+       congestion is read at global route.
+     - comment fixed (commit ab66111)

@@ -699,6 +699,13 @@ Clocks
 ``clk_core`` enters on the west edge at mid-height and is the only clock root.
 The clock tree root sits at the centre of the middle band.
 
+The SRAMs hang on the register tree, each through a buffer at its clock pin.
+Two steps of the ECO stage move clock arrivals on purpose. A bank whose reads
+fail while its inputs have slack is clocked earlier from a nearby branch. In
+the final revision a register that captures an SRAM read short of 0.05 ns is
+clocked later through one or more clock buffers at its pin, as far as the
+paths that leave it allow, and hold is repaired after both steps.
+
 ``clk_cfg`` is clk_core through a clock gate (``sg13g2_slgcp_1``) whose enable
 ``cfg_phase`` is a flop on clk_core that toggles each cycle. The gate passes
 alternate high phases, so clk_cfg is a 4 ns pulse each 16 ns that rises
@@ -973,8 +980,11 @@ Arrangement
   at 80% of its rows. The pockets stay with the lanes, whose root registers
   stand there as in the base. With the whole column given to the window they
   spread into the outer channels and reached the root round the rows. The
-  band is held at 90% and grows to 933 um, so the channels become 98.3 um
-  instead of 117.2 um. The region takes in the event pins and the east ends
+  band is held at 90%. The outer rows of banks stand one row from the core
+  edge, inside their keep-out, so that no cell row is left behind the level 10
+  macros, where the placer had put their read registers far from the pins.
+  The band is then 918 um tall and the channels 105.8 um instead of the base's
+  117.2 um. The region takes in the event pins and the east ends
   of the north and south edges, so the buffers of those pins stand at their
   pins inside it, and the three reset synchronisers stand beside the south
   reset pins. Left outside, the event port's buffers drove more than their
@@ -1015,7 +1025,7 @@ heights are taken from the trial synthesis.
    * - Root, levels 0 to 4
      - 98.3
    * - Margin at the core edge
-     - 18.9
+     - 18.9 (final revision 3.78, inside the keep-out)
    * - Half of the middle band
      - 410.0
 
@@ -1414,6 +1424,6 @@ the chip's TopMetal2 straps cross ours; the base of commit ee8242f reads 0.05%
 and 0.08%. The channels (117 um) carry the banks' wires, but detailed routing
 takes about 1,000 nets round them. The flow reads the base 0.045 ns short after
 its ECO stage, and sign-off meets it by 0.003 ns. The final revision, with its
-channels at 98.3 um, routes with no violation and misses setup at the slow
-corner by 0.263 ns in the second run of release 1.1 (run record Release 1.1),
-which the sign-off list of open items carries.
+channels at 105.8 um, routes with no violation and meets setup at the slow
+corner by 0.019 ns once its ECO stage has clocked 24 of its level 10 read
+registers later (run record "Closure of the base", runs F28 and F29).
