@@ -5,16 +5,18 @@ Budgie-CP chip integration notes
 Budgie-CP is one flat hard block (``budgie_cp``) on IHP SG13G2. It runs from
 one clock root, ``clk_core`` at 125 MHz, and forwards a 62.5 MHz clock,
 ``clk_cfg_out``, to the AXI4-Lite master that sets it up. The base revision
-and the final revision have the same outline and the same pins, and software
+and the final revision have the same outline and the same signal pins, and software
 tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
 These notes collect what the chip needs from the block. The base is signed
 off: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
 the layout that a clean checkout built, commit 38b1b7b for release 1.0 and
-2126230 for release 1.1, the same layout) gave ``SIGNOFF PASS`` with all 30
-checks passing. The final revision is handed over open, since it
-misses setup at the slow corner (see What is open). Figures in the tables
+2126230 for release 1.1 and c135904 for release 1.2, the same layout) gave
+``SIGNOFF PASS`` with all 30 checks passing. The final revision is signed off
+too: release 1.2 (commit c135904) gave ``SIGNOFF PASS`` with all 31 checks,
+setup +0.019 ns and hold +0.072 ns. Its supply straps differ slightly from the
+base's (see What is open). Figures in the tables
 below are of the base as laid out at commit ee8242f and come from the whole
 sign-off run on it (``signoff run signoff/budgie_cp.toml -j 8 --record``, 41
 minutes) unless a table says otherwise. The release layout differs from it
@@ -596,7 +598,7 @@ how a late change is made without touching the base:
    revision's delayed window gets a placement region of its own (Budgie-CP
    specification, section Floorplan).
 #. ``make REVISION=final pin-map`` compares the revision's pins with the
-   base's placed DEF.
+   base's placed DEF. In release 1.2 it fails on 21 VSS straps (below).
 #. ``signoff run signoff/budgie_cp_final.toml`` signs the revision off with
    the base's limits and feed points. Its ``[frozen]`` table starts from the
    base's routed DEF and keeps ``outline`` and ``pins``, so sign-off fails
@@ -608,21 +610,26 @@ how a late change is made without touching the base:
 
 The outline was sized for the final revision's first synthesis at 64.0% of
 the free core. The final revision fills 62.9% (``make REVISION=final
-utilization`` in the release 1.1 run, with the redesigned delayed window).
+utilization`` in the release 1.1 and 1.2 runs, with the redesigned delayed window).
 
 What is open
 ============
 
-The base is signed off. The items below are in the sign-off list of open
-items unless marked otherwise.
+Both revisions are signed off. The items below are in the sign-off list of
+open items unless marked otherwise.
 
-* The final revision of release 1.1 (second run, commit 61f8089) misses setup
-  by 0.263 ns at the slow corner with maximum RC on 65 endpoints, the SRAM
-  reads of the heap lanes' lower levels into their leaf and level registers.
-  It meets hold, recovery and every electrical limit, routes with no violation,
-  and its frozen outline and pins pass. Global route ends with 784 gcell edges
-  short of free tracks, and detailed routing still takes about 1,400 nets round
-  the SRAM rows (run record Release 1.1, second run).
+* 21 of the final revision's 29 VSS straps on TopMetal1, which are also its
+  supply pins, end 0.41 um short of the base's at both die edges (y 11.12 and
+  3058.24 um against 10.71 and 3058.65 um), over the banks (x 178 to
+  1,923 um). The straps' x positions, widths and VDD are the same. The chip's
+  TopMetal2 straps that cross them are not affected, but an abstract that
+  compares the two revisions' LEFs will see the difference.
+* The final revision's global route ends with 525 gcell edges short of free
+  tracks, which detailed routing closes with no violation (run record Release
+  1.2).
+* Some of the final revision's level 10 read registers stand up to 1,600 um
+  from their macro pins and meet setup through later clocks (run record
+  "Closure of the base"). Not in the list of open items.
 * Release 1.0's final revision has the earlier delayed window and fails the
   bench run ``delayed_latency`` (delayed events 7, 8 and 9 cycles after the
   tick that closed their prompt member, against the 6-cycle bound). The
@@ -643,8 +650,8 @@ Not run or not checked (from the release run and the records named):
   (Scan shift simulation, section Limits).
 * Glitch power.
 * Forwarded-clock skew and scan shift of the final revision. Its hand-off
-  views of release 1.1 were written and checked (func models within 12.7 ps
-  at slow and 3.0 ps at fast).
+  views of release 1.2 were written and checked (func models within 11.2 ps
+  at slow and 3.5 ps at fast).
 * The chip-side assumptions: TopMetal2 straps every 100 um, receivers within
   300 um of each output, and equal routes for ``clk_cfg_out`` and the AXI
   signals. The chip must confirm them.

@@ -7,10 +7,11 @@ the clocks are ideal. The layout picture (``layout.png``) is drawn from the rout
 ``flow/picture.tcl`` (``make picture``), without supply straps and fill. The placement pictures
 (``placement-*.png``) are drawn from a placed DEF and its global route's congestion report by
 ``flow/placement_picture.py`` (``make placement-picture``), with the cells coloured by unit and
-the gcells over capacity marked: ``placement-base.png`` is the base of releases 1.0 and 1.1,
-``placement-final.png`` the final revision of release 1.1's second run (run F24), and
-``placement-final-f8.png``, ``placement-final-f15.png`` and ``placement-final-f19.png`` its runs
-F8, F15 and F19. ``layout-release-final.png`` is the routed final revision of that run.
+the gcells over capacity marked: ``placement-base.png`` is the base of releases 1.0 to 1.2,
+``placement-final.png`` the final revision of release 1.2 (runs F28 and F29), and
+``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
+``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
+is the routed final revision of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +259,48 @@ F8, F15 and F19. ``layout-release-final.png`` is the routed final revision of th
      - 784 short of free tracks
      - 0
      - 3.28
+   * - Final revision, F24's routed layout with later clocks on the read registers of failing
+       reads, F25 (``closure.rst``)
+     - ECO stage, sign-off slack and electrical
+     - -0.049 (flow), -0.003 (sign-off)
+     - -0.17 (flow)
+     - +0.081 (flow), +0.036 (sign-off)
+     - as F24
+     - 0
+     - not recorded
+   * - Final revision, as F25 with reads within 0.05 ns, F26 (``closure.rst``)
+     - ECO stage, sign-off slack and electrical
+     - -0.113 (flow), -0.059 (sign-off)
+     - -0.75 (flow)
+     - +0.034 (sign-off)
+     - as F24
+     - 0
+     - not recorded
+   * - Final revision, read registers moved to their pins, F27 (``closure.rst``, not kept)
+     - routed, stopped in the ECO stage
+     - -1.040 (routed)
+     - -17.9 (routed)
+     - -0.035 (routed)
+     - 763 short of free tracks
+     - 67 left after 52 min
+     - not recorded
+   * - Final revision, outer bank rows at the core edge, F28 (``closure.rst``)
+     - GDS, sign-off slack and electrical
+     - -0.220 (flow), -0.207 (sign-off)
+     - -4.25 (flow)
+     - +0.080 (flow), +0.072 (sign-off)
+     - 525 short of free tracks
+     - 0
+     - not recorded
+   * - Final revision, F28's routed layout with later clocks on the read registers, F29
+       (``closure.rst``, ``release.rst``, release 1.2)
+     - GDS, whole sign-off
+     - -0.044 (flow), +0.019 (sign-off)
+     - -0.06 (flow), 0 (sign-off)
+     - +0.077 (flow), +0.072 (sign-off)
+     - 525 short of free tracks
+     - 0
+     - 3.28
 
 Records
 -------
@@ -274,7 +317,7 @@ Records
   ECO stage, the final revision's region and routed layout, the redesigned window's floorplans
   (F6 to F10), the whole sign-off runs of commit 706bf77 (base) and fa4e250 (final revision), and
   the final revision's routed layout read by detours, path classes and buffer trees with the
-  attempts F11 to F19 that followed, and the ports at the window's region and the wire estimates
-  of F20 to F24.
-* ``release.rst``: releases 1.1 (two runs) and 1.0 of both revisions from a clean checkout, with
-  the sign-off lines.
+  attempts F11 to F19 that followed, the ports at the window's region and the wire estimates
+  of F20 to F24, and the SRAM read loops bank by bank with the runs F25 to F29.
+* ``release.rst``: releases 1.2, 1.1 (two runs) and 1.0 of both revisions from a clean checkout,
+  with the sign-off lines.

@@ -1,3 +1,175 @@
+Release 1.2
+===========
+
+This run hands over both revisions from a clean checkout of commit c135904, and supersedes both
+runs of release 1.1 below. Both revisions are signed off: ``signoff run --release`` gives
+``SIGNOFF PASS`` for ``budgie_cp`` (30 checks) and for ``budgie_cp_final`` (31 checks). The base is
+the layout of releases 1.0 and 1.1, rebuilt byte for byte. The final revision has its outer bank
+rows at the core edge and its ECO stage clocks 24 of the level 10 read registers later (layout F29
+of the closure record, section "Final revision: the SRAM read loops, and runs F25 to F29"). The
+project's own checks pass but for three listed misses: the utilization of both revisions, as in
+release 1.1, and the final revision's pin map, where 21 VSS straps end 0.41 um short of the base's at
+the die edges (``signoff/pending``).
+
+How it was run
+--------------
+
+A fresh clone with an empty build folder, both revisions built side by side at 7 threads, then the
+steps of ``make release`` in its order, with the base's sign-off beside the final revision's
+layout run (script kept outside the repository):
+
+.. code-block:: text
+
+   make finish gds                                                   # base, 12 min
+   make REVISION=final finish gds                                    # final revision, 21 min
+   signoff run signoff/budgie_cp.toml -j 8 --release                 # 31 min
+   signoff run signoff/budgie_cp_final.toml -j 4 --release           # 60 min
+   make -k project-checks                                            # 12 min
+
+The run took 1 h 56 min (09:52 to 11:48 UTC). The base's routed and finished DEFs equal release
+1.0's (sha256 343e78d4... and a08a6010...), and the final revision's routed and finished DEFs
+equal those of runs F28 and F29 (647dac1f... and eed1eadb...). ``runs/signoff.csv`` held F29's
+setup and hold figures from ``signoff run signoff/budgie_cp_final.toml --only slack --record`` on
+that layout (commit c135904), so both ``record`` checks passed.
+
+Base
+----
+
+``signoff run signoff/budgie_cp.toml -j 8 --release``, 31 min:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  bench        15 of 15 items passed, 165 s
+   PASS  placement    3 of 3 items passed, 198 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  crossings    3 of 3 items passed, 230 s
+   PASS  equiv        6 of 6 items passed, 253 s
+   PASS  antenna      1 of 1 items passed, 295 s
+   PASS  grid         7 of 7 items passed, 353 s
+   PASS  parasitics   3 of 3 items passed, 767 s
+   PASS  gatesim      24 of 24 items passed, 767 s
+   PASS  electrical   19 of 19 items passed, 776 s
+   PASS  slack        36 of 36 items passed, 784 s
+   PASS  corners      12 of 12 items passed, 788 s
+   PASS  macros       15 of 15 items passed, 886 s
+   PASS  power        3 of 3 items passed, 887 s
+   PASS  exceptions   3 of 3 items passed, 1360 s
+   PASS  clocks       16 of 16 items passed, 1361 s
+   PASS  constrained  19 of 19 items passed, 1361 s
+   PASS  sdc          20 of 20 items passed, 1362 s
+   PASS  ir           2 of 2 items passed, 1457 s
+   PASS  lvs          12 of 12 items passed, 1502 s
+   PASS  mutants      2 of 2 items passed, 1789 s
+   PASS  rtl          7 of 7 items passed, 1826 s
+   PASS  routing      6 of 6 items passed, 1832 s
+   PASS  drc          3 of 3 items passed, 1843 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS budgie_cp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup is met by +0.003 ns and hold by +0.077 ns, at 253.1 mW, the same figures as release 1.0.
+
+Final revision
+--------------
+
+``signoff run signoff/budgie_cp_final.toml -j 4 --release``, 60 min:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 145 s
+   PASS  crossings    3 of 3 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 283 s
+   PASS  placement    3 of 3 items passed, 498 s
+   PASS  antenna      1 of 1 items passed, 532 s
+   PASS  grid         7 of 7 items passed, 604 s
+   PASS  frozen       2 of 2 items passed, 620 s
+   PASS  bench        15 of 15 items passed, 685 s
+   PASS  parasitics   3 of 3 items passed, 1058 s
+   PASS  electrical   19 of 19 items passed, 1060 s
+   PASS  corners      12 of 12 items passed, 1072 s
+   PASS  slack        36 of 36 items passed, 1072 s
+   PASS  coverage     3 of 3 items passed, 1080 s
+   PASS  power        3 of 3 items passed, 1234 s
+   PASS  exceptions   3 of 3 items passed, 1897 s
+   PASS  constrained  19 of 19 items passed, 1898 s
+   PASS  clocks       16 of 16 items passed, 1898 s
+   PASS  sdc          20 of 20 items passed, 1898 s
+   PASS  macros       15 of 15 items passed, 1920 s
+   PASS  lvs          12 of 12 items passed, 2562 s
+   PASS  ir           2 of 2 items passed, 2566 s
+   PASS  gatesim      24 of 24 items passed, 2711 s
+   PASS  drc          3 of 3 items passed, 2729 s
+   PASS  rtl          7 of 7 items passed, 2914 s
+   PASS  routing      6 of 6 items passed, 3362 s
+   PASS  mutants      2 of 2 items passed, 3599 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS budgie_cp_final: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table:: Final revision, layout F29
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup, function mode
+     - +0.019 ns at slow (lane 1 level 10 bank 0 ``A_DOUT[25]`` to ``leaf_left_q[23]``),
+       +2.086 ns at typical, +2.773 ns at fast
+   * - Hold, function mode
+     - +0.264 ns at slow, +0.151 ns at typical, +0.072 ns at fast
+   * - Recovery
+     - +2.086 ns at slow
+   * - Scan shift setup
+     - +24.68 ns at slow
+   * - Power (workload, typical)
+     - 293.6 mW, 59.3 mW of it in the clock
+   * - Static IR drop
+     - VDD 0.160%, VSS 0.073%
+   * - Mutants
+     - 29 of 30, 18 of 20 in control (the survivor of release 1.1 stays alive, ``mutants.rst``)
+   * - Placed cells, cell area
+     - 190,830; 3,277,126 um2 (78.9% with the macros)
+   * - Wire
+     - 15.05 m, 1,781,540 vias, 0 router, DRC, LVS and antenna violations
+
+The flow's own figures for this layout: global route -0.124 ns with 525 gcell edges short of free
+tracks, routed -0.250 ns, after the ECO stage -0.044 ns (TNS -0.06 ns) and hold +0.077 ns.
+
+Project checks
+--------------
+
+``make -k project-checks`` ran the model tests, the unit benches, the top-level testbench and the
+four-state reset check (all pass), the base's floorplan, scan and pin map checks and their planted
+failures (pass), both scan shift runs (pass), equivalence of both revisions (``EQUIVALENT``), and
+the hand-off views of both revisions with their checks (base within 5.6 ps at slow and 3.3 ps at
+fast, final revision within 11.2 ps and 3.5 ps, the planted faults caught). Three checks failed,
+each listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL netlist utilization 49.2% outside 56.0 to 62.0%                  # base
+   FAIL netlist utilization 62.9% outside 63.0 to 65.0%                  # final revision
+   FAIL pins equal to build/place/budgie_cp.def: 1 problems              # final revision
+       VSS: TopMetal1 (27.080 10.710) (33.080 3058.650); ... against ...
+
+The first shapes listed for VSS are the same in both revisions. The differences are 21 of the 29
+VSS straps, those over the banks (x 178 to 1,923 um), which end at y 11.12 and 3058.24 um in the
+final revision and at 10.71 and 3058.65 um in the base. VDD and the signal pins are equal.
+
 Release 1.1, second run
 =======================
 

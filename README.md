@@ -10,21 +10,20 @@ for randoms estimation in the same outline and pins.
 
 ![Routed base layout of release 1.0](runs/layout-release.png)
 
-**Status: the base is signed off; the final revision is not.** Release 1.1 (`runs/release.rst`,
-second run) rebuilt both revisions from a clean checkout of commit 61f8089. The base came out
-byte for byte as release 1.0 has it, and `signoff run signoff/budgie_cp.toml --release` on it gives
-`SIGNOFF PASS` (30 checks, setup met by +0.003 ns at the slow corner with maximum RC). The final
-revision (layout F24) routes with no violation in the base's outline and pins and passes 29
-checks under the release bars, hold, recovery and every electrical limit among them. It misses
-setup by 0.263 ns at the slow corner on 65 endpoints, the SRAM reads of the heap lanes' lower
-levels, and its `record` check failed against the figures of layout F8 that `runs/signoff.csv`
-held; a whole `--record` run on the same layout then wrote F24's figures there (`SIGNOFF OPEN`,
-slack open). Its global route leaves 784 gcell edges short of
-free tracks. Every open item is listed in `signoff/pending` with its figure and cause.
+**Status: both revisions are signed off.** Release 1.2 (`runs/release.rst`) rebuilt both
+revisions from a clean checkout of commit c135904, and `signoff run --release` gives `SIGNOFF
+PASS` for the base (30 checks, setup +0.003 ns at the slow corner with maximum RC, byte for byte
+the layout of release 1.0) and for the final revision (31 checks, setup +0.019 ns, hold +0.072 ns,
+layout F29). The final revision reaches this with its outer bank rows at the core edge and with
+later clocks on 24 of its level 10 read registers in the ECO stage (`runs/closure.rst`). The
+project's own checks pass but for three listed misses: the utilization of both revisions, and the
+final revision's pin map, where 21 VSS supply straps end 0.41 um short of the base's at the die
+edges. Its global route leaves 525 gcell edges short of free tracks, and detailed routing closes
+them with no violation. Every open item is listed in `signoff/pending` with its figure and cause.
 `runs/closure.rst` records the closure of both revisions, and `doc/integration.rst` is the
 hand-off note for chip integration.
 
-![Routed final revision of release 1.1](runs/layout-release-final.png)
+![Routed final revision of release 1.2](runs/layout-release-final.png)
 
 ## RTL freeze
 
@@ -45,29 +44,28 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. They are from the second run of release 1.1
-(`runs/release.rst`, commit 61f8089), the base's and the final revision's from `signoff run
---release`.
+uncertainty unless a row says otherwise. They are from release 1.2 (`runs/release.rst`, commit
+c135904), the base's and the final revision's from `signoff run --release`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.003 ns at slow, +2.165 ns at typical, +3.022 ns at fast (the flow reads -0.045 ns); final revision -0.263 ns at slow on 65 endpoints, +1.402 ns at typical, +2.274 ns at fast | release run |
-| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast); final revision met (worst +0.034 ns at fast) | release run |
-| recovery | >= 0 | met in both revisions (final revision worst +0.184 ns at slow) | release run |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.003 ns at slow, +2.165 ns at typical, +3.022 ns at fast (the flow reads -0.045 ns); final revision +0.019 ns at slow, +2.086 ns at typical, +2.773 ns at fast (the flow reads -0.044 ns) | release run |
+| hold | >= 0 at slow and fast, 50 ps uncertainty | base met in both modes at every corner (worst +0.077 ns at fast); final revision met (worst +0.072 ns at fast) | release run |
+| recovery | >= 0 | met in both revisions (final revision worst +2.086 ns at slow) | release run |
 | clk_cfg, scan shift | 62.5 MHz generated, 25 MHz shift | both modes timed by sign-off at slow, typical and fast; base shift setup +25.9 ns at slow | release run |
 | port budgets | sl_ 3.2 ns, ev_ 4.0 ns, s_axi_ 7.2 ns | sl_ and ev_ from the mean clock arrival, s_axi_ from clk_cfg_out at its pin; outputs loaded with 65 fF for setup and 10 fF for hold; sign-off's sdc, constrained and slack checks pass on the ports of both revisions | release run |
 | forwarded clock | counted in the AXI budgets | clk_cfg_out leaves 1.299, 0.778 and 0.482 ns after clk_cfg reaches the cfg registers (slow, typical, fast) | `flow/forwarded_clock.tcl` on the base layout of commit ee8242f |
 | throughput | 1,000 singles per kcycle | 1,000 in both revisions | bench `workload`, release run |
 | window close to event | <= 6 cycles | at most 6 in every run, 5 in the workload run, in both revisions; release 1.0's final revision misses it for delayed events (delayed_latency) | `make bench`, final run; release run |
-| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40; the final revision's outline and pins equal the base's (frozen check) | release run |
+| outline | <= 7 mm2, aspect about 1.4 | die 2196.0 x 3069.36 um (6,740,315 um2, the locked goal), core aspect 1.40; the final revision's outline and signal pins equal the base's (frozen check passes), and 21 of its 29 VSS supply straps end 0.41 um short of the base's at the die edges (project pin map check, listed) | release run |
 | utilization | final 64%, base about 59% | base 49.2%; final revision 62.9% (it adds 25.7%, not 8%) | `make utilization` and `make REVISION=final utilization` in the release run |
 | size | about 100,000 placed cells, 24 SRAMs | base 116,485 synthesised standard cells, 24 SRAMs; final revision 152,111 | release run |
-| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 0 router, DRC, LVS and antenna violations, 784 gcell edges short of free tracks at global route | release run |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | base VDD 0.047%, VSS 0.078% at 253.1 mW; final revision VDD 0.10%, VSS 0.13% at 297.6 mW | release run |
+| routing | no overflow, no DRC | base: no gcell edge over capacity, 0 router, DRC, LVS and antenna violations; final revision: 0 router, DRC, LVS and antenna violations, 525 gcell edges short of free tracks at global route | release run |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | base VDD 0.047%, VSS 0.078% at 253.1 mW; final revision VDD 0.16%, VSS 0.07% at 293.6 mW | release run |
 | mutants | 26 of 30, 14 of 20 in control | base and final revision pass (final revision 29 of 30, 18 of 20; the survivor is the core synchroniser's test-mode bypass, which the ports do not show while `test_mode` is static, `runs/mutants.rst`) | release run |
 | coverage | 90% of lines and branches | pass on both revisions | release run |
-| hand-off views | models within 20 ps of the flat block | base within 5.6 ps at slow and 3.3 ps at fast; final revision within 16.2 ps and 3.0 ps | `make -k project-checks` in the release run |
-| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars; final revision: not signed off, setup misses and `record` failed against F8's figures, the other 29 checks pass | release run |
+| hand-off views | models within 20 ps of the flat block | base within 5.6 ps at slow and 3.3 ps at fast; final revision within 11.2 ps and 3.5 ps | `make -k project-checks` in the release run |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 30 checks under the release bars; final revision: SIGNOFF PASS, 31 checks under the release bars | release run |
 
 The sizing parameter `LANES` is 2. The block is then above the planned 100,000 placed cells
 (116,509 synthesised, 151,428 placed and routed with scan, port buffers, the clock tree and
