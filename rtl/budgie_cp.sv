@@ -55,6 +55,8 @@ module budgie_cp
   logic common_rst_n;
   logic core_sync_rst_n;
   logic cfg_rst_n;
+  logic cfg_release;
+  logic cfg_logic_rst_n;
   logic cfg_phase;
   logic common_hold;
   logic core_release;
@@ -82,6 +84,19 @@ module budgie_cp
     .rst_out_n(cfg_rst_n)
   );
 
+  // The release flops of both domains sample their synchroniser, so a reset of one domain alone
+  // reaches its logic on an edge of its own clock and the other domain sees it only as a timed
+  // path. A common reset, which stops clk_cfg, clears both release flops directly.
+  always_ff @(posedge clk_cfg or negedge common_rst_n) begin
+    if (!common_rst_n) begin
+      cfg_release <= 1'b0;
+    end else begin
+      cfg_release <= cfg_rst_n;
+    end
+  end
+
+  assign cfg_logic_rst_n = test_mode ? rst_cfg_n : cfg_release;
+
   always_ff @(posedge clk_core or negedge common_rst_n) begin
     if (!common_rst_n) begin
       cfg_phase <= 1'b0;
@@ -104,16 +119,16 @@ module budgie_cp
   always_ff @(posedge clk_core or negedge common_rst_n) begin
     if (!common_rst_n) begin
       common_hold <= 1'b1;
-    end else if (cfg_rst_n) begin
+    end else if (cfg_logic_rst_n) begin
       common_hold <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
-    if (!core_sync_rst_n) begin
+  always_ff @(posedge clk_core or negedge common_rst_n) begin
+    if (!common_rst_n) begin
       core_release <= 1'b0;
     end else begin
-      core_release <= !common_hold;
+      core_release <= core_sync_rst_n && !common_hold;
     end
   end
 
@@ -136,7 +151,8 @@ module budgie_cp
     .LANES(LANES)
   ) u_cfg_regs (
     .clk          (clk_cfg),
-    .rst_n        (cfg_rst_n),
+    .rst_n        (cfg_logic_rst_n),
+    .port_rst_n   (cfg_rst_n),
     .s_axi_awaddr (s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -177,6 +193,7 @@ module budgie_cp
   logic [KEY_W-1:0] marker_key;
   logic             accept_en;
   logic             running;
+  logic             markers_only;
   logic             flush;
   logic             flushing;
   logic             init_start;
@@ -184,6 +201,8 @@ module budgie_cp
   logic             initialising;
   logic [LANES-1:0] lane_ready;
   logic [LANES-1:0] lane_init_busy;
+  logic [LANES*KEY_W-1:0] heap_last_key;
+  logic [LANES-1:0] heap_last_key_valid;
 
   time_base #(
     .LANES(LANES)
@@ -196,11 +215,14 @@ module budgie_cp
     .load_value    (time_load_value),
     .lane_ready    (lane_ready),
     .lane_init_busy(lane_init_busy),
+    .lane_last_key (heap_last_key),
+    .lane_last_valid(heap_last_key_valid),
     .time_base     (time_base),
     .time_valid    (time_valid),
     .marker_key    (marker_key),
     .accept_en     (accept_en),
     .running       (running),
+    .markers_only  (markers_only),
     .flush         (flush),
     .flushing      (flushing),
     .init_start    (init_start),
@@ -209,6 +231,7 @@ module budgie_cp
   );
 
   // SECTOR SKIDS
+  logic [SECTORS-1:0]          skid_ready;
   logic [SECTORS-1:0]          skid_valid;
   logic [SECTORS*SINGLE_W-1:0] skid_data;
   logic [SECTORS-1:0]          skid_take;
@@ -222,13 +245,17 @@ module budgie_cp
       .accept_en(accept_en),
       .sl_valid (sl_valid[k]),
       .sl_data  (sl_data[k*SINGLE_W +: SINGLE_W]),
-      .sl_ready (sl_ready[k]),
+      .sl_ready (skid_ready[k]),
       .out_valid(skid_valid[k]),
       .out_data (skid_data[k*SINGLE_W +: SINGLE_W]),
       .out_take (skid_take[k]),
       .held     (skid_held[k])
     );
   end
+
+  // The core logic enters reset on the clk_core edge after rst_core_n falls, so the port is also held
+  // low from the synchroniser and no link transfers on that edge.
+  assign sl_ready = skid_ready & {SECTORS{core_sync_rst_n}};
 
   // HEAP LANES
   logic [LANES-1:0]         merge_nearly_full;
@@ -239,8 +266,6 @@ module budgie_cp
   logic [LANES-1:0]         heap_out_valid;
   logic [LANES*TOKEN_W-1:0] heap_out_token;
   logic [LANES-1:0]         heap_late;
-  logic [LANES*KEY_W-1:0]   heap_last_key;
-  logic [LANES-1:0]         heap_last_key_valid;
   logic [LANES-1:0][11:0]   heap_held;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -252,6 +277,8 @@ module budgie_cp
       .slot          (lane_slot[l]),
       .skip          (merge_nearly_full[l]),
       .running       (running),
+      .markers_only  (markers_only),
+      .time_base     (time_base),
       .marker_key    (marker_key),
       .last_key      (heap_last_key[l*KEY_W +: KEY_W]),
       .last_key_valid(heap_last_key_valid[l]),
@@ -338,15 +365,19 @@ module budgie_cp
     .held           (window_held)
   );
 
+  logic event_valid;
+
   event_out u_event_out (
     .clk     (clk_core),
     .rst_n   (core_rst_n),
     .flush   (flushing),
     .in_valid(window_ev_valid),
     .in_data (window_ev_data),
-    .ev_valid(ev_valid),
+    .ev_valid(event_valid),
     .ev_data (ev_data)
   );
+
+  assign ev_valid = event_valid && core_sync_rst_n;
 
   // REGISTERS AND COUNTERS
   core_regs #(
@@ -371,7 +402,7 @@ module budgie_cp
     .time_valid     (time_valid),
     .lanes_ready    (lanes_ready),
     .initialising   (initialising),
-    .accepted       (sl_valid & sl_ready),
+    .accepted       (sl_valid & skid_ready),
     .arbiter_late   (arbiter_late),
     .heap_late      (heap_late),
     .energy_reject  (energy_reject),

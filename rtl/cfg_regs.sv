@@ -4,6 +4,7 @@ module cfg_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,       // synchroniser output, low as soon as rst_cfg_n falls
 
   input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -179,12 +180,14 @@ module cfg_regs #(
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_bvalid = bvalid;
+  // The logic enters reset on the clk_cfg edge after rst_cfg_n falls, so the handshake outputs
+  // are also held low from the synchroniser, and no transfer completes on that edge.
+  assign s_axi_awready = write_ready && port_rst_n;
+  assign s_axi_wready = write_ready && port_rst_n;
+  assign s_axi_bvalid = bvalid && port_rst_n;
   assign s_axi_bresp = bresp;
-  assign s_axi_arready = read_ready;
-  assign s_axi_rvalid = rvalid;
+  assign s_axi_arready = read_ready && port_rst_n;
+  assign s_axi_rvalid = rvalid && port_rst_n;
   assign s_axi_rresp = rresp;
   assign s_axi_rdata = rdata;
 

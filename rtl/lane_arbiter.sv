@@ -9,6 +9,8 @@ module lane_arbiter
   input  logic                         slot,
   input  logic                         skip,
   input  logic                         running,
+  input  logic                         markers_only,
+  input  logic [COARSE_W-1:0]          time_base,
   input  logic [KEY_W-1:0]             marker_key,
   input  logic [KEY_W-1:0]             last_key,
   input  logic                         last_key_valid,
@@ -21,6 +23,7 @@ module lane_arbiter
 );
 
   localparam int INDEX_W = $clog2(SECTORS);
+  localparam int REACH = 4094;  // cycles, the 2,047 slots of the heap's capacity
 
   logic [INDEX_W-1:0]  last_pick;
   logic                staged;
@@ -32,6 +35,7 @@ module lane_arbiter
   logic                prepare;
   logic                consume;
   logic                found;
+  logic                offered;
   logic [INDEX_W-1:0]  pick;
   logic [SINGLE_W-1:0] pick_single;
   logic                pick_late;
@@ -64,7 +68,21 @@ module lane_arbiter
   end
 
   assign pick_single = sector_data[pick*SINGLE_W +: SINGLE_W];
-  assign pick_late = last_key_valid && key_before(single_key(pick_single), last_key);
+  assign offered = found && !markers_only;
+
+  // ENTRY CHECK
+  // Besides a key before the last one emitted, a key more than REACH cycles from the time base is
+  // late. Only that bound keeps a key from a sector whose time restarted far behind, which the
+  // modulo comparison would take for a future one, out of the heap.
+  always_comb begin
+    logic [KEY_W-1:0] key;
+    logic [COARSE_W-1:0] age;
+    logic far;
+    key = single_key(pick_single);
+    age = time_base - key[KEY_W-1:FINE_W];
+    far = age > COARSE_W'(REACH) && age < COARSE_W'((1 << COARSE_W) - REACH);
+    pick_late = far || (last_key_valid && key_before(key, last_key));
+  end
 
   // STAGED TOKEN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,9 +96,9 @@ module lane_arbiter
   always_ff @(posedge clk) begin
     if (prepare) begin
       staged_index <= pick;
-      staged_late <= found && pick_late;
-      staged_take <= found ? SECTORS'(1) << pick : '0;
-      if (found && !pick_late) begin
+      staged_late <= offered && pick_late;
+      staged_take <= offered ? SECTORS'(1) << pick : '0;
+      if (offered && !pick_late) begin
         staged_token <= {KIND_SINGLE, pick_single};
       end else begin
         staged_token <= {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}};

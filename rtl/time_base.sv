@@ -13,12 +13,15 @@ module time_base #(
 
   input  logic [LANES-1:0] lane_ready,
   input  logic [LANES-1:0] lane_init_busy,
+  input  logic [LANES*34-1:0] lane_last_key,
+  input  logic [LANES-1:0] lane_last_valid,
 
   output logic [24:0]      time_base,
   output logic             time_valid,
   output logic [33:0]      marker_key,
   output logic             accept_en,     // state is RUNNING, one cycle ahead of running
-  output logic             running,
+  output logic             running,       // the lanes run slots
+  output logic             markers_only,  // slots outside RUNNING take no singles
   output logic             flush,
   output logic             flushing,      // from the load edge to the end of the flush
   output logic             init_start,
@@ -39,10 +42,14 @@ module time_base #(
   run_state_t next_state;
   logic [4:0] step_timer;
   logic lanes_initialised;
+  logic refresh_en;
   logic init_done;
   logic flush_done;
   logic [24:0] time_base_next;
   logic [24:0] marker_coarse;
+  logic [24:0] init_time;
+  logic [LANES-1:0] lane_due;
+  logic refresh_due;
 
   // TIME BASE
   assign time_base_next = load ? load_value : time_base + 25'd1;
@@ -103,6 +110,7 @@ module time_base #(
       state <= STOPPED;
       step_timer <= '0;
       lanes_initialised <= 1'b0;
+      init_time <= '0;
     end else begin
       state <= next_state;
 
@@ -119,8 +127,29 @@ module time_base #(
       end else if (init_done) begin
         lanes_initialised <= 1'b1;
       end
+
+      if (init_done) begin
+        init_time <= time_base;
+      end
     end
   end
+
+  // REFRESH WHILE STOPPED
+  // Keys are compared modulo 2^34, so nothing the lanes hold may fall half a wrap (2^24 cycles)
+  // behind the time base. A lane's oldest token is at or after its last emitted key, or after its
+  // last INIT if it has emitted none. Once that lies 2^23 cycles back, the stopped lanes run marker
+  // slots until they have emitted a marker of the present time. A floor up to 8,192 cycles ahead of
+  // the time base comes from a single keyed ahead of it and is not due.
+  for (genvar l = 0; l < LANES; l++) begin : g_due
+    logic [24:0] floor;
+    logic [24:0] age;
+
+    assign floor = lane_last_valid[l] ? lane_last_key[l*34+9 +: 25] : init_time;
+    assign age = time_base - floor;
+    assign lane_due[l] = (age[24] || age[23]) && !(&age[24:13]);
+  end
+
+  assign refresh_due = |lane_due;
 
   // CONTROL OUTPUTS
   // The skids register sl_ready from accept_en, so running follows accept_en by one cycle and
@@ -134,14 +163,20 @@ module time_base #(
       flush <= 1'b0;
       flushing <= 1'b0;
       init_start <= 1'b0;
+      refresh_en <= 1'b0;
     end else begin
       accept_en <= next_state == RUNNING;
-      running <= accept_en;
+      refresh_en <= next_state == STOPPED && state == STOPPED && lanes_initialised && refresh_due;
+      running <= accept_en || refresh_en;
       flush <= flush_done;
       flushing <= next_state == FLUSH || flush_done;
       init_start <= next_state == INIT && state != INIT;
     end
   end
+
+  // A slot outside RUNNING, in a refresh or in the cycle after leaving RUNNING, carries a marker.
+  // A single taken after a load would be judged against the new time base.
+  assign markers_only = !accept_en;
 
   assign lanes_ready = state == RUNNING;
   assign initialising = state == FLUSH || state == INIT;

@@ -1,8 +1,8 @@
 diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
---- a/rtl/budgie_cp.sv	2026-12-22 20:25:51.955327447 +0000
-+++ b/rtl/budgie_cp.sv	2026-12-22 20:26:08.425341542 +0000
-@@ -57,8 +57,17 @@
-   logic cfg_rst_n;
+--- a/rtl/budgie_cp.sv	2026-12-24 00:01:57.464789802 +0000
++++ b/rtl/budgie_cp.sv	2026-12-24 00:01:57.470242451 +0000
+@@ -59,8 +59,17 @@
+   logic cfg_logic_rst_n;
    logic cfg_phase;
    logic common_hold;
 -  logic core_release;
@@ -21,15 +21,15 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
  
    // Only a reset of both domains together stops clk_cfg, so either reset alone keeps the other side clocked.
    reset_sync u_common_reset_sync (
-@@ -109,15 +118,17 @@
+@@ -124,15 +133,18 @@
      end
    end
  
--  always_ff @(posedge clk_core or negedge core_sync_rst_n) begin
--    if (!core_sync_rst_n) begin
+-  always_ff @(posedge clk_core or negedge common_rst_n) begin
+-    if (!common_rst_n) begin
 -      core_release <= 1'b0;
 -    end else begin
--      core_release <= !common_hold;
+-      core_release <= core_sync_rst_n && !common_hold;
 -    end
 -  end
 -
@@ -39,6 +39,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
 +    .COPIES(RELEASE_COPIES)
 +  ) u_core_release (
 +    .clk       (clk_core),
++    .clear_n   (common_rst_n),
 +    .rst_in_n  (core_sync_rst_n),
 +    .hold      (common_hold),
 +    .test_mode (test_mode),
@@ -48,7 +49,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
  
    // CONFIGURATION
    logic [11:0] window_bins;
-@@ -125,6 +136,7 @@
+@@ -140,6 +152,7 @@
    logic [9:0]  energy_high;
    logic [4:0]  separation;
    logic [3:0]  tof_shift;
@@ -56,7 +57,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
    logic        core_req;
    logic        core_we;
    logic [5:0]  core_addr;
-@@ -159,6 +171,7 @@
+@@ -175,6 +188,7 @@
      .energy_high  (energy_high),
      .separation   (separation),
      .tof_shift    (tof_shift),
@@ -64,7 +65,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .core_req     (core_req),
      .core_we      (core_we),
      .core_addr    (core_addr),
-@@ -189,7 +202,7 @@
+@@ -208,7 +222,7 @@
      .LANES(LANES)
    ) u_time_base (
      .clk           (clk_core),
@@ -73,7 +74,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .run           (run),
      .lag           (lag),
      .load          (time_load),
-@@ -217,7 +230,7 @@
+@@ -240,7 +254,7 @@
    for (genvar k = 0; k < SECTORS; k++) begin : g_sector
      sector_skid u_skid (
        .clk      (clk_core),
@@ -82,7 +83,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .flush    (flush),
        .accept_en(accept_en),
        .sl_valid (sl_valid[k]),
-@@ -248,7 +261,7 @@
+@@ -273,7 +287,7 @@
        .SECTORS(SECTORS_PER_LANE)
      ) u_arbiter (
        .clk           (clk_core),
@@ -91,7 +92,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .slot          (lane_slot[l]),
        .skip          (merge_nearly_full[l]),
        .running       (running),
-@@ -265,7 +278,7 @@
+@@ -292,7 +306,7 @@
  
      heap_lane u_heap (
        .clk           (clk_core),
@@ -100,7 +101,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .init_start    (init_start),
        .init_busy     (lane_init_busy[l]),
        .ready         (lane_ready[l]),
-@@ -293,7 +306,7 @@
+@@ -320,7 +334,7 @@
      .LANES(LANES)
    ) u_merge (
      .clk        (clk_core),
@@ -109,7 +110,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flush      (flushing),
      .in_valid   (heap_out_valid),
      .in_token   (heap_out_token),
-@@ -314,16 +327,23 @@
+@@ -341,16 +355,23 @@
    logic               events;
    logic [3:0]         event_drops;
    logic [4:0]         window_held;
@@ -134,7 +135,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .in_valid       (merge_valid),
      .in_single      (merge_single),
      .tick_valid     (tick_valid),
-@@ -335,15 +355,22 @@
+@@ -362,17 +383,24 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -147,6 +148,8 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
 +    .delayed_overflow(delayed_overflow)
    );
  
+   logic event_valid;
+ 
    event_out u_event_out (
      .clk     (clk_core),
 -    .rst_n   (core_rst_n),
@@ -156,10 +159,10 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .in_data (window_ev_data),
 +    .delayed_valid(delayed_valid),
 +    .delayed_data(delayed_data),
-     .ev_valid(ev_valid),
+     .ev_valid(event_valid),
      .ev_data (ev_data)
    );
-@@ -352,10 +379,11 @@
+@@ -383,10 +411,11 @@
    core_regs #(
      .LANES        (LANES),
      .MULTIPLES_W  ($bits(multiples)),
@@ -173,7 +176,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .cfg_phase      (cfg_phase),
      .core_req       (core_req),
      .core_we        (core_we),
-@@ -379,6 +407,9 @@
+@@ -410,6 +439,9 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -184,9 +187,9 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flushing       (flushing),
      .skid_held      (skid_held),
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-22 20:25:51.955532742 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-22 20:25:51.972357020 +0000
-@@ -28,6 +28,7 @@
+--- a/rtl/cfg_regs.sv	2026-12-24 00:01:57.464902834 +0000
++++ b/rtl/cfg_regs.sv	2026-12-24 00:01:57.470335866 +0000
+@@ -29,6 +29,7 @@
    output logic [9:0]  energy_high,
    output logic [4:0]  separation,
    output logic [3:0]  tof_shift,
@@ -194,7 +197,7 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  
    output logic        core_req,
    output logic        core_we,
-@@ -53,7 +54,7 @@
+@@ -54,7 +55,7 @@
    localparam logic [1:0] RESP_SLVERR = 2'b10;
  
    localparam logic [15:0] ID_CODE = 16'hBC01;
@@ -203,7 +206,7 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  
    // ADDRESS DECODE
    function automatic logic is_local(input logic [5:0] word);
-@@ -197,6 +198,7 @@
+@@ -200,6 +201,7 @@
        WORD_ENERGY:     local_rdata = {6'd0, energy_high, 6'd0, energy_low};
        WORD_SEPARATION: local_rdata[4:0] = separation;
        WORD_TOF_SHIFT:  local_rdata[3:0] = tof_shift;
@@ -211,7 +214,7 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        default:         local_rdata = '0;
      endcase
    end
-@@ -210,6 +212,7 @@
+@@ -213,6 +215,7 @@
        energy_high <= 10'd1023;
        separation <= 5'd8;
        tof_shift <= 4'd4;
@@ -219,7 +222,7 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
      end else if (write_to_local) begin
        case (write_word)
          WORD_WINDOW: window_bins <= write_data[11:0];
-@@ -219,6 +222,7 @@
+@@ -222,6 +225,7 @@
          end
          WORD_SEPARATION: separation <= write_data[4:0];
          WORD_TOF_SHIFT: tof_shift <= write_data[3:0];
@@ -228,8 +231,8 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        endcase
      end
 diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
---- a/rtl/coinc_window.sv	2026-12-22 20:25:51.955750400 +0000
-+++ b/rtl/coinc_window.sv	2026-12-22 20:26:08.425889128 +0000
+--- a/rtl/coinc_window.sv	2026-12-24 00:01:57.465006519 +0000
++++ b/rtl/coinc_window.sv	2026-12-24 00:01:57.469643237 +0000
 @@ -4,12 +4,14 @@
  (
    input  logic                clk,
@@ -293,8 +296,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    // Members of an event in the port register or already sent are not counted. The event in this
    // unit's own output register is dropped at the port, so its members count with the rest.
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv	2026-12-22 20:25:51.955888600 +0000
-+++ b/rtl/core_regs.sv	2026-12-22 20:25:51.972910558 +0000
+--- a/rtl/core_regs.sv	2026-12-24 00:01:57.465065469 +0000
++++ b/rtl/core_regs.sv	2026-12-24 00:01:57.469759906 +0000
 @@ -2,7 +2,8 @@
  module core_regs #(
    parameter int LANES = 2,
@@ -372,8 +375,8 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-22 20:25:51.955996291 +0000
-+++ b/rtl/event_out.sv	2026-12-22 20:25:51.973145749 +0000
+--- a/rtl/event_out.sv	2026-12-24 00:01:57.465114752 +0000
++++ b/rtl/event_out.sv	2026-12-24 00:01:57.469823505 +0000
 @@ -7,6 +7,8 @@
    input  logic               flush,
    input  logic               in_valid,
@@ -406,8 +409,8 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
 +
  endmodule
 diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
---- a/rtl/heap_lane.sv	2026-12-22 20:25:51.956111698 +0000
-+++ b/rtl/heap_lane.sv	2026-12-22 20:32:29.290596857 +0000
+--- a/rtl/heap_lane.sv	2026-12-24 00:01:57.465157502 +0000
++++ b/rtl/heap_lane.sv	2026-12-24 00:01:57.469873378 +0000
 @@ -36,6 +36,8 @@
    logic       ready_q;
    logic       init_busy_q;
@@ -478,8 +481,8 @@ diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
      for (genvar side = 0; side < 2; side++) begin : g_bank
        logic enable;
 diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
---- a/tests/unit/coinc_window.f	2026-12-22 20:25:51.959881617 +0000
-+++ b/tests/unit/coinc_window.f	2026-12-22 20:25:51.973324905 +0000
+--- a/tests/unit/coinc_window.f	2026-12-24 00:01:57.465900796 +0000
++++ b/tests/unit/coinc_window.f	2026-12-24 00:01:57.471102344 +0000
 @@ -1,4 +1,6 @@
  rtl/budgie_pkg.sv
  rtl/coinc_window.sv
@@ -488,8 +491,8 @@ diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
  rtl/event_out.sv
  tests/unit/coinc_window_tb.sv
 diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
---- a/tests/unit/coinc_window_tb.sv	2026-12-22 20:25:51.959999879 +0000
-+++ b/tests/unit/coinc_window_tb.sv	2026-12-22 20:32:19.538616236 +0000
+--- a/tests/unit/coinc_window_tb.sv	2026-12-24 00:01:57.465943576 +0000
++++ b/tests/unit/coinc_window_tb.sv	2026-12-24 00:01:57.471360388 +0000
 @@ -12,6 +12,7 @@
    logic [9:0] energy_high = 10'd1023;
    logic [4:0] separation = 5'd8;

@@ -8,6 +8,8 @@ module lane_arbiter_tb #(
   logic slot = 1'b0;
   logic skip = 1'b0;
   logic running = 1'b0;
+  logic markers_only = 1'b0;
+  logic [COARSE_W-1:0] time_base = '0;
   logic [KEY_W-1:0] marker_key = '0;
   logic [KEY_W-1:0] last_key = '0;
   logic last_key_valid = 1'b0;
@@ -43,6 +45,8 @@ module lane_arbiter_tb #(
   int markers = 0;
   int lates = 0;
   int skipped = 0;
+  int far_late = 0;
+  int held_off = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -80,8 +84,9 @@ module lane_arbiter_tb #(
       // the choice for the next slot, from this cycle's inputs
       expect_token = running && !slot && !skip;
       if (running && !slot && skip) skipped++;
+      if (running && !slot && !skip && markers_only) held_off++;
       expect_sector = -1;
-      for (int step = 1; step <= SECTORS; step++) begin
+      for (int step = 1; step <= SECTORS && !markers_only; step++) begin
         int k;
         k = (last_pick + step) % SECTORS;
         if (expect_sector < 0 && sector_queue[k].size() > 0) expect_sector = k;
@@ -89,8 +94,14 @@ module lane_arbiter_tb #(
       expect_late = 1'b0;
       if (expect_sector >= 0) begin
         logic [KEY_W-1:0] key;
+        logic [COARSE_W-1:0] age;
         key = single_key(sector_queue[expect_sector][0]);
         expect_late = last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000;
+        age = time_base - key[KEY_W-1:FINE_W];
+        if (age > 4094 && age < (1 << COARSE_W) - 4094) begin
+          expect_late = 1'b1;
+          far_late++;
+        end
       end
       if (expect_sector >= 0 && !expect_late) begin
         expect_value = {KIND_SINGLE, sector_queue[expect_sector][0]};
@@ -122,6 +133,15 @@ module lane_arbiter_tb #(
         last_key = last_key + KEY_W'($urandom_range(0, 400));
         last_key_valid = $urandom_range(0, 19) != 0;
       end
+      if ($urandom_range(0, 199) == 0) markers_only = !markers_only;
+
+      // Mostly within reach of the time base, now and then at the bounds or far behind or ahead
+      case ($urandom_range(0, 39))
+        0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(4090, 4100));
+        1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(4080, 4100));
+        2: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom);
+        default: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(0, 4000));
+      endcase
       for (int k = 0; k < SECTORS; k++) begin
         if (sector_queue[k].size() < 2 && $urandom_range(0, load) == 0) begin
           logic [KEY_W-1:0] key;
@@ -131,14 +151,14 @@ module lane_arbiter_tb #(
       end
     end
     @(posedge clk);
-    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0) begin
-      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d skipped", singles, markers, lates,
-             skipped);
+    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0 || far_late == 0 || held_off == 0) begin
+      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d far, %0d skipped, %0d held off",
+             singles, markers, lates, far_late, skipped, held_off);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late, %0d skipped slots", SECTORS,
-               singles, markers, lates, skipped);
+      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late (%0d far from the time base), %0d skipped slots, %0d marker-only slots",
+               SECTORS, singles, markers, lates, far_late, skipped, held_off);
     end else begin
       $error("FAIL lane_arbiter_tb: %0d errors", errors);
     end
