@@ -203,6 +203,7 @@ module budgie_cp
   logic [LANES-1:0] lane_init_busy;
   logic [LANES*KEY_W-1:0] heap_last_key;
   logic [LANES-1:0] heap_last_key_valid;
+  logic [SECTORS-1:0] skid_valid;
 
   time_base #(
     .LANES(LANES)
@@ -217,6 +218,7 @@ module budgie_cp
     .lane_init_busy(lane_init_busy),
     .lane_last_key (heap_last_key),
     .lane_last_valid(heap_last_key_valid),
+    .skids_empty   (!(|skid_valid)),
     .time_base     (time_base),
     .time_valid    (time_valid),
     .marker_key    (marker_key),
@@ -232,7 +234,6 @@ module budgie_cp
 
   // SECTOR SKIDS
   logic [SECTORS-1:0]          skid_ready;
-  logic [SECTORS-1:0]          skid_valid;
   logic [SECTORS*SINGLE_W-1:0] skid_data;
   logic [SECTORS-1:0]          skid_take;
   logic [SECTORS-1:0][1:0]     skid_held;

@@ -23,7 +23,8 @@ module lane_arbiter
 );
 
   localparam int INDEX_W = $clog2(SECTORS);
-  localparam int REACH = 4094;  // cycles, the 2,047 slots of the heap's capacity
+  localparam int REACH_BEHIND = 4094;  // cycles, the 2,047 slots of the heap's capacity
+  localparam int REACH_AHEAD = 256;    // cycles, for a time base loaded up to 2 us late
 
   logic [INDEX_W-1:0]  last_pick;
   logic                staged;
@@ -71,16 +72,16 @@ module lane_arbiter
   assign offered = found && !markers_only;
 
   // ENTRY CHECK
-  // Besides a key before the last one emitted, a key more than REACH cycles from the time base is
-  // late. Only that bound keeps a key from a sector whose time restarted far behind, which the
-  // modulo comparison would take for a future one, out of the heap.
+  // Besides a key before the last one emitted, a key too far from the time base is late. Only this
+  // bound keeps out a sector whose time restarted more than half a wrap behind, which the modulo
+  // comparison would take for one ahead.
   always_comb begin
     logic [KEY_W-1:0] key;
     logic [COARSE_W-1:0] age;
     logic far;
     key = single_key(pick_single);
     age = time_base - key[KEY_W-1:FINE_W];
-    far = age > COARSE_W'(REACH) && age < COARSE_W'((1 << COARSE_W) - REACH);
+    far = age > COARSE_W'(REACH_BEHIND) && age < COARSE_W'((1 << COARSE_W) - REACH_AHEAD);
     pick_late = far || (last_key_valid && key_before(key, last_key));
   end
 

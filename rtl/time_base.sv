@@ -15,13 +15,14 @@ module time_base #(
   input  logic [LANES-1:0] lane_init_busy,
   input  logic [LANES*34-1:0] lane_last_key,
   input  logic [LANES-1:0] lane_last_valid,
+  input  logic             skids_empty,
 
   output logic [24:0]      time_base,
   output logic             time_valid,
   output logic [33:0]      marker_key,
   output logic             accept_en,     // state is RUNNING, one cycle ahead of running
   output logic             running,       // the lanes run slots
-  output logic             markers_only,  // slots outside RUNNING take no singles
+  output logic             markers_only,  // slots outside RUNNING and STOPPING take no singles
   output logic             flush,
   output logic             flushing,      // from the load edge to the end of the flush
   output logic             init_start,
@@ -29,20 +30,24 @@ module time_base #(
   output logic             initialising
 );
 
-  typedef enum logic [1:0] {
-    STOPPED = 2'd0,
-    FLUSH   = 2'd1,
-    INIT    = 2'd2,
-    RUNNING = 2'd3
+  typedef enum logic [2:0] {
+    STOPPED  = 3'd0,
+    FLUSH    = 3'd1,
+    INIT     = 3'd2,
+    RUNNING  = 3'd3,
+    STOPPING = 3'd4
   } run_state_t;
 
   localparam int INIT_GUARD = 3;  // cycles before the lanes' busy and ready flags are trusted
+  localparam int STOP_GUARD = 3;  // cycles for the last transfer to reach a skid buffer
 
   run_state_t state;
   run_state_t next_state;
   logic [4:0] step_timer;
   logic lanes_initialised;
   logic refresh_en;
+  logic take_en;
+  logic skids_empty_q;
   logic init_done;
   logic flush_done;
   logic [24:0] time_base_next;
@@ -93,8 +98,17 @@ module time_base #(
           next_state = run ? RUNNING : STOPPED;
         end
       end
+      // The lanes take what the skid buffers still hold before they stop, so no single waits
+      // there through a pause.
       RUNNING: begin
         if (!run) begin
+          next_state = STOPPING;
+        end
+      end
+      STOPPING: begin
+        if (run) begin
+          next_state = RUNNING;
+        end else if (step_timer == '0 && skids_empty_q) begin
           next_state = STOPPED;
         end
       end
@@ -118,6 +132,8 @@ module time_base #(
         step_timer <= 5'(FLUSH_CYCLES - 1);
       end else if (next_state == INIT && state != INIT) begin
         step_timer <= 5'(INIT_GUARD);
+      end else if (next_state == STOPPING && state != STOPPING) begin
+        step_timer <= 5'(STOP_GUARD);
       end else if (step_timer != '0) begin
         step_timer <= step_timer - 5'd1;
       end
@@ -164,19 +180,23 @@ module time_base #(
       flushing <= 1'b0;
       init_start <= 1'b0;
       refresh_en <= 1'b0;
+      take_en <= 1'b0;
+      skids_empty_q <= 1'b1;
     end else begin
       accept_en <= next_state == RUNNING;
+      take_en <= next_state == RUNNING || next_state == STOPPING;
+      skids_empty_q <= skids_empty;
       refresh_en <= next_state == STOPPED && state == STOPPED && lanes_initialised && refresh_due;
-      running <= accept_en || refresh_en;
+      running <= take_en || refresh_en;
       flush <= flush_done;
       flushing <= next_state == FLUSH || flush_done;
       init_start <= next_state == INIT && state != INIT;
     end
   end
 
-  // A slot outside RUNNING, in a refresh or in the cycle after leaving RUNNING, carries a marker.
+  // A slot in a refresh, or in the cycle after the lanes stop taking singles, carries a marker.
   // A single taken after a load would be judged against the new time base.
-  assign markers_only = !accept_en;
+  assign markers_only = !take_en;
 
   assign lanes_ready = state == RUNNING;
   assign initialising = state == FLUSH || state == INIT;

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
---- a/rtl/budgie_cp.sv	2026-12-24 00:01:57.464789802 +0000
-+++ b/rtl/budgie_cp.sv	2026-12-24 00:01:57.470242451 +0000
+--- a/rtl/budgie_cp.sv	2026-12-24 00:22:56.562685742 +0000
++++ b/rtl/budgie_cp.sv	2026-12-24 00:22:56.571946153 +0000
 @@ -59,8 +59,17 @@
    logic cfg_logic_rst_n;
    logic cfg_phase;
@@ -65,7 +65,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .core_req     (core_req),
      .core_we      (core_we),
      .core_addr    (core_addr),
-@@ -208,7 +222,7 @@
+@@ -209,7 +223,7 @@
      .LANES(LANES)
    ) u_time_base (
      .clk           (clk_core),
@@ -74,7 +74,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .run           (run),
      .lag           (lag),
      .load          (time_load),
-@@ -240,7 +254,7 @@
+@@ -241,7 +255,7 @@
    for (genvar k = 0; k < SECTORS; k++) begin : g_sector
      sector_skid u_skid (
        .clk      (clk_core),
@@ -83,7 +83,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .flush    (flush),
        .accept_en(accept_en),
        .sl_valid (sl_valid[k]),
-@@ -273,7 +287,7 @@
+@@ -274,7 +288,7 @@
        .SECTORS(SECTORS_PER_LANE)
      ) u_arbiter (
        .clk           (clk_core),
@@ -92,7 +92,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .slot          (lane_slot[l]),
        .skip          (merge_nearly_full[l]),
        .running       (running),
-@@ -292,7 +306,7 @@
+@@ -293,7 +307,7 @@
  
      heap_lane u_heap (
        .clk           (clk_core),
@@ -101,7 +101,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
        .init_start    (init_start),
        .init_busy     (lane_init_busy[l]),
        .ready         (lane_ready[l]),
-@@ -320,7 +334,7 @@
+@@ -321,7 +335,7 @@
      .LANES(LANES)
    ) u_merge (
      .clk        (clk_core),
@@ -110,7 +110,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flush      (flushing),
      .in_valid   (heap_out_valid),
      .in_token   (heap_out_token),
-@@ -341,16 +355,23 @@
+@@ -342,16 +356,23 @@
    logic               events;
    logic [3:0]         event_drops;
    logic [4:0]         window_held;
@@ -135,7 +135,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .in_valid       (merge_valid),
      .in_single      (merge_single),
      .tick_valid     (tick_valid),
-@@ -362,17 +383,24 @@
+@@ -363,17 +384,24 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -162,7 +162,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .ev_valid(event_valid),
      .ev_data (ev_data)
    );
-@@ -383,10 +411,11 @@
+@@ -384,10 +412,11 @@
    core_regs #(
      .LANES        (LANES),
      .MULTIPLES_W  ($bits(multiples)),
@@ -176,7 +176,7 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .cfg_phase      (cfg_phase),
      .core_req       (core_req),
      .core_we        (core_we),
-@@ -410,6 +439,9 @@
+@@ -411,6 +440,9 @@
      .multiples      (multiples),
      .events         (events),
      .event_drops    (event_drops),
@@ -187,8 +187,8 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flushing       (flushing),
      .skid_held      (skid_held),
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-24 00:01:57.464902834 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-24 00:01:57.470335866 +0000
+--- a/rtl/cfg_regs.sv	2026-12-24 00:22:56.562786671 +0000
++++ b/rtl/cfg_regs.sv	2026-12-24 00:22:56.571895458 +0000
 @@ -29,6 +29,7 @@
    output logic [9:0]  energy_high,
    output logic [4:0]  separation,
@@ -231,8 +231,8 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        endcase
      end
 diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
---- a/rtl/coinc_window.sv	2026-12-24 00:01:57.465006519 +0000
-+++ b/rtl/coinc_window.sv	2026-12-24 00:01:57.469643237 +0000
+--- a/rtl/coinc_window.sv	2026-12-24 00:22:56.562861361 +0000
++++ b/rtl/coinc_window.sv	2026-12-24 00:22:56.570052241 +0000
 @@ -4,12 +4,14 @@
  (
    input  logic                clk,
@@ -296,8 +296,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    // Members of an event in the port register or already sent are not counted. The event in this
    // unit's own output register is dropped at the port, so its members count with the rest.
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv	2026-12-24 00:01:57.465065469 +0000
-+++ b/rtl/core_regs.sv	2026-12-24 00:01:57.469759906 +0000
+--- a/rtl/core_regs.sv	2026-12-24 00:22:56.562911135 +0000
++++ b/rtl/core_regs.sv	2026-12-24 00:22:56.570340722 +0000
 @@ -2,7 +2,8 @@
  module core_regs #(
    parameter int LANES = 2,
@@ -375,8 +375,8 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-24 00:01:57.465114752 +0000
-+++ b/rtl/event_out.sv	2026-12-24 00:01:57.469823505 +0000
+--- a/rtl/event_out.sv	2026-12-24 00:22:56.562948585 +0000
++++ b/rtl/event_out.sv	2026-12-24 00:22:56.570996401 +0000
 @@ -7,6 +7,8 @@
    input  logic               flush,
    input  logic               in_valid,
@@ -409,8 +409,8 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
 +
  endmodule
 diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
---- a/rtl/heap_lane.sv	2026-12-24 00:01:57.465157502 +0000
-+++ b/rtl/heap_lane.sv	2026-12-24 00:01:57.469873378 +0000
+--- a/rtl/heap_lane.sv	2026-12-24 00:22:56.562984312 +0000
++++ b/rtl/heap_lane.sv	2026-12-24 00:22:56.571123510 +0000
 @@ -36,6 +36,8 @@
    logic       ready_q;
    logic       init_busy_q;
@@ -481,8 +481,8 @@ diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
      for (genvar side = 0; side < 2; side++) begin : g_bank
        logic enable;
 diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
---- a/tests/unit/coinc_window.f	2026-12-24 00:01:57.465900796 +0000
-+++ b/tests/unit/coinc_window.f	2026-12-24 00:01:57.471102344 +0000
+--- a/tests/unit/coinc_window.f	2026-12-24 00:22:56.563535376 +0000
++++ b/tests/unit/coinc_window.f	2026-12-24 00:22:56.572295068 +0000
 @@ -1,4 +1,6 @@
  rtl/budgie_pkg.sv
  rtl/coinc_window.sv
@@ -491,8 +491,8 @@ diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
  rtl/event_out.sv
  tests/unit/coinc_window_tb.sv
 diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
---- a/tests/unit/coinc_window_tb.sv	2026-12-24 00:01:57.465943576 +0000
-+++ b/tests/unit/coinc_window_tb.sv	2026-12-24 00:01:57.471360388 +0000
+--- a/tests/unit/coinc_window_tb.sv	2026-12-24 00:22:56.563569540 +0000
++++ b/tests/unit/coinc_window_tb.sv	2026-12-24 00:22:56.572737618 +0000
 @@ -12,6 +12,7 @@
    logic [9:0] energy_high = 10'd1023;
    logic [4:0] separation = 5'd8;

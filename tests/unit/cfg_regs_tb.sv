@@ -107,6 +107,7 @@ module cfg_regs_tb;
   logic [33:0]      marker_key;
   logic             accept_en;
   logic             running;
+  logic             markers_only;
   logic             flush;
   logic             flushing;
   logic             init_start;
@@ -213,12 +214,13 @@ module cfg_regs_tb;
     .lane_init_busy(lane_init_busy),
     .lane_last_key ('0),
     .lane_last_valid('0),
+    .skids_empty   (1'b1),
     .time_base     (time_base),
     .time_valid    (time_valid),
     .marker_key    (marker_key),
     .accept_en     (accept_en),
     .running       (running),
-    .markers_only  (),
+    .markers_only  (markers_only),
     .flush         (flush),
     .flushing      (flushing),
     .init_start    (init_start),
@@ -288,7 +290,8 @@ module cfg_regs_tb;
 
   logic [6:0] lag_previous;
   logic       core_was_up = 1'b0;
-  logic       accept_previous = 1'b0;
+  logic       take_previous = 1'b0;
+  logic       refresh_previous = 1'b0;
   logic       load_previous = 1'b0;
 
   always @(posedge clk_core) begin
@@ -297,9 +300,13 @@ module cfg_regs_tb;
         errors++;
         $error("%0t: marker key %h, time base %h, lag %0d", $time, marker_key, time_base, lag_previous);
       end
-      if (running !== accept_previous) begin
+      if (running !== (take_previous || refresh_previous)) begin
         errors++;
-        $error("%0t: running does not follow accept_en by one cycle", $time);
+        $error("%0t: running does not follow the lanes' enables by one cycle", $time);
+      end
+      if (markers_only !== !u_time_base.take_en) begin
+        errors++;
+        $error("%0t: markers_only %b while the lanes take singles %b", $time, markers_only, u_time_base.take_en);
       end
       if (accept_en !== lanes_ready) begin
         errors++;
@@ -340,7 +347,8 @@ module cfg_regs_tb;
     load_previous <= time_load;
     lag_previous <= lag;
     core_was_up <= core_rst_n;
-    accept_previous <= accept_en;
+    take_previous <= u_time_base.take_en;
+    refresh_previous <= u_time_base.refresh_en;
   end
 
   function automatic int held_total();
@@ -717,9 +725,12 @@ module cfg_regs_tb;
           $sformatf("TIME_BASE read %h, now %h", data, time_base));
 
     // PAUSE AND RESUME
+    // The lanes run a few more slots to take what the skids hold, which are empty here.
     write_ok(ADDR_CTRL, 32'd0);
     core_cycles(2);
-    check(!accept_en && !running, "lanes still running after run cleared");
+    check(!accept_en, "links still accepted after run cleared");
+    core_cycles(8);
+    check(!running, "lanes still running after run cleared");
     read_expect(ADDR_CTRL, 32'b0010);
     starts_before = init_starts;
     flushes_before = flushes;

@@ -98,7 +98,7 @@ module lane_arbiter_tb #(
         key = single_key(sector_queue[expect_sector][0]);
         expect_late = last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000;
         age = time_base - key[KEY_W-1:FINE_W];
-        if (age > 4094 && age < (1 << COARSE_W) - 4094) begin
+        if (age > 4094 && age < (1 << COARSE_W) - 256) begin
           expect_late = 1'b1;
           far_late++;
         end
@@ -138,7 +138,7 @@ module lane_arbiter_tb #(
       // Mostly within reach of the time base, now and then at the bounds or far behind or ahead
       case ($urandom_range(0, 39))
         0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(4090, 4100));
-        1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(4080, 4100));
+        1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(250, 262));
         2: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom);
         default: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(0, 4000));
       endcase
