@@ -285,19 +285,31 @@ Resets and start-up
 ===================
 
 Both reset ports are active low and asynchronous. Each is released inside the
-block by a two-flop synchroniser in its own domain:
+block by a two-flop synchroniser and a release flop in its own domain:
 
-* A core reset releases two ``clk_core`` edges after ``rst_core_n`` rises.
-* A cfg reset releases two ``clk_cfg`` edges after ``rst_cfg_n`` rises.
-* After a reset with both ports low together, ``clk_cfg`` restarts two
-  ``clk_core`` edges after either port rises, and the core stays in reset
-  until the cfg domain has left reset. An AXI request in flight when both
-  resets fell never reaches the core.
+* A reset of one domain alone reaches its logic on the first edge of its clock
+  after the port falls, and its ports are low from the moment the port falls.
+* The core logic leaves reset on the third ``clk_core`` edge after
+  ``rst_core_n`` rises.
+* The cfg logic leaves reset on the third ``clk_cfg`` edge after ``rst_cfg_n``
+  rises.
+* After a reset with both ports low together, the first ``clk_cfg`` (and
+  ``clk_cfg_out``) edge comes on the fourth ``clk_core`` edge after either
+  port rises, and the core stays in reset until the cfg domain has left
+  reset. An AXI request in flight when both resets fell never reaches the
+  core.
 
 After a core reset the block is stopped. Software then writes TIME_BASE and
-sets run in CTRL, and the block initialises its lanes for 512 cycles before
-``sl_ready`` rises. The first events appear 2,047 lane slots
-(4,094 cycles) later (interface specification, section Run control).
+sets run in CTRL. The lanes initialise for 512 cycles after the TIME_BASE
+write, and ``sl_ready`` rises once they are initialised and run is set. The
+first events appear 2,047 lane slots (4,094 cycles) later (interface
+specification, section Run control).
+
+The lanes count as late every single whose coarse key lies more than 4,094
+cycles from the time base, so TIME_BASE must be loaded to within that of the
+scanner's time. Clearing run pauses the block, and after 2^23 cycles (67.1 ms)
+of pause the lanes pass on what they held, so its events reach the port while
+the block is stopped (interface specification, section Run control).
 
 A reset of one domain leaves the other working. The table summarises the
 ports. The whole table, with the registers, is in the interface

@@ -666,7 +666,7 @@ saturated to [-64, +63].
 A delayed event carries both singles with their raw 60 bits. For the TOF and
 for the order of equal modules, the key of the delayed member is taken as its
 key plus the DELAY_OFFSET that applied when the prompt single entered the
-window.
+window. With equal modules and equal keys the prompt single is first.
 
 Sector links
 ============
@@ -683,13 +683,23 @@ the current cycle. It is low in all other states and during a core reset.
 Singles of a link need not arrive in time order. A single is sorted correctly
 when at most 2,047 tokens with later keys entered its lane ahead of it since
 the lanes last initialised. Each lane takes one token each 16 ns, so a single
-that arrives up to 32.75 us after the time in its key is always sorted. A
-single that arrives too late is dropped and counted in LATE_LANE0 (links 0 to
-7) or LATE_LANE1 (links 8 to 15). With ``LANES = 1`` all links feed lane 0 and
-LATE_LANE0.
+that arrives up to 32.75 us after the time in its key is always sorted.
+Singles with equal keys in one lane leave it in any order. A single that
+arrives too late is dropped and counted in LATE_LANE0 (links 0 to 7) or
+LATE_LANE1 (links 8 to 15). With ``LANES = 1`` all links feed lane 0 and
+LATE_LANE0. A single is late too when its coarse key, at the time it reaches
+its lane, lies more than 4,094 cycles behind the time base or more than 256
+cycles ahead of it, modulo the 2^25-cycle wrap. So every single keyed between
+4,095 cycles and a whole wrap less 257 cycles behind the time base is late.
+The guarantee of 32.75 us holds while no single is keyed ahead of the time
+base. Singles keyed up to 256 cycles ahead (a TIME_BASE load up to 2 us behind
+the scanner's time) are sorted, and shorten it by as much.
 
 The block accepts up to one single per cycle in total (125 Mcps). With
 ``LANES = 1`` it accepts one single every second cycle.
+
+When one half's singles reach the block later after their key time than the
+other half's, the earlier half's links wait about the difference.
 
 Event port
 ==========
@@ -699,10 +709,12 @@ cycle, with no handshake. ``ev_data`` has no meaning while ``ev_valid`` is low.
 
 An event is on the port at most 6 cycles after the cycle in which the single or
 time tick that closed its later member was at the window input. A prompt
-event that cannot make this is dropped and counted in EVENT_DROPS. When several
-prompt events wait, they leave in the order of their close, and events of one
-close leave in the key order of their later member, with equal keys in the
-order in which they entered the window.
+event that cannot make this is dropped and counted in EVENT_DROPS. At most
+three prompt events wait for the port. The others are dropped at their close
+and their entries freed, so a new single always finds an entry that is free or
+holds no decided event. When several prompt events wait, they leave in the
+order of their close, and events of one close leave in the key order of their
+later member, with equal keys in the order in which they entered the window.
 
 In the final revision the later member of a delayed event is its prompt
 single. Prompt events keep the port cycles and order that they have in the
@@ -711,10 +723,13 @@ takes, 4 to 6 cycles after its close. Delayed events leave oldest close first
 and then in the same key order of their prompt member, so a delayed event can
 leave after a prompt event of a later close. A delayed event is dropped and counted
 in DELAYED_DROPS at its close when three delayed events are already ahead of
-it, and otherwise when its last port cycle has been taken by other events.
+it, and otherwise when its last port cycle has been taken by other events. A
+delayed event counts as ahead until the cycle in which it leaves or is dropped,
+and it is dropped in its last port cycle.
 
 The events leave in time order, about 2,047 lane slots (32.75 us) plus the
-marker lag after their singles arrived.
+marker lag after their singles arrived. This figure is informative. Only the
+6-cycle bound from the close is kept exactly.
 
 AXI4-Lite slave
 ===============
@@ -729,6 +744,8 @@ AXI4-Lite slave
   clk_cfg cycles and stays high until ``rready``. A read accepted in the same
   cycle as a write waits for that write, because it must return the written
   value, and ``rvalid`` then follows within 4 clk_cfg cycles.
+* Accesses are performed in the order in which they are accepted, a write
+  before a read accepted with it.
 * A write with ``wstrb`` other than ``4'hF`` completes with SLVERR and has no
   effect.
 * An access to an unmapped address completes with SLVERR and has no effect,
@@ -910,15 +927,24 @@ After a core reset the block is stopped, ``sl_ready`` is low and the lanes need
 initialising. Software starts it as follows:
 
 #. Write TIME_BASE with the scanner's coarse time. time_valid becomes 1.
-#. Write CTRL with run set. The block initialises the lanes for 512 cycles
-   (initialising is 1) and then runs (lanes_ready is 1).
-#. ``sl_ready`` rises. The lanes emit nothing for their first 2,047 slots
+#. Write CTRL with run set. The lanes initialise for 512 cycles after the
+   TIME_BASE write (initialising is 1), and the block runs once they are
+   initialised and run is set (lanes_ready is 1).
+#. ``sl_ready`` rises. With run set and no INIT in progress, it rises 531
+   cycles after the clk_core edge on which the core performs the TIME_BASE
+   write. The lanes emit nothing for their first 2,047 slots
    (4,094 cycles), after which events appear.
 
-Clearing run pauses the block. The lanes take and emit nothing and
-``sl_ready`` is low, but the heaps, FIFOs and window keep their contents.
-Tokens already in the merge FIFOs go on as far as the merge rules allow.
-Setting run again resumes at once without a new initialisation.
+Clearing run pauses the block. ``sl_ready`` falls, the lanes take the singles
+still held in the skid buffers and then stop, and the heaps, FIFOs and window
+keep their contents. Tokens already in the merge FIFOs go on as far as the
+merge rules allow. Setting run again resumes at once without a new
+initialisation, after a pause of any length. Once the block has been paused
+for 2^23 cycles (67.1 ms), measured from the lanes' last emitted keys, the
+lanes refresh: for about 2,048 slots (33 us) they pass markers keyed from the
+time base, and what they held leaves in key order, so events of singles held
+at the pause reach the port then. A refresh repeats each 2^23 cycles while run
+stays clear.
 
 A TIME_BASE write in any state flushes the block. Skid buffers, heaps, merge
 FIFOs and window are emptied, the singles they held are added to FLUSHED, and
@@ -969,6 +995,10 @@ reset.
      - All low. A transaction in progress is abandoned without a response.
      - All low
 
+When both ports are low together and ``rst_core_n`` rises first, the core
+stays in reset until the cfg domain has left reset, so ``sl_ready`` and
+``ev_valid`` stay low while ``rst_cfg_n`` is low.
+
 .. list-table:: Registers after a reset
    :header-rows: 1
    :widths: 34 33 33
@@ -994,12 +1024,15 @@ reset.
        except that delayed decisions within the interval of a write while
        running may mix the old and reset settings (see Requests that meet).
 
-A core reset releases two clk_core edges after ``rst_core_n`` rises. A cfg
-reset releases two clk_cfg edges after ``rst_cfg_n`` rises. After a reset in
-which both ports were low together, clk_cfg restarts two clk_core edges after
-either port rises, and the core stays in reset until the cfg domain has left
-reset. An AXI request that was in flight when both resets fell therefore never
-acts on the core.
+A reset of one domain alone reaches its logic on the first edge of the
+domain's clock after the port falls, and the ports of that domain are low from
+the moment the port falls. The core logic leaves reset on the third clk_core
+edge after ``rst_core_n`` rises, and the cfg logic on the third clk_cfg edge
+after ``rst_cfg_n`` rises (two synchroniser stages and a release flop). After a reset in
+which both ports were low together, the first clk_cfg edge comes on the fourth
+clk_core edge after either port rises, and the core stays in reset until the
+cfg domain has left reset. An AXI request that was in flight when both resets
+fell therefore never acts on the core.
 
 Requests that meet
 ==================
@@ -1036,7 +1069,10 @@ which the reset port is sampled high.
        discarded without a count (see Run control). An event already in the
        port register is sent.
    * - TIME_BASE write during FLUSH or INIT
-     - The flush starts again and is followed by a full initialisation.
+     - During FLUSH the flush starts again and is followed by a full
+       initialisation. A write during INIT lets that INIT finish, then the
+       flush and a full INIT follow, so ``sl_ready`` rises up to 512 cycles
+       later than after a single load.
    * - run cleared during INIT
      - INIT completes and the block stops with the lanes initialised.
    * - WINDOW, ENERGY, SEPARATION, TOF_SHIFT or DELAY_OFFSET written while
@@ -1066,14 +1102,14 @@ which the reset port is sampled high.
      - A write to a core register takes effect. A write to a cfg register is
        overridden by the reset values. The response is lost.
    * - AXI access presented in the first clk_cfg cycle after a core reset
-     - Performed normally. The core leaves reset before the clk_cfg edge that
-       accepts the access.
+     - Performed normally. The core leaves reset on the clk_cfg edge that
+       accepts the access, before the request reaches it.
    * - AXI access presented in the first clk_cfg cycle after a cfg reset
      - The ready outputs stay low until the cfg domain has left reset, then
        the access is accepted and performed normally.
    * - AXI access presented in the first clk_cfg cycle after a common reset
-     - Accepted once the cfg domain has left reset. The core leaves reset one
-       clk_core cycle later, before the request reaches it, so the access is
+     - Accepted once the cfg domain has left reset. The core leaves reset two
+       clk_core cycles later, before the request reaches it, so the access is
        performed normally.
    * - Link transfer offered in the first cycle after a core or common reset
      - Not accepted. ``sl_ready`` stays low until TIME_BASE is loaded, run is

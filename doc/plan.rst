@@ -109,9 +109,20 @@ Keys and tokens
 Every single carries a 34-bit key, its timestamp in 15.625 ps bins. The upper
 25 bits are clk_core cycles and the lower 9 bits the fine time. Keys wrap after
 2^34 bins (268.4 ms), so they are compared modulo 2^34. Key a is before key b
-when (b - a) mod 2^34 lies in [1, 2^33). Equal keys are equal. All keys inside
-the sorter must lie within 134 ms of each other, which holds in operation
-because the sorter holds at most tens of microseconds of data.
+when (b - a) mod 2^34 lies in [1, 2^33). Equal keys are equal. This order is
+right only for keys less than half a wrap (134.2 ms) apart. Three rules keep
+every key inside the sorter less than 2^23 cycles (67.1 ms) and a few
+thousand cycles behind the time base:
+
+* The lane entry drops as late any single whose coarse key lies more than
+  4,094 cycles behind or 256 cycles ahead of the time base (section Lane
+  entry), so a sector whose time restarted far behind cannot bring in a key
+  that compares the wrong way round.
+* Clearing run lets the lanes take what the skid buffers hold before they
+  stop, so no single waits there through a pause.
+* A stopped block refreshes its lanes before their contents fall 2^23 cycles
+  behind the time base (section Time base and run control), so a pause of any
+  length leaves no old key to be compared with fresh ones.
 
 Inside a lane a token has 62 bits, a 2-bit kind and a 60-bit payload:
 
@@ -444,21 +455,34 @@ Lane entry
 
 On each slot of its lane, while the block runs and the merge FIFO of the lane
 is not nearly full, the arbiter picks the next sector round-robin (after the one
-picked last) that holds a single. If the key of that single is before the
-last key the lane emitted, the single is dropped, counted as late and
-replaced by a marker in the same slot. Otherwise the single is sent. If no
-sector holds a single, a marker is sent.
+picked last) that holds a single. The single is late if its key is before the
+last key the lane emitted, or if its coarse key (key bits 33 to 9) lies more
+than 4,094 cycles behind or more than 256 cycles ahead of the time base,
+modulo 2^25. A late single is dropped, counted as late and replaced by a
+marker in the same slot. Otherwise the single is sent. If no sector holds a
+single, a marker is sent.
+
+The bound behind is the lane's 2,047 slots (section Capacity), so no single
+that reaches its lane within that time is lost to it. The bound ahead admits a
+time base loaded up to 256 cycles (2 us) behind the scanner's time. Capacity
+assumes no key ahead of the time base, and singles keyed ahead shorten the
+2,047 slots by as much, so the bound is kept short. Both keep every key that
+enters far inside half a wrap of the time base.
 
 The entry check matters for a sector whose timestamps restart far behind the
 others (for example 50 ms). Without it, every slot of that lane would carry one
 of its singles, the heap would pass each one straight to its output and the
 output would drop it as late. The lane would then send nothing to the merge,
 and the merge, which needs a head from both lanes, would stop the healthy lane
-as well. The marker sent in the same slot keeps that output moving.
+as well. The marker sent in the same slot keeps that output moving. A sector
+more than half a wrap behind (for example 150 ms) looks ahead of the last
+emitted key, and only the bound on the time base drops its singles.
 
-When the merge FIFO is nearly full, or the block is not running, the arbiter
+When the merge FIFO is nearly full, or the lanes are not running, the arbiter
 skips the slot. No token goes in, no single is taken and the lane emits
-nothing.
+nothing. Slots that run outside RUNNING (in a refresh, and in the cycle after
+RUNNING ends) carry markers and take no single, so no single is judged against
+a time base that has just been loaded.
 
 The marker key is ``{time_base - LAG, 9'b0}``, taken modulo 2^34.
 
@@ -477,17 +501,23 @@ run bit. Loading TIME_BASE sets the time-valid flag.
    * - State
      - Entered
      - Behaviour
+   * - STOPPING
+     - When run is cleared while RUNNING
+     - ``sl_ready`` low. The lanes run slots as in RUNNING until the skid
+       buffers are empty, at least 3 cycles, then STOPPED. Setting run goes
+       back to RUNNING.
    * - STOPPED
-     - After a core reset, when run is cleared, or after INIT when run is
-       clear
-     - No slots, ``sl_ready`` low, nothing emitted. Contents are kept and the
-       window keeps its entries.
+     - After a core reset, after STOPPING, or after INIT when run is clear
+     - ``sl_ready`` low and no single is taken. Contents are kept and the
+       window keeps its entries. The lanes run no slots, except in a refresh
+       (below).
    * - FLUSH
      - On a TIME_BASE write, in any state
-     - Lasts a few cycles. Skid buffers, merge FIFOs and window are emptied
-       and the heaps are marked not initialised. The singles they held,
-       those in the heaps included, are added to FLUSHED. The last emitted
-       keys and the window time become invalid.
+     - Lasts 16 cycles, or until an INIT in progress ends. Skid buffers,
+       merge FIFOs and window are emptied and the heaps are marked not
+       initialised. The singles they held, those in the heaps included, are
+       added to FLUSHED. The last emitted keys and the window time become
+       invalid.
    * - INIT
      - After every FLUSH, whether run is set or not
      - The heaps write EMPTY into all words (512 cycles). A write of a token
@@ -496,9 +526,25 @@ run bit. Loading TIME_BASE sets the time-valid flag.
        otherwise to STOPPED with the lanes initialised. A core reset clears
        the initialised flag, so INIT runs again before the next slot.
    * - RUNNING
-     - After INIT, or from STOPPED when run is set and the lanes are
-       initialised
+     - After INIT, from STOPPED when run is set and the lanes are
+       initialised, or from STOPPING when run is set
      - Slots run, and ``sl_ready`` is high where a skid buffer has room.
+
+A stopped block with initialised lanes refreshes them once the floor of
+either lane lies 2^23 cycles (67.1 ms) behind the time base. The floor is the
+lane's last emitted key, or the time of its last INIT if it has emitted
+nothing since. Every token that the lane holds is at or after its last
+emitted key, or keyed at most 4,094 cycles before its INIT. In a refresh the
+lanes run slots
+that carry markers keyed from the time base as usual, with ``sl_ready`` low,
+until each lane has emitted one of them. That takes about 2,048 slots
+(33 us), in which what the heaps held leaves in key order through the merge
+and the window, so events can reach the port while the block is stopped. The
+refresh then ends, and another follows each 2^23 cycles for as long as the
+block stays stopped. Setting run ends a refresh at once, since nothing held is
+then more than 2^23 cycles and a refresh behind the time base. A floor up to
+8,192 cycles ahead of the time base comes from singles keyed ahead of it and
+does not start a refresh.
 
 A single that the flush removes is counted once in FLUSHED, wherever it was
 held between the ports and the window entries (registers between the units
@@ -639,7 +685,9 @@ A voided entry never makes an event, and a waiting entry that is voided is
 freed. The pair is thus decided when its later member closes, and the earlier
 member can be held for up to 2W. Entries are allocated in arrival order. A new
 single that finds no free entry evicts the oldest allocated entry, which raises
-WINDOW_OVERFLOW and voids its dependents.
+WINDOW_OVERFLOW and voids its dependents. Entries that close in the cycle in
+which a single arrives are still allocated then, so that single can evict one
+of them, even one whose pair it closes.
 
 Deciding at the close of the later member matters. With W = 4 ns and S = 8,
 take A (0 ns, module 0), B (3.0 ns, module 16), a tick at 4.5 ns and C (6.5 ns,
@@ -751,33 +799,57 @@ bypasses the synchronisers.
      - clk_core
      - ``cfg_phase`` and the common hold flop
 
-Flops that the other domain reads (the cfg settings and request, and the core
-response) are cleared synchronously from the synchroniser of their domain, so a
-reset reaches the other domain as a timed path. An asynchronous clear of a cfg
-setting could change the energy bounds or the bin shift inside the setup window
-of a core flop.
+Each domain's logic takes its reset from a release flop on its own clock,
+behind the synchroniser: the core release on clk_core samples the core
+synchroniser and the common hold, and the cfg release on clk_cfg samples the
+cfg synchroniser. Neither has an asynchronous clear except from the common
+synchroniser. A reset of one domain alone therefore enters that domain's logic
+on the first edge of its clock after the port falls, and the flops that the
+other domain reads (the cfg settings and request, and the core response) and
+every flop that feeds them change only on that clock's edges. Those read by
+the other domain clear synchronously from the release flop, so the assertion
+reaches the other domain only through paths launched by a clock edge. Sign-off
+times them with all other paths (setup and hold in function mode at each
+corner), and recovery and removal cover the clear pins behind the release
+flops. This is the check for the case that no zero-delay simulation shows, a
+reset that reaches the request or setting flops inside their setup and hold
+window and leaves each bit to resolve on its own. An asynchronous clear of a
+cfg setting could change the energy bounds or the bin shift inside the setup
+window of a core flop, and one of the request flops could turn a write into a
+write of another register.
+
+A write accepted before ``rst_cfg_n`` falls is issued to the core on the next
+clk_cfg edge, where the request flops still see their release high, and it is
+held for that clk_cfg cycle, so it reaches the core. The ports follow the
+synchroniser outputs directly: the AXI handshake outputs are held low by the
+cfg synchroniser, and ``sl_ready`` and ``ev_valid`` by the core synchroniser.
+The handshake outputs come from flops that the release flop clears, so they
+also stay low until the logic has left reset. No transfer thus completes on
+the edge on which the logic enters reset, nor before it leaves.
 
 The clk_cfg enable is reset only while both reset ports are low. A core reset
 alone or a cfg reset alone therefore keeps clk_cfg and clk_cfg_out running.
 This lets the cfg domain answer SLVERR during a core reset and lets the cfg
 synchroniser see clock edges during a cfg reset.
 
-A common reset (both ports low together) does stop clk_cfg. To keep the core
-from acting on a stale AXI request afterwards, the common hold flop is set
-asynchronously while both ports are low and cleared on clk_core once the cfg
-synchroniser has released. The core reset is the core synchroniser output
-held low by this flop. After a common reset the sequence is as follows:
+A common reset (both ports low together) does stop clk_cfg, so the common
+synchroniser clears both release flops directly, and both domains are in reset
+together. To keep the core from acting on a stale AXI request afterwards, the
+common hold flop is set asynchronously while both ports are low and cleared on
+clk_core once the cfg release is high. The core release stays low while this
+flop is set. After a common reset the sequence is as follows:
 
 #. The common synchroniser releases two clk_core edges after either port
-   rises, and clk_cfg restarts.
-#. The cfg synchroniser releases two clk_cfg edges after ``rst_cfg_n`` rises.
-   By then the synchronous clears of the cfg flops have acted.
+   rises, and the first clk_cfg edge comes on the fourth clk_core edge.
+#. The cfg synchroniser releases two clk_cfg edges after ``rst_cfg_n`` rises,
+   and the cfg release one clk_cfg edge later. By then the synchronous clears
+   of the cfg flops have acted.
 #. The hold flop clears on the next clk_core edge, and the core leaves reset
    once the core synchroniser has also released.
 
-In the final revision the core reset leaves its synchroniser through one
-release flop for each unit that it clears, all with the same input, so every
-unit leaves reset on the same clk_core edge. In the base one flop drove 1,275
+In the final revision the core release is one flop for each unit that it
+clears, all with the same inputs and cleared only by the common synchroniser,
+so every unit leaves reset on the same clk_core edge. In the base one flop drove 1,275
 reset pins over the whole die through a buffer chain 23 deep, and in the first
 layout of the final revision its release reached lane 1's flight flags 0.271 ns
 after the recovery limit. Each copy now drives only its own unit, so its tree
@@ -1095,11 +1167,13 @@ coincidences for randoms estimation:
   and sent ones are counted in DELAYED_EVENTS.
 * The ID register reads revision 1.
 
-A single that finds the delay buffer full pushes out the oldest delayed single,
-which is counted in WINDOW_OVERFLOW. The single pushed out takes no part in
-delayed pairs. A head that is due leaves the buffer as usual in that cycle, so
-only a head that is not yet due is pushed out. The count joins the prompt
-window's evictions, and both are added when they fall in one cycle.
+Only singles within the energy bounds enter the delay buffer. A single that
+finds the delay buffer full pushes out the oldest delayed single, which is
+counted in WINDOW_OVERFLOW. The single pushed out takes no part in delayed
+pairs. A head that is due against the newest key, including that of the
+arriving single, leaves the buffer as usual in that cycle, so only a head that
+is not yet due is pushed out. The count joins the prompt window's evictions,
+and both are added when they fall in one cycle.
 
 A single that finds all 16 entries of the delayed window in use evicts the
 oldest entry that holds no decided event, as in the prompt window. The evicted
@@ -1350,9 +1424,9 @@ and decides it in the same cycle as the prompt window would:
   count for it.
 
 A pair thus needs its delayed single in the buffer before the prompt single
-arrives. With an offset of 0 and two partners of equal key, only the pair
-whose delayed member entered first is made, so each prompt pair has exactly
-one delayed twin. The top-level testbench's model leaves this case open.
+arrives. A single never pairs with its own delayed copy. With an offset of 0
+and two partners of equal key, only the pair whose delayed member entered
+first is made, so each prompt pair has exactly one delayed twin. The top-level testbench's model leaves this case open.
 
 The 32 comparisons are the new logic. Each compares the lower 13 key bits with
 bounds that all slots share, and 6 more bits for equality, 19 bits in all. This
