@@ -74,16 +74,18 @@ module lane_arbiter
   // ENTRY CHECK
   // Besides a key before the last one emitted, a key too far from the time base is late. Only this
   // bound keeps out a sector whose time restarted more than half a wrap behind, which the modulo
-  // comparison would take for one ahead.
-  always_comb begin
-    logic [KEY_W-1:0] key;
-    logic [COARSE_W-1:0] age;
-    logic far;
-    key = single_key(pick_single);
-    age = time_base - key[KEY_W-1:FINE_W];
-    far = age > COARSE_W'(REACH_BEHIND) && age < COARSE_W'((1 << COARSE_W) - REACH_AHEAD);
-    pick_late = far || (last_key_valid && key_before(key, last_key));
+  // comparison would take for one ahead. It is formed for every sector ahead of the pick, so only
+  // one bit passes the sector select.
+  logic [SECTORS-1:0] far;
+
+  for (genvar k = 0; k < SECTORS; k++) begin : g_reach
+    logic [COARSE_W-1:0] span;
+
+    assign span = time_base + COARSE_W'(REACH_AHEAD) - sector_data[k*SINGLE_W+KEY_LSB+FINE_W +: COARSE_W];
+    assign far[k] = span > COARSE_W'(REACH_AHEAD + REACH_BEHIND);
   end
+
+  assign pick_late = far[pick] || (last_key_valid && key_before(single_key(pick_single), last_key));
 
   // STAGED TOKEN
   always_ff @(posedge clk or negedge rst_n) begin
