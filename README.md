@@ -97,9 +97,12 @@ keeps two lanes.
 | `signoff run signoff/budgie_cp.toml` | sign-off of the base, the project's required tool |
 | `signoff run signoff/budgie_cp_final.toml` | sign-off of the final revision (after `make REVISION=final finish gds`) |
 
-`make test` is the test command that CI runs. Beside the installed tools it needs GNU make, patch
-and Python 3 with pytest, which runs the model tests (`apt-get install make patch python3-pip`,
-then `python3 -m pip install pytest`, as `.ci/run` does). `build/` should be a link to a folder under
+`make test` is the test command that CI runs. CI (`.ci/run`) also runs sign-off's checks that need
+no layout (lock, design, bench, coverage and mutants) on the base and on the final revision's
+patched sources, where they took 13 minutes at 4 cores for commit 69e8033. Beside the installed
+tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
+(`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
+does). `build/` should be a link to a folder under
 `/var/cache`, so that results outlive the work tree. The flow runs with 7 threads
 (`THREADS`), and a stage repeats exactly at the same count.
 
