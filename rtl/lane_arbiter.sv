@@ -71,21 +71,7 @@ module lane_arbiter
   assign pick_single = sector_data[pick*SINGLE_W +: SINGLE_W];
   assign offered = found && !markers_only;
 
-  // ENTRY CHECK
-  // Besides a key before the last one emitted, a key too far from the time base is late. Only this
-  // bound keeps out a sector whose time restarted more than half a wrap behind, which the modulo
-  // comparison would take for one ahead. It is formed for every sector ahead of the pick, so only
-  // one bit passes the sector select.
-  logic [SECTORS-1:0] far;
-
-  for (genvar k = 0; k < SECTORS; k++) begin : g_reach
-    logic [COARSE_W-1:0] span;
-
-    assign span = time_base + COARSE_W'(REACH_AHEAD) - sector_data[k*SINGLE_W+KEY_LSB+FINE_W +: COARSE_W];
-    assign far[k] = span > COARSE_W'(REACH_AHEAD + REACH_BEHIND);
-  end
-
-  assign pick_late = far[pick] || (last_key_valid && key_before(single_key(pick_single), last_key));
+  assign pick_late = last_key_valid && key_before(single_key(pick_single), last_key);
 
   // STAGED TOKEN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,9 +104,20 @@ module lane_arbiter
     end
   end
 
+  // ENTRY BOUND
+  // A single whose key lies too far from the time base is late as well. Only this bound keeps out
+  // a sector whose time restarted more than half a wrap behind, which the modulo comparison would
+  // take for one ahead. It is judged on the staged single in its slot, so one comparison serves
+  // the lane, away from the sector select.
+  logic [COARSE_W-1:0] span;
+  logic                staged_far;
+
+  assign span = time_base + COARSE_W'(REACH_AHEAD) - staged_token[KEY_LSB+FINE_W +: COARSE_W];
+  assign staged_far = token_kind(staged_token) == KIND_SINGLE && span > COARSE_W'(REACH_AHEAD + REACH_BEHIND);
+
   assign token_valid = consume;
-  assign token = staged_token;
+  assign token = staged_far ? {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}} : staged_token;
   assign take = consume ? staged_take : '0;
-  assign late_drop = consume && staged_late;
+  assign late_drop = consume && (staged_late || staged_far);
 
 endmodule

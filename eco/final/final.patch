@@ -1,6 +1,6 @@
 diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
---- a/rtl/budgie_cp.sv	2026-12-24 00:29:14.021874734 +0000
-+++ b/rtl/budgie_cp.sv	2026-12-24 00:29:14.027422431 +0000
+--- a/rtl/budgie_cp.sv	2026-12-24 00:55:10.637161623 +0000
++++ b/rtl/budgie_cp.sv	2026-12-24 00:55:10.642835256 +0000
 @@ -59,8 +59,17 @@
    logic cfg_logic_rst_n;
    logic cfg_phase;
@@ -187,8 +187,8 @@ diff -ruN a/rtl/budgie_cp.sv b/rtl/budgie_cp.sv
      .flushing       (flushing),
      .skid_held      (skid_held),
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-24 00:29:14.021966727 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-24 00:29:14.027297206 +0000
+--- a/rtl/cfg_regs.sv	2026-12-24 00:55:10.637271740 +0000
++++ b/rtl/cfg_regs.sv	2026-12-24 00:55:10.642652093 +0000
 @@ -29,6 +29,7 @@
    output logic [9:0]  energy_high,
    output logic [4:0]  separation,
@@ -231,8 +231,8 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        endcase
      end
 diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
---- a/rtl/coinc_window.sv	2026-12-24 00:29:14.022043832 +0000
-+++ b/rtl/coinc_window.sv	2026-12-24 00:29:14.025724075 +0000
+--- a/rtl/coinc_window.sv	2026-12-24 00:55:10.637357591 +0000
++++ b/rtl/coinc_window.sv	2026-12-24 00:55:10.641511884 +0000
 @@ -4,12 +4,14 @@
  (
    input  logic                clk,
@@ -296,8 +296,8 @@ diff -ruN a/rtl/coinc_window.sv b/rtl/coinc_window.sv
    // Members of an event in the port register or already sent are not counted. The event in this
    // unit's own output register is dropped at the port, so its members count with the rest.
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
---- a/rtl/core_regs.sv	2026-12-24 00:29:14.022090830 +0000
-+++ b/rtl/core_regs.sv	2026-12-24 00:29:14.026674358 +0000
+--- a/rtl/core_regs.sv	2026-12-24 00:55:10.637408146 +0000
++++ b/rtl/core_regs.sv	2026-12-24 00:55:10.641747636 +0000
 @@ -2,7 +2,8 @@
  module core_regs #(
    parameter int LANES = 2,
@@ -375,8 +375,8 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
  
    for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-24 00:29:14.022131536 +0000
-+++ b/rtl/event_out.sv	2026-12-24 00:29:14.026731986 +0000
+--- a/rtl/event_out.sv	2026-12-24 00:55:10.637456597 +0000
++++ b/rtl/event_out.sv	2026-12-24 00:55:10.641863664 +0000
 @@ -7,6 +7,8 @@
    input  logic               flush,
    input  logic               in_valid,
@@ -409,8 +409,8 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
 +
  endmodule
 diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
---- a/rtl/heap_lane.sv	2026-12-24 00:29:14.022171401 +0000
-+++ b/rtl/heap_lane.sv	2026-12-24 00:29:14.026769276 +0000
+--- a/rtl/heap_lane.sv	2026-12-24 00:55:10.637498606 +0000
++++ b/rtl/heap_lane.sv	2026-12-24 00:55:10.642016170 +0000
 @@ -36,6 +36,8 @@
    logic       ready_q;
    logic       init_busy_q;
@@ -481,8 +481,8 @@ diff -ruN a/rtl/heap_lane.sv b/rtl/heap_lane.sv
      for (genvar side = 0; side < 2; side++) begin : g_bank
        logic enable;
 diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
---- a/tests/unit/coinc_window.f	2026-12-24 00:29:14.022803246 +0000
-+++ b/tests/unit/coinc_window.f	2026-12-24 00:29:14.027733956 +0000
+--- a/tests/unit/coinc_window.f	2026-12-24 00:55:10.638190253 +0000
++++ b/tests/unit/coinc_window.f	2026-12-24 00:55:10.643262197 +0000
 @@ -1,4 +1,6 @@
  rtl/budgie_pkg.sv
  rtl/coinc_window.sv
@@ -491,8 +491,8 @@ diff -ruN a/tests/unit/coinc_window.f b/tests/unit/coinc_window.f
  rtl/event_out.sv
  tests/unit/coinc_window_tb.sv
 diff -ruN a/tests/unit/coinc_window_tb.sv b/tests/unit/coinc_window_tb.sv
---- a/tests/unit/coinc_window_tb.sv	2026-12-24 00:29:14.022839564 +0000
-+++ b/tests/unit/coinc_window_tb.sv	2026-12-24 00:29:14.027959078 +0000
+--- a/tests/unit/coinc_window_tb.sv	2026-12-24 00:55:10.638233754 +0000
++++ b/tests/unit/coinc_window_tb.sv	2026-12-24 00:55:10.643706651 +0000
 @@ -12,6 +12,7 @@
    logic [9:0] energy_high = 10'd1023;
    logic [4:0] separation = 5'd8;

@@ -52,6 +52,17 @@ module lane_arbiter_tb #(
     if (rst_n) begin
       bit consume;
       consume = expect_token && slot;
+
+      // A staged single is judged against the time base of its slot
+      if (consume && expect_sector >= 0 && !expect_late) begin
+        logic [COARSE_W-1:0] age;
+        age = time_base - expect_value[KEY_LSB+FINE_W +: COARSE_W];
+        if (age > 4094 && age < (1 << COARSE_W) - 256) begin
+          expect_value = {KIND_MARKER, marker_key, 26'd0};
+          expect_late = 1'b1;
+          far_late++;
+        end
+      end
       if (token_valid !== consume) begin
         $error("token_valid %b, expected %b", token_valid, consume);
         errors++;
@@ -94,14 +105,8 @@ module lane_arbiter_tb #(
       expect_late = 1'b0;
       if (expect_sector >= 0) begin
         logic [KEY_W-1:0] key;
-        logic [COARSE_W-1:0] age;
         key = single_key(sector_queue[expect_sector][0]);
         expect_late = last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000;
-        age = time_base - key[KEY_W-1:FINE_W];
-        if (age > 4094 && age < (1 << COARSE_W) - 256) begin
-          expect_late = 1'b1;
-          far_late++;
-        end
       end
       if (expect_sector >= 0 && !expect_late) begin
         expect_value = {KIND_SINGLE, sector_queue[expect_sector][0]};
