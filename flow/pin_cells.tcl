@@ -7,7 +7,9 @@
 # constraints bound, went through 28 buffers. Each buffer of a pin on the region's edge is moved
 # to its pin, and each synchroniser flop, with the gates between its reset pin and the port
 # buffers, beside them. Legalization then takes them into the region's group. A layout without
-# this region, such as the base's, is left as it is.
+# this region, such as the base's, takes only the reset ports' buffers and the synchronisers to
+# their pins: the common synchroniser also clears the release flops, whose pull took it 2 mm from
+# the reset pins in the first base layout with them (commit 1e3feed), 0.11 ns past the bound.
 set pin_region delayed
 set pin_reach 20.0
 set pin_registers {^u_(common|core|cfg)_reset_sync\.stage[12]}
@@ -21,6 +23,12 @@ foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+set pin_ports {}
+if {![llength $boxes]} {
+    set core [$block getCoreArea]
+    lappend boxes [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set pin_ports {rst_core_n rst_cfg_n}
 }
 
 # The point of a box nearest to (x, y), or nothing if the box lies farther than the reach.
@@ -48,6 +56,7 @@ set port_buffers [dict create]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || ![llength $boxes]} continue
+    if {[llength $pin_ports] && [lsearch -exact $pin_ports [$bterm getName]] < 0} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
     set inst [[lindex $iterms 0] getInst]
@@ -115,4 +124,4 @@ foreach inst [$block getInsts] {
     }
     incr moved_registers
 }
-puts "cells at the pins of region $pin_region: $moved_buffers port buffers, $moved_registers synchroniser registers"
+puts "cells at the pins: $moved_buffers port buffers, $moved_registers synchroniser registers"
