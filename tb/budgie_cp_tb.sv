@@ -135,6 +135,13 @@ module budgie_cp_tb;
     return time_modulo(cycle + time_offset);
   endfunction
 
+  // With one lane every link feeds lane 0. The count comes from the ID register.
+  int lane_count = 2;
+
+  function automatic int lane_of(int sector);
+    return (lane_count == 1) ? 0 : sector / 8;
+  endfunction
+
   // LINK STIMULUS
   logic [59:0] script_data [16][$];
   int script_tag [16][$];
@@ -618,6 +625,7 @@ module budgie_cp_tb;
     axi_armed = 1'b1;
     read_value(ADDR_ID, identity);
     revision = int'(identity[15:8]);
+    lane_count = int'(identity[7:0]);
     wait_core_ready();
   endtask
 
@@ -962,10 +970,10 @@ module budgie_cp_tb;
       if (accepted_segment[i] == which) begin
         total++;
         if (accepted_tag[i] == TAG_LATE) begin
-          late[accepted_sector[i] / 8]++;
+          late[lane_of(accepted_sector[i])]++;
         end else begin
           singles.push_back(accepted_data[i]);
-          lanes.push_back(accepted_sector[i] / 8);
+          lanes.push_back(lane_of(accepted_sector[i]));
         end
       end
     end
@@ -1095,7 +1103,7 @@ module budgie_cp_tb;
     foreach (accepted_data[i]) begin
       if (accepted_segment[i] == which && accepted_tag[i] != TAG_LATE) begin
         singles.push_back(accepted_data[i]);
-        lanes.push_back(accepted_sector[i] / 8);
+        lanes.push_back(lane_of(accepted_sector[i]));
       end
     end
     seen_delayed.delete();
@@ -2703,6 +2711,456 @@ module budgie_cp_tb;
     check_segment(2, CHECK_FULL);
   endtask
 
+  // PACED TRAFFIC
+  // At most one single per cycle over the links of the mask, keyed an age in the given range before the time base.
+  int paced_rate = 0;  // singles per 1,000 cycles
+  bit [15:0] paced_mask = '0;
+  int paced_low = 0;
+  int paced_high = 0;
+  bit paced_started = 1'b0;
+
+  task automatic paced_source();
+    forever begin
+      @(negedge clk_core);
+      if (paced_rate != 0 && stimulus.below(1000) < paced_rate) begin
+        int links[$];
+        int sector;
+        int module_id;
+        logic [33:0] key;
+        for (int k = 0; k < SECTOR_COUNT; k++) begin
+          if (paced_mask[k]) begin
+            links.push_back(k);
+          end
+        end
+        sector = links[stimulus.below(links.size())];
+        key = fresh_key(longint'(stimulus.between(paced_low, paced_high)));
+        module_id = 2 * sector + stimulus.below(2);
+        push_script(sector, random_single(key, module_id), TAG_NORMAL);
+      end
+    end
+  endtask
+
+  task automatic start_paced(bit [15:0] mask, int rate, int low, int high);
+    settle();
+    paced_mask = mask;
+    paced_low = low;
+    paced_high = high;
+    paced_rate = rate;
+    if (!paced_started) begin
+      paced_started = 1'b1;
+      fork
+        paced_source();
+      join_none
+    end
+  endtask
+
+  task automatic stop_paced();
+    settle();
+    paced_rate = 0;
+  endtask
+
+  // RUN: FAR BEHIND
+  localparam longint FAR_BEHIND_CYCLES = 18_750_000;  // 150 ms
+  localparam longint ENTRY_MARGIN = 64;
+
+  task automatic offer_far_behind(int sector);
+    logic [33:0] key;
+    int crystal;
+    int module_id;
+    settle();
+    key = fresh_key(FAR_BEHIND_CYCLES);
+    crystal = stimulus.below(2048);
+    module_id = 2 * sector + stimulus.below(2);
+    push_script(sector, pack_single(key, 500, crystal, module_id), TAG_LATE);
+  endtask
+
+  task automatic run_far_behind();
+    int far_sector;
+    int first_count;
+    int second_count;
+    longint far_accepted;
+    watchdog_limit = 120000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    $display("lanes: %0d", lane_count);
+    if (lane_count != 1 && lane_count != 2) begin
+      fail($sformatf("ID shows %0d lanes, expected 1 or 2", lane_count));
+    end
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4300);
+
+    // One link of each half in turn restarts 150 ms behind while the others carry ordinary traffic
+    for (int round = 0; round < 2; round++) begin
+      if (round != 0) begin
+        clear_counters();
+        settle();
+        segment++;
+        event_segment++;
+      end
+      far_sector = 8 * round + stimulus.below(8);
+      $display("link %0d restarts 150 ms behind, in lane %0d", far_sector, lane_of(far_sector));
+      start_paced(16'hFFFF & ~(16'h1 << far_sector), 250, 8, 2500);
+      first_count = stimulus.between(1, 6);
+      for (int i = 0; i < first_count; i++) begin
+        offer_far_behind(far_sector);
+        wait_cycles(300);
+      end
+
+      // Then more of them than a heap holds, 5 cycles apart
+      second_count = stimulus.between(2100, 2400);
+      for (int i = 0; i < second_count; i++) begin
+        offer_far_behind(far_sector);
+        wait_cycles(5);
+      end
+      wait_cycles(300);
+      stop_paced();
+      stop_links();
+      drain();
+
+      // Every single must lie well inside or well outside the entry span, so that its wait in the skid cannot
+      // decide
+      far_accepted = 0;
+      foreach (accepted_data[i]) begin
+        longint offset;
+        bit outside;
+        if (accepted_segment[i] != segment) begin
+          continue;
+        end
+        offset = coarse_offset(single_key(accepted_data[i]), time_modulo(accepted_cycle[i] + time_offset));
+        if (accepted_tag[i] == TAG_LATE) begin
+          far_accepted++;
+          outside = offset > ENTRY_SPAN + ENTRY_MARGIN || offset < -ENTRY_SPAN - ENTRY_MARGIN;
+        end else begin
+          outside = offset > 0 || offset < -ENTRY_SPAN + ENTRY_MARGIN;
+        end
+        if (outside != (accepted_tag[i] == TAG_LATE)) begin
+          fail($sformatf("single of link %0d taken at cycle %0d lies %0d cycles from the time base, against the bench's expectation for it",
+                         accepted_sector[i], accepted_cycle[i], offset));
+          break;
+        end
+      end
+      $display("link %0d sent %0d of %0d singles 150 ms behind", far_sector, far_accepted,
+               first_count + second_count);
+      if (far_accepted != longint'(first_count + second_count)) begin
+        fail($sformatf("link %0d took %0d of the %0d singles 150 ms behind", far_sector, far_accepted,
+                       first_count + second_count));
+      end
+      check_segment(segment, CHECK_FULL);
+    end
+  endtask
+
+  // RUN: LONG PAUSE
+  localparam longint PAUSE_DEFAULT = 64'd16_779_216;  // 2^24 + 2,000 cycles, 134.2 ms
+
+  longint stopped_from = -1;
+  longint stopped_until = -1;
+  bit resume_armed = 1'b0;
+  longint resume_ready_cycle = -1;
+
+  always @(posedge clk_core) begin
+    if (cycle >= stopped_from && cycle < stopped_until && sl_ready !== 16'h0) begin
+      fail($sformatf("sl_ready %h while the block is stopped", sl_ready));
+      stopped_until = cycle;
+    end
+    if (resume_armed && resume_ready_cycle < 0 && sl_ready !== 16'h0) begin
+      resume_ready_cycle = cycle;
+    end
+  end
+
+  task automatic run_long_pause();
+    longint pause_cycles;
+    longint stop_cycle;
+    longint resume_cycle;
+    int events_before;
+    logic [31:0] data;
+    int polls;
+    bit initialising_seen;
+    if (!$value$plusargs("pause_cycles=%d", pause_cycles)) begin
+      pause_cycles = PAUSE_DEFAULT;
+    end
+    watchdog_limit = pause_cycles + 80000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4300);
+
+    // Traffic before the pause
+    start_paced(16'hFFFF, 300, 8, 1500);
+    wait_cycles(6000);
+    stop_paced();
+    stop_links();
+    wait_cycles(4900);
+    check_segment(0, CHECK_FULL);
+    clear_counters();
+
+    // Pause, with every link offering a single that must not move
+    settle();
+    segment = 1;
+    event_segment = 1;
+    write_expect(ADDR_CTRL, 32'h0);
+    settle();
+    stop_cycle = cycle;
+    forbid_until = stop_cycle + pause_cycles + 1000;
+    stopped_from = stop_cycle + 2;
+    stopped_until = forbid_until;
+    read_expect(ADDR_CTRL, CTRL_TIME_VALID);
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      push_script(k, pack_single(fresh_key(8), 500, k, 2 * k), TAG_NORMAL);
+    end
+    events_before = seen_data.size();
+    $display("stopped at cycle %0d for %0d cycles", stop_cycle, pause_cycles);
+    wait_until(stop_cycle + pause_cycles);
+    withdraw_links();
+    stopped_until = cycle;
+    forbid_until = 0;
+    if (seen_data.size() != events_before) begin
+      fail($sformatf("%0d events on the port while stopped with nothing held", seen_data.size() - events_before));
+    end
+    read_expect(counter_address(SINGLES_IN), 32'h0);
+    read_expect(counter_address(LATE_LANE0), 32'h0);
+    read_expect(counter_address(LATE_LANE1), 32'h0);
+    read_expect(counter_address(EVENTS), 32'h0);
+    read_expect(counter_address(FLUSHED), 32'h0);
+
+    // Resume at once, without an initialisation
+    settle();
+    resume_armed = 1'b1;
+    write_expect(ADDR_CTRL, CTRL_RUN);
+    resume_cycle = cycle;
+    start_paced(16'hFFFF, 300, 8, 1500);
+    initialising_seen = 1'b0;
+    polls = 0;
+    do begin
+      read_value(ADDR_CTRL, data);
+      if (data[3]) begin
+        initialising_seen = 1'b1;
+      end
+      polls++;
+    end while (!data[2] && polls < 200);
+    running_cycle = cycle;
+    $display("resumed after %0d cycles stopped: lanes_ready read %0d cycles and sl_ready high %0d cycles after the run write",
+             resume_cycle - stop_cycle, running_cycle - resume_cycle, resume_ready_cycle - resume_cycle);
+    if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
+      fail($sformatf("CTRL %h after the run bit was set again, expected run, time_valid and lanes_ready", data));
+    end
+    if (initialising_seen) begin
+      fail("the lanes initialised again when the run bit was set after the pause");
+    end
+    if (running_cycle - resume_cycle > longint'(READY_MARGIN)) begin
+      fail($sformatf("lanes_ready read %0d cycles after the run bit was set again", running_cycle - resume_cycle));
+    end
+    if (resume_ready_cycle < 0 || resume_ready_cycle > resume_cycle + longint'(READY_MARGIN)) begin
+      fail($sformatf("sl_ready rose %0d cycles after the run bit was set again", resume_ready_cycle - resume_cycle));
+    end
+
+    // Traffic after the pause
+    wait_cycles(6000);
+    stop_paced();
+    drain();
+    check_segment(1, CHECK_FULL);
+  endtask
+
+  // RUN: CFG RESET AFTER A WRITE
+  // Offers a write and asserts the cfg reset a number of eighths of a core cycle after the clk_cfg edge that accepts
+  // it, for two core cycles. Returns the core cycle of that edge.
+  task automatic write_under_cfg_reset(input logic [7:0] address, input logic [31:0] data, input int eighths,
+                                       output longint accept_cycle);
+    real delay;
+    real hold;
+    int edges;
+    bit accepted;
+    delay = period_ns * real'(eighths) / 8.0;
+    hold = period_ns / 2.0;
+    accept_cycle = -1;
+    cfg_drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      if (!accepted) begin
+        @(negedge clk_cfg_out);
+      end
+    end while (!accepted && edges < 64);
+    if (!accepted) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      fail($sformatf("write to %h not accepted", address));
+      return;
+    end
+
+    // The master drops valid half a core cycle after the accepting edge, or with the reset if that comes first
+    @(posedge clk_cfg_out);
+    accept_cycle = cycle;
+    if (delay > hold) begin
+      #(hold);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      #(delay - hold);
+    end else begin
+      #(delay);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    rst_cfg_n = 1'b0;
+    #(period_ns / 8.0);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
+        || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("AXI ready or valid output high just after the cfg reset fell (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    #(2.0 * period_ns - period_ns / 8.0);
+    rst_cfg_n = 1'b1;
+    repeat (6) @(posedge clk_cfg_out);
+  endtask
+
+  localparam int HELD_SINGLES = 12;
+
+  // A TIME_BASE write that a cfg reset follows must still load, flush and start the block. The block is either
+  // running and holding singles in its heaps, which the flush must count, or left by a core reset with run set and
+  // no time base.
+  task automatic time_base_under_cfg_reset(int eighths, bit from_running);
+    longint accept_cycle;
+    longint value;
+    longint difference;
+    longint deadline;
+    logic [31:0] data;
+    logic [31:0] observed;
+    longint counters [COUNTERS];
+    int held;
+    string label;
+    label = $sformatf("TIME_BASE write %0.3f ns before the cfg reset, %s", period_ns * real'(eighths) / 8.0,
+                      from_running ? "block running" : "after a core reset");
+    settle();
+    segment++;
+    event_segment++;
+    if (from_running) begin
+      // A load of its own first removes whatever an earlier case left held
+      load_time_base(time_offset);
+      wait_lanes_ready();
+      clear_counters();
+      for (int k = 0; k < HELD_SINGLES; k++) begin
+        push_script(k, pack_single(fresh_key(longint'(8 + 3 * k)), 500, k, 2 * k), TAG_NORMAL);
+      end
+      stop_links();
+      wait_cycles(100);
+      held = HELD_SINGLES;
+    end else begin
+      accept_forbidden = 1'b1;
+      rst_core_n = 1'b0;
+      wait_cycles(16);
+      settle();
+      rst_core_n = 1'b1;
+      lag_value = LAG_RESET;
+      wait_core_ready();
+      write_expect(ADDR_CTRL, CTRL_RUN);
+      read_expect(ADDR_CTRL, CTRL_RUN);
+      held = 0;
+    end
+    value = time_modulo(bench_time() + 3_000_000);
+    write_under_cfg_reset(ADDR_TIME_BASE, 32'(value), eighths, accept_cycle);
+
+    // Load, flush and initialisation
+    read_value(ADDR_CTRL, data);
+    if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_INITIALISING)) begin
+      fail($sformatf("%s: CTRL %h, expected run, time_valid and initialising", label, data));
+    end
+    read_value(ADDR_TIME_BASE, observed);
+    difference = time_modulo(longint'(observed) - value - (cycle - accept_cycle));
+    if (difference >= TIME_MODULUS / 2) begin
+      difference -= TIME_MODULUS;
+    end
+    if (difference > 8 || difference < -64) begin
+      fail($sformatf("%s: TIME_BASE reads %0d, %0d cycles from the written value %0d advanced since the write",
+                     label, observed, difference, value));
+    end else begin
+      $display("%s: TIME_BASE %0d cycles from the written value advanced since the write", label, difference);
+    end
+    time_offset = time_modulo(longint'(observed) - cycle);
+    deadline = accept_cycle + longint'(INIT_CYCLES + READY_MARGIN) + 40;
+    while (!data[2] && cycle < deadline) begin
+      read_value(ADDR_CTRL, data);
+    end
+    if ((data & 32'hF) !== (CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY)) begin
+      fail($sformatf("%s: CTRL %h %0d cycles after the write, expected run, time_valid and lanes_ready", label, data,
+                     cycle - accept_cycle));
+    end
+    accept_forbidden = 1'b0;
+
+    read_counters(counters);
+    expect_counter(counters, SINGLES_IN, held);
+    expect_counter(counters, FLUSHED, held);
+    expect_counter(counters, LATE_LANE0, 0);
+    expect_counter(counters, LATE_LANE1, 0);
+    expect_counter(counters, EVENTS, 0);
+  endtask
+
+  task automatic run_cfg_reset_write();
+    int offsets [7] = '{1, 5, 9, 13, 17, 25, 33};
+    longint accept_cycle;
+    logic [31:0] data;
+    watchdog_limit = 120000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    load_time_base(0);
+    start_lanes();
+
+    // A core register takes the write
+    foreach (offsets[i]) begin
+      write_lag(LAG_RESET);
+      write_under_cfg_reset(ADDR_LAG, 32'd44, offsets[i], accept_cycle);
+      read_value(ADDR_LAG, data);
+      if (data !== 32'd44) begin
+        fail($sformatf("LAG reads %0d after a cfg reset %0.3f ns after its write of 44 was accepted, expected 44",
+                       data, period_ns * real'(offsets[i]) / 8.0));
+      end
+      read_settings_expect(DEFAULT_SETTINGS);
+    end
+    write_lag(LAG_RESET);
+
+    // A cfg register takes the reset value
+    foreach (offsets[i]) begin
+      write_expect(ADDR_WINDOW, 32'd300);
+      read_expect(ADDR_WINDOW, 32'd300);
+      write_under_cfg_reset(ADDR_WINDOW, 32'd500, offsets[i], accept_cycle);
+      read_value(ADDR_WINDOW, data);
+      if (data !== {20'b0, DEFAULT_SETTINGS.window}) begin
+        fail($sformatf("WINDOW reads %0d after a cfg reset %0.3f ns after its write of 500 was accepted, expected %0d",
+                       data, period_ns * real'(offsets[i]) / 8.0, DEFAULT_SETTINGS.window));
+      end
+    end
+
+    // The time base loads
+    foreach (offsets[i]) begin
+      time_base_under_cfg_reset(offsets[i], 1'b1);
+    end
+    foreach (offsets[i]) begin
+      time_base_under_cfg_reset(offsets[i], 1'b0);
+    end
+    if (seen_data.size() != 0) begin
+      fail($sformatf("%0d events from singles that the loads flushed", seen_data.size()));
+    end
+
+    // Traffic afterwards, on a time base the bench knows exactly
+    settle();
+    segment++;
+    event_segment++;
+    clear_counters();
+    load_time_base(time_offset);
+    wait_lanes_ready();
+    set_links(16'hFFFF, 0, 40);
+    wait_cycles(1000);
+    drain();
+    check_segment(segment, CHECK_FULL);
+  endtask
+
   // RUN: DELAYED OFFSETS
   logic [59:0] pair_prompt[$];
   logic [59:0] pair_delayed[$];
@@ -3445,6 +3903,9 @@ module budgie_cp_tb;
       "time_base_load": run_time_base_load();
       "late_sector": run_late_sector();
       "event_queue": run_event_queue();
+      "far_behind": run_far_behind();
+      "long_pause": run_long_pause();
+      "cfg_reset_write": run_cfg_reset_write();
       "delayed_offsets": run_delayed_offsets();
       "delayed_port": run_delayed_port();
       "delayed_latency": run_delayed_latency();

@@ -99,6 +99,30 @@ package budgie_tb_pkg;
     return longint'({30'b0, difference});
   endfunction
 
+  // LANE ENTRY
+  // A single whose coarse time lies more than 4,094 cycles from the time base at entry, either way and taken
+  // modulo 2^25, is late at entry, because no ordered key can be that far from it.
+  localparam longint ENTRY_SPAN = 2 * HEAP_SLOTS;
+
+  // Signed distance in cycles from a time base to the coarse time of a key.
+  function automatic longint coarse_offset(logic [33:0] key, longint time_base);
+    longint difference;
+    difference = (longint'(key[33:9]) - time_base) % TIME_MODULUS;
+    if (difference < 0) begin
+      difference += TIME_MODULUS;
+    end
+    if (difference >= TIME_MODULUS / 2) begin
+      difference -= TIME_MODULUS;
+    end
+    return difference;
+  endfunction
+
+  function automatic bit outside_entry_span(logic [33:0] key, longint time_base);
+    longint offset;
+    offset = coarse_offset(key, time_base);
+    return offset > ENTRY_SPAN || offset < -ENTRY_SPAN;
+  endfunction
+
   function automatic int ring_separation(int a, int b);
     int difference;
     difference = (a > b) ? a - b : b - a;
