@@ -14,7 +14,8 @@ its cases with small scripts, and ran no RTL. The change routed worse and was
 not kept (run record "Closure of the base"), so only the fixes that hold for
 banks by child (T2, T7) are part of the Budgie-CP specification. Rows D1 to D9
 come from the review of the redesigned delayed window (section Review of the
-redesigned delayed window).
+redesigned delayed window), and rows K1 to K7 from the review of the entry
+bound, the stopped-lane refresh and the reset entry (section of that name).
 
 The last column gives the state of the test or run that covers a row. "Passed"
 names the runs that were made and passed; "planned" means the covering run has
@@ -119,11 +120,18 @@ not been made yet.
        settings (energy bounds, bin shift) inside the setup window of the core
        flops that read them, which capture a mix of old and new bits.
      - medium
-     - Flops that the other domain reads are cleared synchronously from the
-       synchroniser of their own domain.
-     - Static timing of those clears as ordinary paths with no exception, in
-       the placement runs. Bench run ``cfg_reset``.
-     - passed: bench ``cfg_reset``; the clears are timed as ordinary paths in placement and the early sign-off check
+     - Each domain's logic takes its reset from a release flop on its own
+       clock behind the synchroniser, so a reset of one domain alone enters
+       on a clock edge. Flops that the other domain reads clear synchronously
+       from that flop, and the flops behind them clear from it too. The
+       earlier fix, synchronous clears from the synchroniser itself, still let
+       the synchroniser's unclocked assertion reach the request flops through
+       their reset multiplexers and the asynchronously cleared flops behind
+       them, and it cleared an accepted write before it was issued.
+     - Sign-off's setup and hold check of every path in function mode, which
+       includes the release flops' paths into the flops the other domain
+       reads. Bench runs ``cfg_reset`` and ``cfg_reset_write``.
+     - passed: bench runs ``cfg_reset`` and ``cfg_reset_write``; sign-off of the base layout of commit 25588eb meets recovery and every path from the release flops, and misses setup only on heap paths
    * - R8
      - The read loop budget took the best Liberty entries (8 ps slew, 0.8 fF,
        rising edge) and gave 3.09 ns. At 0.1 to 0.2 ns slews, 35 to 45 fF and
@@ -565,3 +573,100 @@ read no placement or timing.
      - The comment now gives the final revision's height. The band's
        congestion is read at global route.
      - comment fixed (commit ab66111)
+
+Review of the entry bound, the stopped-lane refresh and the reset entry
+=======================================================================
+
+Keys are compared modulo 2^34, and the plan had assumed that all keys inside
+the sorter lie within half a wrap of each other. A sector whose time restarted
+150 ms behind and a pause of more than 134 ms both broke that. The mend bounds
+every key at lane entry against the time base and refreshes stopped lanes
+(plan, sections Keys and tokens, Lane entry, and Time base and run control).
+It also makes each domain enter reset on an edge of its own clock (plan,
+section Resets). These changes had a review of their own, on the requirements,
+the changed plan and the interface specification alone, after the first
+version of the RTL was written. The review modelled one lane, the entry rules
+and the refresh, and the reset synchronisers, edge by edge, in small scripts.
+It did not model the two-lane merge, the window or the final revision's delay
+buffer, and argued those from the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - K1
+     - A single left in a skid buffer when run is cleared is outside the
+       refresh, since refresh slots take no singles. After a pause of
+       2^25 cycles (one key wrap) it looks 100 cycles behind the time base,
+       passes both entry checks and leaves among current keys. In the model
+       pauses of 2^25, 2^25 + 2,000 and 2^25 - 3,000 cycles each emitted such
+       a single.
+     - high
+     - Clearing run goes through STOPPING, where ``sl_ready`` is low and the
+       lanes run slots as usual until the skid buffers are empty.
+     - fixed in the plan and the RTL (commit a2cc890)
+   * - K2
+     - The same singles: one that reached its skid 1,359 cycles after its key
+       time and waited through a pause of 3,000 cycles was dropped as late
+       although fewer than 700 later tokens had entered ahead of it. While
+       stopped, singles left in skids were counted in SINGLES_IN but neither
+       decided nor counted late (11 in the model).
+     - medium
+     - As K1.
+     - fixed with K1
+   * - K3
+     - An entry bound of 4,094 cycles ahead of the time base let a sector keyed
+       2,000 cycles ahead hold heap places for that long, and another sector's
+       singles arriving 2,500 cycles after their key time were late (1,977 of
+       2,059). Capacity assumes no key ahead of the time base.
+     - medium
+     - The bound ahead is 256 cycles, enough for a time base loaded up to 2 us
+       behind the scanner's time, and the documents state that keys ahead
+       shorten the capacity by as much.
+     - fixed in the plan, the interface and the RTL (commit a2cc890)
+   * - K4
+     - After a common reset the core leaves reset two clk_core cycles after
+       the cfg domain, not one, and after a core reset alone the access in the
+       first clk_cfg cycle is accepted on the edge on which the core release
+       rises. When both ports are low and ``rst_core_n`` rises first, the
+       ports follow the common reset, not the cfg-alone column.
+     - low
+     - The interface's Requests that meet and Resets give these edges and the
+       case.
+     - fixed in the interface
+   * - K5
+     - If an AXI handshake output were combinational, a write could complete
+       at the port while the cfg flops were still held in reset, since the
+       synchroniser releases one clk_cfg edge before the release flop.
+     - low
+     - The plan states that the handshake outputs are flops cleared by the
+       release flop, as the RTL has them.
+     - fixed in the plan
+   * - K6
+     - The interface gave the far-behind limit as a whole wrap less 4,094
+       cycles, which is one off, and said "arrives" where the bound is judged
+       when the single reaches its lane.
+     - low
+     - The interface gives the bound at lane entry with both limits.
+     - fixed in the interface
+   * - K7
+     - The plan did not say that a refresh needs initialised lanes, whose
+       floor is defined only after an INIT.
+     - low
+     - The plan says so. The RTL starts a refresh only with the lanes
+       initialised.
+     - fixed in the plan
+
+The review found no fault in these cases: 60 random schedules of pauses near
+2^23, 2^24, 2^25 and up to three times 2^25 cycles, with runs of 3 to 9,000
+cycles between them, run set during a refresh, LAG changed in a pause, LAG 0,
+32 and 127 and one lane, in which no fresh single was late and the output kept
+key order; the largest age of an emitted key, 2^23 + 156 cycles; sectors 50 ms
+and 150 ms behind, late at entry; a TIME_BASE load during a refresh; the
+release edges of both domains and the common hold for all three orders in
+which the ports can rise.
