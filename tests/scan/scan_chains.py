@@ -315,9 +315,15 @@ def swap_command(arguments):
     if first_start > second_start:
         first_start, first_end, second_start, second_end = second_start, second_end, first_start, first_end
     text = netlist.text
+
+    # An escaped name ends at white space, which its span leaves out.
+    def net_text(start, end):
+        net = text[start:end]
+        return net + " " if net.startswith("\\") else net
+
     Path(arguments.output).write_text(
-        text[:first_start] + text[second_start:second_end] + text[first_end:second_start]
-        + text[first_start:first_end] + text[second_end:])
+        text[:first_start] + net_text(second_start, second_end) + text[first_end:second_start]
+        + net_text(first_start, first_end) + text[second_end:])
     print(f"swapped the scan inputs of {first_flop} (chain {first}) and {second_flop} (chain {second})")
 
 
