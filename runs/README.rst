@@ -11,7 +11,8 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
 ``placement-final.png`` the final revision of release 1.2 (runs F28 and F29), and
 ``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
 ``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
-is the routed final revision of release 1.2.
+is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placement-final-m3.png``,
+``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +303,56 @@ is the routed final revision of release 1.2.
      - 0
      - 3.28
 
+   * - Base, key and reset mends, M1 (``key-mends.rst``, commit 69e8033)
+     - ECO stage, stopped
+     - -2.656 (flow)
+     - -192.1 (flow)
+     - +0.036 (flow)
+     - 507 over adjusted capacity
+     - not run
+     - not recorded
+   * - Final revision, key and reset mends, M1 (``key-mends.rst``)
+     - ECO stage
+     - -0.549 (flow)
+     - -35.2 (flow)
+     - +0.075 (flow)
+     - 207 short of free tracks
+     - 0 (router)
+     - not recorded
+   * - Base, entry bound before the sector select, M2 (``key-mends.rst``, commit 1e3feed)
+     - GDS, slack and electrical
+     - -0.567 (flow), -0.423 (sign-off)
+     - -13.85 (flow)
+     - +0.080 (flow), +0.073 (sign-off)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - Final revision, M2 (``key-mends.rst``)
+     - detailed route, stopped
+     - -0.720 (global route)
+     - -44.4 (global route)
+     - +0.045 (global route)
+     - 1,025 short of free tracks
+     - 64,482 after 3 passes
+     - not recorded
+   * - Base, entry bound in the slot and reset cells at the pins, M3 (``key-mends.rst``, commit
+       25588eb)
+     - GDS, whole sign-off
+     - -0.130 (flow), -0.076 (sign-off)
+     - -0.75 (flow), -0.21 (sign-off)
+     - +0.081 (flow), +0.076 (sign-off)
+     - 272 over adjusted capacity, 9 short of free tracks
+     - 0 (router)
+     - not recorded
+   * - Final revision, M3 (``key-mends.rst``)
+     - GDS
+     - -0.858 (flow)
+     - -73.9 (flow)
+     - -0.047 (flow)
+     - 776 short of free tracks
+     - 0 (router)
+     - not recorded
+
 Records
 -------
 
@@ -321,3 +372,6 @@ Records
   of F20 to F24, and the SRAM read loops bank by bank with the runs F25 to F29.
 * ``release.rst``: releases 1.2, 1.1 (two runs) and 1.0 of both revisions from a clean checkout,
   with the sign-off lines.
+* ``key-mends.rst``: both revisions laid out again with the key and reset mends (M1 to M3), the
+  arbiter path and the skid column's congestion that the bound first caused, and the setup that
+  neither revision closes yet.

@@ -1,0 +1,123 @@
+Layouts of the key and reset mends
+==================================
+
+The mends of the key order (entry bound on the time base, STOPPING, refresh of stopped lanes)
+and of the reset entry change the RTL of both revisions, so both were laid out again from
+synthesis with the flow unchanged, at 7 threads, in three runs M1 to M3 at the commits below. No
+ECO on the signed-off databases of release 1.2 was tried. Neither revision closes setup at this
+point, so neither is signed off on the mended RTL; release 1.2 (``release.rst``) stays the last
+signed-off layout of both, on the RTL before the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 16 28
+
+   * - Run, revision
+     - Synthesised cells
+     - Placement (ns)
+     - Global route (ns, edges)
+     - ECO stage (ns)
+     - Sign-off or what stopped the run
+   * - M1 base (commit 69e8033)
+     - 117,071
+     - -0.009
+     - -0.055, 507 over adjusted capacity
+     - stopped at -2.656 (round 7 kept)
+     - routed -4.310 ns, skid count through the sector select and the 25-bit bound into the
+       arbiter's staged token -3.28 ns
+   * - M1 final
+     - 153,964
+     - -0.180
+     - -0.393, 207 short of free tracks
+     - -0.549 (TNS -35.2), hold +0.075
+     - not run; prompt window ``older`` to ``valid`` and heap writes to levels 5 to 7
+   * - M2 base (commit 1e3feed)
+     - 119,016
+     - -0.037
+     - +0.069, 0
+     - -0.567 (TNS -13.85), hold +0.080
+     - setup -0.423 ns on 70 endpoints (lane 0 level 7 address), recovery -0.111 ns on 2
+       (``rst_core_n`` to the common synchroniser, 20 buffers)
+   * - M2 final
+     - 155,704
+     - +0.085, 91,696 first-route violations predicted
+     - -0.720, 1,025 short
+     - not reached
+     - detailed routing stopped with 64,482 violations after its third pass
+   * - M3 base (commit 25588eb)
+     - 117,116
+     - +0.021
+     - +0.095, 272 over adjusted capacity (9 short)
+     - -0.130 (TNS -0.75), hold +0.081
+     - setup -0.076 ns on 8 endpoints (TNS -0.21 ns), hold +0.076 ns, recovery met, electrical
+       19 of 19 (``signoff run --only slack,electrical``)
+   * - M3 final
+     - 153,316
+     - -1.099, 71,111 first-route violations predicted
+     - -0.549, 776 short
+     - -0.858 (TNS -73.9), hold -0.047
+     - detailed routing 58 min, no violation; not signed off (see below)
+
+M1 to M2. The base's route stage read -3.28 ns from a skid buffer's count through the round-robin
+pick, the 60-bit sector select, the subtraction from the time base and the late decision into
+the staged token, and the ECO stage stopped at -2.66 ns on it. M2 formed each sector's bound ahead
+of the select (commit 1e3feed). That closed the arbiter but put sixteen 25-bit comparisons, about
+1,900 cells by the synthesised counts, into the skid buffers' column.
+
+M2 to M3. The final revision's placement predicted 91,696 violations of a first detailed route,
+all its worst areas in the skid column (x 57 to 213 um), and global route left 1,025 edges short.
+M3 judges the bound once a lane, on the staged single in its slot (commit 16b79a9). The base's
+recovery miss came from the common synchroniser, which now also clears the release flops and was
+pulled about 2 mm from the reset pins; M3 moves the reset ports' buffers and the synchronisers to
+the pins in the base as the final revision already did (commit 25588eb), and recovery passes.
+
+M3, base. Sign-off misses on 8 endpoints, all in the heap's read-to-address loops:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.076017 ns (at least 0), g_lane[1].u_heap.g_level[7].g_bank[0]
+     .g_small.u_sram.u_macro/A_DOUT[52] to g_lane[1].u_heap.g_level[8].g_bank[0].g_medium.u_sram
+     .u_macro/A_ADDR[0]; 8 of 43634 endpoints miss, by 0.2068 ns in all
+   -0.0318 lane 0 level 6 bank 1 to level 7 bank 0;  -0.0203 lane 0 level 6 bank 0 to level 7 bank 1
+   -0.0196 g_lane[0].u_heap.left_q[5][28] to stay_q[4]
+
+A whole sign-off of M3's base (``signoff run signoff/budgie_cp.toml -j 4 --record`` at commit
+a8ebd29, whose RTL, constraints and flow are M3's, 62 minutes beside other runs) passes 28 checks
+and fails slack alone: setup +1.908 ns at typical and +2.845 ns at fast, hold +0.076 ns at fast,
+recovery and removal met (removal +0.308 ns at fast from ``cfg_release`` to the write strobe's
+clear), IR drop 0.071% on VDD and 0.140% on VSS at 256.0 mW, mutants 28 of 30 and 16 of 20,
+gate-level bench 24 of 24, equivalence, DRC, LVS and antennas clean.
+
+The bank loop report (``make bank-loops`` on sign-off's slow-corner SPEF) gives every loop through
+these banks over 5.9 ns in all, so later clocks along the chain could close them, but no single
+bank can give it: lane 1's level 7 bank 0 was already clocked 0.072 ns earlier by the ECO stage,
+which found no earlier clock net within its 200 um reach for lane 0's level 6 banks and lane 1's
+level 10 bank 0, and the next banks' reads have only 0.03 to 0.11 ns. An ECO trial that also
+clocked such banks later by clock buffers, and the base's read registers as the final revision's
+are, read -0.121 ns (TNS -0.40 ns) with hold -0.077 ns, because one buffer (0.13 ns) was more than
+any bank's read slack allowed; it was not kept, and the stage run again without it gave M3's
+figures exactly. A second trial let the earlier bank clocks take reads within 0.05 ns and nets up
+to 400 um away: four more banks were clocked 0.014 to 0.366 ns earlier and lane 1's level 7 bank 0
+0.091 ns (from 0.072), but the flow read -0.150 ns (TNS -0.70 ns) with hold -0.043 ns on link
+inputs, so it was not kept either and was not signed off.
+
+M3, final revision. The ECO stage ends at -0.858 ns with hold -0.047 ns. Its worst paths are the
+skid count through the sector select and the comparison with the last emitted key into lane 1's
+staged token (-0.86 ns, logic that the mend did not change) in the column where global route is
+776 edges short, then heap loops (level 9 to level 10's address -0.70 ns, ``left_q[5]`` to
+``stay_q[4]`` -0.63 ns). F28 and F29, on the same floorplan before the mends, had 525 edges short,
+-0.220 ns after the ECO stage and +0.019 ns at sign-off with the capture step. The mends added
+about 1,200 cells to the final revision and its placement of the skid column and the lanes came
+out denser: its placement picture (``placement-final-m3.png``, drawn from M3's placed DEF and
+global route) marks 3,602 gcells over capacity, at the west ends of the channels beside the skid
+column and at the east ends beside the delayed window's region (x 1,600 to 1,700 um, lane 0's
+levels 5 to 8), against 203 in the base's (``placement-base-m3.png``). The routed layouts of M3 are
+``layout-m3.png`` and ``layout-final-m3.png``.
+
+What is open:
+
+- Both revisions miss setup on the mended RTL, the base by 0.076 ns at sign-off, the final
+  revision by about 0.86 ns in the flow, and are listed in signoff/pending.
+- Not tried: a functional ECO of the mends on release 1.2's signed-off databases, chained later
+  bank clocks for the base's loops, and a floorplan or placement change for the final revision's
+  skid column.

@@ -10,17 +10,16 @@ for randoms estimation in the same outline and pins.
 
 ![Routed base layout of release 1.0](runs/layout-release.png)
 
-**Status: both revisions are signed off.** Release 1.2 (`runs/release.rst`) rebuilt both
-revisions from a clean checkout of commit c135904, and `signoff run --release` gives `SIGNOFF
-PASS` for the base (30 checks, setup +0.003 ns at the slow corner with maximum RC, byte for byte
-the layout of release 1.0) and for the final revision (31 checks, setup +0.019 ns, hold +0.072 ns,
-layout F29). The final revision reaches this with its outer bank rows at the core edge and with
-later clocks on 24 of its level 10 read registers in the ECO stage (`runs/closure.rst`). The
-project's own checks pass but for three listed misses: the utilization of both revisions, and the
-final revision's pin map, where 21 VSS supply straps end 0.41 um short of the base's at the die
-edges. Its global route leaves 525 gcell edges short of free tracks, and detailed routing closes
-them with no violation. Every open item is listed in `signoff/pending` with its figure and cause.
-`runs/closure.rst` records the closure of both revisions, and `doc/integration.rst` is the
+**Status: not signed off on the current RTL.** The mends of the key order (a bound on the time
+base at lane entry, the STOPPING state and the refresh of stopped lanes) and of the reset entry
+(each domain enters reset on an edge of its own clock) change the RTL of both revisions, and
+their layouts do not yet close setup (`runs/key-mends.rst`, run M3 at commit 25588eb): the base
+misses by 0.076 ns on 8 heap endpoints at sign-off, and the final revision ends the flow's ECO
+stage at -0.858 ns. Each miss is listed in `signoff/pending` with its figure and cause. Release
+1.2 (`runs/release.rst`, commit c135904) is the last signed-off layout of both revisions, on the
+RTL before the mends: there `signoff run --release` gave `SIGNOFF PASS` for the base (30 checks,
+setup +0.003 ns) and for the final revision (31 checks, setup +0.019 ns). `runs/closure.rst`
+records the closure of both revisions up to release 1.2, and `doc/integration.rst` is the
 hand-off note for chip integration.
 
 ![Routed final revision of release 1.2](runs/layout-release-final.png)
@@ -44,8 +43,25 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. They are from release 1.2 (`runs/release.rst`, commit
-c135904), the base's and the final revision's from `signoff run --release`.
+uncertainty unless a row says otherwise. The first table gives the current RTL's layouts, run M3
+(`runs/key-mends.rst`, commit 25588eb, flow at 7 threads), with the base's whole sign-off
+(`signoff run signoff/budgie_cp.toml -j 4 --record` at commit a8ebd29, whose RTL, constraints and
+flow are M3's) and the final revision's flow figures.
+
+| target | requirement | measured on the current RTL | run |
+|---|---|---|---|
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.076 ns at slow on 8 heap endpoints (listed), +1.908 ns at typical, +2.845 ns at fast (the flow reads -0.130 ns); final revision -0.858 ns after the flow's ECO stage (TNS -73.9 ns, listed) | M3, base sign-off |
+| hold | >= 0 at slow and fast | base +0.076 ns at fast; final revision -0.047 ns in the flow | M3 |
+| recovery and removal | >= 0 | base met, the release flops' clears included | M3, base sign-off |
+| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | M3 |
+| static IR drop | <= 3% per rail | base VDD 0.071%, VSS 0.140% at 256.0 mW | M3, base sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; coverage passes | M3, base sign-off |
+| utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
+| pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
+| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: not signed off | M3 |
+
+The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
+the base's and the final revision's figures from `signoff run --release`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -78,7 +94,7 @@ keeps two lanes.
 
 | command | what it does |
 |---|---|
-| `make test` | the model tests, the unit benches, the top-level testbench and the four-state reset check in the simulator |
+| `make test` | the model tests, the unit benches, the top-level testbench (three of its runs also with one lane or on the final revision's sources) and the four-state reset check in the simulator |
 | `make synth` ... `make finish` | the flow at full size, stage by stage, under `build/` |
 | `make gds` | streams the routed DEF to GDS with the kit's layouts |
 | `make REVISION=final finish gds` | the same for the final revision, under `build/final_revision/` |
@@ -99,7 +115,11 @@ keeps two lanes.
 
 `make test` is the test command that CI runs. CI (`.ci/run`) also runs sign-off's checks that need
 no layout (lock, design, bench, coverage and mutants) on the base and on the final revision's
-patched sources, where they took 13 minutes at 4 cores for commit 69e8033. Beside the installed
+patched sources, where they took 13 minutes at 4 cores for commit 69e8033. A dry run of `.ci/run`
+on a clean clone of commit 9004b37 with an empty HOME took 40 minutes (2,385 s) up to the scan
+shift's planted failure, which then stopped on a fault of its own swap (mended in commit b2d8534),
+and the last two steps took 1.5 minutes more, so CI now runs past its 30-minute aim: the final
+revision's checks add about 10 minutes and the new bench runs about 5. Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
