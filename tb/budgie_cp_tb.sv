@@ -1666,6 +1666,27 @@ module budgie_cp_tb;
   endtask
 
   // RUN: COMMON RESET
+  // Presents a full-word write and returns at the clk_core falling edge after the one that accepts it,
+  // with awvalid and wvalid still high, or after 64 tries.
+  task automatic offer_write(input logic [7:0] address, input logic [31:0] data, output bit accepted);
+    int edges;
+    cfg_drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge clk_core);
+      edges++;
+      accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      if (!accepted) begin
+        @(negedge clk_cfg_out);
+      end
+    end while (!accepted && edges < 64);
+  endtask
+
   task automatic run_common_reset();
     settings_t settings;
     logic [31:0] data;
@@ -1683,21 +1704,7 @@ module budgie_cp_tb;
       write_lag(50);
 
       // Write to LAG in flight when both resets fall
-      cfg_drive_point();
-      s_axi_awaddr = ADDR_LAG;
-      s_axi_wdata = 32'(100 + offset);
-      s_axi_wstrb = 4'hF;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
-      edges = 0;
-      do begin
-        @(negedge clk_core);
-        edges++;
-        accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
-        if (!accepted) begin
-          @(negedge clk_cfg_out);
-        end
-      end while (!accepted && edges < 64);
+      offer_write(ADDR_LAG, 32'(100 + offset), accepted);
       if (!accepted) begin
         fail("LAG write not accepted");
       end
@@ -2969,26 +2976,11 @@ module budgie_cp_tb;
                                        output longint accept_cycle);
     real delay;
     real hold;
-    int edges;
     bit accepted;
     delay = period_ns * real'(eighths) / 8.0;
     hold = period_ns / 2.0;
     accept_cycle = -1;
-    cfg_drive_point();
-    s_axi_awaddr = address;
-    s_axi_wdata = data;
-    s_axi_wstrb = 4'hF;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
-    edges = 0;
-    do begin
-      @(negedge clk_core);
-      edges++;
-      accepted = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
-      if (!accepted) begin
-        @(negedge clk_cfg_out);
-      end
-    end while (!accepted && edges < 64);
+    offer_write(address, data, accepted);
     if (!accepted) begin
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
