@@ -168,8 +168,8 @@ module time_base #(
   assign refresh_due = |lane_due;
 
   // CONTROL OUTPUTS
-  // The skids register sl_ready from accept_en, so running follows accept_en by one cycle and
-  // sl_ready is never high outside RUNNING.
+  // The skids register sl_ready from accept_en, so sl_ready is never high outside RUNNING. The
+  // lanes run one cycle behind their enables, in RUNNING, STOPPING and a refresh.
   // The merge and the window are emptied in every flushing cycle from the load edge on, so nothing
   // they hold moves on. Skids and heaps are emptied in the flush cycle, once the lanes have settled.
   always_ff @(posedge clk or negedge rst_n) begin
