@@ -9,11 +9,15 @@ and the final revision have the same outline and the same signal pins, and softw
 tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
-These notes collect what the chip needs from the block. The base is signed
-off: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
+These notes collect what the chip needs from the block. The current RTL, with
+the mends of the key order and the reset entry, is not signed off: its layouts
+of run M3 miss setup, the base by 0.076 ns at sign-off and the final revision
+by 0.858 ns in the flow (run record "Layouts of the key and reset mends"). The
+figures below are of the layouts before those mends. The base was signed
+off there: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
 the layout that a clean checkout built, commit 38b1b7b for release 1.0 and
 2126230 for release 1.1 and c135904 for release 1.2, the same layout) gave
-``SIGNOFF PASS`` with all 30 checks passing. The final revision is signed off
+``SIGNOFF PASS`` with all 30 checks passing. The final revision was signed off
 too: release 1.2 (commit c135904) gave ``SIGNOFF PASS`` with all 31 checks,
 setup +0.019 ns and hold +0.072 ns. Its supply straps differ slightly from the
 base's (see What is open). Figures in the tables
@@ -627,8 +631,11 @@ utilization`` in the release 1.1 and 1.2 runs, with the redesigned delayed windo
 What is open
 ============
 
-Both revisions are signed off. The items below are in the sign-off list of
-open items unless marked otherwise.
+Neither revision is signed off on the current RTL: the base misses setup by
+0.076 ns on 8 heap endpoints and the final revision by 0.858 ns in the flow
+(run M3). Release 1.2's layouts, on the RTL before the mends, were signed off.
+The items below are in the sign-off list of open items unless marked
+otherwise.
 
 * 21 of the final revision's 29 VSS straps on TopMetal1, which are also its
   supply pins, end 0.41 um short of the base's at both die edges (y 11.12 and
@@ -636,9 +643,9 @@ open items unless marked otherwise.
   1,923 um). The straps' x positions, widths and VDD are the same. The chip's
   TopMetal2 straps that cross them are not affected, but an abstract that
   compares the two revisions' LEFs will see the difference.
-* The final revision's global route ends with 525 gcell edges short of free
-  tracks, which detailed routing closes with no violation (run record Release
-  1.2).
+* The final revision's global route ends with 776 gcell edges short of free
+  tracks in run M3 (525 in release 1.2), which detailed routing closes with no
+  violation, and the base's with 272 over their adjusted capacity in run M3.
 * Some of the final revision's level 10 read registers stand up to 1,600 um
   from their macro pins and meet setup through later clocks (run record
   "Closure of the base"). Not in the list of open items.
