@@ -11,8 +11,8 @@ Budgie-CP interface specification, section Registers).
 
 These notes collect what the chip needs from the block. The current RTL, with
 the mends of the key order and the reset entry, is not signed off: its layouts
-of run M3 miss setup, the base by 0.076 ns at sign-off and the final revision
-by 0.858 ns in the flow (run record "Layouts of the key and reset mends"). The
+of run M3 miss setup at sign-off, the base by 0.076 ns and the final revision
+by 0.756 ns (run record "Layouts of the key and reset mends"). The
 figures below are of the layouts before those mends. The base was signed
 off there: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
 the layout that a clean checkout built, commit 38b1b7b for release 1.0 and
@@ -632,8 +632,8 @@ What is open
 ============
 
 Neither revision is signed off on the current RTL: the base misses setup by
-0.076 ns on 8 heap endpoints and the final revision by 0.858 ns in the flow
-(run M3). Release 1.2's layouts, on the RTL before the mends, were signed off.
+0.076 ns on 8 heap endpoints and the final revision by 0.756 ns on 253, with
+one hold miss and 31 pins over their slew or capacitance limits (run M3). Release 1.2's layouts, on the RTL before the mends, were signed off.
 The items below are in the sign-off list of open items unless marked
 otherwise.
 

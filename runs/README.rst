@@ -345,10 +345,10 @@ is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placem
      - 0 (router)
      - not recorded
    * - Final revision, M3 (``key-mends.rst``)
-     - GDS
-     - -0.858 (flow)
-     - -73.9 (flow)
-     - -0.047 (flow)
+     - GDS, whole sign-off
+     - -0.858 (flow), -0.756 (sign-off)
+     - -73.9 (flow), -48.7 (sign-off)
+     - -0.047 (flow), -0.054 (sign-off)
      - 776 short of free tracks
      - 0 (router)
      - not recorded

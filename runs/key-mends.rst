@@ -101,7 +101,28 @@ to 400 um away: four more banks were clocked 0.014 to 0.366 ns earlier and lane 
 0.091 ns (from 0.072), but the flow read -0.150 ns (TNS -0.70 ns) with hold -0.043 ns on link
 inputs, so it was not kept either and was not signed off.
 
-M3, final revision. The ECO stage ends at -0.858 ns with hold -0.047 ns. Its worst paths are the
+M3, final revision. A whole sign-off (``signoff run signoff/budgie_cp_final.toml -j 4 --record``
+on M3's layout, checked out at commit 7789302) fails setup, hold and electrical limits:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 1738 s
+     fail slew/func/slow_1p08V_125C: 16 pins over; worst g_lane[0].u_heap.g_level[6].g_bank[1]
+       .g_small.u_sram.u_macro/A_DIN[9] 1.571 ns (at most 0.5952)
+     fail capacitance/func/slow_1p08V_125C: 15 pins over; worst g_lane[1].u_heap.g_node[6]
+       .node_q[4]$_DFFE_PP_/Q_N 464.9 fF (at most 300)
+   FAIL  slack        33 of 36 items passed, 1741 s
+     fail setup/func/slow_1p08V_125C: -0.75586 ns (at least 0), g_sector[14].u_skid.count[1]$_DFF_PP0_/Q_N
+       to g_lane[1].u_arbiter.staged_token[39]$_DFFE_PP_/D; 253 of 53829 endpoints miss, by 48.73 ns in all
+     fail hold/func/fast_1p32V_m40C: -0.053591 ns (at least 0), g_lane[1].u_heap.right_q[6][33]$_DFFE_PP_/Q
+       to g_lane[1].u_heap.init_level_q[2]$_DFFE_PP0P_/SCD; 1 of 53816 endpoints miss
+
+Lock, design, size, structure, equivalence, crossings, grid, antennas, placement, bench, frozen
+outline and pins, coverage, parasitics, corners, power, LVS, macros, gate-level bench, RTL, timing
+exceptions, clocks, constraints, SDC, IR drop and DRC pass. Routing and mutants had not finished
+when this record was written, 65 minutes into the run.
+
+The flow's ECO stage ends at -0.858 ns with hold -0.047 ns. Its worst paths are the
 skid count through the sector select and the comparison with the last emitted key into lane 1's
 staged token (-0.86 ns, logic that the mend did not change) in the column where global route is
 776 edges short, then heap loops (level 9 to level 10's address -0.70 ns, ``left_q[5]`` to

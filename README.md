@@ -14,8 +14,8 @@ for randoms estimation in the same outline and pins.
 base at lane entry, the STOPPING state and the refresh of stopped lanes) and of the reset entry
 (each domain enters reset on an edge of its own clock) change the RTL of both revisions, and
 their layouts do not yet close setup (`runs/key-mends.rst`, run M3 at commit 25588eb): the base
-misses by 0.076 ns on 8 heap endpoints at sign-off, and the final revision ends the flow's ECO
-stage at -0.858 ns. Each miss is listed in `signoff/pending` with its figure and cause. Release
+misses by 0.076 ns on 8 heap endpoints at sign-off, and the final revision by 0.756 ns on 253
+endpoints, with one hold miss and 31 pins over their slew or capacitance limits. Each miss is listed in `signoff/pending` with its figure and cause. Release
 1.2 (`runs/release.rst`, commit c135904) is the last signed-off layout of both revisions, on the
 RTL before the mends: there `signoff run --release` gave `SIGNOFF PASS` for the base (30 checks,
 setup +0.003 ns) and for the final revision (31 checks, setup +0.019 ns). `runs/closure.rst`
@@ -46,19 +46,21 @@ Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 2
 uncertainty unless a row says otherwise. The first table gives the current RTL's layouts, run M3
 (`runs/key-mends.rst`, commit 25588eb, flow at 7 threads), with the base's whole sign-off
 (`signoff run signoff/budgie_cp.toml -j 4 --record` at commit a8ebd29, whose RTL, constraints and
-flow are M3's) and the final revision's flow figures.
+flow are M3's) and the final revision's whole sign-off (the same command on its configuration, at
+commit 7789302).
 
 | target | requirement | measured on the current RTL | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.076 ns at slow on 8 heap endpoints (listed), +1.908 ns at typical, +2.845 ns at fast (the flow reads -0.130 ns); final revision -0.858 ns after the flow's ECO stage (TNS -73.9 ns, listed) | M3, base sign-off |
-| hold | >= 0 at slow and fast | base +0.076 ns at fast; final revision -0.047 ns in the flow | M3 |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.076 ns at slow on 8 heap endpoints (listed), +1.908 ns at typical, +2.845 ns at fast (the flow reads -0.130 ns); final revision -0.756 ns at slow on 253 endpoints (listed; the flow reads -0.858 ns) | M3, sign-off of both |
+| hold | >= 0 at slow and fast | base +0.076 ns at fast; final revision -0.054 ns at fast on 1 scan input (listed) | M3, sign-off of both |
+| electrical limits | slew, capacitance, fanout | base 19 of 19; final revision 16 pins over their slew limit and 15 over their capacitance limit (listed) | M3, sign-off of both |
 | recovery and removal | >= 0 | base met, the release flops' clears included | M3, base sign-off |
 | routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | M3 |
 | static IR drop | <= 3% per rail | base VDD 0.071%, VSS 0.140% at 256.0 mW | M3, base sign-off |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; coverage passes | M3, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
-| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: not signed off | M3 |
+| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: slack and electrical fail, 25 other checks pass, routing and mutants not finished when this was written | M3 |
 
 The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
 the base's and the final revision's figures from `signoff run --release`.
