@@ -119,8 +119,9 @@ on M3's layout, checked out at commit 7789302) fails setup, hold and electrical 
 
 Lock, design, size, structure, equivalence, crossings, grid, antennas, placement, bench, frozen
 outline and pins, coverage, parasitics, corners, power, LVS, macros, gate-level bench, RTL, timing
-exceptions, clocks, constraints, SDC, IR drop and DRC pass. Routing and mutants had not finished
-when this record was written, 65 minutes into the run.
+exceptions, clocks, constraints, SDC, IR drop (0.110% on VDD, 0.122% on VSS at 293.5 mW), DRC,
+routing and mutants (28 of 30, 18 of 20) pass: 28 checks in 81 minutes, ``SIGNOFF FAIL`` on slack
+and electrical.
 
 The flow's ECO stage ends at -0.858 ns with hold -0.047 ns. Its worst paths are the
 skid count through the sector select and the comparison with the last emitted key into lane 1's

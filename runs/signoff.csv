@@ -2,32 +2,32 @@ name,figure,value
 budgie_cp,bench_cycles,12314
 budgie_cp,bench_singles_per_kcycle,1000
 budgie_cp,bench_window_port_latency_max,5
-budgie_cp,cell_area_um2,2.65985e+06
+budgie_cp,cell_area_um2,2.61284e+06
 budgie_cp,core_area_um2,6.62909e+06
 budgie_cp,die_area_um2,6.74031e+06
-budgie_cp,excepted_endpoints,24
+budgie_cp,excepted_endpoints,20
 budgie_cp,exceptions,7
-budgie_cp,hold_slack_ns,0.07574
+budgie_cp,hold_slack_ns,0.077439
 budgie_cp,max_delays_ns,4
 budgie_cp,period_ns,8
-budgie_cp,power_mw,255.99
-budgie_cp,setup_slack_ns,-0.076017
-budgie_cp,synth_cells,117092
-budgie_cp,timed_endpoints,89061
-budgie_cp,wire_length_um,1.28145e+07
+budgie_cp,power_mw,253.078
+budgie_cp,setup_slack_ns,0.0029
+budgie_cp,synth_cells,116485
+budgie_cp,timed_endpoints,88982
+budgie_cp,wire_length_um,1.21898e+07
 budgie_cp_final,bench_cycles,12314
 budgie_cp_final,bench_singles_per_kcycle,1000
 budgie_cp_final,bench_window_port_latency_max,5
-budgie_cp_final,cell_area_um2,3.2797e+06
+budgie_cp_final,cell_area_um2,3.26689e+06
 budgie_cp_final,core_area_um2,6.62909e+06
 budgie_cp_final,die_area_um2,6.74031e+06
-budgie_cp_final,excepted_endpoints,36
+budgie_cp_final,excepted_endpoints,38
 budgie_cp_final,exceptions,7
-budgie_cp_final,hold_slack_ns,0.071564
+budgie_cp_final,hold_slack_ns,-0.053591
 budgie_cp_final,max_delays_ns,4
 budgie_cp_final,period_ns,8
-budgie_cp_final,power_mw,297.566
-budgie_cp_final,setup_slack_ns,0.019
-budgie_cp_final,synth_cells,152111
-budgie_cp_final,timed_endpoints,109851
-budgie_cp_final,wire_length_um,1.52937e+07
+budgie_cp_final,power_mw,293.512
+budgie_cp_final,setup_slack_ns,-0.755862
+budgie_cp_final,synth_cells,153292
+budgie_cp_final,timed_endpoints,110049
+budgie_cp_final,wire_length_um,1.59489e+07

@@ -60,7 +60,7 @@ commit 7789302).
 | mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; coverage passes | M3, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
-| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: slack and electrical fail, 25 other checks pass, routing and mutants not finished when this was written | M3 |
+| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | M3, sign-off of both |
 
 The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
 the base's and the final revision's figures from `signoff run --release`.
