@@ -8,12 +8,16 @@ set_via_resistance
 set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [rc_corner_rules 0.88 $reports/min_rc.rules]]
 
 # SRAM CLOCKS
-# A bank whose read paths fail while its own inputs have slack is clocked earlier: its pin buffer
-# moves to a net of the same tree, near it and with room under the fanout limit, that arrives
-# earlier by as much as the bank's inputs can give up with the margin left. The banks hang on
-# leaves chosen at global route, and the routed clock wires can leave a bank later than the bank
-# that it addresses.
-proc advance_sram_clocks {margin reach} {
+# Each bank's clock comes through a buffer of its own at the pin. Where a bank's reads or its
+# inputs miss the margin while the other side has more, its clock is balanced between them: the
+# buffer may move to another net of the same tree near the bank, with room under the fanout limit,
+# and take another size, and the bank keeps the choice that gives the better of its two sides the
+# most, trying each in place. A size changes the arrival in steps of a few tens of picoseconds, and
+# a smaller one also slows the bank's clock-to-output through the slew. The banks go in level order
+# and twice over, so that a later clock passes on down a chain of reads and addresses: in run M3
+# lane 0's level 7 bank 0 missed its inputs by 0.115 ns with 0.061 ns on its reads, and no net
+# within reach arrived later by less than what those reads could give.
+proc balance_sram_clocks {margin reach sizes passes} {
     global clock_cluster_size
     set block [ord::get_db_block]
     set tree_nets {}
@@ -24,73 +28,110 @@ proc advance_sram_clocks {margin reach} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
         }
-        if {$driver eq "" || $loads >= $clock_cluster_size} continue
-        lappend tree_nets $net $driver [tree_root $net]
+        if {$driver eq "" || $loads >= $clock_cluster_size || [drives_tree $net]} continue
+        lappend tree_nets $net [tree_root $net]
     }
-    set moved {}
+    set banks {}
     dict for {name entry} [sram_clock_pins] {
-        lassign $entry pin root
-        set macro [string map {\\ {}} $name]
-        set launch [find_timing_paths -from [get_pins $macro/A_CLK] -path_delay max -group_path_count 1]
-        if {![llength $launch]} continue
-        set out_slack [get_property [lindex $launch 0] slack]
-        if {$out_slack >= 0.0} continue
-        set in_slack 1e30
-        foreach input [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
-            if {[string match *CLK [get_name $input]]} continue
-            set slack [get_property $input slack_max]
-            if {$slack ne "" && $slack < $in_slack} { set in_slack $slack }
-        }
-        set net [$pin getNet]
-        lassign [box_center [[$pin getInst] getBBox]] x y
-        set before [get_property [get_pins $macro/A_CLK] arrival_max_rise]
-        set candidates {}
-        foreach {candidate driver candidate_root} $tree_nets {
-            if {$candidate eq $net || $candidate_root ne $root} continue
-            set distance 1e30
-            foreach iterm [$candidate getITerms] {
-                lassign [box_center [[$iterm getInst] getBBox]] cx cy
-                set distance [expr {min($distance, abs($cx - $x) + abs($cy - $y))}]
-            }
-            if {$distance > $reach} continue
-            set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-            lappend candidates [list $candidate [get_property $driver_pin arrival_max_rise]]
-        }
-        set taken ""
-        set advance 0.0
-        foreach candidate [lsort -real -index 1 $candidates] {
-            set target [lindex $candidate 0]
-            $pin disconnect
-            $pin connect $target
-            set advance [expr {$before - [get_property [get_pins $macro/A_CLK] arrival_max_rise]}]
-            if {$advance > 0.01 && $in_slack - $advance >= $margin} {
-                set taken $target
-                break
-            }
-            $pin disconnect
-            $pin connect $net
-        }
-        if {$taken eq ""} {
-            puts [format "%s: read paths %.3f ns, inputs %.3f ns, no earlier net within reach" $macro $out_slack $in_slack]
-            continue
-        }
-        lappend moved $taken $net
-        puts [format "%s: read paths %.3f ns, inputs %.3f ns, clocked %.3f ns earlier from %s" $macro $out_slack \
-            $in_slack $advance [$taken getName]]
+        lassign [sram_role $name] lane level side
+        lappend banks [list $level $name $entry]
     }
-    return $moved
+    set banks [lsort -integer -index 0 $banks]
+    set changed {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        foreach bank $banks {
+            lassign $bank level name entry
+            lassign $entry pin root
+            set macro [string map {\\ {}} $name]
+            set buffer [$pin getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+            set buffer_name [$buffer getName]
+            set sides [bank_sides $macro]
+            if {[lindex $sides 0] >= $margin && [lindex $sides 1] >= $margin} continue
+            set start_net [$pin getNet]
+            set start_size [[$buffer getMaster] getName]
+            set best [list [expr {min([lindex $sides 0], [lindex $sides 1])}] $start_net $start_size]
+            lassign [box_center [$buffer getBBox]] x y
+            set nets [list $start_net]
+            foreach {candidate candidate_root} $tree_nets {
+                if {$candidate eq $start_net || $candidate_root ne $root} continue
+                set near 0
+                foreach iterm [$candidate getITerms] {
+                    lassign [box_center [[$iterm getInst] getBBox]] cx cy
+                    if {abs($cx - $x) + abs($cy - $y) <= $reach} { set near 1; break }
+                }
+                if {$near} { lappend nets $candidate }
+            }
+            foreach net $nets {
+                if {$net ne [$pin getNet]} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+                foreach size $sizes {
+                    replace_cell $buffer_name $size
+                    lassign [bank_sides $macro] reads inputs
+                    set worst [expr {min($reads, $inputs)}]
+                    if {$worst > [lindex $best 0] + 0.005} {
+                        set best [list $worst $net $size]
+                    }
+                }
+            }
+            lassign $best worst net size
+            if {$net ne [$pin getNet]} {
+                $pin disconnect
+                $pin connect $net
+            }
+            replace_cell $buffer_name $size
+            if {$net ne $start_net || $size ne $start_size} {
+                lappend changed $net $start_net
+                puts [format "%s: reads %.3f ns, inputs %.3f ns; now %.3f ns with %s on %s (was %s on %s)" $macro \
+                    {*}$sides $worst $size [$net getName] $start_size [$start_net getName]]
+            }
+        }
+    }
+    return [lsort -unique $changed]
+}
+
+# Whether a clock net drives further tree buffers: a bank's buffer joins only leaf nets, so that
+# no other register's clock moves with it.
+proc drives_tree {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [string match clknet_* [[$pin getNet] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A bank's worst read slack and worst input slack.
+proc bank_sides {macro} {
+    set reads 1e30
+    set launch [find_timing_paths -from [get_pins $macro/A_CLK] -path_delay max -group_path_count 1]
+    if {[llength $launch]} { set reads [get_property [lindex $launch 0] slack] }
+    set inputs 1e30
+    foreach input [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+        if {[string match *CLK [get_name $input]]} continue
+        set slack [get_property $input slack_max]
+        if {$slack ne "" && $slack < $inputs} { set inputs $slack }
+    }
+    list $reads $inputs
 }
 
 # CAPTURE CLOCKS
-# A register that captures an SRAM read with less than the margin, where the paths that leave it
-# have the slack, is clocked later: clock buffers go in front of its clock pin, one after another,
-# until the read has its margin, and never beyond what the paths that leave it can give up with
-# the reserve left. The level 10 read registers' low bits pass the compare by and have over 5 ns
-# on the paths that leave them (bank loop report of F24). Reads within the margin count too,
-# since on F25's layout sign-off failed one read by 3 ps that the flow had read as met. Reads
-# that end at another SRAM are left to the banks' clocks. The base, signed off without this
-# step, keeps its layout.
-proc delay_read_captures {margin reserve max_stages} {
+# A register that captures a path with less than the margin, where the paths that leave it have
+# the slack, is clocked later: clock buffers go in front of its clock pin, one after another, until
+# the path has its margin, and never beyond what the paths that leave it can give up with the
+# reserve left. The level 10 read registers' low bits pass the compare by and have over 5 ns on the
+# paths that leave them (bank loop report of F24). Paths within the margin count too, since on
+# F25's layout sign-off failed one read by 3 ps that the flow had read as met. Paths that end at an
+# SRAM are left to the banks' clocks. Both revisions take this step, for any launching register or
+# SRAM: in run M3's base with the banks balanced, sign-off failed one path by 0.015 ns from lane 0's
+# left_q[5][28], clocked 2.10 ns after the edge, into stay_q[4], clocked 1.50 ns after it, whose
+# own paths have over 2.4 ns.
+proc delay_captures {margin reserve max_stages} {
     global clock_buffers
     set buffer_cell [lindex $clock_buffers 0]
     set delayed [dict create]
@@ -103,8 +144,6 @@ proc delay_read_captures {margin reserve max_stages} {
         if {![$master isSequential] || [$master isBlock]} continue
         set start [get_property $end startpoint]
         if {[get_property $start is_port]} continue
-        set start_master [[ord::get_db] findMaster [get_property [get_cells -of_objects $start] ref_name]]
-        if {![$start_master isBlock]} continue
         set name [get_full_name $cell]
         if {[dict exists $delayed $name]} continue
         set need [expr {$margin - [get_property $end slack]}]
@@ -138,7 +177,7 @@ proc delay_read_captures {margin reserve max_stages} {
 
 # Each register clocked later, with its added delay and its worst setup and hold slack in and out,
 # at the corner and extraction where each is judged.
-proc report_read_captures {delayed file} {
+proc report_captures {delayed file} {
     global rc_rules
     set out [open $file w]
     puts $out "registers clocked later: [dict size $delayed]"
@@ -192,16 +231,13 @@ remove_fillers
 set_repair_effort high
 repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.1 -skip_hold -any_gain \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
-# With the late paths buffered, the banks whose reads still fail are clocked earlier where their
-# inputs allow, and the moved clock nets are routed before the hold rounds.
+# With the late paths buffered, the banks' clocks are balanced and short captures clocked later,
+# and the changed clock nets are routed before the hold rounds.
 extract_for_timing [dict get $rc_rules max]
 global_route -start_incremental
-set moved_clock_nets [advance_sram_clocks 0.03 200.0]
-set delayed_captures {}
-if {$revision eq "final"} {
-    set delayed_captures [delay_read_captures 0.05 0.1 4]
-}
-if {[dict size $delayed_captures]} {
+set moved_clock_nets [balance_sram_clocks 0.03 200.0 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 2]
+set delayed_captures [delay_captures 0.05 0.1 4]
+if {[llength $moved_clock_nets] || [dict size $delayed_captures]} {
     detailed_placement
 }
 global_route -end_incremental
@@ -277,4 +313,4 @@ write_db $build_dir/eco/$top.odb
 # REPORTS
 source flow/reports.tcl
 report_routed_timing $reports 5
-report_read_captures $delayed_captures $reports/capture_clocks.rpt
+report_captures $delayed_captures $reports/capture_clocks.rpt
