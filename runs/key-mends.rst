@@ -4,9 +4,9 @@ Layouts of the key and reset mends
 The mends of the key order (entry bound on the time base, STOPPING, refresh of stopped lanes)
 and of the reset entry change the RTL of both revisions, so both were laid out again from
 synthesis with the flow unchanged, at 7 threads, in three runs M1 to M3 at the commits below. No
-ECO on the signed-off databases of release 1.2 was tried. Neither revision closes setup at this
-point, so neither is signed off on the mended RTL; release 1.2 (``release.rst``) stays the last
-signed-off layout of both, on the RTL before the mends.
+ECO on the signed-off databases of release 1.2 was kept (a trial is recorded under M4). The base
+is signed off on the mended RTL from run M4; the final revision is not, and release 1.2
+(``release.rst``) stays its last signed-off layout, on the RTL before the mends.
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +136,83 @@ column and at the east ends beside the delayed window's region (x 1,600 to 1,700
 levels 5 to 8), against 203 in the base's (``placement-base-m3.png``). The routed layouts of M3 are
 ``layout-m3.png`` and ``layout-final-m3.png``.
 
+Run M4: bank clocks balanced in the ECO stage
+---------------------------------------------
+
+M4 keeps M3's placement and routing and changes only the ECO stage (commit 318a9ef). Each bank's
+clock pin buffer may move to another leaf net of its tree within 200 um or take another size
+(``sg13g2_buf_2`` to ``_16``), and the bank keeps the choice that gives the worse of its reads
+and inputs the most, in level order and twice over. In M3 the earlier-only step had found no net
+for most banks, and a later clock could not be had at all. The capture step, which clocked
+SRAM read registers later, now takes any register that captures a path short of 0.05 ns and
+runs in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Base, slow corner, maximum RC
+     - M3
+     - M4
+     - M4 sign-off
+   * - Setup (ns), TNS
+     - -0.130, -0.75
+     - -0.074, -0.11
+     - +0.0003 (typical +2.247, fast +2.810)
+   * - Hold (ns)
+     - +0.081
+     - -0.032 (minimum RC)
+     - +0.045 at fast
+   * - Result
+     - sign-off -0.076 on 8 endpoints
+     - listed in signoff/pending
+     - ``SIGNOFF PASS``, 29 checks
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1172 s
+   PASS  electrical   19 of 19 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 3234 s
+   SIGNOFF PASS budgie_cp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The whole sign-off (``signoff run signoff/budgie_cp.toml -j 6 --record`` at commit 434f226 on M4's
+layout, 54 minutes) also reads IR drop 0.140% at 256.0 mW, mutants 28 of 30 and 16 of 20,
+coverage 99.6% of lines and 98.9% of branches, and 0 DRC, LVS and router violations. The layout
+is ``layout-m4.png``. The flow's hold miss at minimum RC sits on sector 11's link inputs, whose
+hold buffers the last hold round could not route in the skid column; sign-off reads it met.
+Setup is met with 0.3 ps to spare, so the base has no margin at sign-off.
+
+M4's eco.tcl was run with one comment line that the commit words otherwise; the stage's result
+does not depend on it, but it was not run again at the committed text.
+
+The same ECO stage on M3's final revision reads -0.903 ns (TNS -48.5, from -0.858 and -73.9)
+with hold -0.353 ns at minimum RC (from -0.047): level 5 bank 0 of lane 1 was clocked later and
+417 registers took later clocks, and the hold rounds could not route their buffers. The final
+revision was not signed off on M4.
+
+Trials not kept (all on M3's routed base unless named):
+
+- ECO price of area raised to 20% per 1% of period (base only): -0.552 ns. Repair took other
+  paths than in M3 and left larger cells on long nets.
+- Functional ECO of the mends on release 1.2's routed base (the layout tool's netlist update,
+  with the chains of release 1.2 kept): 146,405 of 147,156 cells and 157,287 of 159,590 nets kept,
+  798 new gates. After detailed routing setup read -3.88 ns on the new entry bound from
+  staged_token into token_q[0] (the update's repair only resized), and hold -2.9 ns, since the
+  clock gates that the new netlist made anew drove their registers with no tree (skew 4.2 ns);
+  evening the trees out was undone. The scripts were not committed.
+- The tool's clock tree repair with 0.3 ns of useful skew: -0.151 ns.
+- Registers that launch short paths clocked earlier by moving their clock pins to earlier leaf
+  nets: -0.207 ns, and -0.252 ns with a bound on the hold of the paths that leave them. Both
+  ended with hold misses on the link inputs that the hold rounds could not route.
+- Final revision with its channels held at 105.8 um (band 918.2 um at 90.3%): placement
+  predicted 65,667 first-route violations (M3 71,111), global route -0.174 ns with 3,826 edges
+  over adjusted capacity, but detailed routing stopped at its hour with 188 violations and
+  668 antenna nets, routed -1.79 ns. Not kept.
+
 What is open:
 
-- Both revisions miss setup on the mended RTL, the base by 0.076 ns at sign-off, the final
-  revision by about 0.86 ns in the flow, and are listed in signoff/pending.
-- Not tried: a functional ECO of the mends on release 1.2's signed-off databases, chained later
-  bank clocks for the base's loops, and a floorplan or placement change for the final revision's
-  skid column.
+- The final revision misses setup on the mended RTL (sign-off of M3 -0.756 ns, flow of M4
+  -0.903 ns) and hold in the flow, and is listed in signoff/pending. Its placement is as
+  crowded as M3's at the channel ends.
+- The base meets sign-off with no margin. A change anywhere before its ECO stage re-rolls the
+  placement.

@@ -2,19 +2,19 @@ name,figure,value
 budgie_cp,bench_cycles,12314
 budgie_cp,bench_singles_per_kcycle,1000
 budgie_cp,bench_window_port_latency_max,5
-budgie_cp,cell_area_um2,2.61284e+06
+budgie_cp,cell_area_um2,2.65524e+06
 budgie_cp,core_area_um2,6.62909e+06
 budgie_cp,die_area_um2,6.74031e+06
-budgie_cp,excepted_endpoints,20
+budgie_cp,excepted_endpoints,24
 budgie_cp,exceptions,7
-budgie_cp,hold_slack_ns,0.077439
+budgie_cp,hold_slack_ns,0.045241
 budgie_cp,max_delays_ns,4
 budgie_cp,period_ns,8
-budgie_cp,power_mw,253.078
-budgie_cp,setup_slack_ns,0.0029
-budgie_cp,synth_cells,116485
-budgie_cp,timed_endpoints,88982
-budgie_cp,wire_length_um,1.21898e+07
+budgie_cp,power_mw,256.014
+budgie_cp,setup_slack_ns,0.000302
+budgie_cp,synth_cells,117092
+budgie_cp,timed_endpoints,89061
+budgie_cp,wire_length_um,1.28128e+07
 budgie_cp_final,bench_cycles,12314
 budgie_cp_final,bench_singles_per_kcycle,1000
 budgie_cp_final,bench_window_port_latency_max,5
