@@ -749,10 +749,12 @@ The clock tree root sits at the centre of the middle band.
 
 The SRAMs hang on the register tree, each through a buffer at its clock pin.
 Two steps of the ECO stage move clock arrivals on purpose. A bank whose reads
-fail while its inputs have slack is clocked earlier from a nearby branch. In
-the final revision a register that captures an SRAM read short of 0.05 ns is
-clocked later through one or more clock buffers at its pin, as far as the
-paths that leave it allow, and hold is repaired after both steps.
+or inputs miss 0.03 ns while the other side has more gets its pin buffer on
+another nearby leaf net or in another size, whichever gives the worse side the
+most, so a bank can be clocked earlier or later by a few tens of picoseconds.
+A register that captures a path short of 0.05 ns is clocked later through one
+or more clock buffers at its pin, as far as the paths that leave it allow.
+Hold is repaired after both steps.
 
 ``clk_cfg`` is clk_core through a clock gate (``sg13g2_slgcp_1``) whose enable
 ``cfg_phase`` is a flop on clk_core that toggles each cycle. The gate passes
@@ -1055,8 +1057,8 @@ Arrangement
   band is held at 90%. The outer rows of banks stand one row from the core
   edge, inside their keep-out, so that no cell row is left behind the level 10
   macros, where the placer had put their read registers far from the pins.
-  The band is then 918 um tall and the channels 105.8 um instead of the base's
-  117.2 um. The region takes in the event pins and the east ends
+  On the mended RTL the band is then 940.9 um tall and the channels 102.1 um
+  instead of the base's 117.2 um (918 um and 105.8 um on the RTL of release 1.2). The region takes in the event pins and the east ends
   of the north and south edges, so the buffers of those pins stand at their
   pins inside it, and the three reset synchronisers stand beside the south
   reset pins. Left outside, the event port's buffers drove more than their
@@ -1496,8 +1498,10 @@ the floorplan as built. The IR drop table comes from sign-off's analysis of
 the routed base of the first full pass, fed at the 870 points of each net where
 the chip's TopMetal2 straps cross ours; the base of commit ee8242f reads 0.05%
 and 0.08%. The channels (117 um) carry the banks' wires, but detailed routing
-takes about 1,000 nets round them. The flow reads the base 0.045 ns short after
-its ECO stage, and sign-off meets it by 0.003 ns. The final revision, with its
-channels at 105.8 um, routes with no violation and meets setup at the slow
-corner by 0.019 ns once its ECO stage has clocked 24 of its level 10 read
-registers later (run record "Closure of the base", runs F28 and F29).
+takes about 1,000 nets round them. On the mended RTL the flow reads the base
+0.074 ns short after its ECO stage, and sign-off meets it by 0.0003 ns (run
+record "Layouts of the key and reset mends", run M4). The final revision, with
+its channels at 102.1 um, routes with no violation but misses setup (same
+record); on the RTL of release 1.2, with channels of 105.8 um, it met setup at
+the slow corner by 0.019 ns (run record "Closure of the base", runs F28 and
+F29).

@@ -10,17 +10,20 @@ for randoms estimation in the same outline and pins.
 
 ![Routed base layout of release 1.0](runs/layout-release.png)
 
-**Status: not signed off on the current RTL.** The mends of the key order (a bound on the time
-base at lane entry, the STOPPING state and the refresh of stopped lanes) and of the reset entry
-(each domain enters reset on an edge of its own clock) change the RTL of both revisions, and
-their layouts do not yet close setup (`runs/key-mends.rst`, run M3 at commit 25588eb): the base
-misses by 0.076 ns on 8 heap endpoints at sign-off, and the final revision by 0.756 ns on 253
-endpoints, with one hold miss and 31 pins over their slew or capacitance limits. Each miss is listed in `signoff/pending` with its figure and cause. Release
-1.2 (`runs/release.rst`, commit c135904) is the last signed-off layout of both revisions, on the
-RTL before the mends: there `signoff run --release` gave `SIGNOFF PASS` for the base (30 checks,
-setup +0.003 ns) and for the final revision (31 checks, setup +0.019 ns). `runs/closure.rst`
-records the closure of both revisions up to release 1.2, and `doc/integration.rst` is the
-hand-off note for chip integration.
+**Status: base signed off on the current RTL; final revision not.** The mends of the key order
+(a bound on the time base at lane entry, the STOPPING state and the refresh of stopped lanes) and
+of the reset entry (each domain enters reset on an edge of its own clock) change the RTL of both
+revisions. The base's layout of run M4 (`runs/key-mends.rst`: run M3's placement and routing,
+commit 25588eb, with the ECO stage of commit 318a9ef) gives `SIGNOFF PASS` with 29 checks, setup
++0.0003 ns and hold +0.045 ns, so it has no setup margin. The final revision still misses setup by
+0.756 ns on 253 endpoints at sign-off (run M3), with one hold miss and 31 pins over their slew or
+capacitance limits, and the ECO stage of M4 leaves it at -0.903 ns in the flow. Each miss is
+listed in `signoff/pending` with its figure and cause. Release 1.2 (`runs/release.rst`, commit
+c135904) is the last signed-off layout of the final revision, on the RTL before the mends.
+`runs/closure.rst` records the closure of both revisions up to release 1.2, and
+`doc/integration.rst` is the hand-off note for chip integration, written for release 1.2.
+
+![Routed base of run M4, signed off on the current RTL](runs/layout-m4.png)
 
 ![Routed final revision of release 1.2](runs/layout-release-final.png)
 
@@ -43,24 +46,23 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. The first table gives the current RTL's layouts, run M3
-(`runs/key-mends.rst`, commit 25588eb, flow at 7 threads), with the base's whole sign-off
-(`signoff run signoff/budgie_cp.toml -j 4 --record` at commit a8ebd29, whose RTL, constraints and
-flow are M3's) and the final revision's whole sign-off (the same command on its configuration, at
-commit 7789302).
+uncertainty unless a row says otherwise. The first table gives the current RTL's layouts: the base
+of run M4 with its whole sign-off (`signoff run signoff/budgie_cp.toml -j 6 --record` at commit
+434f226), and the final revision of run M3 (`runs/key-mends.rst`, commit 25588eb, flow at 7
+threads) with its whole sign-off (the same command on its configuration, at commit 7789302).
 
 | target | requirement | measured on the current RTL | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base -0.076 ns at slow on 8 heap endpoints (listed), +1.908 ns at typical, +2.845 ns at fast (the flow reads -0.130 ns); final revision -0.756 ns at slow on 253 endpoints (listed; the flow reads -0.858 ns) | M3, sign-off of both |
-| hold | >= 0 at slow and fast | base +0.076 ns at fast; final revision -0.054 ns at fast on 1 scan input (listed) | M3, sign-off of both |
-| electrical limits | slew, capacitance, fanout | base 19 of 19; final revision 16 pins over their slew limit and 15 over their capacitance limit (listed) | M3, sign-off of both |
-| recovery and removal | >= 0 | base met, the release flops' clears included | M3, base sign-off |
-| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | M3 |
-| static IR drop | <= 3% per rail | base VDD 0.071%, VSS 0.140% at 256.0 mW | M3, base sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; coverage passes | M3, base sign-off |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.0003 ns at slow, +2.247 ns at typical, +2.810 ns at fast (the flow reads -0.074 ns, listed); final revision -0.756 ns at slow on 253 endpoints (listed; M3's flow read -0.858 ns, M4's -0.903 ns) | base M4, final M3, sign-off of both |
+| hold | >= 0 at slow and fast | base +0.045 ns at fast (the flow reads -0.032 ns at minimum RC, listed); final revision -0.054 ns at fast on 1 scan input (listed) | base M4, final M3, sign-off of both |
+| electrical limits | slew, capacitance, fanout | base 19 of 19; final revision 16 pins over their slew limit and 15 over their capacitance limit (listed) | base M4, final M3, sign-off of both |
+| recovery and removal | >= 0 | base met, the release flops' clears included | M4, base sign-off |
+| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | base M4 (M3's routing), final M3 |
+| static IR drop | <= 3% per rail | base 0.140% at 256.0 mW | M4, base sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; 99.6% of lines, 98.9% of branches | M4, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
-| sign-off | SIGNOFF PASS | base: 28 checks pass, slack fails; final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | M3, sign-off of both |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks; final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | base M4, final M3 |
 
 The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
 the base's and the final revision's figures from `signoff run --release`.
