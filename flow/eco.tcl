@@ -17,7 +17,7 @@ set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [
 # and twice over, so that a later clock passes on down a chain of reads and addresses: in run M3
 # lane 0's level 7 bank 0 missed its inputs by 0.115 ns with 0.061 ns on its reads, and no net
 # within reach arrived later by less than what those reads could give.
-proc balance_sram_clocks {margin reach sizes passes} {
+proc balance_sram_clocks {margin reach sizes passes {hold_limits {}}} {
     global clock_cluster_size
     set block [ord::get_db_block]
     set tree_nets {}
@@ -38,6 +38,7 @@ proc balance_sram_clocks {margin reach sizes passes} {
     }
     set banks [lsort -integer -index 0 $banks]
     set changed {}
+    set first_arrival [dict create]
     for {set pass 0} {$pass < $passes} {incr pass} {
         foreach bank $banks {
             lassign $bank level name entry
@@ -48,6 +49,10 @@ proc balance_sram_clocks {margin reach sizes passes} {
             set buffer_name [$buffer getName]
             set sides [bank_sides $macro]
             if {[lindex $sides 0] >= $margin && [lindex $sides 1] >= $margin} continue
+            set clock_pin [get_pins $macro/A_CLK]
+            if {[dict size $hold_limits] && ![dict exists $first_arrival $macro]} {
+                dict set first_arrival $macro [get_property $clock_pin arrival_max_rise]
+            }
             set start_net [$pin getNet]
             set start_size [[$buffer getMaster] getName]
             set best [list [expr {min([lindex $sides 0], [lindex $sides 1])}] $start_net $start_size]
@@ -69,6 +74,10 @@ proc balance_sram_clocks {margin reach sizes passes} {
                 }
                 foreach size $sizes {
                     replace_cell $buffer_name $size
+                    if {[dict size $hold_limits] && ![hold_allows $hold_limits $macro \
+                        [expr {[get_property $clock_pin arrival_max_rise] - [dict get $first_arrival $macro]}]]} {
+                        continue
+                    }
                     lassign [bank_sides $macro] reads inputs
                     set worst [expr {min($reads, $inputs)}]
                     if {$worst > [lindex $best 0] + 0.005} {
@@ -90,6 +99,38 @@ proc balance_sram_clocks {margin reach sizes passes} {
         }
     }
     return [lsort -unique $changed]
+}
+
+# Whether a bank's clock may move by a shift (ns, at the slow corner, later if positive) from where
+# the stage found it: later by no more than its inputs' hold slack, earlier by no more than its
+# reads' hold slack, each at the fast corner with minimum RC and less the reserve. The shift at the
+# fast corner is smaller than at the slow one. With no limits every shift is allowed.
+proc hold_allows {hold_limits macro shift} {
+    if {![dict exists $hold_limits $macro]} { return 1 }
+    lassign [dict get $hold_limits $macro] inputs reads reserve
+    if {$shift > 0} { return [expr {$shift <= max(0.0, $inputs - $reserve)}] }
+    expr {-$shift <= max(0.0, $reads - $reserve)}
+}
+
+# Each bank's hold slack on its inputs and on its reads at the fast corner, with the reserve, for
+# hold_allows; the caller extracts at minimum RC first.
+proc bank_hold_limits {reserve} {
+    set limits [dict create]
+    dict for {name entry} [sram_clock_pins] {
+        set macro [string map {\\ {}} $name]
+        set inputs 1e30
+        foreach input [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+            if {[string match *CLK [get_name $input]]} continue
+            set slack [get_property $input slack_min]
+            if {$slack ne "" && $slack < $inputs} { set inputs $slack }
+        }
+        set reads 1e30
+        set paths [find_timing_paths -from [get_pins $macro/A_CLK] -path_delay min -scenes fast -group_path_count 1]
+        if {[llength $paths]} { set reads [get_property [lindex $paths 0] slack] }
+        dict set limits $macro [list $inputs $reads $reserve]
+        puts [format "%s: hold on inputs %.3f ns, on reads %.3f ns" $macro $inputs $reads]
+    }
+    return $limits
 }
 
 # Whether a clock net drives further tree buffers: a bank's buffer joins only leaf nets, so that
@@ -131,10 +172,13 @@ proc bank_sides {macro} {
 # SRAM: in run M3's base with the banks balanced, sign-off failed one path by 0.015 ns from lane 0's
 # left_q[5][28], clocked 2.10 ns after the edge, into stay_q[4], clocked 1.50 ns after it, whose
 # own paths have over 2.4 ns.
-proc delay_captures {margin reserve max_stages} {
+proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0}} {
     global clock_buffers
     set buffer_cell [lindex $clock_buffers 0]
     set delayed [dict create]
+    # A clock buffer's delay at the slow corner (0.13 to 0.16 ns on the base's global route), taken
+    # until one has been measured.
+    set first_step 0.16
     set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
     foreach end $ends {
         set pin [get_property $end endpoint]
@@ -163,16 +207,54 @@ proc delay_captures {margin reserve max_stages} {
         if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
         lassign [box_center [$inst getBBox]] x y
         set delay 0.0
-        for {set stage 0} {$stage < $max_stages && $delay < $need} {incr stage} {
+        set hold_budget 1e30
+        if {[dict exists $hold $name]} {
+            set hold_budget [expr {[dict get $hold $name] - $hold_reserve}]
+        }
+        set step $first_step
+        for {set stage 0} {$stage < $max_stages && $delay < $need && $delay + $step <= $hold_budget} {incr stage} {
+            set last $delay
             insert_buffer -load_pins $clock_pin -buffer_cell $buffer_cell -location [list $x $y] \
                 -buffer_name capture_clock -net_name capture_clock
             set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+            set step [expr {max($first_step, $delay - $last)}]
+        }
+        if {$stage == 0} {
+            puts [format "%s: read %.3f ns, hold %.3f ns, not clocked later" $name [get_property $end slack] \
+                [expr {$hold_budget + $hold_reserve}]]
+            continue
         }
         dict set delayed $name [list $need $budget $delay $stage]
         puts [format "%s: read %.3f ns, leaving %.3f ns, clocked %.3f ns later through %d buffers" $name \
             [get_property $end slack] $leaving $delay $stage]
     }
     return $delayed
+}
+
+# The registers that capture a path with less than the margin, by name.
+proc capture_candidates {margin} {
+    set names {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+    lsort -unique $names
+}
+
+# The worst hold slack on each register's data and scan inputs; the caller extracts at minimum RC.
+proc register_hold {names} {
+    set hold [dict create]
+    foreach name $names {
+        set worst 1e30
+        foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+            if {[get_property $input is_clock]} continue
+            set slack [get_property $input slack_min]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+        dict set hold $name $worst
+    }
+    return $hold
 }
 
 # Each register clocked later, with its added delay and its worst setup and hold slack in and out,
@@ -233,10 +315,29 @@ repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
 # With the late paths buffered, the banks' clocks are balanced and short captures clocked later,
 # and the changed clock nets are routed before the hold rounds.
+# In the final revision each clock moves only within the hold slack that its registers or bank
+# have at minimum RC, less a reserve that the hold rounds can still pad: in run M4 it clocked level 5 bank 0 of lane 1 and 417
+# capturing registers later, and the hold rounds could not route the buffers that this asked for
+# (-0.353 ns). The base was signed off on run M4 without that bound.
+set hold_reserve [dict get {base {} final 0.05} $revision]
+set bank_limits {}
+if {$hold_reserve ne ""} {
+    extract_for_timing [dict get $rc_rules min]
+    set bank_limits [bank_hold_limits $hold_reserve]
+}
 extract_for_timing [dict get $rc_rules max]
 global_route -start_incremental
-set moved_clock_nets [balance_sram_clocks 0.03 200.0 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 2]
-set delayed_captures [delay_captures 0.05 0.1 4]
+set moved_clock_nets [balance_sram_clocks 0.03 200.0 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 2 \
+    $bank_limits]
+if {$hold_reserve ne ""} {
+    set candidates [capture_candidates 0.05]
+    extract_for_timing [dict get $rc_rules min]
+    set capture_hold [register_hold $candidates]
+    extract_for_timing [dict get $rc_rules max]
+    set delayed_captures [delay_captures 0.05 0.1 4 $capture_hold $hold_reserve]
+} else {
+    set delayed_captures [delay_captures 0.05 0.1 4]
+}
 if {[llength $moved_clock_nets] || [dict size $delayed_captures]} {
     detailed_placement
 }
