@@ -754,7 +754,9 @@ another nearby leaf net or in another size, whichever gives the worse side the
 most, so a bank can be clocked earlier or later by a few tens of picoseconds.
 A register that captures a path short of 0.05 ns is clocked later through one
 or more clock buffers at its pin, as far as the paths that leave it allow.
-Hold is repaired after both steps.
+In the final revision both steps also keep each move within the hold slack of
+the bank's inputs or reads, or of the register's inputs, at the fast corner
+with minimum RC, less 0.05 ns. Hold is repaired after both steps.
 
 ``clk_cfg`` is clk_core through a clock gate (``sg13g2_slgcp_1``) whose enable
 ``cfg_phase`` is a flop on clk_core that toggles each cycle. The gate passes
@@ -1058,7 +1060,10 @@ Arrangement
   edge, inside their keep-out, so that no cell row is left behind the level 10
   macros, where the placer had put their read registers far from the pins.
   On the mended RTL the band is then 940.9 um tall and the channels 102.1 um
-  instead of the base's 117.2 um (918 um and 105.8 um on the RTL of release 1.2). The region takes in the event pins and the east ends
+  instead of the base's 117.2 um (918 um and 105.8 um on the RTL of release 1.2). The outer
+  60 um of each channel, beside the skid column and the east column, is held at
+  half density, since the channel logic packed there and global routing
+  overflowed. The region takes in the event pins and the east ends
   of the north and south edges, so the buffers of those pins stand at their
   pins inside it, and the three reset synchronisers stand beside the south
   reset pins. Left outside, the event port's buffers drove more than their
