@@ -282,8 +282,6 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 40.0
 set mouth_depth 160.0
 set spine_edge 40.0
 set mouth_density 25
-set end_depth 60.0
-set end_density 50
 foreach level {5 7 9} {
     set near [expr {[dict get $row_offset $level] + [dict get $bank_height $level]}]
     set far [dict get $row_offset [expr {$level + 1}]]
@@ -294,15 +292,6 @@ foreach level {5 7 9} {
             -max_density $mouth_density
         create_blockage -region [list [expr {$spine_x1 - $spine_edge}] $y0 [expr {$spine_x1 + $mouth_depth}] $y1] \
             -max_density $mouth_density
-        # The final revision's channel logic packed against the channels' outer ends, beside the
-        # skid column and the east column, and global route overflowed there; those ends are held
-        # at half density.
-        if {$revision eq "final"} {
-            create_blockage -region [list $band_x0 $y0 [expr {$band_x0 + $end_depth}] $y1] \
-                -max_density $end_density
-            create_blockage -region [list [expr {$east_x0 - $end_depth}] $y0 $east_x0 $y1] \
-                -max_density $end_density
-        }
     }
 }
 
