@@ -1060,10 +1060,7 @@ Arrangement
   edge, inside their keep-out, so that no cell row is left behind the level 10
   macros, where the placer had put their read registers far from the pins.
   On the mended RTL the band is then 940.9 um tall and the channels 102.1 um
-  instead of the base's 117.2 um (918 um and 105.8 um on the RTL of release 1.2). The outer
-  60 um of each channel, beside the skid column and the east column, is held at
-  half density, since the channel logic packed there and global routing
-  overflowed. The region takes in the event pins and the east ends
+  instead of the base's 117.2 um (918 um and 105.8 um on the RTL of release 1.2). The region takes in the event pins and the east ends
   of the north and south edges, so the buffers of those pins stand at their
   pins inside it, and the three reset synchronisers stand beside the south
   reset pins. Left outside, the event port's buffers drove more than their
