@@ -54,3 +54,35 @@ SLVERR a cycle later. On RTL copies without the cfg bypass, or without the core'
 multiplexer, these runs fail (``taken after 4 clk_cfg edges, expected 2`` and ``response 10,
 expected OKAY``) in both revisions, in the simulator and in its Verilator build; the cfg case
 was also seen to fail in Verilator itself.
+
+On the mended RTL
+-----------------
+
+The mends of the key order and the reset entry changed the RTL, so the draw changed too. The
+whole sign-off of the base at commit 3b249c8 (``signoff run signoff/budgie_cp.toml -j 6``, run M4's
+layout rebuilt) catches 28 of 30 and 16 of 20 in control, above both bars. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change
+   * - 11
+     - ``rtl/budgie_cp.sv`` line 221, ``|skid_valid`` stuck at 1 in ``u_time_base.skids_empty``
+   * - 26
+     - ``rtl/core_regs.sv`` line 103, ``multiples_q`` never reset (the counter case above)
+   * - 93
+     - ``rtl/heap_lane.sv`` line 112, ``phase_q`` inverted in lane 1's slot (the slot phase above)
+   * - 94
+     - ``rtl/budgie_pkg.sv`` line 68, the EMPTY-child result stuck at 1 (the case above)
+   * - 105
+     - ``rtl/budgie_pkg.sv`` line 68, the kind test before the key comparison stuck at 0
+   * - 107
+     - ``rtl/core_regs.sv`` line 136, ``flush`` inverted as the load condition of ``skid_held_q``
+
+Mutants 26, 93 and 94 match the cases argued above by their descriptions. Mutants 11, 105 and 107
+were not analysed: no bench run was written for them, and whether the ports can show them is open.
+Mutant 107 touches the flush capture argued above, but that argument was not checked again on the
+mended RTL. The final revision's sign-off of run M3 caught 28 of 30 and 18 of 20; its survivors were
+not recorded.
