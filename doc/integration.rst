@@ -9,24 +9,26 @@ and the final revision have the same outline and the same signal pins, and softw
 tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
-These notes collect what the chip needs from the block. The current RTL, with
-the mends of the key order and the reset entry, is not signed off: its layouts
-of run M3 miss setup at sign-off, the base by 0.076 ns and the final revision
-by 0.756 ns (run record "Layouts of the key and reset mends"). The
-figures below are of the layouts before those mends. The base was signed
-off there: its release runs (``signoff run signoff/budgie_cp.toml -j 8 --release`` on
-the layout that a clean checkout built, commit 38b1b7b for release 1.0 and
-2126230 for release 1.1 and c135904 for release 1.2, the same layout) gave
-``SIGNOFF PASS`` with all 30 checks passing. The final revision was signed off
-too: release 1.2 (commit c135904) gave ``SIGNOFF PASS`` with all 31 checks,
-setup +0.019 ns and hold +0.072 ns. Its supply straps differ slightly from the
-base's (see What is open). Figures in the tables
-below are of the base as laid out at commit ee8242f and come from the whole
-sign-off run on it (``signoff run signoff/budgie_cp.toml -j 8 --record``, 41
-minutes) unless a table says otherwise. The release layout differs from it
-only in its ECO stage, which since commit 835af63 clocks four banks earlier.
+These notes collect what the chip needs from the block. The base is signed
+off on the current RTL, with the mends of the key order and the reset entry:
+its layout of run M4 (run record "Layouts of the key and reset mends") gave
+``SIGNOFF PASS`` with 29 checks at commit 434f226. The same layout, rebuilt
+from an empty build folder at commit a6ce890 (finish DEF and flow figures as
+recorded), gave ``SIGNOFF PASS`` with 30 checks, the record check included
+(``signoff run signoff/budgie_cp.toml -j 6`` at commit 1d0dbec). The
+final revision is not signed off on the current RTL: its layout of run M3
+misses setup by 0.756 ns. Its last signed-off layout is release 1.2's (commit
+c135904, ``SIGNOFF PASS`` with all 31 checks, setup +0.019 ns and hold
++0.072 ns), on the RTL before the mends, and its supply straps differ slightly
+from the base's (see What is open).
 
-.. list-table:: The block (release run of the base, commit 38b1b7b)
+The block table and the hand-off check are of run M4's base. The other tables
+name their layout. Most come from the whole sign-off run on the base of commit
+ee8242f (``signoff run signoff/budgie_cp.toml -j 8 --record``, 41 minutes),
+which has the same outline and pins as run M4 but the RTL before the mends,
+and were not measured again on run M4.
+
+.. list-table:: The block (base of run M4, sign-off at commit 1d0dbec)
    :header-rows: 1
    :widths: 40 60
 
@@ -38,14 +40,17 @@ only in its ECO stage, which since commit 835af63 clocks four banks earlier.
      - 2175.84 x 3046.68 um, 10.08 um in from the west and east edges and
        11.34 um from the north and south edges
    * - Cells
-     - 116,485 synthesised, 20,889 registers (151,428 placed and routed at
-       commit ee8242f)
+     - 117,092 synthesised standard cells, 20,919 registers
    * - SRAMs
      - 24: 12 of 64x64, 8 of 256x64 and 4 of 512x64 bits
    * - Setup at slow, typical and fast (func)
-     - +0.003 ns, +2.165 ns, +3.022 ns (-0.045 ns at slow at commit ee8242f)
+     - +0.0003 ns, +2.247 ns, +2.810 ns (worst of register and output paths)
    * - Hold at slow, typical and fast (func)
-     - +0.232 ns, +0.150 ns, +0.077 ns
+     - +0.212 ns, +0.115 ns, +0.045 ns
+   * - Power (workload run, typical corner)
+     - 256.0 mW
+   * - Static IR drop
+     - VDD 0.071%, VSS 0.140%
 
 Pins
 ====
@@ -560,7 +565,7 @@ constraints and compares them port by port. A figure that differs by more
 than 20 ps is a miss. The margin is a fifth of the 0.1 ns hold margin that
 the layout keeps, so a model within it leaves the chip most of that margin.
 
-.. list-table:: Hand-off check (make handoff handoff-check on the layout of commit ee8242f, with the models as written since commit dab98c3)
+.. list-table:: Hand-off check (make handoff handoff-check on the base of run M4, rebuilt at commit a6ce890)
    :header-rows: 1
    :widths: 34 66
 
@@ -573,15 +578,14 @@ the layout keeps, so a model within it leaves the chip most of that margin.
    * - Abstract
      - 1,259 pins, 58 supply shapes on TopMetal1
    * - Netlist with supplies
-     - 316,077 instances, every supply pin connected
+     - 319,901 instances, every supply pin connected
    * - Models, minimum period
-     - 8.093 ns at slow, 5.229 ns at typical, 3.632 ns at fast, the same in
+     - 8.074 ns at slow, 5.210 ns at typical, 3.608 ns at fast, the same in
        both modes
    * - Models against the flat block, slow
-     - Passes. No port differs by more than 20 ps, the largest 5.6 ps (clock-to-out of
-       ``s_axi_rdata[10]``).
+     - Passes. No port differs by more than 20 ps, the largest 11.4 ps (``s_axi_rdata[5]``).
    * - Models against the flat block, fast
-     - Passes. The largest difference is 3.3 ps (clock-to-out of ``s_axi_bresp[0]``).
+     - Passes. The largest difference is 4.1 ps (``s_axi_rdata[9]``).
 
 The models are written with every input of a gate timed on its own, as OpenSTA times the
 chip. With the layout tool's default, which takes gate inputs that carry one signal as switching
@@ -631,10 +635,11 @@ utilization`` in the release 1.1 and 1.2 runs, with the redesigned delayed windo
 What is open
 ============
 
-Neither revision is signed off on the current RTL: the base misses setup by
-0.076 ns on 8 heap endpoints and the final revision by 0.756 ns on 253, with
-one hold miss and 31 pins over their slew or capacitance limits (run M3). Release 1.2's layouts, on the RTL before the mends, were signed off.
-The items below are in the sign-off list of open items unless marked
+The final revision is not signed off on the current RTL: its layout of run
+M3 misses setup by 0.756 ns on 253 endpoints, with one hold miss and 31 pins
+over their slew or capacitance limits. The base is signed off (run M4) with
+0.0003 ns of setup margin at the slow corner, so it has none to give to a
+chip-level change of its boundary. The items below are in the sign-off list of open items unless marked
 otherwise.
 
 * 21 of the final revision's 29 VSS straps on TopMetal1, which are also its
@@ -645,7 +650,12 @@ otherwise.
   compares the two revisions' LEFs will see the difference.
 * The final revision's global route ends with 776 gcell edges short of free
   tracks in run M3 (525 in release 1.2), which detailed routing closes with no
-  violation, and the base's with 272 over their adjusted capacity in run M3.
+  violation, and the base's with 272 over their adjusted capacity in runs M3
+  and M4.
+* The ECO stage bounds its routing by time, so a rebuild under another load
+  can end differently. A rebuild of run M4's base beside other runs read
+  -0.072 ns and -0.031 ns in the flow against -0.074 ns and -0.032 ns, with
+  another finish DEF, which was not signed off. Not in the list of open items.
 * Some of the final revision's level 10 read registers stand up to 1,600 um
   from their macro pins and meet setup through later clocks (run record
   "Closure of the base"). Not in the list of open items.
@@ -654,8 +664,8 @@ otherwise.
   tick that closed their prompt member, against the 6-cycle bound). The
   revision of commit fa4e250 passes it in its sign-off bench check, whose
   event_queue run holds the delayed_latency case.
-* The base fills 49.2% of the free core, not about 59%, because the final
-  revision adds 25.7% of cells rather than 8%.
+* The base fills 49.3% of the free core (49.2% in release 1.2), not about
+  59%, because the final revision adds 25.7% of cells rather than 8%.
 
 Not run or not checked (from the release run and the records named):
 
@@ -671,6 +681,10 @@ Not run or not checked (from the release run and the records named):
 * Forwarded-clock skew and scan shift of the final revision. Its hand-off
   views of release 1.2 were written and checked (func models within 11.2 ps
   at slow and 3.5 ps at fast).
+* On run M4's base, the tables of clocks, the forwarded clock, boundary
+  budgets, scan, power by kind and keep-outs, which are of the layout of
+  commit ee8242f, and the mutants 11, 105 and 107 that survive the mended
+  RTL's draw (run record "Mutation check").
 * The chip-side assumptions: TopMetal2 straps every 100 um, receivers within
   300 um of each output, and equal routes for ``clk_cfg_out`` and the AXI
   signals. The chip must confirm them.

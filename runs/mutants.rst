@@ -59,7 +59,7 @@ On the mended RTL
 -----------------
 
 The mends of the key order and the reset entry changed the RTL, so the draw changed too. The
-whole sign-off of the base at commit 3b249c8 (``signoff run signoff/budgie_cp.toml -j 6``, run M4's
+whole sign-off of the base at commit 1d0dbec (``signoff run signoff/budgie_cp.toml -j 6``, run M4's
 layout rebuilt) catches 28 of 30 and 16 of 20 in control, above both bars. Its survivors:
 
 .. list-table::
