@@ -447,6 +447,10 @@ grid up to the feed points belongs to the chip's share.
      - VDD
      - VSS
      - Power
+   * - Sign-off of run M4's base, commit 1d0dbec
+     - 0.07% (0.85 mV)
+     - 0.14% (1.68 mV)
+     - 256.0 mW
    * - Sign-off, commit ee8242f
      - 0.05% (0.57 mV)
      - 0.08% (0.94 mV)
