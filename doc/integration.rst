@@ -464,8 +464,8 @@ grid up to the feed points belongs to the chip's share.
      - 0.28%
      - 302.9 mW
 
-Every row uses the same grid and feed points. The cause of the difference
-between the rows of commits ee8242f and 1beb2c9 was not looked into (run record "Closure of the
+The base's rows use the same feed points (870 a net). The cause of the
+difference between the base's rows of commits ee8242f and 1beb2c9 was not looked into (run record "Closure of the
 base", section Sign-off of the base).
 
 The power figure is sign-off's, from the top-level bench run ``workload``
