@@ -656,8 +656,8 @@ otherwise.
   tracks in run M3 (525 in release 1.2), which detailed routing closes with no
   violation, and the base's with 272 over their adjusted capacity in runs M3
   and M4.
-* The ECO stage bounds its routing by time, so a rebuild under another load
-  can end differently. A rebuild of run M4's base beside other runs read
+* The ECO stage can end differently when the machine is loaded otherwise,
+  likely because its repair rounds limit their routing by time. A rebuild of run M4's base beside other runs read
   -0.072 ns and -0.031 ns in the flow against -0.074 ns and -0.032 ns, with
   another finish DEF, which was not signed off. Not in the list of open items.
 * Some of the final revision's level 10 read registers stand up to 1,600 um

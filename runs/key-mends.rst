@@ -182,8 +182,21 @@ is ``layout-m4.png``. The flow's hold miss at minimum RC sits on sector 11's lin
 hold buffers the last hold round could not route in the skid column; sign-off reads it met.
 Setup is met with 0.3 ps to spare, so the base has no margin at sign-off.
 
-M4's eco.tcl was run with one comment line that the commit words otherwise; the stage's result
-does not depend on it, but it was not run again at the committed text.
+M4's eco.tcl was run with one comment line that the commit words otherwise. The base was
+therefore built again from an empty build folder at commit a6ce890, at 7 threads beside one
+other run: global route read +0.095 ns with 272 edges and the ECO stage -0.074 ns and hold
+-0.032 ns, as recorded, and a whole sign-off of that layout (``signoff run
+signoff/budgie_cp.toml -j 6`` at commit 1d0dbec, 97 minutes beside other runs) gave
+``SIGNOFF PASS`` with 30 checks, the record check included (setup +0.000302 ns, hold
++0.045241 ns, 256.0 mW, as recorded). Its hand-off views pass their check (models within 11.4 ps
+at slow and 4.1 ps at fast).
+
+The ECO stage did not repeat once under another load. The same stage on the same routed base, run again beside the final revision's
+detailed routing (commit c823bf0, whose changes leave the base's commands as they were), took
+another turn in its third hold round (it repaired slews and loads in turns, RCX-0963) and read
+-0.072 ns and -0.031 ns with another finish DEF (48a30f2c against bf6807a3). Its log equals the
+first run's up to that decision. The repair rounds limit their routing by time, which is the
+likely cause; it was not traced. That layout was not signed off.
 
 The same ECO stage on M3's final revision reads -0.903 ns (TNS -48.5, from -0.858 and -73.9)
 with hold -0.353 ns at minimum RC (from -0.047): level 5 bank 0 of lane 1 was clocked later and
@@ -208,6 +221,50 @@ Trials not kept (all on M3's routed base unless named):
   predicted 65,667 first-route violations (M3 71,111), global route -0.174 ns with 3,826 edges
   over adjusted capacity, but detailed routing stopped at its hour with 188 violations and
   668 antenna nets, routed -1.79 ns. Not kept.
+
+Run M5: the final revision's channel ends
+-----------------------------------------
+
+M3's placement picture showed the final revision's channel logic packed against the channels'
+outer ends, beside the skid column and the east column, where global route overflowed. M5 held
+the outer 60 um of each channel at half density by partial blockages (commit 8d5f50a,
+``make REVISION=final`` at 7 threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Final revision, slow corner, maximum RC
+     - M3
+     - M5
+   * - Placement (ns), prediction
+     - -1.099, 71,111 first-route violations
+     - -0.932, not likely to route (tightest 151%)
+   * - Global route (ns), TNS
+     - -0.549, -70.9
+     - -0.116, -1.17
+   * - Gcell edges over adjusted capacity
+     - 4,233
+     - 3,980
+   * - Detailed routing
+     - clean in 58 minutes
+     - 3,268 violations and 594 antenna nets left at 90 minutes, routed -1.043 ns
+
+Global route met the paths that M3 missed there, but the logic moved into the channels' middles
+ahead of the spine mouths' blockages. The placement's tightest area lay at x 691 to 720 um and
+y 173 to 202 um (lane 1's level 9 and 10 channel), and of the 3,113 violations placed in the
+router's report, 390 lay at x 600 to 800 um, y 200 to 400 um, 334 in the skid column beside lane
+1 (x 0 to 200 um, y 800 to 1,000 um) and 510 at x 1,000 to 1,400 um, y 2,200 to 2,600 um. The
+first try stopped at its hour with 33,840 violations in the fifth iteration beside other runs,
+so the final revision's routing limit was raised to 90 minutes (commit 1d0dbec); the second
+ended as in the table. M5 was not kept (commit cc15fe3).
+
+The ECO stage's clock steps moved the final revision's clocks beyond what hold could take in M4,
+so in the final revision they now keep each move within its hold slack at the fast corner with
+minimum RC, less 0.05 ns (commit c823bf0). The base runs them as before. The steps were run
+alone on M5's routed final revision (without the repair rounds): they balanced 12 banks, clocked
+48 registers later and held 97 back for their hold. The whole ECO stage with the bound has not
+been run on a routed final revision.
 
 What is open:
 
