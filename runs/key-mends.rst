@@ -269,7 +269,10 @@ been run on a routed final revision.
 What is open:
 
 - The final revision misses setup on the mended RTL (sign-off of M3 -0.756 ns, flow of M4
-  -0.903 ns) and hold in the flow, and is listed in signoff/pending. Its placement is as
-  crowded as M3's at the channel ends.
+  -0.903 ns) and hold in the flow, and is listed in signoff/pending. M3's placement routes but
+  crowds the channel ends; relieving the ends (M5) met global route's timing but did not route.
+  No placement of the mended final revision has yet been both routable and near closure.
+- The ECO stage can end differently under another load, and it has not been run whole with its
+  hold bound on a routed final revision.
 - The base meets sign-off with no margin. A change anywhere before its ECO stage re-rolls the
   placement.
