@@ -8,24 +8,23 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Routed base layout of release 1.0](runs/layout-release.png)
+![Routed base of run M4, signed off on the current RTL](runs/layout-m4.png)
 
 **Status: base signed off on the current RTL; final revision not.** The mends of the key order
 (a bound on the time base at lane entry, the STOPPING state and the refresh of stopped lanes) and
 of the reset entry (each domain enters reset on an edge of its own clock) change the RTL of both
 revisions. The base's layout of run M4 (`runs/key-mends.rst`: run M3's placement and routing,
 commit 25588eb, with the ECO stage of commit 318a9ef) gives `SIGNOFF PASS` with 29 checks, setup
-+0.0003 ns and hold +0.045 ns, so it has no setup margin. The final revision still misses setup by
-0.756 ns on 253 endpoints at sign-off (run M3), with one hold miss and 31 pins over their slew or
-capacitance limits, and the ECO stage of M4 leaves it at -0.903 ns in the flow. Each miss is
-listed in `signoff/pending` with its figure and cause. Release 1.2 (`runs/release.rst`, commit
-c135904) is the last signed-off layout of the final revision, on the RTL before the mends.
++0.0003 ns and hold +0.045 ns, so it has no setup margin; built again from an empty build folder
+at commit a6ce890 it gave the same flow figures and `SIGNOFF PASS` with 30 checks, the record
+check included. The final revision still misses setup by 0.756 ns on 253 endpoints at sign-off
+(run M3), with one hold miss and 31 pins over their slew or capacitance limits, and the ECO stage
+of M4 leaves it at -0.903 ns in the flow. Run M5, which relieved the crowded channel ends, met
+global route's timing but did not finish detailed routing, and was not kept. Each miss is listed
+in `signoff/pending` with its figure and cause. Release 1.2 (`runs/release.rst`, commit c135904)
+is the last signed-off layout of the final revision, on the RTL before the mends.
 `runs/closure.rst` records the closure of both revisions up to release 1.2, and
-`doc/integration.rst` is the hand-off note for chip integration, written for release 1.2.
-
-![Routed base of run M4, signed off on the current RTL](runs/layout-m4.png)
-
-![Routed final revision of release 1.2](runs/layout-release-final.png)
+`doc/integration.rst` is the hand-off note for chip integration, with the base of run M4.
 
 ## RTL freeze
 
@@ -62,7 +61,8 @@ threads) with its whole sign-off (the same command on its configuration, at comm
 | mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; 99.6% of lines, 98.9% of branches | M4, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
-| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks; final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | base M4, final M3 |
+| hand-off views | models within 20 ps of the flat block | base within 11.4 ps at slow and 4.1 ps at fast; final revision not written on the current RTL | base M4 rebuilt at a6ce890, `make handoff handoff-check` |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks (30 with the record check on the rebuilt layout); final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | base M4, final M3 |
 
 The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
 the base's and the final revision's figures from `signoff run --release`.
