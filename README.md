@@ -58,7 +58,7 @@ threads) with its whole sign-off (the same command on its configuration, at comm
 | recovery and removal | >= 0 | base met, the release flops' clears included | M4, base sign-off |
 | routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | base M4 (M3's routing), final M3 |
 | static IR drop | <= 3% per rail | base 0.140% at 256.0 mW | M4, base sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20; 99.6% of lines, 98.9% of branches | M4, base sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20 (three survivors of the mended RTL's draw not analysed, `runs/mutants.rst`); 99.6% of lines, 98.9% of branches | M4, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
 | hand-off views | models within 20 ps of the flat block | base within 11.4 ps at slow and 4.1 ps at fast; final revision not written on the current RTL | base M4 rebuilt at a6ce890, `make handoff handoff-check` |
