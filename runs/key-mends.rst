@@ -193,7 +193,7 @@ at slow and 4.1 ps at fast).
 
 The ECO stage did not repeat once under another load. The same stage on the same routed base, run again beside the final revision's
 detailed routing (commit c823bf0, whose changes leave the base's commands as they were), took
-another turn in its third hold round (it repaired slews and loads in turns, RCX-0963) and read
+another turn in its third hold round (it repaired slews and loads in turns) and read
 -0.072 ns and -0.031 ns with another finish DEF (48a30f2c against bf6807a3). Its log equals the
 first run's up to that decision. The repair rounds limit their routing by time, which is the
 likely cause; it was not traced. That layout was not signed off.
