@@ -12,7 +12,7 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
 ``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
 ``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
 is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placement-final-m3.png``,
-``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL.
+``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL.
 
 .. list-table::
    :header-rows: 1

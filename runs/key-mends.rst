@@ -257,7 +257,9 @@ router's report, 390 lay at x 600 to 800 um, y 200 to 400 um, 334 in the skid co
 1 (x 0 to 200 um, y 800 to 1,000 um) and 510 at x 1,000 to 1,400 um, y 2,200 to 2,600 um. The
 first try stopped at its hour with 33,840 violations in the fifth iteration beside other runs,
 so the final revision's routing limit was raised to 90 minutes (commit 1d0dbec); the second
-ended as in the table. M5 was not kept (commit cc15fe3).
+ended as in the table. M5 was not kept (commit cc15fe3). Its placement picture
+(``placement-final-m5.png``) marks 3,398 gcells over capacity, now along the blockages' inner
+edges and still in lane 0's pocket of the east column.
 
 The ECO stage's clock steps moved the final revision's clocks beyond what hold could take in M4,
 so in the final revision they now keep each move within its hold slack at the fast corner with
