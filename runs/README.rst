@@ -352,6 +352,22 @@ is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placem
      - 776 short of free tracks
      - 0 (router)
      - not recorded
+   * - Base, M4: M3's routing with the ECO stage of commit 318a9ef (``key-mends.rst``)
+     - GDS, whole sign-off (twice)
+     - -0.074 (flow), +0.0003 (sign-off)
+     - -0.11 (flow), 0 (sign-off)
+     - -0.032 (flow), +0.045 (sign-off)
+     - 272 over adjusted capacity
+     - 0 (router)
+     - not recorded
+   * - Final revision, M5: channel ends at half density (``key-mends.rst``, commit 8d5f50a)
+     - detailed route, stopped at 90 minutes
+     - -0.116 (global route), -1.043 (routed)
+     - -1.17 (global route)
+     - +0.102 (global route)
+     - 3,980 over adjusted capacity
+     - 3,268
+     - not recorded
 
 Records
 -------
@@ -372,6 +388,6 @@ Records
   of F20 to F24, and the SRAM read loops bank by bank with the runs F25 to F29.
 * ``release.rst``: releases 1.2, 1.1 (two runs) and 1.0 of both revisions from a clean checkout,
   with the sign-off lines.
-* ``key-mends.rst``: both revisions laid out again with the key and reset mends (M1 to M3), the
+* ``key-mends.rst``: both revisions laid out again with the key and reset mends (M1 to M5), the
   arbiter path and the skid column's congestion that the bound first caused, and the setup that
   neither revision closes yet.
