@@ -261,6 +261,13 @@ ended as in the table. M5 was not kept (commit cc15fe3). Its placement picture
 (``placement-final-m5.png``) marks 3,398 gcells over capacity, now along the blockages' inner
 edges and still in lane 0's pocket of the east column.
 
+M3's final revision was then built again at commit 3b249c8 (M3's floorplan, the 90-minute
+limit and the new ECO stage) beside the CI dry run. Global route read M3's figures exactly
+(-0.549 ns, 4,233 edges), but detailed routing, which had closed in 58 minutes in M3, stopped at
+90 minutes with 1,566 violations (routed -1.178 ns), so the final revision's routing also depends
+on the load beside it. Its ECO stage was stopped, since it would have started from a route with
+violations and could not end before this record was written.
+
 The ECO stage's clock steps moved the final revision's clocks beyond what hold could take in M4,
 so in the final revision they now keep each move within its hold slack at the fast corner with
 minimum RC, less 0.05 ns (commit c823bf0). The base runs them as before. The steps were run
@@ -275,6 +282,7 @@ What is open:
   crowds the channel ends; relieving the ends (M5) met global route's timing but did not route.
   No placement of the mended final revision has yet been both routable and near closure.
 - The ECO stage can end differently under another load, and it has not been run whole with its
-  hold bound on a routed final revision.
+  hold bound on a routed final revision. The final revision's detailed routing closed in 58
+  minutes in M3 but not in 90 beside other runs; it wants the machine to itself.
 - The base meets sign-off with no margin. A change anywhere before its ECO stage re-rolls the
   placement.
