@@ -659,7 +659,7 @@ otherwise.
 * The ECO stage can end differently when the machine is loaded otherwise,
   likely because its repair rounds limit their routing by time. A rebuild of run M4's base beside other runs read
   -0.072 ns and -0.031 ns in the flow against -0.074 ns and -0.032 ns, with
-  another finish DEF, which was not signed off. Not in the list of open items.
+  another finish DEF, which was not signed off, and a CI dry run read the same. Not in the list of open items.
 * Some of the final revision's level 10 read registers stand up to 1,600 um
   from their macro pins and meet setup through later clocks (run record
   "Closure of the base"). Not in the list of open items.

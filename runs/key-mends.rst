@@ -196,7 +196,9 @@ detailed routing (commit c823bf0, whose changes leave the base's commands as the
 another turn in its third hold round (it repaired slews and loads in turns) and read
 -0.072 ns and -0.031 ns with another finish DEF (48a30f2c against bf6807a3). Its log equals the
 first run's up to that decision. The repair rounds limit their routing by time, which is the
-likely cause; it was not traced. That layout was not signed off.
+likely cause; it was not traced. That layout was not signed off. The CI dry run on a clean
+clone of commit 3b249c8 (empty HOME, beside the final revision's routing, rc 0 in 95 minutes)
+read -0.072 ns and -0.031 ns too.
 
 The same ECO stage on M3's final revision reads -0.903 ns (TNS -48.5, from -0.858 and -73.9)
 with hold -0.353 ns at minimum RC (from -0.047): level 5 bank 0 of lane 1 was clocked later and
