@@ -123,7 +123,9 @@ patched sources, where they took 13 minutes at 4 cores for commit 69e8033. A dry
 on a clean clone of commit 9004b37 with an empty HOME took 40 minutes (2,385 s) up to the scan
 shift's planted failure, which then stopped on a fault of its own swap (mended in commit b2d8534),
 and the last two steps took 1.5 minutes more, so CI now runs past its 30-minute aim: the final
-revision's checks add about 10 minutes and the new bench runs about 5. Beside the installed
+revision's checks add about 10 minutes and the new bench runs about 5. The last dry run, on a
+clean clone of commit 3b249c8 with an empty HOME, passed in 95 minutes beside the final
+revision's detailed routing; its ECO stage read -0.072 ns and -0.031 ns, within the gate. Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
