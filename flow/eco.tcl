@@ -316,9 +316,10 @@ repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.
 # With the late paths buffered, the banks' clocks are balanced and short captures clocked later,
 # and the changed clock nets are routed before the hold rounds.
 # In the final revision each clock moves only within the hold slack that its registers or bank
-# have at minimum RC, less a reserve that the hold rounds can still pad: in run M4 it clocked level 5 bank 0 of lane 1 and 417
-# capturing registers later, and the hold rounds could not route the buffers that this asked for
-# (-0.353 ns). The base was signed off on run M4 without that bound.
+# have at minimum RC, less a reserve that the hold rounds can still pad. In run M4 the steps
+# clocked lane 1's level 5 bank 0 and 417 capturing registers later, and the hold rounds could not
+# route the buffers that this asked for (-0.353 ns). The base was signed off on run M4 without
+# that bound.
 set hold_reserve [dict get {base {} final 0.05} $revision]
 set bank_limits {}
 if {$hold_reserve ne ""} {
