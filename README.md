@@ -17,7 +17,7 @@ revisions. The base's layout of run M4 (`runs/key-mends.rst`: run M3's placement
 commit 25588eb, with the ECO stage of commit 318a9ef) gives `SIGNOFF PASS` with 29 checks, setup
 +0.0003 ns and hold +0.045 ns, so it has no setup margin; built again from an empty build folder
 at commit a6ce890 it gave the same flow figures and `SIGNOFF PASS` with 30 checks, the record
-check included. The final revision still misses setup by 0.756 ns on 253 endpoints at sign-off
+check included (sign-off at commit 1d0dbec). The final revision still misses setup by 0.756 ns on 253 endpoints at sign-off
 (run M3), with one hold miss and 31 pins over their slew or capacitance limits, and the ECO stage
 of M4 leaves it at -0.903 ns in the flow. Run M5, which relieved the crowded channel ends, met
 global route's timing but did not finish detailed routing, and was not kept. Each miss is listed
@@ -56,7 +56,7 @@ threads) with its whole sign-off (the same command on its configuration, at comm
 | hold | >= 0 at slow and fast | base +0.045 ns at fast (the flow reads -0.032 ns at minimum RC, listed); final revision -0.054 ns at fast on 1 scan input (listed) | base M4, final M3, sign-off of both |
 | electrical limits | slew, capacitance, fanout | base 19 of 19; final revision 16 pins over their slew limit and 15 over their capacitance limit (listed) | base M4, final M3, sign-off of both |
 | recovery and removal | >= 0 | base met, the release flops' clears included | M4, base sign-off |
-| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean | base M4 (M3's routing), final M3 |
+| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean in 58 minutes (rebuilt at 3b249c8 beside other runs, it stopped at 90 minutes with 1,566 violations) | base M4 (M3's routing), final M3 |
 | static IR drop | <= 3% per rail | base 0.140% at 256.0 mW | M4, base sign-off |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20 (three survivors of the mended RTL's draw not analysed, `runs/mutants.rst`); 99.6% of lines, 98.9% of branches | M4, base sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
