@@ -191,6 +191,14 @@ signoff/budgie_cp.toml -j 6`` at commit 1d0dbec, 97 minutes beside other runs) g
 +0.045241 ns, 256.0 mW, as recorded). Its hand-off views pass their check (models within 11.4 ps
 at slow and 4.1 ps at fast).
 
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1920 s
+   PASS  slack        36 of 36 items passed, 1977 s
+   PASS  mutants      2 of 2 items passed, 5782 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS budgie_cp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The ECO stage did not repeat once under another load. The same stage on the same routed base, run again beside the final revision's
 detailed routing (commit c823bf0, whose changes leave the base's commands as they were), took
 another turn in its third hold round (it repaired slews and loads in turns) and read
