@@ -23,8 +23,8 @@ module lane_arbiter
 );
 
   localparam int INDEX_W = $clog2(SECTORS);
-  localparam int REACH_BEHIND = 4094;  // cycles, the 2,047 slots of the heap's capacity
-  localparam int REACH_AHEAD = 256;    // cycles, for a time base loaded up to 2 us late
+  localparam int REACH_AHEAD = 256;        // cycles, for a time base loaded up to 2 us late
+  localparam int REACH_FIRST = 1 << 22;    // cycles behind, while the lane has emitted no key
 
   logic [INDEX_W-1:0]  last_pick;
   logic                staged;
@@ -32,6 +32,7 @@ module lane_arbiter
   logic [SECTORS-1:0]  staged_take;
   logic [INDEX_W-1:0]  staged_index;
   logic                staged_late;
+  logic                staged_unchecked;
 
   logic                prepare;
   logic                consume;
@@ -86,6 +87,7 @@ module lane_arbiter
     if (prepare) begin
       staged_index <= pick;
       staged_late <= offered && pick_late;
+      staged_unchecked <= !last_key_valid;
       staged_take <= offered ? SECTORS'(1) << pick : '0;
       if (offered && !pick_late) begin
         staged_token <= {KIND_SINGLE, pick_single};
@@ -105,15 +107,20 @@ module lane_arbiter
   end
 
   // ENTRY BOUND
-  // A single whose key lies too far from the time base is late as well. Only this bound keeps out
-  // a sector whose time restarted more than half a wrap behind, which the modulo comparison would
-  // take for one ahead. It is judged on the staged single in its slot, so one comparison serves
+  // The last-key check above keeps the order for every key that lies less than half a wrap behind the last
+  // emitted key. Two bounds on the time base keep out the keys that it would take the wrong way round. A coarse
+  // key from 257 to 2^24 + 256 cycles ahead of the time base (modulo 2^25) is late: the time base bounds every
+  // legal key from above, and the last emitted key trails it by less than 2^24 - 256 cycles, so no key that
+  // this lets in is half a wrap from that key. Until the lane has emitted a key since INIT there is no last
+  // key, and a single more than 2^22 cycles behind the time base is late, so that what the lane holds stays
+  // within reach of its refresh. Both are judged on the staged single in its slot, so one comparison serves
   // the lane, away from the sector select.
   logic [COARSE_W-1:0] span;
   logic                staged_far;
 
   assign span = time_base + COARSE_W'(REACH_AHEAD) - staged_token[KEY_LSB+FINE_W +: COARSE_W];
-  assign staged_far = token_kind(staged_token) == KIND_SINGLE && span > COARSE_W'(REACH_AHEAD + REACH_BEHIND);
+  assign staged_far = token_kind(staged_token) == KIND_SINGLE
+                      && (span[COARSE_W-1] || (staged_unchecked && span > COARSE_W'(REACH_AHEAD + REACH_FIRST)));
 
   assign token_valid = consume;
   assign token = staged_far ? {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}} : staged_token;

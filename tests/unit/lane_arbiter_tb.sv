@@ -46,6 +46,10 @@ module lane_arbiter_tb #(
   int lates = 0;
   int skipped = 0;
   int far_late = 0;
+  int first_late = 0;
+  int first_near = 0;
+  int bound_slots = 0;
+  bit expect_unchecked;
   int held_off = 0;
 
   always @(posedge clk) begin
@@ -53,14 +57,23 @@ module lane_arbiter_tb #(
       bit consume;
       consume = expect_token && slot;
 
-      // A staged single is judged against the time base of its slot
+      // A staged single is judged against the time base of its slot: late from 257 to 2^24 + 256 cycles ahead
+      // of it, and more than 2^22 cycles behind it if the lane had no last key when the single was picked
       if (consume && expect_sector >= 0 && !expect_late) begin
-        logic [COARSE_W-1:0] age;
-        age = time_base - expect_value[KEY_LSB+FINE_W +: COARSE_W];
-        if (age > 4094 && age < (1 << COARSE_W) - 256) begin
+        logic [COARSE_W-1:0] ahead;
+        logic [COARSE_W-1:0] behind;
+        ahead = expect_value[KEY_LSB+FINE_W +: COARSE_W] - time_base;
+        behind = time_base - expect_value[KEY_LSB+FINE_W +: COARSE_W];
+        if (ahead > 256 && ahead <= (1 << 24) + 256) begin
           expect_value = {KIND_MARKER, marker_key, 26'd0};
           expect_late = 1'b1;
           far_late++;
+        end else if (expect_unchecked && behind > (1 << 22) && behind < (1 << COARSE_W) - 256) begin
+          expect_value = {KIND_MARKER, marker_key, 26'd0};
+          expect_late = 1'b1;
+          first_late++;
+        end else if (expect_unchecked && behind > (1 << 22) - 64 && behind < (1 << COARSE_W) - 256) begin
+          first_near++;
         end
       end
       if (token_valid !== consume) begin
@@ -103,6 +116,7 @@ module lane_arbiter_tb #(
         if (expect_sector < 0 && sector_queue[k].size() > 0) expect_sector = k;
       end
       expect_late = 1'b0;
+      expect_unchecked = !last_key_valid;
       if (expect_sector >= 0) begin
         logic [KEY_W-1:0] key;
         key = single_key(sector_queue[expect_sector][0]);
@@ -142,11 +156,30 @@ module lane_arbiter_tb #(
 
       // Mostly within reach of the time base, now and then at the bounds or far behind or ahead
       case ($urandom_range(0, 39))
-        0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(4090, 4100));
+        0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'((1 << 24) - 256) + COARSE_W'($urandom_range(0, 12)) - 6;
         1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(250, 262));
         2: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom);
+        3, 4: begin
+          time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(1 << 22) + COARSE_W'($urandom_range(0, 48)) - 24;
+          last_key_valid = $urandom_range(0, 1) != 0;
+        end
         default: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(0, 4000));
       endcase
+      // Now and then a staged single meets its slot exactly at or next to a bound
+      if (slot && expect_token && expect_sector >= 0 && !expect_late && $urandom_range(0, 3) == 0) begin
+        logic [COARSE_W-1:0] key_time;
+        key_time = expect_value[KEY_LSB+FINE_W +: COARSE_W];
+        case ($urandom_range(0, 6))
+          0: time_base = key_time + COARSE_W'((1 << 22) - 1);
+          1: time_base = key_time + COARSE_W'(1 << 22);
+          2: time_base = key_time + COARSE_W'((1 << 22) + 1);
+          3: time_base = key_time - COARSE_W'(256);
+          4: time_base = key_time - COARSE_W'(257);
+          5: time_base = key_time + COARSE_W'((1 << 24) - 256);
+          default: time_base = key_time + COARSE_W'((1 << 24) - 257);
+        endcase
+        bound_slots++;
+      end
       for (int k = 0; k < SECTORS; k++) begin
         if (sector_queue[k].size() < 2 && $urandom_range(0, load) == 0) begin
           logic [KEY_W-1:0] key;
@@ -156,14 +189,15 @@ module lane_arbiter_tb #(
       end
     end
     @(posedge clk);
-    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0 || far_late == 0 || held_off == 0) begin
-      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d far, %0d skipped, %0d held off",
-             singles, markers, lates, far_late, skipped, held_off);
+    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0 || far_late == 0 || held_off == 0
+        || first_late == 0 || first_near == 0) begin
+      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d far, %0d far before a last key, %0d near that bound, %0d skipped, %0d held off",
+             singles, markers, lates, far_late, first_late, first_near, skipped, held_off);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late (%0d far from the time base), %0d skipped slots, %0d marker-only slots",
-               SECTORS, singles, markers, lates, far_late, skipped, held_off);
+      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late (%0d ahead of the time base, %0d far behind it before a last key, %0d sent within 64 cycles of that bound), %0d skipped slots, %0d marker-only slots",
+               SECTORS, singles, markers, lates, far_late, first_late, first_near, skipped, held_off);
     end else begin
       $error("FAIL lane_arbiter_tb: %0d errors", errors);
     end
