@@ -17,10 +17,10 @@ apply_routing_settings
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 # DETAILED ROUTE
-# The base routes in a few minutes. The final revision took 58 minutes in run M3, and run M5 still
-# had 33,840 violations at its fifth iteration after 46 minutes, so it has 90. The limit ends a
-# congested route with its violations left, for the checks to list.
-route_detailed [dict get {base 3600 final 5400} $revision] {*}$signal_layers -output_drc $reports/drc.rpt
+# The base routes in a few minutes. The final revision took 58 minutes in run M3 alone, and beside
+# other runs the same route still had 1,566 violations at 90 minutes, so it has 150. The limit ends
+# a congested route with its violations left, for the checks to list.
+route_detailed [dict get {base 3600 final 9000} $revision] {*}$signal_layers -output_drc $reports/drc.rpt
 
 write_db $build_dir/route/$top.odb
 write_def $build_dir/route/$top.def
