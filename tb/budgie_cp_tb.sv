@@ -2826,22 +2826,23 @@ module budgie_cp_tb;
       drain();
 
       // Every single must lie well inside or well outside the entry span, so that its wait in the skid cannot
-      // decide
+      // decide. The lanes emitted their first markers before the first link restarted.
       far_accepted = 0;
       foreach (accepted_data[i]) begin
+        longint time_base;
         longint offset;
         bit outside;
         if (accepted_segment[i] != segment) begin
           continue;
         end
-        offset = coarse_offset(single_key(accepted_data[i]), time_modulo(accepted_cycle[i] + time_offset));
+        time_base = time_modulo(accepted_cycle[i] + time_offset);
+        offset = coarse_offset(single_key(accepted_data[i]), time_base);
         if (accepted_tag[i] == TAG_LATE) begin
           far_accepted++;
-          outside = offset > ENTRY_SPAN + ENTRY_MARGIN || offset < -ENTRY_SPAN - ENTRY_MARGIN;
-        end else begin
-          outside = offset > 0 || offset < -ENTRY_SPAN + ENTRY_MARGIN;
         end
-        if (outside != (accepted_tag[i] == TAG_LATE)) begin
+        outside = outside_entry_span(single_key(accepted_data[i]), time_base - ENTRY_MARGIN, 1'b1);
+        if (outside != outside_entry_span(single_key(accepted_data[i]), time_base + ENTRY_MARGIN, 1'b1)
+            || outside != (accepted_tag[i] == TAG_LATE)) begin
           fail($sformatf("single of link %0d taken at cycle %0d lies %0d cycles from the time base, against the bench's expectation for it",
                          accepted_sector[i], accepted_cycle[i], offset));
           break;
@@ -2967,6 +2968,409 @@ module budgie_cp_tb;
     stop_paced();
     drain();
     check_segment(1, CHECK_FULL);
+  endtask
+
+  // AGED SINGLES
+  // A single pushed to a link's script is offered in the next cycle, so its age is counted from that cycle.
+  function automatic logic [59:0] aged_single(int sector, longint age, int energy);
+    logic [33:0] key;
+    int crystal;
+    int module_id;
+    do begin
+      key = {25'(time_modulo(cycle + 1 + time_offset - age)), 9'(stimulus.below(FINE_BINS))};
+    end while (used_key.exists(key));
+    used_key[key] = 1'b1;
+    crystal = stimulus.below(2048);
+    module_id = 2 * sector + stimulus.below(2);
+    return pack_single(key, energy, crystal, module_id);
+  endfunction
+
+  // Cycles from the coarse key of a single to the cycle that took it.
+  function automatic longint taken_age(logic [59:0] single, longint taken);
+    return time_modulo(taken + time_offset - longint'(single[59:35]));
+  endfunction
+
+  function automatic longint taken_cycle(logic [59:0] single);
+    for (int i = accepted_data.size() - 1; i >= 0; i--) begin
+      if (accepted_data[i] == single) begin
+        return accepted_cycle[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Offers a single in the next cycle from a drive point and returns the cycle that took it, which must be that one.
+  task automatic offer_at_once(input int sector, input logic [59:0] single, input int tag, output longint taken);
+    longint offer_cycle;
+    int scanned;
+    offer_cycle = cycle + 1;
+    scanned = accepted_data.size();
+    push_script(sector, single, tag);
+    taken = -1;
+    while (taken < 0 && cycle < offer_cycle + 4000) begin
+      settle();
+      while (taken < 0 && scanned < accepted_data.size()) begin
+        if (accepted_data[scanned] == single) begin
+          taken = accepted_cycle[scanned];
+        end
+        scanned++;
+      end
+    end
+    if (taken < 0) begin
+      fail($sformatf("single on link %0d offered in cycle %0d was never taken", sector, offer_cycle));
+    end else if (taken != offer_cycle) begin
+      fail($sformatf("single on link %0d offered in cycle %0d was taken in cycle %0d", sector, offer_cycle, taken));
+    end
+  endtask
+
+  // RUN: SLOT WAIT
+  // The other links of the lane offer a single in every cycle, so a single offered on the last link waits up to
+  // 14 cycles for its slot (30 with one lane). Keyed up to 4,094 cycles before its offer, it reaches the lane later
+  // than that after its key, and it must still be sorted. Every single lies outside the energy bounds, so each one
+  // that leaves its lane counts in ENERGY_REJECT.
+  localparam int SLOT_WAIT_PROBES = 60;
+
+  task automatic run_slot_wait();
+    settings_t settings;
+    int probe_sector;
+    int probe_lane;
+    bit [15:0] busy_mask;
+    int near_bound;
+    int start_index;
+    longint start_cycle;
+    longint lane_taken;
+    longint rate;
+    longint age;
+    longint taken;
+    logic [59:0] probe;
+    watchdog_limit = 160000;
+    settings = make_settings(256, 1000, 1000, 8, 4);
+    epoch_settings = '{settings};
+    filler_settings = settings;
+    fillers_rejected = 1'b1;
+    power_on();
+    configure(settings);
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4700);
+
+    // One link of each half in turn, beside a busy lane
+    for (int round = 0; round < 2; round++) begin
+      if (round != 0) begin
+        clear_counters();
+        settle();
+        segment++;
+        event_segment++;
+      end
+      probe_sector = 8 * round + stimulus.below(8);
+      probe_lane = lane_of(probe_sector);
+      busy_mask = '0;
+      for (int k = 0; k < SECTOR_COUNT; k++) begin
+        if (k != probe_sector && lane_of(k) == probe_lane) begin
+          busy_mask[k] = 1'b1;
+        end
+      end
+      set_links(busy_mask, 0, 4);
+      start_index = accepted_data.size();
+      start_cycle = cycle;
+      near_bound = 0;
+      for (int i = 0; i < SLOT_WAIT_PROBES; i++) begin
+        wait_cycles(stimulus.between(600, 800));
+        settle();
+        age = longint'(stimulus.between(4030, 4094));
+        probe = aged_single(probe_sector, age, 500);
+        offer_at_once(probe_sector, probe, TAG_NORMAL, taken);
+        if (age >= 4082) begin
+          near_bound++;
+        end
+      end
+
+      // The lane must have carried a single in every slot
+      lane_taken = 0;
+      for (int i = start_index; i < accepted_data.size(); i++) begin
+        if (lane_of(accepted_sector[i]) == probe_lane) begin
+          lane_taken++;
+        end
+      end
+      rate = lane_taken * 1000 / (cycle - start_cycle);
+      $display("link %0d in lane %0d: %0d singles keyed 4,030 to 4,094 cycles before their offer, %0d of them 4,082 or more, in a lane taking %0d singles per kcycle",
+               probe_sector, probe_lane, SLOT_WAIT_PROBES, near_bound, rate);
+      if (rate < 495) begin
+        fail($sformatf("lane %0d took %0d singles per kcycle, below its full rate of 500", probe_lane, rate));
+      end
+      if (near_bound < 5) begin
+        fail($sformatf("only %0d singles were keyed 4,082 cycles or more before their offer", near_bound));
+      end
+      drain();
+      check_segment(segment, CHECK_FULL);
+    end
+  endtask
+
+  // RUN: PAUSE BACKLOG
+  // The links keep their singles offered while the block is stopped, and the run write lets them in as old as the
+  // pause. The lanes run no slots while stopped, so no more tokens with later keys can enter ahead of such a single
+  // than its lane ran slots since its key. That stays below 2,047 here, so every single must be sorted.
+  localparam longint ENTRY_WAIT = 128;  // cycles from a transfer to its slot at most, one lane and every link busy
+
+  longint pause_start[$];
+  longint pause_end[$];
+
+  // Clears the run bit and returns the cycle of the response. From two cycles later no link may transfer.
+  task automatic pause_block(output longint stop_cycle);
+    settle();
+    write_expect(ADDR_CTRL, 32'h0);
+    settle();
+    stop_cycle = cycle;
+    wait_cycles(2);
+    settle();
+    forbid_until = cycle + 1_000_000;
+    stopped_from = cycle;
+    stopped_until = forbid_until;
+    pause_start.push_back(stop_cycle + ENTRY_WAIT);
+  endtask
+
+  // Sets the run bit again and returns the first cycle with sl_ready high, in which the waiting singles move.
+  task automatic resume_block(output longint ready_cycle);
+    settle();
+    forbid_until = 0;
+    stopped_until = cycle;
+    resume_ready_cycle = -1;
+    resume_armed = 1'b1;
+    write_expect(ADDR_CTRL, CTRL_RUN);
+    for (int attempt = 0; attempt < 200 && resume_ready_cycle < 0; attempt++) begin
+      @(posedge clk_core);
+    end
+    settle();
+    resume_armed = 1'b0;
+    ready_cycle = resume_ready_cycle;
+    if (ready_cycle < 0) begin
+      fail("sl_ready stayed low after the run bit was set again");
+      ready_cycle = cycle;
+    end
+    pause_end.push_back(ready_cycle - 2);
+  endtask
+
+  // Cycles that two spans share.
+  function automatic longint shared_cycles(longint from, longint to, longint start, longint stop);
+    longint low;
+    longint high;
+    low = (from > start) ? from : start;
+    high = (to < stop) ? to : stop;
+    return (high > low) ? high - low : 0;
+  endfunction
+
+  function automatic bit event_in_segment(logic [127:0] expected, int which);
+    foreach (seen_data[i]) begin
+      if (seen_segment[i] == which && seen_data[i] == expected) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_pause_backlog();
+    longint pause_lengths[$];
+    longint stop_cycle;
+    longint offer_cycle;
+    longint ready_cycle;
+    longint first_taken;
+    longint second_taken;
+    int first_sector;
+    int second_sector;
+    int first_module;
+    int second_module;
+    logic [33:0] first_key;
+    logic [59:0] first;
+    logic [59:0] second;
+    logic [127:0] expected;
+    int first_index;
+    int old_count;
+    longint age;
+    longint running_age;
+    longint oldest_running;
+    watchdog_limit = 200000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4500);
+
+    // A pair offered while stopped and taken on the run write
+    pause_lengths = '{4300, 9000, longint'(stimulus.between(4300, 9000)), longint'(stimulus.between(4300, 9000))};
+    foreach (pause_lengths[p]) begin
+      if (p != 0) begin
+        clear_counters();
+        settle();
+        segment++;
+        event_segment++;
+      end
+      pause_block(stop_cycle);
+      wait_until(stop_cycle + 100);
+      settle();
+      offer_cycle = cycle + 1;
+      first_sector = stimulus.below(SECTOR_COUNT);
+      first_module = 2 * first_sector + stimulus.below(2);
+      do begin
+        second_sector = (first_sector + stimulus.between(4, 12)) % SECTOR_COUNT;
+        second_module = 2 * second_sector + stimulus.below(2);
+      end while (ring_separation(first_module, second_module) < int'(DEFAULT_SETTINGS.separation));
+      first_key = {25'(time_modulo(offer_cycle + time_offset - longint'(stimulus.between(8, 60)))),
+                   9'(stimulus.below(FINE_BINS))};
+      first = pack_single(claim_key(first_key), 500, 2 * p, first_module);
+      second = pack_single(claim_key(first_key + 34'd50), 500, 2 * p + 1, second_module);
+      push_script(first_sector, first, TAG_NORMAL);
+      push_script(second_sector, second, TAG_NORMAL);
+      wait_until(offer_cycle + pause_lengths[p]);
+      resume_block(ready_cycle);
+      wait_cycles(4);
+      first_taken = taken_cycle(first);
+      second_taken = taken_cycle(second);
+      $display("pair on links %0d and %0d offered %0d cycles before the run write, taken %0d cycles after the first key",
+               first_sector, second_sector, pause_lengths[p], taken_age(first, first_taken));
+      if (first_taken != ready_cycle || second_taken != ready_cycle) begin
+        fail($sformatf("pair taken in cycles %0d and %0d, sl_ready rose in cycle %0d", first_taken, second_taken,
+                       ready_cycle));
+      end
+      drain();
+      expected = make_event(first, second, int'(DEFAULT_SETTINGS.tof_shift));
+      if (!event_in_segment(expected, segment)) begin
+        fail($sformatf("event of the pair offered while stopped not seen: %s", describe_event(expected)));
+      end
+      check_segment(segment, CHECK_FULL);
+    end
+
+    // Traffic through two pauses, at 0.35 singles per cycle (half that with one lane)
+    clear_counters();
+    settle();
+    segment++;
+    event_segment++;
+    first_index = accepted_data.size();
+    pause_start.delete();
+    pause_end.delete();
+    start_paced(16'hFFFF, (lane_count == 1) ? 175 : 350, 0, 1200);
+    wait_cycles(3000);
+    for (int p = 0; p < 2; p++) begin
+      pause_block(stop_cycle);
+      wait_until(stop_cycle + longint'(stimulus.between(3000, 6000)));
+      resume_block(ready_cycle);
+      wait_cycles(3000);
+    end
+    stop_paced();
+    drain();
+
+    // The rule decides only singles that reach their lane within 4,094 running cycles of their key
+    old_count = 0;
+    oldest_running = 0;
+    for (int i = first_index; i < accepted_data.size(); i++) begin
+      age = taken_age(accepted_data[i], accepted_cycle[i]);
+      running_age = age;
+      foreach (pause_start[p]) begin
+        running_age -= shared_cycles(accepted_cycle[i] - age, accepted_cycle[i], pause_start[p], pause_end[p]);
+      end
+      if (age > 2 * HEAP_SLOTS) begin
+        old_count++;
+      end
+      if (running_age > oldest_running) begin
+        oldest_running = running_age;
+      end
+    end
+    $display("traffic through pauses: %0d singles, %0d taken more than 4,094 cycles after their key, the oldest taken %0d running cycles after it",
+             accepted_data.size() - first_index, old_count, oldest_running);
+    if (oldest_running + ENTRY_WAIT > 2 * HEAP_SLOTS) begin
+      fail($sformatf("a single was taken %0d running cycles after its key, too late for the lanes to be sure to sort it",
+                     oldest_running));
+    end
+    if (old_count < 100) begin
+      fail($sformatf("only %0d singles were taken more than 4,094 cycles after their key", old_count));
+    end
+    check_segment(segment, CHECK_FULL);
+  endtask
+
+  // RUN: MARKER LAG
+  // In a quiet lane each slot carries a marker keyed LAG cycles behind the time base, and the last emitted key is
+  // that of the marker 2,047 slots before. A single that reaches the lane less than 2 x 2,047 + LAG cycles after its
+  // key therefore finds at most 2,047 later markers ahead of it and is sorted; an older one is before the last
+  // emitted key and late. The slot phase and the time base load move that edge by a few cycles, so every single
+  // is keyed at least 16 cycles clear of it.
+  localparam longint MARKER_EDGE = 2 * HEAP_SLOTS + LAG_RESET;
+  localparam longint MARKER_MARGIN = 16;
+
+  task automatic expect_change(longint start_counts[COUNTERS], longint end_counts[COUNTERS], int index,
+                               longint expected);
+    if (end_counts[index] - start_counts[index] != expected) begin
+      fail($sformatf("%s rose by %0d, expected %0d", counter_name(index), end_counts[index] - start_counts[index],
+                     expected));
+    end
+  endtask
+
+  // Offers one single keyed an age before its offer, waits until its lane has decided it and checks what the late
+  // and energy counters gained. Emitted tells whether the lanes have emitted a key since INIT.
+  task automatic marker_probe(longint age, bit emitted);
+    int sector;
+    int lane;
+    logic [59:0] single;
+    longint time_base;
+    bit late;
+    longint taken;
+    longint start_counts [COUNTERS];
+    longint end_counts [COUNTERS];
+    read_counters(start_counts);
+    settle();
+    sector = stimulus.below(SECTOR_COUNT);
+    lane = lane_of(sector);
+    single = aged_single(sector, age, 500);
+    time_base = time_modulo(cycle + 1 + time_offset);
+    late = outside_entry_span(single_key(single), time_base, emitted);
+    if (outside_entry_span(single_key(single), time_base - ENTRY_MARGIN, emitted)
+        != outside_entry_span(single_key(single), time_base + ENTRY_MARGIN, emitted)) begin
+      fail($sformatf("single keyed %0d cycles before its offer lies too near a bound of the entry span", age));
+    end
+    if (emitted && !late) begin
+      if (age > MARKER_EDGE - MARKER_MARGIN && age < MARKER_EDGE + MARKER_MARGIN) begin
+        fail($sformatf("single keyed %0d cycles before its offer lies too near the last emitted marker", age));
+      end
+      late = age >= MARKER_EDGE + MARKER_MARGIN;
+    end
+    if (!emitted && cycle + 1 - load_cycle >= 2 * HEAP_SLOTS) begin
+      fail("single offered after the lanes may have emitted their first key");
+    end
+    $display("single keyed %0d cycles %s its offer on link %0d, lane %0d, %s: expected %s", (age < 0) ? -age : age,
+             (age < 0) ? "ahead of" : "before", sector, lane,
+             emitted ? "after the lanes emitted keys" : "before any emitted key", late ? "late" : "sorted");
+    offer_at_once(sector, single, late ? TAG_LATE : TAG_NORMAL, taken);
+    wait_cycles(2 * HEAP_SLOTS + lag_value + DRAIN_MARGIN);
+    read_counters(end_counts);
+    expect_change(start_counts, end_counts, LATE_LANE0, longint'(late && lane == 0));
+    expect_change(start_counts, end_counts, LATE_LANE1, longint'(late && lane == 1));
+    expect_change(start_counts, end_counts, ENERGY_REJECT, longint'(!late));
+  endtask
+
+  task automatic run_marker_lag();
+    settings_t settings;
+    longint ages[$];
+    watchdog_limit = 120000;
+    settings = make_settings(256, 1000, 1000, 8, 4);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4700);
+
+    // Quiet lanes that have emitted markers, then singles keyed ahead of the time base
+    ages = '{3000, 4100, 4110, 4150, 4600, -150, -400};
+    foreach (ages[i]) begin
+      marker_probe(ages[i], 1'b1);
+    end
+
+    // Lanes that have emitted no key since INIT: each single follows a load that initialises them again
+    ages = '{5000, ENTRY_FIRST - 50_000, ENTRY_FIRST + 50_000};
+    foreach (ages[i]) begin
+      load_time_base(time_offset);
+      wait_lanes_ready();
+      marker_probe(ages[i], 1'b0);
+    end
+    check_segment(0, CHECK_FULL);
   endtask
 
   // RUN: CFG RESET AFTER A WRITE
@@ -3898,6 +4302,9 @@ module budgie_cp_tb;
       "far_behind": run_far_behind();
       "long_pause": run_long_pause();
       "cfg_reset_write": run_cfg_reset_write();
+      "slot_wait": run_slot_wait();
+      "pause_backlog": run_pause_backlog();
+      "marker_lag": run_marker_lag();
       "delayed_offsets": run_delayed_offsets();
       "delayed_port": run_delayed_port();
       "delayed_latency": run_delayed_latency();

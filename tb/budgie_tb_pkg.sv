@@ -100,9 +100,13 @@ package budgie_tb_pkg;
   endfunction
 
   // LANE ENTRY
-  // A single whose coarse time lies more than 4,094 cycles from the time base at entry, either way and taken
-  // modulo 2^25, is late at entry, because no ordered key can be that far from it.
-  localparam longint ENTRY_SPAN = 2 * HEAP_SLOTS;
+  // A single is admitted while its coarse time lies within a span of 2^24 cycles that ends 256 cycles ahead of the
+  // time base, taken modulo 2^25, so one from 257 to 2^24 + 256 cycles ahead is late at entry. While its lane has
+  // emitted no key since INIT, a single more than 2^22 cycles behind is late as well. Once the lane has emitted
+  // one, only its last emitted key bounds the single from behind, and that bound is left to the runs.
+  localparam longint ENTRY_AHEAD = 256;
+  localparam longint ENTRY_SPAN = 64'h100_0000;   // 2^24 cycles admitted
+  localparam longint ENTRY_FIRST = 64'h40_0000;   // 2^22 cycles behind, before the lane's first emitted key
 
   // Signed distance in cycles from a time base to the coarse time of a key.
   function automatic longint coarse_offset(logic [33:0] key, longint time_base);
@@ -117,10 +121,13 @@ package budgie_tb_pkg;
     return difference;
   endfunction
 
-  function automatic bit outside_entry_span(logic [33:0] key, longint time_base);
+  function automatic bit outside_entry_span(logic [33:0] key, longint time_base, bit emitted);
     longint offset;
     offset = coarse_offset(key, time_base);
-    return offset > ENTRY_SPAN || offset < -ENTRY_SPAN;
+    if (offset > ENTRY_AHEAD || offset <= ENTRY_AHEAD - ENTRY_SPAN) begin
+      return 1'b1;
+    end
+    return !emitted && offset < -ENTRY_FIRST;
   endfunction
 
   function automatic int ring_separation(int a, int b);

@@ -18,16 +18,16 @@ UNIT_RUNS := \
   top_control:top_control_tb:-G~LANES=1~+seed=2
 
 BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap window_cases axi \
-  time_base_load late_sector event_queue far_behind long_pause cfg_reset_write
+  time_base_load late_sector event_queue far_behind long_pause cfg_reset_write slot_wait pause_backlog marker_lag
 
 # Runs repeated with LANES = 1. Sign-off takes no parameter override in the bench, so the one-lane bench is a copy
 # of it made under the build folder, with the block's parameter set there.
-BENCH_ONE_LANE_RUNS := far_behind
+BENCH_ONE_LANE_RUNS := far_behind slot_wait pause_backlog marker_lag
 BENCH_ONE_LANE := $(BUILD)/tests/lanes_1
 
 .PHONY: test unit bench reset-xcheck
 
-test: model-test unit bench bench-final bench-latency-fail reset-xcheck
+test: model-test unit bench bench-final bench-final-one-lane bench-latency-fail reset-xcheck
 
 # Every run writes its log under build/tests and must end with a pass line.
 unit:
@@ -58,20 +58,38 @@ bench:
 
 # The key and reset runs also on the final revision's patched sources, with the file list of its
 # sign-off configuration, whose bench already holds twelve runs.
-BENCH_FINAL_RUNS := far_behind long_pause cfg_reset_write
+BENCH_FINAL_RUNS := far_behind long_pause cfg_reset_write slot_wait pause_backlog marker_lag
 BENCH_FINAL := build/final_revision/tests
+BENCH_FINAL_LIST = python3 -c 'import json, sys; kit = [l for l in open("tb/bench.f").read().split() if not l.startswith(("rtl/", "tb/"))]; \
+  design = json.load(open("design_final.json")); print("\n".join(kit + design["files"] + design["bench"]["files"]))'
 
 .PHONY: bench-final
 bench-final:
 	@$(MAKE) --no-print-directory REVISION=final build/final_revision/source/patched
 	@mkdir -p $(BENCH_FINAL)
-	@python3 -c 'import json, sys; kit = [l for l in open("tb/bench.f").read().split() if not l.startswith(("rtl/", "tb/"))]; \
-	  design = json.load(open("design_final.json")); print("\n".join(kit + design["files"] + design["bench"]["files"]))' \
-	  > $(BENCH_FINAL)/bench.f
+	@$(BENCH_FINAL_LIST) > $(BENCH_FINAL)/bench.f
 	@set -e; for name in $(BENCH_FINAL_RUNS); do \
 	  log=$(BENCH_FINAL)/bench.$$name.log; \
 	  if $(call simulate,$(BENCH_FINAL)/bench.f,budgie_cp_tb,+test=$$name +period_ns=8) > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS"; then \
 	    echo "pass bench $$name final revision"; else tail -20 $$log; echo "FAIL bench $$name final revision"; exit 1; fi; \
+	done
+
+# The lane entry runs on the final revision with LANES = 1, from a copy of the bench made as for the base.
+BENCH_FINAL_ONE_LANE_RUNS := slot_wait pause_backlog marker_lag
+BENCH_FINAL_ONE_LANE := $(BENCH_FINAL)/lanes_1
+
+.PHONY: bench-final-one-lane
+bench-final-one-lane:
+	@$(MAKE) --no-print-directory REVISION=final build/final_revision/source/patched
+	@mkdir -p $(BENCH_FINAL_ONE_LANE)
+	@sed 's/^  budgie_cp dut (/  budgie_cp #(.LANES(1)) dut (/' tb/budgie_cp_tb.sv > $(BENCH_FINAL_ONE_LANE)/budgie_cp_tb.sv
+	@grep -q 'LANES(1)' $(BENCH_FINAL_ONE_LANE)/budgie_cp_tb.sv
+	@$(BENCH_FINAL_LIST) | sed 's#^tb/budgie_cp_tb.sv$$#$(BENCH_FINAL_ONE_LANE)/budgie_cp_tb.sv#' > $(BENCH_FINAL_ONE_LANE)/bench.f
+	@grep -qx '$(BENCH_FINAL_ONE_LANE)/budgie_cp_tb.sv' $(BENCH_FINAL_ONE_LANE)/bench.f
+	@set -e; for name in $(BENCH_FINAL_ONE_LANE_RUNS); do \
+	  log=$(BENCH_FINAL_ONE_LANE)/bench.$$name.log; \
+	  if $(call simulate,$(BENCH_FINAL_ONE_LANE)/bench.f,budgie_cp_tb,+test=$$name +period_ns=8) > $$log 2>&1 && tail -1 $$log | grep -qx "BENCH PASS"; then \
+	    echo "pass bench $$name final revision LANES=1"; else tail -20 $$log; echo "FAIL bench $$name final revision LANES=1"; exit 1; fi; \
 	done
 
 # The window-to-port latency bound must stop a run that exceeds it: window_cases reaches 6 cycles.
