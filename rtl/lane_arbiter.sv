@@ -23,16 +23,15 @@ module lane_arbiter
 );
 
   localparam int INDEX_W = $clog2(SECTORS);
-  localparam int REACH_AHEAD = 256;        // cycles, for a time base loaded up to 2 us late
-  localparam int REACH_FIRST = 1 << 22;    // cycles behind, while the lane has emitted no key
+  localparam int REACH_AHEAD = 256;                // cycles, for a time base loaded up to 2 us late
+  localparam int REACH_BEHIND = (1 << 23) + 8192;  // cycles, a stopped lane's refresh interval and a refresh
+  localparam int REACH_FIRST = 1 << 22;            // cycles behind, while the lane has emitted no key
 
   logic [INDEX_W-1:0]  last_pick;
   logic                staged;
   logic [TOKEN_W-1:0]  staged_token;
   logic [SECTORS-1:0]  staged_take;
   logic [INDEX_W-1:0]  staged_index;
-  logic                staged_late;
-  logic                staged_unchecked;
 
   logic                prepare;
   logic                consume;
@@ -40,9 +39,8 @@ module lane_arbiter
   logic                offered;
   logic [INDEX_W-1:0]  pick;
   logic [SINGLE_W-1:0] pick_single;
-  logic                pick_late;
 
-  // The token is formed in the cycle before the slot so that the lane sees a register.
+  // The token is staged in the cycle before the slot and judged in the slot.
   // The skid keeps the single until the slot itself, which keeps a flush count exact.
   assign prepare = running && !slot && !skip;
   assign consume = staged && slot;
@@ -72,8 +70,6 @@ module lane_arbiter
   assign pick_single = sector_data[pick*SINGLE_W +: SINGLE_W];
   assign offered = found && !markers_only;
 
-  assign pick_late = last_key_valid && key_before(single_key(pick_single), last_key);
-
   // STAGED TOKEN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,10 +82,8 @@ module lane_arbiter
   always_ff @(posedge clk) begin
     if (prepare) begin
       staged_index <= pick;
-      staged_late <= offered && pick_late;
-      staged_unchecked <= !last_key_valid;
       staged_take <= offered ? SECTORS'(1) << pick : '0;
-      if (offered && !pick_late) begin
+      if (offered) begin
         staged_token <= {KIND_SINGLE, pick_single};
       end else begin
         staged_token <= {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}};
@@ -106,25 +100,30 @@ module lane_arbiter
     end
   end
 
-  // ENTRY BOUND
-  // The last-key check above keeps the order for every key that lies less than half a wrap behind the last
-  // emitted key. Two bounds on the time base keep out the keys that it would take the wrong way round. A coarse
-  // key from 257 to 2^24 + 256 cycles ahead of the time base (modulo 2^25) is late: the time base bounds every
-  // legal key from above, and the last emitted key trails it by less than 2^24 - 256 cycles, so no key that
-  // this lets in is half a wrap from that key. Until the lane has emitted a key since INIT there is no last
-  // key, and a single more than 2^22 cycles behind the time base is late, so that what the lane holds stays
-  // within reach of its refresh. Both are judged on the staged single in its slot, so one comparison serves
-  // the lane, away from the sector select.
+  // ENTRY CHECK
+  // A single is late when its key is before the lane's last emitted key, or when its coarse key lies
+  // outside the reach of the time base, modulo 2^25. The reach keeps every key that the lane holds
+  // well inside half a wrap of every other, so no comparison goes the wrong way round, and it is wide
+  // enough that a lane standing still until its refresh loses no single that it could sort. Before
+  // its first emitted key after INIT the lane takes nothing older than 2^22 cycles, so that what it
+  // holds is still in reach when a refresh comes 2^23 cycles after that INIT. The check is made on
+  // the staged single in its slot, away from the sector select.
+  logic                staged_single;
+  logic                staged_before;
   logic [COARSE_W-1:0] span;
   logic                staged_far;
+  logic                staged_late;
 
+  assign staged_single = token_kind(staged_token) == KIND_SINGLE;
+  assign staged_before = last_key_valid && key_before(token_key(staged_token), last_key);
   assign span = time_base + COARSE_W'(REACH_AHEAD) - staged_token[KEY_LSB+FINE_W +: COARSE_W];
-  assign staged_far = token_kind(staged_token) == KIND_SINGLE
-                      && (span[COARSE_W-1] || (staged_unchecked && span > COARSE_W'(REACH_AHEAD + REACH_FIRST)));
+  assign staged_far = last_key_valid ? span > COARSE_W'(REACH_AHEAD + REACH_BEHIND)
+                                     : span > COARSE_W'(REACH_AHEAD + REACH_FIRST);
+  assign staged_late = staged_single && (staged_before || staged_far);
 
   assign token_valid = consume;
-  assign token = staged_far ? {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}} : staged_token;
+  assign token = staged_late ? {KIND_MARKER, marker_key, {KEY_LSB{1'b0}}} : staged_token;
   assign take = consume ? staged_take : '0;
-  assign late_drop = consume && (staged_late || staged_far);
+  assign late_drop = consume && staged_late;
 
 endmodule

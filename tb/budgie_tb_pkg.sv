@@ -100,13 +100,12 @@ package budgie_tb_pkg;
   endfunction
 
   // LANE ENTRY
-  // A single is admitted while its coarse time lies within a span of 2^24 cycles that ends 256 cycles ahead of the
-  // time base, taken modulo 2^25, so one from 257 to 2^24 + 256 cycles ahead is late at entry. While its lane has
-  // emitted no key since INIT, a single more than 2^22 cycles behind is late as well. Once the lane has emitted
-  // one, only its last emitted key bounds the single from behind, and that bound is left to the runs.
+  // A single is late at entry when its coarse time lies more than 256 cycles ahead of the time base, or more than
+  // 2^23 + 8,192 cycles behind it (2^22 while its lane has emitted no key since INIT), taken modulo 2^25. Within
+  // that reach only the lane's last emitted key bounds it from behind, and that bound is left to the runs.
   localparam longint ENTRY_AHEAD = 256;
-  localparam longint ENTRY_SPAN = 64'h100_0000;   // 2^24 cycles admitted
-  localparam longint ENTRY_FIRST = 64'h40_0000;   // 2^22 cycles behind, before the lane's first emitted key
+  localparam longint ENTRY_BEHIND = 64'h80_2000;  // 2^23 + 8,192 cycles
+  localparam longint ENTRY_FIRST = 64'h40_0000;   // 2^22 cycles, before the lane's first emitted key
 
   // Signed distance in cycles from a time base to the coarse time of a key.
   function automatic longint coarse_offset(logic [33:0] key, longint time_base);
@@ -124,10 +123,7 @@ package budgie_tb_pkg;
   function automatic bit outside_entry_span(logic [33:0] key, longint time_base, bit emitted);
     longint offset;
     offset = coarse_offset(key, time_base);
-    if (offset > ENTRY_AHEAD || offset <= ENTRY_AHEAD - ENTRY_SPAN) begin
-      return 1'b1;
-    end
-    return !emitted && offset < -ENTRY_FIRST;
+    return offset > ENTRY_AHEAD || offset < -(emitted ? ENTRY_BEHIND : ENTRY_FIRST);
   endfunction
 
   function automatic int ring_separation(int a, int b);

@@ -40,16 +40,20 @@ module lane_arbiter_tb #(
   logic [TOKEN_W-1:0] expect_value;
   int expect_sector;
   bit expect_late;
+  localparam longint REACH_BEHIND = (1 << 23) + 8192;
+  localparam longint REACH_FIRST = 1 << 22;
   int errors = 0;
   int singles = 0;
   int markers = 0;
   int lates = 0;
   int skipped = 0;
-  int far_late = 0;
+  int last_late = 0;
+  int ahead_late = 0;
+  int behind_late = 0;
+  int behind_near = 0;
   int first_late = 0;
   int first_near = 0;
   int bound_slots = 0;
-  bit expect_unchecked;
   int held_off = 0;
 
   always @(posedge clk) begin
@@ -57,23 +61,35 @@ module lane_arbiter_tb #(
       bit consume;
       consume = expect_token && slot;
 
-      // A staged single is judged against the time base of its slot: late from 257 to 2^24 + 256 cycles ahead
-      // of it, and more than 2^22 cycles behind it if the lane had no last key when the single was picked
-      if (consume && expect_sector >= 0 && !expect_late) begin
-        logic [COARSE_W-1:0] ahead;
+      // A staged single is judged in its slot: late when it is before the last key, or when its coarse key
+      // lies more than 256 cycles ahead of the time base, or more than 2^23 + 8,192 cycles behind it (2^22
+      // without a last key)
+      if (consume && expect_sector >= 0) begin
+        logic [KEY_W-1:0] key;
         logic [COARSE_W-1:0] behind;
-        ahead = expect_value[KEY_LSB+FINE_W +: COARSE_W] - time_base;
-        behind = time_base - expect_value[KEY_LSB+FINE_W +: COARSE_W];
-        if (ahead > 256 && ahead <= (1 << 24) + 256) begin
+        longint reach;
+        key = expect_value[KEY_LSB +: KEY_W];
+        behind = time_base - key[KEY_W-1:FINE_W];
+        reach = last_key_valid ? REACH_BEHIND : REACH_FIRST;
+        expect_late = 1'b1;
+        if (last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000) begin
+          last_late++;
+        end else if (behind >= (1 << COARSE_W) - 256) begin
+          expect_late = 1'b0;
+        end else if (behind > (1 << 24)) begin
+          ahead_late++;
+        end else if (behind > reach) begin
+          if (last_key_valid) behind_late++;
+          else first_late++;
+        end else begin
+          expect_late = 1'b0;
+          if (behind > reach - 64) begin
+            if (last_key_valid) behind_near++;
+            else first_near++;
+          end
+        end
+        if (expect_late) begin
           expect_value = {KIND_MARKER, marker_key, 26'd0};
-          expect_late = 1'b1;
-          far_late++;
-        end else if (expect_unchecked && behind > (1 << 22) && behind < (1 << COARSE_W) - 256) begin
-          expect_value = {KIND_MARKER, marker_key, 26'd0};
-          expect_late = 1'b1;
-          first_late++;
-        end else if (expect_unchecked && behind > (1 << 22) - 64 && behind < (1 << COARSE_W) - 256) begin
-          first_near++;
         end
       end
       if (token_valid !== consume) begin
@@ -116,13 +132,7 @@ module lane_arbiter_tb #(
         if (expect_sector < 0 && sector_queue[k].size() > 0) expect_sector = k;
       end
       expect_late = 1'b0;
-      expect_unchecked = !last_key_valid;
       if (expect_sector >= 0) begin
-        logic [KEY_W-1:0] key;
-        key = single_key(sector_queue[expect_sector][0]);
-        expect_late = last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000;
-      end
-      if (expect_sector >= 0 && !expect_late) begin
         expect_value = {KIND_SINGLE, sector_queue[expect_sector][0]};
       end else begin
         expect_value = {KIND_MARKER, marker_key, 26'd0};
@@ -156,30 +166,37 @@ module lane_arbiter_tb #(
 
       // Mostly within reach of the time base, now and then at the bounds or far behind or ahead
       case ($urandom_range(0, 39))
-        0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'((1 << 24) - 256) + COARSE_W'($urandom_range(0, 12)) - 6;
+        0: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(REACH_BEHIND) + COARSE_W'($urandom_range(0, 48)) - 24;
         1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(250, 262));
         2: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom);
         3, 4: begin
-          time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(1 << 22) + COARSE_W'($urandom_range(0, 48)) - 24;
+          time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(REACH_FIRST) + COARSE_W'($urandom_range(0, 48)) - 24;
           last_key_valid = $urandom_range(0, 1) != 0;
         end
         default: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(0, 4000));
       endcase
+
       // Now and then a staged single meets its slot exactly at or next to a bound
-      if (slot && expect_token && expect_sector >= 0 && !expect_late && $urandom_range(0, 3) == 0) begin
+      if (slot && expect_token && expect_sector >= 0 && $urandom_range(0, 3) == 0) begin
         logic [COARSE_W-1:0] key_time;
         key_time = expect_value[KEY_LSB+FINE_W +: COARSE_W];
-        case ($urandom_range(0, 6))
-          0: time_base = key_time + COARSE_W'((1 << 22) - 1);
-          1: time_base = key_time + COARSE_W'(1 << 22);
-          2: time_base = key_time + COARSE_W'((1 << 22) + 1);
-          3: time_base = key_time - COARSE_W'(256);
-          4: time_base = key_time - COARSE_W'(257);
-          5: time_base = key_time + COARSE_W'((1 << 24) - 256);
-          default: time_base = key_time + COARSE_W'((1 << 24) - 257);
+        case ($urandom_range(0, 5))
+          0: begin
+            time_base = key_time + COARSE_W'(REACH_FIRST);
+            last_key_valid = 1'b0;
+          end
+          1: begin
+            time_base = key_time + COARSE_W'(REACH_FIRST + 1);
+            last_key_valid = 1'b0;
+          end
+          2: time_base = key_time + COARSE_W'(REACH_BEHIND);
+          3: time_base = key_time + COARSE_W'(REACH_BEHIND + 1);
+          4: time_base = key_time - COARSE_W'(256);
+          default: time_base = key_time - COARSE_W'(257);
         endcase
         bound_slots++;
       end
+
       for (int k = 0; k < SECTORS; k++) begin
         if (sector_queue[k].size() < 2 && $urandom_range(0, load) == 0) begin
           logic [KEY_W-1:0] key;
@@ -189,15 +206,15 @@ module lane_arbiter_tb #(
       end
     end
     @(posedge clk);
-    if (singles == 0 || markers == 0 || lates == 0 || skipped == 0 || far_late == 0 || held_off == 0
-        || first_late == 0 || first_near == 0) begin
-      $error("a case was not exercised: %0d singles, %0d markers, %0d late, %0d far, %0d far before a last key, %0d near that bound, %0d skipped, %0d held off",
-             singles, markers, lates, far_late, first_late, first_near, skipped, held_off);
+    if (singles == 0 || markers == 0 || last_late == 0 || ahead_late == 0 || behind_late == 0 || behind_near == 0
+        || first_late == 0 || first_near == 0 || skipped == 0 || held_off == 0) begin
+      $error("a case was not exercised: %0d singles, %0d markers, %0d before the last key, %0d ahead, %0d behind (%0d sent near that bound), %0d behind before a last key (%0d sent near that bound), %0d skipped, %0d held off",
+             singles, markers, last_late, ahead_late, behind_late, behind_near, first_late, first_near, skipped, held_off);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late (%0d ahead of the time base, %0d far behind it before a last key, %0d sent within 64 cycles of that bound), %0d skipped slots, %0d marker-only slots",
-               SECTORS, singles, markers, lates, far_late, first_late, first_near, skipped, held_off);
+      $display("PASS lane_arbiter_tb SECTORS %0d: %0d singles, %0d markers, %0d late (%0d before the last key, %0d ahead of the time base, %0d behind it, %0d behind it before a last key), %0d sent within 64 cycles of a bound behind, %0d slots at a bound, %0d skipped slots, %0d marker-only slots",
+               SECTORS, singles, markers, lates, last_late, ahead_late, behind_late, first_late, behind_near + first_near, bound_slots, skipped, held_off);
     end else begin
       $error("FAIL lane_arbiter_tb: %0d errors", errors);
     end
