@@ -152,10 +152,11 @@ module time_base #(
 
   // REFRESH WHILE STOPPED
   // Keys are compared modulo 2^34, so nothing the lanes hold may fall half a wrap (2^24 cycles)
-  // behind the time base. A lane's oldest token is at or after its last emitted key, or after its
-  // last INIT if it has emitted none. Once that lies 2^23 cycles back, the stopped lanes run marker
-  // slots until they have emitted a marker of the present time. A floor up to 8,192 cycles ahead of
-  // the time base comes from a single keyed ahead of it and is not due.
+  // behind the time base. A lane's oldest token is at or after its last emitted key, or at most
+  // 2^22 cycles before its last INIT if it has emitted none. Once that key or INIT lies 2^23 cycles
+  // back, the stopped lanes run marker slots until they have emitted a marker of the present time.
+  // A floor up to 8,192 cycles ahead of the time base comes from a single keyed ahead of it and is
+  // not due.
   for (genvar l = 0; l < LANES; l++) begin : g_due
     logic [24:0] floor;
     logic [24:0] age;
