@@ -164,6 +164,15 @@ module budgie_cp_tb;
   bit fillers_rejected = 1'b0;         // random traffic outside the energy bounds of filler_settings
   settings_t filler_settings;
 
+  // A repeating link offers the same single in every cycle. Its transfers are only counted, as there are millions.
+  localparam int TAG_REPEATED = 2;
+  localparam longint REPEAT_MARGIN = 16;  // cycles from a transfer to its slot, and the time base load's spread
+  int repeat_sector = -1;
+  logic [59:0] repeat_data;
+  longint repeat_taken = 0;
+  longint repeat_inside = 0;   // taken well inside the reach behind the time base
+  longint repeat_outside = 0;  // taken well beyond it
+
   logic [59:0] accepted_data[$];
   int accepted_sector[$];
   int accepted_segment[$];
@@ -249,11 +258,22 @@ module budgie_cp_tb;
   always @(posedge clk_core) begin
     for (int k = 0; k < SECTOR_COUNT; k++) begin
       if (sl_valid[k] === 1'b1 && sl_ready[k] === 1'b1) begin
-        accepted_data.push_back(offer_data[k]);
-        accepted_sector.push_back(k);
-        accepted_segment.push_back(segment);
-        accepted_tag.push_back(offer_tag[k]);
-        accepted_cycle.push_back(cycle);
+        if (offer_tag[k] == TAG_REPEATED) begin
+          longint age;
+          age = time_modulo(cycle + time_offset - longint'(offer_data[k][59:35]));
+          repeat_taken++;
+          if (age < ENTRY_BEHIND - REPEAT_MARGIN) begin
+            repeat_inside++;
+          end else if (age > ENTRY_BEHIND + REPEAT_MARGIN) begin
+            repeat_outside++;
+          end
+        end else begin
+          accepted_data.push_back(offer_data[k]);
+          accepted_sector.push_back(k);
+          accepted_segment.push_back(segment);
+          accepted_tag.push_back(offer_tag[k]);
+          accepted_cycle.push_back(cycle);
+        end
         accepted_total++;
         accepted_lane[k / 8]++;
         offer_valid[k] = 1'b0;
@@ -284,6 +304,10 @@ module budgie_cp_tb;
         if (script_data[k].size() != 0) begin
           offer_data[k] = script_data[k].pop_front();
           offer_tag[k] = script_tag[k].pop_front();
+          offer_valid[k] = 1'b1;
+        end else if (k == repeat_sector) begin
+          offer_data[k] = repeat_data;
+          offer_tag[k] = TAG_REPEATED;
           offer_valid[k] = 1'b1;
         end else if (link_busy[k]) begin
           offer_data[k] = generate_single(k, offer_tag[k]);
@@ -949,7 +973,8 @@ module budgie_cp_tb;
   int missing_index[$];
   logic [127:0] segment_expected[$];
 
-  task automatic check_segment(int which, int mode, longint singles_in_offset = 0, longint overflow_offset = 0);
+  task automatic check_segment(int which, int mode, longint singles_in_offset = 0, longint overflow_offset = 0,
+                               longint late_offset_lane0 = 0, longint late_offset_lane1 = 0);
     window_model model;
     logic [59:0] singles[$];
     int lanes[$];
@@ -1038,8 +1063,8 @@ module budgie_cp_tb;
     read_counters(counters);
     if (mode == CHECK_FULL) begin
       expect_counter(counters, SINGLES_IN, total - singles_in_offset);
-      expect_counter(counters, LATE_LANE0, late[0]);
-      expect_counter(counters, LATE_LANE1, late[1]);
+      expect_counter(counters, LATE_LANE0, late[0] + late_offset_lane0);
+      expect_counter(counters, LATE_LANE1, late[1] + late_offset_lane1);
       expect_counter(counters, ENERGY_REJECT, longint'(model.energy_reject));
       expect_counter(counters, WINDOW_OVERFLOW, longint'(model.overflow) + overflow_offset);
       expect_counter(counters, MULTIPLES, longint'(model.multiples));
@@ -3373,6 +3398,232 @@ module budgie_cp_tb;
     check_segment(0, CHECK_FULL);
   endtask
 
+  // RUN: STUCK LINK
+  // A link whose receiver repeats its last word offers the same single in every cycle, keyed 50 cycles before the
+  // time base when it sticks, on a lane that is otherwise quiet. The lane takes a copy in every slot and passes it
+  // straight through its heap, so its last emitted key stays at that key while the time base runs on. Once the key
+  // lies 2^23 + 8,192 cycles behind, every copy must be counted late and replaced by a marker, the lane must drain
+  // the copies it holds, and fresh pairs on every lane must pass as usual.
+  localparam longint STUCK_AGE = 50;
+  localparam longint PASS_BOUND = 2 * HEAP_SLOTS + LAG_RESET + DRAIN_MARGIN;  // cycles from an offer to its event
+  localparam longint STUCK_DRAIN_BOUND = 2 * HEAP_SLOTS + DRAIN_MARGIN;
+  localparam int STUCK_ROUNDS = 12;
+
+  logic [127:0] probe_events[$];
+  longint probe_offers[$];
+
+  // The copies share one module and pair with nothing. The window keeps 16 of them, the final revision's delay
+  // buffer 32, and each later copy evicts the oldest from both, which WINDOW_OVERFLOW counts.
+  function automatic longint copies_evicted(longint passed);
+    return passed - WINDOW_ENTRIES + ((revision == 1) ? passed - DELAY_BUFFER_ENTRIES : 0);
+  endfunction
+
+  function automatic longint copies_passed(longint overflow);
+    if (revision == 1) begin
+      return (overflow + WINDOW_ENTRIES + DELAY_BUFFER_ENTRIES) / 2;
+    end
+    return overflow + WINDOW_ENTRIES;
+  endfunction
+
+  // Two links of the given lanes whose modules lie at least 9 apart, neither of them the repeating link.
+  function automatic void pick_probe_links(input int first_lane, input int second_lane, output int first_sector,
+                                           output int second_sector);
+    do begin
+      first_sector = stimulus.below(SECTOR_COUNT);
+      second_sector = stimulus.below(SECTOR_COUNT);
+    end while (lane_of(first_sector) != first_lane || lane_of(second_sector) != second_lane
+               || first_sector == repeat_sector || second_sector == repeat_sector
+               || ring_separation(2 * first_sector, 2 * second_sector) < 10);
+  endfunction
+
+  // Offers a pair from a drive point, the earlier single keyed an age before the next cycle.
+  function automatic void offer_probe_pair(int first_sector, int second_sector, longint age);
+    logic [59:0] first;
+    logic [59:0] second;
+    logic [33:0] second_key;
+    int crystal;
+    int module_id;
+    first = aged_single(first_sector, age, 500);
+    do begin
+      second_key = single_key(first) + 34'(stimulus.between(1, 200));
+    end while (used_key.exists(second_key));
+    used_key[second_key] = 1'b1;
+    crystal = stimulus.below(2048);
+    module_id = 2 * second_sector + stimulus.below(2);
+    second = pack_single(second_key, 500, crystal, module_id);
+    push_script(first_sector, first, TAG_NORMAL);
+    push_script(second_sector, second, TAG_NORMAL);
+    probe_events.push_back(make_event(first, second, int'(DEFAULT_SETTINGS.tof_shift)));
+    probe_offers.push_back(cycle + 1);
+  endfunction
+
+  // A pair within the given lane, one within the other lane and one across them, keyed 40 cycles apart. With one
+  // lane all three lie in lane 0.
+  task automatic probe_round(int lane);
+    int first_lanes[3];
+    int second_lanes[3];
+    int first_sector;
+    int second_sector;
+    longint age;
+    first_lanes = '{lane, 1 - lane, lane};
+    second_lanes = '{lane, 1 - lane, 1 - lane};
+    settle();
+    age = longint'(stimulus.between(200, 300));
+    for (int j = 0; j < 3; j++) begin
+      if (lane_count == 1) begin
+        pick_probe_links(0, 0, first_sector, second_sector);
+      end else begin
+        pick_probe_links(first_lanes[j], second_lanes[j], first_sector, second_sector);
+      end
+      offer_probe_pair(first_sector, second_sector, age + 40 * j);
+    end
+  endtask
+
+  task automatic run_stuck_link();
+    int sector;
+    int stuck_lane;
+    int late_index;
+    int crystal;
+    int module_id;
+    logic [33:0] stuck_key;
+    logic [31:0] data;
+    longint stick_cycle;
+    longint reach_end;
+    longint counters [COUNTERS];
+    longint taken;
+    longint passed;
+    longint rate;
+    longint previous;
+    longint previous_cycle;
+    longint drained;
+    longint seen;
+    longint largest;
+    longint late;
+    int slow_pairs;
+    int pushed_out;
+    watchdog_limit = ENTRY_BEHIND + 120000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    $display("lanes: %0d", lane_count);
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    start_lanes();
+    wait_until(running_cycle + 4700);
+
+    // Stuck link on a quiet block
+    settle();
+    sector = stimulus.below(SECTOR_COUNT);
+    stuck_lane = lane_of(sector);
+    late_index = (stuck_lane == 0) ? LATE_LANE0 : LATE_LANE1;
+    stuck_key = fresh_key(STUCK_AGE);
+    crystal = stimulus.below(2048);
+    module_id = 2 * sector + stimulus.below(2);
+    repeat_data = pack_single(stuck_key, 500, crystal, module_id);
+    stick_cycle = cycle;
+    reach_end = stick_cycle + ENTRY_BEHIND - time_modulo(bench_time() - longint'(stuck_key[33:9]));
+    repeat_sector = sector;
+    $display("link %0d in lane %0d repeats a single keyed %0d cycles back from cycle %0d; its key leaves the reach in cycle %0d",
+             sector, stuck_lane, STUCK_AGE, stick_cycle, reach_end);
+
+    // Copies through the heap
+    wait_until(reach_end - 2000);
+    settle();
+    taken = repeat_taken;
+    rate = taken * 1000 / (cycle - stick_cycle);
+    read_counters(counters);
+    passed = copies_passed(counters[WINDOW_OVERFLOW]);
+    $display("before the end of the reach: %0d copies taken, %0d per kcycle, %0d of them through the lane",
+             taken, rate, passed);
+    if (rate < 495) begin
+      fail($sformatf("lane %0d took %0d copies per kcycle, below its full rate of 500", stuck_lane, rate));
+    end
+    if (passed + HEAP_SLOTS + 64 < taken) begin
+      fail($sformatf("lane %0d held %0d of the copies, more than its heap", stuck_lane, taken - passed));
+    end
+    expect_counter(counters, LATE_LANE0, 0);
+    expect_counter(counters, LATE_LANE1, 0);
+
+    // Drain after the reach
+    wait_until(reach_end + REPEAT_MARGIN);
+    probe_round(stuck_lane);
+    previous = -1;
+    previous_cycle = cycle;
+    drained = -1;
+    while (drained < 0 && cycle < reach_end + 3 * STUCK_DRAIN_BOUND) begin
+      read_value(counter_address(WINDOW_OVERFLOW), data);
+      if (longint'(data) == previous) begin
+        drained = previous_cycle;
+      end else begin
+        previous = longint'(data);
+        previous_cycle = cycle;
+        wait_cycles(128);
+      end
+    end
+    if (drained < 0) begin
+      fail($sformatf("lane %0d still passed copies %0d cycles after the key left the reach", stuck_lane,
+                     cycle - reach_end));
+    end else begin
+      $display("lane %0d passed its last copy by cycle %0d, %0d cycles after the key left the reach", stuck_lane,
+               drained, drained - reach_end);
+      if (drained - reach_end > STUCK_DRAIN_BOUND) begin
+        fail($sformatf("lane %0d drained %0d cycles after the key left the reach, above the bound of %0d",
+                       stuck_lane, drained - reach_end, STUCK_DRAIN_BOUND));
+      end
+    end
+
+    // Fresh pairs, stuck then released
+    for (int round = 1; round < STUCK_ROUNDS; round++) begin
+      wait_cycles(stimulus.between(600, 800));
+      probe_round(stimulus.below(lane_count));
+    end
+    settle();
+    repeat_sector = -1;
+    for (int round = 0; round < STUCK_ROUNDS; round++) begin
+      wait_cycles(stimulus.between(600, 800));
+      probe_round(stimulus.below(lane_count));
+    end
+    drain();
+
+    // Pairs within the bound
+    largest = -1;
+    slow_pairs = 0;
+    foreach (probe_events[i]) begin
+      seen = seen_at(probe_events[i]);
+      if (seen < 0) begin
+        fail($sformatf("pair offered in cycle %0d never reached the port: %s", probe_offers[i],
+                       describe_event(probe_events[i])));
+      end else if (seen - probe_offers[i] > PASS_BOUND) begin
+        slow_pairs++;
+      end
+      if (seen - probe_offers[i] > largest) begin
+        largest = seen - probe_offers[i];
+      end
+    end
+    seen = seen_at(probe_events[0]);
+    $display("%0d pairs offered, the slowest on the port %0d cycles after its offer; the first pair of lane %0d on the port %0d cycles after the key left the reach",
+             probe_events.size(), largest, stuck_lane, (seen < 0) ? -1 : seen - reach_end);
+    if (slow_pairs != 0) begin
+      fail($sformatf("%0d of %0d pairs reached the port more than %0d cycles after their offer, the slowest %0d cycles after it",
+                     slow_pairs, probe_events.size(), PASS_BOUND, largest));
+    end
+
+    // Late copies and evictions
+    read_counters(counters);
+    late = counters[late_index];
+    $display("link %0d: %0d copies taken, %0d well inside the reach, %0d well beyond it, %0d counted late",
+             sector, repeat_taken, repeat_inside, repeat_outside, late);
+    if (late < repeat_outside || late > repeat_taken - repeat_inside) begin
+      fail($sformatf("%s reads %0d, expected %0d to %0d for the copies taken from the end of the reach on",
+                     counter_name(late_index), late, repeat_outside, repeat_taken - repeat_inside));
+    end
+    passed = repeat_taken - late;
+    pushed_out = 0;
+    if (revision == 1) begin
+      check_delayed(0, CHECK_FULL, pushed_out);
+    end
+    check_segment(0, CHECK_FULL, -repeat_taken, copies_evicted(passed) + longint'(pushed_out),
+                  (stuck_lane == 0) ? late : 0, (stuck_lane == 1) ? late : 0);
+  endtask
+
   // RUN: CFG RESET AFTER A WRITE
   // Offers a write and asserts the cfg reset a number of eighths of a core cycle after the clk_cfg edge that accepts
   // it, for two core cycles. Returns the core cycle of that edge.
@@ -4305,6 +4556,7 @@ module budgie_cp_tb;
       "slot_wait": run_slot_wait();
       "pause_backlog": run_pause_backlog();
       "marker_lag": run_marker_lag();
+      "stuck_link": run_stuck_link();
       "delayed_offsets": run_delayed_offsets();
       "delayed_port": run_delayed_port();
       "delayed_latency": run_delayed_latency();
