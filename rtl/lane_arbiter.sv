@@ -24,7 +24,7 @@ module lane_arbiter
 
   localparam int INDEX_W = $clog2(SECTORS);
   localparam int REACH_AHEAD = 256;                // cycles, for a time base loaded up to 2 us late
-  localparam int REACH_BEHIND = (1 << 23) + 8192;  // cycles, a stopped lane's refresh interval and a refresh
+  localparam int REACH_BEHIND = (1 << 23) + 16384; // cycles, a stopped lane's refresh interval and two refreshes
   localparam int REACH_FIRST = 1 << 22;            // cycles behind, while the lane has emitted no key
 
   logic [INDEX_W-1:0]  last_pick;

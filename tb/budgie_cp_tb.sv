@@ -3402,7 +3402,7 @@ module budgie_cp_tb;
   // A link whose receiver repeats its last word offers the same single in every cycle, keyed 50 cycles before the
   // time base when it sticks, on a lane that is otherwise quiet. The lane takes a copy in every slot and passes it
   // straight through its heap, so its last emitted key stays at that key while the time base runs on. Once the key
-  // lies 2^23 + 8,192 cycles behind, every copy must be counted late and replaced by a marker, the lane must drain
+  // lies 2^23 + 16,384 cycles behind, every copy must be counted late and replaced by a marker, the lane must drain
   // the copies it holds, and fresh pairs on every lane must pass as usual.
   localparam longint STUCK_AGE = 50;
   localparam longint PASS_BOUND = 2 * HEAP_SLOTS + LAG_RESET + DRAIN_MARGIN;  // cycles from an offer to its event

@@ -101,10 +101,10 @@ package budgie_tb_pkg;
 
   // LANE ENTRY
   // A single is late at entry when its coarse time lies more than 256 cycles ahead of the time base, or more than
-  // 2^23 + 8,192 cycles behind it (2^22 while its lane has emitted no key since INIT), taken modulo 2^25. Within
+  // 2^23 + 16,384 cycles behind it (2^22 while its lane has emitted no key since INIT), taken modulo 2^25. Within
   // that reach only the lane's last emitted key bounds it from behind, and that bound is left to the runs.
   localparam longint ENTRY_AHEAD = 256;
-  localparam longint ENTRY_BEHIND = 64'h80_2000;  // 2^23 + 8,192 cycles
+  localparam longint ENTRY_BEHIND = 64'h80_4000;  // 2^23 + 16,384 cycles
   localparam longint ENTRY_FIRST = 64'h40_0000;   // 2^22 cycles, before the lane's first emitted key
 
   // Signed distance in cycles from a time base to the coarse time of a key.

@@ -40,7 +40,7 @@ module lane_arbiter_tb #(
   logic [TOKEN_W-1:0] expect_value;
   int expect_sector;
   bit expect_late;
-  localparam longint REACH_BEHIND = (1 << 23) + 8192;
+  localparam longint REACH_BEHIND = (1 << 23) + 16384;
   localparam longint REACH_FIRST = 1 << 22;
   int errors = 0;
   int singles = 0;
@@ -62,7 +62,7 @@ module lane_arbiter_tb #(
       consume = expect_token && slot;
 
       // A staged single is judged in its slot: late when it is before the last key, or when its coarse key
-      // lies more than 256 cycles ahead of the time base, or more than 2^23 + 8,192 cycles behind it (2^22
+      // lies more than 256 cycles ahead of the time base, or more than 2^23 + 16,384 cycles behind it (2^22
       // without a last key)
       if (consume && expect_sector >= 0) begin
         logic [KEY_W-1:0] key;
