@@ -670,3 +670,122 @@ key order; the largest age of an emitted key, 2^23 + 156 cycles; sectors 50 ms
 and 150 ms behind, late at entry; a TIME_BASE load during a refresh; the
 release edges of both domains and the common hold for all three orders in
 which the ports can rise.
+
+Review of the lane entry's reach
+================================
+
+The entry bound of 4,094 cycles behind the time base counted as late singles
+that the lane could still sort: one that waits for its slot on a busy lane,
+one held in its link through a short pause, one within the marker lag on a
+quiet lane. The mend keeps of the bound only what the modulo comparison needs
+(plan, section Lane entry). It had a review of its own, on the requirements,
+the changed plan and the interface specification alone, in two rounds. The
+first round read a version that bounded keys behind the time base only before
+a lane's first emitted key (rows E1 to E6), the second the version with the
+reach of 2^23 + 8,192 cycles behind (rows E7 to E9), which E8 then widened to
+2^23 + 16,384. The review modelled one and two lanes edge by edge in small
+scripts (entry, heap, lane output, merge, run states, FLUSH and INIT,
+refresh, the window's keys), gave every token its true time and logged every
+comparison of keys half a wrap or more apart. It left out the heap's pipeline
+delay and argued that part from the rules. The widened reach of E8 was not
+modelled again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - E1
+     - A link that repeats one old single on an otherwise quiet lane is taken
+       in every slot, and its singles pass straight through the heap, so the
+       lane's last emitted key stayed at that key for up to 2^24 - 257 cycles
+       while running. Markers keyed from the time base then met held singles
+       more than half a wrap away, the lane emitted nothing for 16.76 M
+       cycles, fresh singles were late (16 of 33 probes), and with two lanes
+       the other lane was held too.
+     - high
+     - Once the lane has emitted a key, the entry also drops a single more
+       than 2^23 + 8,192 cycles behind the time base (widened by E8).
+     - fixed in the plan, the interface and the RTL (commit d491895); bench
+       run ``stuck_link`` fails on the previous arbiter and passes
+   * - E2
+     - The plan said that the last emitted key trails the time base by a few
+       thousand cycles while the block runs, which nothing enforced (4,197,404
+       cycles behind with a stale link admitted after INIT).
+     - low
+     - The reach bounds it, and the plan gives the bound.
+     - fixed in the plan
+   * - E3
+     - The interface measured the refresh from the last emitted keys only. A
+       lane stopped 1,500 cycles after INIT with 752 singles held passed them
+       on 2^23 cycles after that INIT, at a time the interface did not give.
+     - medium
+     - The interface gives both floors.
+     - fixed in the interface
+   * - E4
+     - The bound of 2^22 cycles behind had no range modulo the wrap, and read
+       literally it dropped keys 1 to 256 cycles ahead of the time base in a
+       lane's first 2,047 slots.
+     - low
+     - Each reach is one range of the time base, modulo 2^25.
+     - fixed in the plan and the interface
+   * - E5
+     - The plan said that slots in the cycle after RUNNING ends carry only
+       markers, which contradicts STOPPING, where the lanes still take the
+       skid buffers' singles.
+     - low
+     - The plan names slots outside RUNNING and STOPPING.
+     - fixed in the plan
+   * - E6
+     - The bounds were stated three times in different words.
+     - low
+     - The plan states them in Lane entry and the interface in Sector links.
+     - fixed in the plan and the interface
+   * - E7
+     - The interface said that the bound behind drops a sortable single only
+       in a lane that takes singles that old. With the stuck link of E1 in
+       one lane, the other lane took nothing for 8,396,068 cycles, and 12 of
+       the 24 singles its links held were then dropped 8,396,972 to 8,398,004
+       cycles behind the time base with 312 to 756 later tokens ahead of them.
+       A pause of more than 2^22 cycles before a lane's first emitted key
+       drops the singles held in its links too.
+     - low
+     - The interface lists the three cases in which a sortable single is
+       dropped.
+     - fixed in the interface and the plan
+   * - E8
+     - With two lanes a refresh lasted up to 8,060 cycles in the model, since
+       a lane whose merge FIFO is nearly full gets no slot until the other
+       lane's first refresh marker is out. The margin of 8,192 cycles for run
+       set during a refresh kept 132 cycles, less than the pipeline's delay.
+     - low
+     - The reach behind is 2^23 + 16,384 cycles, and the documents give a
+       refresh as up to about 4,096 slots with two lanes.
+     - fixed in the plan, the interface and the RTL (commit 76ca204)
+   * - E9
+     - The refresh was measured from "the last initialisation", which could
+       mean the TIME_BASE write or the start or end of INIT, up to 528 cycles
+       apart.
+     - low
+     - The documents name the time base at the end of INIT, as the RTL keeps
+       it.
+     - fixed in the plan and the interface
+
+The review found no fault in these cases: the stuck link of E1 with the reach
+of 2^23 + 8,192 cycles, one and two lanes, LAG 0, 32 and 127, and run cleared
+from 3,000 cycles before to 4,200 cycles after the reach ends and set again
+during or after the refresh (the largest comparison 8,400,780 cycles); singles
+held in links through pauses that end from 1,000 cycles before to 6,000 cycles
+after a refresh starts, the time base wrapping in the pause (largest
+comparison 8,388,657 cycles, and every late single had at least 2,048 later
+tokens ahead of it); stale links admitted right after INIT up to 2^22 - 1
+cycles behind, with run set from 1,000 cycles before to 8,000 after the
+refresh (largest comparison 12,585,668 cycles); TIME_BASE loads with jumps
+from -2^24 to +25,000,000 cycles; and traffic with disorder up to 4,000
+cycles across the wrap, in which the last emitted key trailed the time base
+by at most 8,550 cycles and, single by single in runs of 11,000 to 41,000
+singles, no single with 2,047 or fewer later tokens ahead of it was late.

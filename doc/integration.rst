@@ -314,11 +314,19 @@ write, and ``sl_ready`` rises once they are initialised and run is set. The
 first events appear 2,047 lane slots (4,094 cycles) later (interface
 specification, section Run control).
 
-The lanes count as late every single whose coarse key lies more than 4,094
-cycles from the time base, so TIME_BASE must be loaded to within that of the
-scanner's time. Clearing run pauses the block, and after 2^23 cycles (67.1 ms)
-of pause the lanes pass on what they held, so its events reach the port while
-the block is stopped (interface specification, section Run control).
+The lanes count as late every single whose coarse key lies more than 256
+cycles ahead of the time base, so TIME_BASE must be loaded no more than 256
+cycles (2 us) behind the scanner's time. Singles keyed ahead of the time base
+shorten the 32.75 us that a single may take to arrive by as much. Behind the
+time base a single is late when it arrives too late for its lane, or when it
+lies more than 2^23 + 16,384 cycles (67.2 ms) behind, or 2^22 cycles (33.6 ms)
+until its lane has emitted a key after initialising (interface
+specification, section Sector links).
+
+Clearing run pauses the block. 2^23 cycles after the lanes' last emitted keys,
+about 33 us less than 2^23 cycles of pause, the lanes pass on what they held,
+so its events reach the port while the block is stopped (interface
+specification, section Run control).
 
 A reset of one domain leaves the other working. The table summarises the
 ports. The whole table, with the registers, is in the interface

@@ -111,16 +111,18 @@ Every single carries a 34-bit key, its timestamp in 15.625 ps bins. The upper
 2^34 bins (268.4 ms), so they are compared modulo 2^34. Key a is before key b
 when (b - a) mod 2^34 lies in [1, 2^33). Equal keys are equal. This order is
 right only for keys less than half a wrap (134.2 ms) apart. Three rules keep
-every key inside the sorter less than 2^23 cycles (67.1 ms) and a few
-thousand cycles behind the time base:
+every key inside the sorter less than 2^23 + 2^22 cycles (100.7 ms) and a
+refresh behind the time base, and at most 256 cycles ahead of it:
 
-* The lane entry drops as late any single whose coarse key lies more than
-  4,094 cycles behind or 256 cycles ahead of the time base (section Lane
-  entry), so a sector whose time restarted far behind cannot bring in a key
-  that compares the wrong way round.
+* The lane entry drops as late any single whose key is before the lane's last
+  emitted key or whose coarse key lies outside its reach of the time base
+  (section Lane entry), so neither a sector whose time restarted far behind
+  nor a link that repeats an old single can bring in a key that compares the
+  wrong way round.
 * Clearing run lets the lanes take what the skid buffers hold before they
   stop, so no single waits there through a pause.
-* A stopped block refreshes its lanes before their contents fall 2^23 cycles
+* A stopped block refreshes its lanes once a lane's last emitted key, or the
+  end of its last INIT if it has emitted nothing since, lies 2^23 cycles
   behind the time base (section Time base and run control), so a pause of any
   length leaves no old key to be compared with fresh ones.
 
@@ -455,19 +457,40 @@ Lane entry
 
 On each slot of its lane, while the block runs and the merge FIFO of the lane
 is not nearly full, the arbiter picks the next sector round-robin (after the one
-picked last) that holds a single. The single is late if its key is before the
-last key the lane emitted, or if its coarse key (key bits 33 to 9) lies more
-than 4,094 cycles behind or more than 256 cycles ahead of the time base,
-modulo 2^25. A late single is dropped, counted as late and replaced by a
+picked last) that holds a single, and stages it for the slot. In the slot the
+single is late if its key is before the last key the lane emitted, or if its
+coarse key (key bits 33 to 9) lies outside the reach of the time base, modulo
+2^25. The reach runs from 256 cycles ahead of the time base to 2^23 + 16,384
+cycles behind it, or to 2^22 cycles behind it while the lane has emitted no
+key since INIT. A late single is dropped, counted as late and replaced by a
 marker in the same slot. Otherwise the single is sent. If no sector holds a
 single, a marker is sent.
 
-The bound behind is the lane's 2,047 slots (section Capacity), so no single
-that reaches its lane within that time is lost to it. The bound ahead admits a
-time base loaded up to 256 cycles (2 us) behind the scanner's time. Capacity
-assumes no key ahead of the time base, and singles keyed ahead shorten the
-2,047 slots by as much, so the bound is kept short. Both keep every key that
-enters far inside half a wrap of the time base.
+The last-key check decides whether a single came too late for the lane's
+order, and it is right for keys less than half a wrap from the last emitted
+key. The reach keeps every key that the lane takes well inside that:
+
+* Ahead, it admits a time base loaded up to 256 cycles (2 us) behind the
+  scanner's time. Capacity assumes no key ahead of the time base, and singles
+  keyed ahead shorten the 2,047 slots by as much, so the reach ahead is kept
+  short.
+* Behind, 2^23 cycles is as far as the last emitted key of a stopped lane
+  falls before its refresh, and the 16,384 cycles more are twice the longest
+  refresh (about 4,096 slots), so that run set during a refresh loses nothing
+  (section Time base and run control). A single that the lane could still
+  sort is not before the last emitted key, so the reach drops one only when
+  that key lies further behind. That happens only when the lane has been
+  taking singles nearly that old, for example from a link that repeats one old
+  single, or has stood still that long behind such a lane at the merge. The
+  reach cuts such a link off before markers keyed from the time base meet its
+  singles half a wrap away, and the lane then drains them in 2,047 slots.
+* Before its first emitted key after INIT the lane has no last key. The reach
+  of 2^22 cycles keeps what it takes meanwhile less than 2^23 + 2^22 cycles
+  and a refresh behind the markers of a refresh, which comes 2^23 cycles
+  after that INIT.
+
+The check is made on the staged single in its slot, against that cycle's
+last emitted key, so the sector select feeds no comparison.
 
 The entry check matters for a sector whose timestamps restart far behind the
 others (for example 50 ms). Without it, every slot of that lane would carry one
@@ -476,12 +499,12 @@ output would drop it as late. The lane would then send nothing to the merge,
 and the merge, which needs a head from both lanes, would stop the healthy lane
 as well. The marker sent in the same slot keeps that output moving. A sector
 more than half a wrap behind (for example 150 ms) looks ahead of the last
-emitted key, and only the bound on the time base drops its singles.
+emitted key, and only the reach drops its singles.
 
 When the merge FIFO is nearly full, or the lanes are not running, the arbiter
 skips the slot. No token goes in, no single is taken and the lane emits
-nothing. Slots that run outside RUNNING (in a refresh, and in the cycle after
-RUNNING ends) carry markers and take no single, so no single is judged against
+nothing. Slots that run outside RUNNING and STOPPING (in a refresh, and in the
+cycle after either ends) carry markers and take no single, so no single is judged against
 a time base that has just been loaded.
 
 The marker key is ``{time_base - LAG, 9'b0}``, taken modulo 2^34.
@@ -532,19 +555,20 @@ run bit. Loading TIME_BASE sets the time-valid flag.
 
 A stopped block with initialised lanes refreshes them once the floor of
 either lane lies 2^23 cycles (67.1 ms) behind the time base. The floor is the
-lane's last emitted key, or the time of its last INIT if it has emitted
-nothing since. Every token that the lane holds is at or after its last
-emitted key, or keyed at most 4,094 cycles before its INIT. In a refresh the
-lanes run slots
-that carry markers keyed from the time base as usual, with ``sl_ready`` low,
-until each lane has emitted one of them. That takes about 2,048 slots
-(33 us), in which what the heaps held leaves in key order through the merge
-and the window, so events can reach the port while the block is stopped. The
-refresh then ends, and another follows each 2^23 cycles for as long as the
-block stays stopped. Setting run ends a refresh at once, since nothing held is
-then more than 2^23 cycles and a refresh behind the time base. A floor up to
-8,192 cycles ahead of the time base comes from singles keyed ahead of it and
-does not start a refresh.
+lane's last emitted key, or the time base at the end of its last INIT if it
+has emitted nothing since. Every token that the lane holds is at or after its
+last emitted key, or keyed at most 2^22 cycles before the end of its INIT. In
+a refresh the lanes run slots that carry markers keyed from the time base as
+usual, with ``sl_ready`` low, until each lane has emitted one of them. That
+takes 2,048 slots (33 us) with one lane and up to about 4,096 slots (66 us)
+with two, since a lane whose merge FIFO is nearly full gets no slot until the
+other lane's first refresh marker is out. In that time what the heaps held
+leaves in key order through the merge and the window, so events can reach the
+port while the block is stopped. The refresh then ends, and another follows
+each 2^23 cycles for as long as the block stays stopped. Setting run ends a
+refresh at once, since nothing held is then more than 2^23 + 2^22 cycles and
+a refresh behind the time base. A floor up to 8,192 cycles ahead of the time
+base comes from singles keyed ahead of it and does not start a refresh.
 
 A single that the flush removes is counted once in FLUSHED, wherever it was
 held between the ports and the window entries (registers between the units
