@@ -12,7 +12,7 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
 ``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
 ``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
 is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placement-final-m3.png``,
-``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL.
+``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL. ``placement-base-m6.png``, ``placement-final-m6.png`` and ``layout-final-m6.png`` are both revisions of run M6, on the RTL with the entry reach, and ``placement-base-m7.png`` is the base of run M7, not kept.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,30 @@ is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placem
      - 3,980 over adjusted capacity
      - 3,268
      - not recorded
+   * - Base, M6: the entry reach (``entry-reach.rst``, commit 76ca204)
+     - GDS
+     - -1.394 (flow)
+     - -89.82 (flow)
+     - -0.033 (flow, minimum RC)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - Final revision, M6 (``entry-reach.rst``, commit 76ca204)
+     - GDS, whole sign-off
+     - -0.205 (flow), -0.192 (sign-off)
+     - -3.54 (flow), -2.485 (sign-off)
+     - -0.008 (flow, minimum RC), met (sign-off)
+     - 2,375 over adjusted capacity
+     - 0 (router)
+     - not recorded
+   * - Base, M7: mouths stepped through 80 um more at 50% (``entry-reach.rst``, not kept)
+     - ECO stage's first pass
+     - -1.212 (first pass)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
 
 Records
 -------
@@ -391,3 +415,6 @@ Records
 * ``key-mends.rst``: both revisions laid out again with the key and reset mends (M1 to M5), the
   arbiter path and the skid column's congestion that the bound first caused, and the setup that
   neither revision closes yet.
+* ``entry-reach.rst``: both revisions laid out again with the lane entry's reach (M6), the base's
+  ECO stage that undid its largest round for two shorts at a channel mouth, and the trials on it
+  (M7).
