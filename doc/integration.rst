@@ -9,18 +9,20 @@ and the final revision have the same outline and the same signal pins, and softw
 tells them apart by the ID register (``0xBC010002`` and ``0xBC010102``,
 Budgie-CP interface specification, section Registers).
 
-These notes collect what the chip needs from the block. The base is signed
-off on the current RTL, with the mends of the key order and the reset entry:
-its layout of run M4 (run record "Layouts of the key and reset mends") gave
-``SIGNOFF PASS`` with 29 checks at commit 434f226. The same layout, rebuilt
-from an empty build folder at commit a6ce890 (finish DEF and flow figures as
-recorded), gave ``SIGNOFF PASS`` with 30 checks, the record check included
-(``signoff run signoff/budgie_cp.toml -j 6`` at commit 1d0dbec). The
-final revision is not signed off on the current RTL: its layout of run M3
-misses setup by 0.756 ns. Its last signed-off layout is release 1.2's (commit
-c135904, ``SIGNOFF PASS`` with all 31 checks, setup +0.019 ns and hold
-+0.072 ns), on the RTL before the mends, and its supply straps differ slightly
-from the base's (see What is open).
+These notes collect what the chip needs from the block. Neither revision is
+signed off on the current RTL, whose lane entry has the reach of the
+interface specification (section Sector links). Both were laid out again in
+run M6 (run record "Layouts of the entry reach", commit 76ca204). The final
+revision's sign-off misses setup by 0.192 ns on 28 endpoints and passes every
+other check. The base's flow misses setup by 1.394 ns, and it was not signed
+off. The base's last signed-off layout is run M4 (run record "Layouts of the
+key and reset mends", ``SIGNOFF PASS`` with 29 checks at commit 434f226, and
+with 30 when rebuilt at commit a6ce890), on the RTL before the entry reach,
+which differs from the current RTL only in the lane arbiter and a comment.
+The final revision's is release 1.2 (commit c135904, ``SIGNOFF PASS`` with all
+31 checks, setup +0.019 ns and hold +0.072 ns), on the RTL before the key
+mends, and its supply straps differ slightly from the base's (see What is
+open).
 
 The block table and the hand-off check are of run M4's base. The other tables
 name their layout. Most come from the whole sign-off run on the base of commit
@@ -647,12 +649,14 @@ utilization`` in the release 1.1 and 1.2 runs, with the redesigned delayed windo
 What is open
 ============
 
-The final revision is not signed off on the current RTL: its layout of run
-M3 misses setup by 0.756 ns on 253 endpoints, with one hold miss and 31 pins
-over their slew or capacitance limits. The base is signed off (run M4) with
-0.0003 ns of setup margin at the slow corner, so it has none to give to a
-chip-level change of its boundary. The items below are in the sign-off list of open items unless marked
-otherwise.
+Neither revision is signed off on the current RTL. The final revision's
+layout of run M6 misses setup by 0.192 ns on 28 endpoints at sign-off, the
+level 10 banks' reads into their capture registers. The base's layout of run
+M6 misses setup by 1.394 ns in the flow, since its ECO stage undid its largest
+repair round for two shorts at a channel mouth, and it was not signed off.
+Run M4's base, signed off on the RTL before the entry reach, had 0.0003 ns of
+setup margin at the slow corner. The items below are in the sign-off list of
+open items unless marked otherwise.
 
 * 21 of the final revision's 29 VSS straps on TopMetal1, which are also its
   supply pins, end 0.41 um short of the base's at both die edges (y 11.12 and
@@ -660,10 +664,9 @@ otherwise.
   1,923 um). The straps' x positions, widths and VDD are the same. The chip's
   TopMetal2 straps that cross them are not affected, but an abstract that
   compares the two revisions' LEFs will see the difference.
-* The final revision's global route ends with 776 gcell edges short of free
-  tracks in run M3 (525 in release 1.2), which detailed routing closes with no
-  violation, and the base's with 272 over their adjusted capacity in runs M3
-  and M4.
+* The final revision's global route ends with 2,375 gcell edges over their
+  adjusted capacity in run M6 (4,233 in run M3), which detailed routing
+  closes with no violation. The base's global route of run M6 has none.
 * The ECO stage can end differently when the machine is loaded otherwise,
   likely because its repair rounds limit their routing by time. A rebuild of run M4's base beside other runs read
   -0.072 ns and -0.031 ns in the flow against -0.074 ns and -0.032 ns, with
@@ -676,7 +679,7 @@ otherwise.
   tick that closed their prompt member, against the 6-cycle bound). The
   revision of commit fa4e250 passes it in its sign-off bench check, whose
   event_queue run holds the delayed_latency case.
-* The base fills 49.3% of the free core (49.2% in release 1.2), not about
+* The base fills 49.4% of the free core in run M6 (49.2% in release 1.2), not about
   59%, because the final revision adds 25.7% of cells rather than 8%.
 
 Not run or not checked (from the release run and the records named):
