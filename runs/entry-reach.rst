@@ -60,7 +60,14 @@ checked out at commit 76ca204, beside the base's ECO stage) misses setup alone:
    FAIL  electrical   19 of 20 items passed, 1746 s
      fail pending/*: nothing fails under the pending row budgie_cp_final:electrical: remove the row
 
-Every electrical limit is met, and the row that M3's misses had needed was removed afterwards.
+   FAIL  record       16 of 18 items passed, 0 s
+     fail setup_slack_ns: -0.19216, recorded as -0.75586 (within 0.16)
+     fail wire_length_um: 1.4808e+07, recorded as 1.5949e+07 (within 3.19e+05)
+   SIGNOFF FAIL budgie_cp_final (not signed off): 28 passed; failed: electrical, record; open: slack
+
+Every electrical limit is met, and the row that M3's misses had needed was removed afterwards. The
+record check compares with the figures recorded for M3, since this run did not record; the row is
+listed. Power is 290.6 mW.
 IR drop is 0.07% on VDD and 0.10% on VSS; DRC, LVS, antennas, equivalence, the gate-level bench
 (24 of 24), mutants, coverage, frozen outline and pins, and the timing constraints pass.
 

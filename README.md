@@ -8,23 +8,25 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Routed base of run M4, signed off on the current RTL](runs/layout-m4.png)
+![Routed final revision of run M6, on the current RTL](runs/layout-final-m6.png)
 
-**Status: base signed off on the current RTL; final revision not.** The mends of the key order
-(a bound on the time base at lane entry, the STOPPING state and the refresh of stopped lanes) and
-of the reset entry (each domain enters reset on an edge of its own clock) change the RTL of both
-revisions. The base's layout of run M4 (`runs/key-mends.rst`: run M3's placement and routing,
-commit 25588eb, with the ECO stage of commit 318a9ef) gives `SIGNOFF PASS` with 29 checks, setup
-+0.0003 ns and hold +0.045 ns, so it has no setup margin; built again from an empty build folder
-at commit a6ce890 it gave the same flow figures and `SIGNOFF PASS` with 30 checks, the record
-check included (sign-off at commit 1d0dbec). The final revision still misses setup by 0.756 ns on 253 endpoints at sign-off
-(run M3), with one hold miss and 31 pins over their slew or capacitance limits, and the ECO stage
-of M4 leaves it at -0.903 ns in the flow. Run M5, which relieved the crowded channel ends, met
-global route's timing but did not finish detailed routing, and was not kept. Each miss is listed
-in `signoff/pending` with its figure and cause. Release 1.2 (`runs/release.rst`, commit c135904)
-is the last signed-off layout of the final revision, on the RTL before the mends.
-`runs/closure.rst` records the closure of both revisions up to release 1.2, and
-`doc/integration.rst` is the hand-off note for chip integration, with the base of run M4.
+**Status: neither revision is signed off on the current RTL.** The lane entry's reach (a single
+is late when its key is before its lane's last emitted key, or its coarse key lies more than 256
+cycles ahead of the time base or more than 2^23 + 16,384 cycles behind it, 2^22 before the lane's
+first emitted key, judged on the staged single in its slot) changes the arbiter of both
+revisions, so both were laid out again in run M6 (`runs/entry-reach.rst`, commit 76ca204). The
+final revision comes within 0.192 ns of setup at sign-off on 28 endpoints, the level 10 banks'
+reads into their capture registers, and every other check passes but two that read the project's
+lists (`signoff run signoff/budgie_cp_final.toml -j 8` on M6, `runs/entry-reach.rst`). The base
+meets global route's timing with no edge over
+capacity, but its ECO stage ends at -1.394 ns, since the routing of its largest repair round
+left two shorts and the round was undone; the trials on it (run M7 among them) did not close it
+either. Each miss is listed in `signoff/pending` with its figure and cause. The base's last
+signed-off layout is run M4 (`runs/key-mends.rst`, sign-off at commit 434f226), on the RTL before
+the entry reach, and the final revision's is release 1.2 (`runs/release.rst`, commit c135904), on
+the RTL before the key mends. `runs/closure.rst` records the closure of both revisions up to
+release 1.2, and `doc/integration.rst` is the hand-off note for chip integration, written for the
+base of run M4.
 
 ## RTL freeze
 
@@ -45,24 +47,29 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. The first table gives the current RTL's layouts: the base
-of run M4 with its whole sign-off (`signoff run signoff/budgie_cp.toml -j 6 --record` at commit
-434f226), and the final revision of run M3 (`runs/key-mends.rst`, commit 25588eb, flow at 7
-threads) with its whole sign-off (the same command on its configuration, at commit 7789302).
+uncertainty unless a row says otherwise. The first table gives the current RTL's layouts of run M6
+(`runs/entry-reach.rst`, commit 76ca204, flow at 7 threads): the final revision with its whole
+sign-off (`signoff run signoff/budgie_cp_final.toml -j 8`), and the base from the flow alone,
+since it was not signed off.
 
 | target | requirement | measured on the current RTL | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | base +0.0003 ns at slow, +2.247 ns at typical, +2.810 ns at fast (the flow reads -0.074 ns, listed); final revision -0.756 ns at slow on 253 endpoints (listed; M3's flow read -0.858 ns, M4's -0.903 ns) | base M4, final M3, sign-off of both |
-| hold | >= 0 at slow and fast | base +0.045 ns at fast (the flow reads -0.032 ns at minimum RC, listed); final revision -0.054 ns at fast on 1 scan input (listed) | base M4, final M3, sign-off of both |
-| electrical limits | slew, capacitance, fanout | base 19 of 19; final revision 16 pins over their slew limit and 15 over their capacitance limit (listed) | base M4, final M3, sign-off of both |
-| recovery and removal | >= 0 | base met, the release flops' clears included | M4, base sign-off |
-| routing | no overflow, no DRC | base: 272 gcell edges over adjusted capacity at global route (listed), 0 router, DRC, LVS and antenna violations; final revision: 776 edges short of free tracks, detailed routing clean in 58 minutes (rebuilt at 3b249c8 beside other runs, it stopped at 90 minutes with 1,566 violations) | base M4 (M3's routing), final M3 |
-| static IR drop | <= 3% per rail | base 0.140% at 256.0 mW | M4, base sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | base 28 of 30, 16 of 20 (three survivors of the mended RTL's draw not analysed, `runs/mutants.rst`); 99.6% of lines, 98.9% of branches | M4, base sign-off |
-| utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.3% (listed), 117,092 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,292 cells | M3, `make utilization` |
-| pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M3, `make pin-map` |
-| hand-off views | models within 20 ps of the flat block | base within 11.4 ps at slow and 4.1 ps at fast; final revision not written on the current RTL | base M4 rebuilt at a6ce890, `make handoff handoff-check` |
-| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks (30 with the record check on the rebuilt layout); final revision: 28 checks pass (IR 0.110%/0.122% at 293.5 mW, mutants 28 of 30 and 18 of 20), slack and electrical fail | base M4, final M3 |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | final revision -0.192 ns at slow on 28 endpoints (listed; the flow reads -0.205 ns); base -1.394 ns in the flow (listed) | M6, final sign-off |
+| hold | >= 0 at slow and fast | final revision met at every corner (the flow reads -0.008 ns at minimum RC, listed); base -0.033 ns in the flow at minimum RC (listed) | M6, final sign-off |
+| electrical limits | slew, capacitance, fanout | final revision 20 of 20; base not judged | M6, final sign-off |
+| recovery and removal | >= 0 | final revision met; base -0.10 ns in the flow (listed) | M6 |
+| routing | no overflow, no DRC | final revision: 2,375 gcell edges over adjusted capacity at global route (listed), detailed routing clean in about 35 minutes, DRC, LVS and antennas clean; base: no edge over capacity, 0 router violations, DRC and LVS not run | M6 |
+| static IR drop | <= 3% per rail | final revision 0.07% on VDD, 0.10% on VSS | M6, final sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision passes both (survivors 12, 15 and 93 among others, not analysed) | M6, final sign-off |
+| utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.4% (listed), 117,211 synthesised standard cells; final revision 63.5%, within its band of 63 to 65%, 153,761 cells | M6, `make utilization` |
+| pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M6, `make pin-map` |
+| hand-off views | models within 20 ps of the flat block | not written on the current RTL | |
+| sign-off | SIGNOFF PASS | final revision: `SIGNOFF FAIL`, 28 checks pass (power 290.6 mW), slack open (listed), electrical failed only on its pending row, since removed, and record on the figures of run M3, which the run did not record anew (listed); base: not run | M6 |
+
+The base of run M4 (`runs/key-mends.rst`), on the RTL before the entry reach, gave `SIGNOFF PASS`
+with 29 checks (setup +0.0003 ns, hold +0.045 ns, IR 0.140% at 256.0 mW; `signoff run
+signoff/budgie_cp.toml -j 6 --record` at commit 434f226), and 30 with the record check when
+rebuilt at commit a6ce890; its hand-off views were within 11.4 ps at slow and 4.1 ps at fast.
 
 The second table is release 1.2 (`runs/release.rst`, commit c135904), on the RTL before the mends,
 the base's and the final revision's figures from `signoff run --release`.
@@ -98,7 +105,7 @@ keeps two lanes.
 
 | command | what it does |
 |---|---|
-| `make test` | the model tests, the unit benches, the top-level testbench (three of its runs also with one lane or on the final revision's sources) and the four-state reset check in the simulator |
+| `make test` | the model tests, the unit benches, the top-level testbench (its lane entry runs also with one lane, and its key and reset runs on the final revision's sources, with one lane too) and the four-state reset check in the simulator |
 | `make synth` ... `make finish` | the flow at full size, stage by stage, under `build/` |
 | `make gds` | streams the routed DEF to GDS with the kit's layouts |
 | `make REVISION=final finish gds` | the same for the final revision, under `build/final_revision/` |
@@ -125,7 +132,10 @@ shift's planted failure, which then stopped on a fault of its own swap (mended i
 and the last two steps took 1.5 minutes more, so CI now runs past its 30-minute aim: the final
 revision's checks add about 10 minutes and the new bench runs about 5. The last dry run, on a
 clean clone of commit 3b249c8 with an empty HOME, passed in 95 minutes beside the final
-revision's detailed routing; its ECO stage read -0.072 ns and -0.031 ns, within the gate. Beside the installed
+revision's detailed routing; its ECO stage read -0.072 ns and -0.031 ns, within the gate. The
+runs slot_wait, pause_backlog, marker_lag and stuck_link were added after it, in four builds
+each: stuck_link takes 2 to 3 minutes a build and the others a few seconds, so CI takes about 10
+minutes more; no dry run was made since. Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
