@@ -68,8 +68,10 @@ checked out at commit 76ca204, beside the base's ECO stage) misses setup alone:
 Every electrical limit is met, and the row that M3's misses had needed was removed afterwards. The
 record check compares with the figures recorded for M3, since this run did not record; the row is
 listed. Power is 290.6 mW.
-IR drop is 0.07% on VDD and 0.10% on VSS; DRC, LVS, antennas, equivalence, the gate-level bench
-(24 of 24), mutants, coverage, frozen outline and pins, and the timing constraints pass.
+IR drop is 0.07% on VDD and 0.10% on VSS; DRC, LVS, routing, antennas, equivalence, the gate-level
+bench (24 of 24), mutants (survivors 12, 15, 93 and 94, not analysed), coverage, frozen outline
+and pins, and the timing constraints pass. The frozen check read the base's finish DEF of run M4,
+whose outline and pins the base keeps.
 
 Base, M6. Global route met timing with no edge over capacity, the first time on the mended RTL
 (M3 had 272), and detailed routing closed clean. The ECO stage's first pass then stalled. Its

@@ -60,7 +60,7 @@ since it was not signed off.
 | recovery and removal | >= 0 | final revision met; base -0.10 ns in the flow (listed) | M6 |
 | routing | no overflow, no DRC | final revision: 2,375 gcell edges over adjusted capacity at global route (listed), detailed routing clean in about 35 minutes, DRC, LVS and antennas clean; base: no edge over capacity, 0 router violations, DRC and LVS not run | M6 |
 | static IR drop | <= 3% per rail | final revision 0.07% on VDD, 0.10% on VSS | M6, final sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision passes both (survivors 12, 15 and 93 among others, not analysed) | M6, final sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision passes both (four survivors, 12, 15, 93 and 94, not analysed) | M6, final sign-off |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.4% (listed), 117,211 synthesised standard cells; final revision 63.5%, within its band of 63 to 65%, 153,761 cells | M6, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M6, `make pin-map` |
 | hand-off views | models within 20 ps of the flat block | not written on the current RTL | |
@@ -134,8 +134,8 @@ revision's checks add about 10 minutes and the new bench runs about 5. The last 
 clean clone of commit 3b249c8 with an empty HOME, passed in 95 minutes beside the final
 revision's detailed routing; its ECO stage read -0.072 ns and -0.031 ns, within the gate. The
 runs slot_wait, pause_backlog, marker_lag and stuck_link were added after it, in four builds
-each: stuck_link takes 2 to 3 minutes a build and the others a few seconds, so CI takes about 10
-minutes more; no dry run was made since. Beside the installed
+each: stuck_link took 2 to 3 minutes a build and the others a few seconds when run one at a
+time, so CI should take about 10 minutes more; no dry run was made since. Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
