@@ -2590,7 +2590,9 @@ module budgie_cp_tb;
     // Resume without a new init
     settle();
     forbid_until = 0;
+    watch_resume();
     start_lanes();
+    expect_links_ready_together();
     wait_cycles(30);
     if (accepted_total == paused_total) begin
       fail("links did not resume after the run bit was set again");
@@ -2886,10 +2888,15 @@ module budgie_cp_tb;
   // RUN: LONG PAUSE
   localparam longint PAUSE_DEFAULT = 64'd16_779_216;  // 2^24 + 2,000 cycles, 134.2 ms
 
+  // A pause refreshes the lanes at most 2^23 cycles after it began, for up to about 4,096 slots with two lanes,
+  // and the window then closes behind the refresh markers.
+  localparam longint REFRESH_PASSED = 64'd8_388_608 + 2 * 4096 + LAG_RESET + DRAIN_MARGIN;
+
   longint stopped_from = -1;
   longint stopped_until = -1;
   bit resume_armed = 1'b0;
   longint resume_ready_cycle = -1;
+  logic [15:0] resume_ready_links;
 
   always @(posedge clk_core) begin
     if (cycle >= stopped_from && cycle < stopped_until && sl_ready !== 16'h0) begin
@@ -2898,10 +2905,27 @@ module budgie_cp_tb;
     end
     if (resume_armed && resume_ready_cycle < 0 && sl_ready !== 16'h0) begin
       resume_ready_cycle = cycle;
+      resume_ready_links = sl_ready;
     end
   end
 
+  task automatic watch_resume();
+    resume_ready_cycle = -1;
+    resume_armed = 1'b1;
+  endtask
+
+  // The lanes empty every skid buffer before they stop, so once run is set again each link has room and
+  // sl_ready rises on all sixteen in the same cycle. A link still low there holds singles from before the pause.
+  task automatic expect_links_ready_together();
+    resume_armed = 1'b0;
+    if (resume_ready_cycle >= 0 && resume_ready_links !== 16'hFFFF) begin
+      fail($sformatf("sl_ready %h in cycle %0d, the first after the pause with a link ready, expected ffff",
+                     resume_ready_links, resume_ready_cycle));
+    end
+  endtask
+
   task automatic run_long_pause();
+    settings_t settings;
     longint pause_cycles;
     longint stop_cycle;
     longint resume_cycle;
@@ -2913,8 +2937,11 @@ module budgie_cp_tb;
       pause_cycles = PAUSE_DEFAULT;
     end
     watchdog_limit = pause_cycles + 80000;
-    epoch_settings = '{DEFAULT_SETTINGS};
+    settings = make_settings(256, 16, 1008, 8, 4);
+    epoch_settings = '{settings};
+    filler_settings = settings;
     power_on();
+    configure(settings);
     load_time_base(longint'(32'h10_0000) - cycle - 6);
     start_lanes();
     wait_until(running_cycle + 4300);
@@ -2928,28 +2955,47 @@ module budgie_cp_tb;
     check_segment(0, CHECK_FULL);
     clear_counters();
 
-    // Pause, with every link offering a single that must not move
+    // Pause with the skid buffers full
+    // Every link offers in every cycle when run is cleared, and every single lies outside the energy bounds, so
+    // each one that reaches the window counts in ENERGY_REJECT and none can pair.
+    if (pause_cycles < REFRESH_PASSED + 1000) begin
+      fail($sformatf("a pause of %0d cycles ends before the refresh has passed on the skid backlog",
+                     pause_cycles));
+    end
     settle();
     segment = 1;
     event_segment = 1;
-    write_expect(ADDR_CTRL, 32'h0);
-    settle();
-    stop_cycle = cycle;
+    fillers_rejected = 1'b1;
+    set_links(16'hFFFF, 0, 40);
+    wait_cycles(300);
+    pause_block(stop_cycle);
     forbid_until = stop_cycle + pause_cycles + 1000;
-    stopped_from = stop_cycle + 2;
     stopped_until = forbid_until;
+    withdraw_links();
+    fillers_rejected = 1'b0;
     read_expect(ADDR_CTRL, CTRL_TIME_VALID);
+    events_before = seen_data.size();
+    $display("stopped at cycle %0d for %0d cycles", stop_cycle, pause_cycles);
+
+    // The refresh passes on all that the lanes took from the skid buffers, so every single of the backlog must
+    // have reached the window before run is set again.
+    wait_until(stop_cycle + REFRESH_PASSED);
+    check_segment(1, CHECK_FULL);
+    clear_counters();
+
+    // Rest of the pause, with every link offering a single that must not move
+    settle();
+    segment = 2;
+    event_segment = 2;
     for (int k = 0; k < SECTOR_COUNT; k++) begin
       push_script(k, pack_single(fresh_key(8), 500, k, 2 * k), TAG_NORMAL);
     end
-    events_before = seen_data.size();
-    $display("stopped at cycle %0d for %0d cycles", stop_cycle, pause_cycles);
     wait_until(stop_cycle + pause_cycles);
     withdraw_links();
     stopped_until = cycle;
     forbid_until = 0;
     if (seen_data.size() != events_before) begin
-      fail($sformatf("%0d events on the port while stopped with nothing held", seen_data.size() - events_before));
+      fail($sformatf("%0d events on the port while stopped with no pair held", seen_data.size() - events_before));
     end
     read_expect(counter_address(SINGLES_IN), 32'h0);
     read_expect(counter_address(LATE_LANE0), 32'h0);
@@ -2959,7 +3005,7 @@ module budgie_cp_tb;
 
     // Resume at once, without an initialisation
     settle();
-    resume_armed = 1'b1;
+    watch_resume();
     write_expect(ADDR_CTRL, CTRL_RUN);
     resume_cycle = cycle;
     start_paced(16'hFFFF, 300, 8, 1500);
@@ -2987,12 +3033,13 @@ module budgie_cp_tb;
     if (resume_ready_cycle < 0 || resume_ready_cycle > resume_cycle + longint'(READY_MARGIN)) begin
       fail($sformatf("sl_ready rose %0d cycles after the run bit was set again", resume_ready_cycle - resume_cycle));
     end
+    expect_links_ready_together();
 
     // Traffic after the pause
     wait_cycles(6000);
     stop_paced();
     drain();
-    check_segment(1, CHECK_FULL);
+    check_segment(2, CHECK_FULL);
   endtask
 
   // AGED SINGLES
@@ -3159,14 +3206,13 @@ module budgie_cp_tb;
     settle();
     forbid_until = 0;
     stopped_until = cycle;
-    resume_ready_cycle = -1;
-    resume_armed = 1'b1;
+    watch_resume();
     write_expect(ADDR_CTRL, CTRL_RUN);
     for (int attempt = 0; attempt < 200 && resume_ready_cycle < 0; attempt++) begin
       @(posedge clk_core);
     end
     settle();
-    resume_armed = 1'b0;
+    expect_links_ready_together();
     ready_cycle = resume_ready_cycle;
     if (ready_cycle < 0) begin
       fail("sl_ready stayed low after the run bit was set again");
@@ -3308,6 +3354,20 @@ module budgie_cp_tb;
     if (old_count < 100) begin
       fail($sformatf("only %0d singles were taken more than 4,094 cycles after their key", old_count));
     end
+    check_segment(segment, CHECK_FULL);
+
+    // A pause with every link offering in every cycle, so the skid buffers are full when run is cleared
+    clear_counters();
+    settle();
+    segment++;
+    event_segment++;
+    set_links(16'hFFFF, 0, 40);
+    wait_cycles(400);
+    pause_block(stop_cycle);
+    wait_until(stop_cycle + 300);
+    resume_block(ready_cycle);
+    wait_cycles(400);
+    drain();
     check_segment(segment, CHECK_FULL);
   endtask
 
