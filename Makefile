@@ -97,7 +97,7 @@ $(BUILD)/global_route/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/global_route.t
 $(BUILD)/route/inputs.sha256: $(BUILD)/global_route/$(TOP).odb flow/route.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl flow/reports.tcl tools/trial.tcl $(LAYOUT_SETTINGS) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(BUILD)/finish/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/finish.tcl flow/reports.tcl $(LAYOUT_SETTINGS) FORCE
