@@ -1,6 +1,7 @@
 set stage_input route
 set ::clock_tree_built 1
 source flow/open.tcl
+source tools/trial.tcl
 set_propagated_clock [all_clocks]
 apply_routing_settings
 set reports $build_dir/eco
@@ -171,14 +172,20 @@ proc bank_sides {macro} {
 # SRAM are left to the banks' clocks. Both revisions take this step, for any launching register or
 # SRAM: in run M3's base with the banks balanced, sign-off failed one path by 0.015 ns from lane 0's
 # left_q[5][28], clocked 2.10 ns after the edge, into stay_q[4], clocked 1.50 ns after it, whose
-# own paths have over 2.4 ns.
-proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0}} {
+# own paths have over 2.4 ns. With balance set, a register whose leaving paths cannot give the
+# margin is still clocked later while that evens out its worst arriving and leaving paths: in the
+# final revision of run M8 the window's valid[8] missed by 0.143 ns with 0.143 ns on the paths
+# that leave it, in a loop through pending that repair could not shorten.
+proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0} {balance 0}} {
     global clock_buffers
     set buffer_cell [lindex $clock_buffers 0]
     set delayed [dict create]
     # A clock buffer's delay at the slow corner (0.13 to 0.16 ns on the base's global route), taken
-    # until one has been measured.
+    # at both corners until one has been measured. At the fast corner it was 0.055 to 0.060 ns in
+    # the final revision's ECO stage of run M8.
     set first_step 0.16
+    set fast_first $first_step
+    set fast_measured 0
     set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
     foreach end $ends {
         set pin [get_property $end endpoint]
@@ -197,9 +204,14 @@ proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0}} {
             if {$slack ne "" && $slack < $leaving} { set leaving $slack }
         }
         set budget [expr {$leaving - $reserve}]
+        set arriving [get_property $end slack]
+        set balancing 0
         if {$need > $budget} {
-            puts [format "%s: read %.3f ns, leaving %.3f ns, not clocked later" $name [get_property $end slack] $leaving]
-            continue
+            if {!$balance || $leaving < $arriving + $first_step} {
+                puts [format "%s: read %.3f ns, leaving %.3f ns, not clocked later" $name $arriving $leaving]
+                continue
+            }
+            set balancing 1
         }
         set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
         set before [get_property $clock_pin arrival_max_rise]
@@ -211,22 +223,42 @@ proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0}} {
         if {[dict exists $hold $name]} {
             set hold_budget [expr {[dict get $hold $name] - $hold_reserve}]
         }
+        # Setup counts the shift at the slow corner and hold at the fast one, where a buffer is
+        # about half as slow; the fast step is taken as the slow one until one has been measured.
+        set before_fast [get_property $clock_pin arrival_min_rise]
+        set fast_delay 0.0
+        set fast_step $fast_first
         set step $first_step
-        for {set stage 0} {$stage < $max_stages && $delay < $need && $delay + $step <= $hold_budget} {incr stage} {
+        for {set stage 0} {$stage < $max_stages && $fast_delay + $fast_step <= $hold_budget} {incr stage} {
+            if {$balancing} {
+                set now [expr {min($arriving + $delay, $leaving - $delay)}]
+                if {min($arriving + $delay + $step, $leaving - $delay - $step) < $now + 0.005} break
+            } elseif {$delay >= $need} {
+                break
+            }
             set last $delay
+            set last_fast $fast_delay
             insert_buffer -load_pins $clock_pin -buffer_cell $buffer_cell -location [list $x $y] \
                 -buffer_name capture_clock -net_name capture_clock
             set delay [expr {[get_property $clock_pin arrival_max_rise] - $before}]
+            set fast_delay [expr {[get_property $clock_pin arrival_min_rise] - $before_fast}]
             set step [expr {max($first_step, $delay - $last)}]
+            set fast_step [expr {max(0.0, $fast_delay - $last_fast)}]
+            if {$fast_measured} {
+                set fast_first [expr {max($fast_first, $fast_step)}]
+            } else {
+                set fast_first $fast_step
+                set fast_measured 1
+            }
         }
         if {$stage == 0} {
-            puts [format "%s: read %.3f ns, hold %.3f ns, not clocked later" $name [get_property $end slack] \
+            puts [format "%s: read %.3f ns, leaving %.3f ns, hold %.3f ns, not clocked later" $name $arriving $leaving \
                 [expr {$hold_budget + $hold_reserve}]]
             continue
         }
         dict set delayed $name [list $need $budget $delay $stage]
-        puts [format "%s: read %.3f ns, leaving %.3f ns, clocked %.3f ns later through %d buffers" $name \
-            [get_property $end slack] $leaving $delay $stage]
+        puts [format "%s: read %.3f ns, leaving %.3f ns, clocked %.3f ns later (%.3f ns at the fast corner) through %d buffers%s" \
+            $name $arriving $leaving $delay $fast_delay $stage [expr {$balancing ? ", balanced" : ""}]]
     }
     return $delayed
 }
@@ -242,13 +274,19 @@ proc capture_candidates {margin} {
     lsort -unique $names
 }
 
-# The worst hold slack on each register's data and scan inputs; the caller extracts at minimum RC.
-proc register_hold {names} {
+# The worst hold slack on each register's data and scan inputs whose padding would cost setup, those
+# with less setup slack than free_setup; the caller extracts at minimum RC. The hold rounds pad the
+# others at no cost to the paths that decide the clock: on run M6's final revision the level 10 read
+# registers' scan inputs had 0.16 to 0.18 ns of hold and about 7 ns of setup, their data inputs
+# 0.18 to 0.34 ns of hold, and the scan inputs held back the clock of every such register.
+proc register_hold {names free_setup} {
     set hold [dict create]
     foreach name $names {
         set worst 1e30
         foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
             if {[get_property $input is_clock]} continue
+            set setup [get_property $input slack_max]
+            if {$setup ne "" && $setup >= $free_setup} continue
             set slack [get_property $input slack_min]
             if {$slack ne "" && $slack < $worst} { set worst $slack }
         }
@@ -313,6 +351,48 @@ remove_fillers
 set_repair_effort high
 repair_routed_design -rules [dict get $rc_rules max] -rounds 10 -setup_margin 0.1 -skip_hold -any_gain \
     -slew_margin 10 -cap_margin 10 -layers $signal_layers -time_limit_s 1800
+
+# A ROUND ROUTED IN FULL
+# The repair rounds bound each route to a fixed number of passes and undo a round, cell by cell
+# around what its route left. In run M6's base the fourth round buffered lane 0's level 5 paths,
+# estimated -0.18 ns, and its route left two Metal2 shorts just past the outer edge of lane 0's
+# level 5 mouth blockage; undoing the cells round them left more, and the pass ended at -1.478 ns.
+# Where the pass ends further off than the clock steps below can give (four clock buffers, about
+# 0.6 ns), up to three more setup repairs on the extracted wires are each routed with the router's
+# own schedule, and kept only if the route is clean and the worst slack gains. In run M8's base the
+# first such round took -1.338 ns to -0.945 ns and routed clean in 3 minutes.
+proc route_violations {report} {
+    if {![file exists $report]} { error "no violation report $report" }
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {$count == 0 && [string trim $text] ne ""} { error "violation report $report not read" }
+    return $count
+}
+extract_for_timing [dict get $rc_rules max]
+set pass_slack [sta::worst_slack -max]
+for {set round 1} {$round <= 3 && $pass_slack < -0.6} {incr round} {
+    set full_round_drc $reports/full_round_$round.rpt
+    file delete $full_round_drc
+    open_trial
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.1
+    detailed_placement
+    global_route -end_incremental
+    route_detailed 1800 {*}$signal_layers -output_drc $full_round_drc
+    set violations [route_violations $full_round_drc]
+    extract_for_timing [dict get $rc_rules max]
+    set round_slack [sta::worst_slack -max]
+    set keep [expr {$violations == 0 && $round_slack > $pass_slack + 0.005}]
+    puts [format "full round %d: setup %.3f ns before, %.3f ns after, %d violations; %s" $round $pass_slack \
+        $round_slack $violations [expr {$keep ? "kept" : "undone"}]]
+    close_trial $keep
+    extract_for_timing [dict get $rc_rules max]
+    if {!$keep} break
+    set pass_slack $round_slack
+}
 # With the late paths buffered, the banks' clocks are balanced and short captures clocked later,
 # and the changed clock nets are routed before the hold rounds.
 # In the final revision each clock moves only within the hold slack that its registers or bank
@@ -333,9 +413,9 @@ set moved_clock_nets [balance_sram_clocks 0.03 200.0 {sg13g2_buf_2 sg13g2_buf_4 
 if {$hold_reserve ne ""} {
     set candidates [capture_candidates 0.05]
     extract_for_timing [dict get $rc_rules min]
-    set capture_hold [register_hold $candidates]
+    set capture_hold [register_hold $candidates 1.0]
     extract_for_timing [dict get $rc_rules max]
-    set delayed_captures [delay_captures 0.05 0.1 4 $capture_hold $hold_reserve]
+    set delayed_captures [delay_captures 0.05 0.1 4 $capture_hold $hold_reserve 1]
 } else {
     set delayed_captures [delay_captures 0.05 0.1 4]
 }
