@@ -61,6 +61,14 @@ proc balance_sram_clocks {margin reach sizes passes {hold_limits {}}} {
             set nets [list $start_net]
             foreach {candidate candidate_root} $tree_nets {
                 if {$candidate eq $start_net || $candidate_root ne $root} continue
+                # Room is counted now, since banks moved earlier may have filled the net: in run
+                # M9's base three banks joined one leaf net over both passes and one left it, so it
+                # drove 9 loads against the limit of 8.
+                set loads 0
+                foreach iterm [$candidate getITerms] {
+                    if {![$iterm isOutputSignal]} { incr loads }
+                }
+                if {$loads >= $clock_cluster_size} continue
                 set near 0
                 foreach iterm [$candidate getITerms] {
                     lassign [box_center [[$iterm getInst] getBBox]] cx cy
