@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Gate for CI: fail on negative slack, routing overflow or a utilization miss of a layout stage that
-signoff/pending does not list, or that is worse than the figure listed there."""
+"""Gate for CI: fail on negative slack, routing overflow, router violations or a utilization miss of
+a layout stage that signoff/pending does not list, or that is worse than the figure listed there."""
 
 import argparse
 import pathlib
@@ -8,10 +8,11 @@ import re
 import sys
 
 # A listed miss may move by this much before the gate fails: a few picoseconds of slack, no gcell
-# edge and one printed step of utilization.
-TOLERANCE = {"ns": 0.005, "edges": 0, "%": 0.1}
-UNITS = {"slack": {"ns": 1.0, "ps": 0.001}, "overflow": {"edges": 1}, "utilization": {"%": 1.0}}
-FIGURE = re.compile(r"(-?\d[\d,]*(?:\.\d+)?) ?(ns|ps|edges|%)(?=[\s,;]|$)")
+# edge, no router violation and one printed step of utilization.
+TOLERANCE = {"ns": 0.005, "edges": 0, "violations": 0, "%": 0.1}
+UNITS = {"slack": {"ns": 1.0, "ps": 0.001}, "overflow": {"edges": 1}, "drc": {"violations": 1},
+         "utilization": {"%": 1.0}}
+FIGURE = re.compile(r"(-?\d[\d,]*(?:\.\d+)?) ?(ns|ps|edges|violations|%)(?=[\s,;]|$)")
 
 
 def figures(stage_dir):
@@ -48,6 +49,17 @@ def figures(stage_dir):
             found["overflow"] = edges
         else:
             found["overflow"] = int(events[-1][0] or events[-1][1])
+    if stage_dir.name == "route":
+        # The router writes each violation it leaves as a "violation type:" line, and an empty
+        # report when it leaves none.
+        report = stage_dir / "drc.rpt"
+        if not report.exists():
+            raise SystemExit(f"check_stage: {report} is missing")
+        text = report.read_text()
+        count = len(re.findall(r"^\s*violation type:", text, re.M))
+        if not count and text.strip():
+            raise SystemExit(f"check_stage: {report} is not empty and lists no violation")
+        found["drc"] = count
     return found
 
 
@@ -153,6 +165,8 @@ def main():
         key = f"{prefix}{arguments.stage}_{name}"
         if name.endswith("slack"):
             failed |= judge(key, value, "slack", value < 0, lambda measured, bound: bound - measured, rows, pending)
+        elif name == "drc":
+            failed |= judge(key, value, "drc", value > 0, lambda measured, bound: measured - bound, rows, pending)
         else:
             failed |= judge(key, value, "overflow", value > 0, lambda measured, bound: measured - bound, rows, pending)
     return 1 if failed else 0
