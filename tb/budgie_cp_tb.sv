@@ -1222,6 +1222,75 @@ module budgie_cp_tb;
     return -1;
   endfunction
 
+  // QUIET PAUSES
+  // A paused block keeps what its heaps hold, so from shortly after run is cleared until it is set again no
+  // event may reach the port, short of a refresh 2^23 cycles on. Only tokens that left the heaps before the lanes
+  // stopped may still go through. Run reaches the state machine within 2 cycles of the write response, and the
+  // lanes then take at most the 32 singles of the skid buffers at one per slot of two cycles, pushing as many
+  // tokens out of the heaps. The merge FIFOs hold at most 64 tokens each, and the merge retires at least one
+  // token per cycle while both lanes have a head. The last pair closes with the last token through the merge and
+  // takes the port within 6 cycles. That comes to about 200 cycles, and the allowance leaves the rest for the
+  // heap and FIFO pipelines.
+  localparam longint PAUSE_ALLOWANCE = 256;
+
+  longint quiet_stop[$];
+  longint quiet_resume[$];
+
+  // Records a pause from the response of the write that cleared run to the start of the write that sets it.
+  function automatic void note_quiet_pause(longint stop_cycle, longint resume_cycle);
+    quiet_stop.push_back(stop_cycle);
+    quiet_resume.push_back(resume_cycle);
+  endfunction
+
+  // Once the lanes have drained, requires each pause to be quiet after the allowance and some pair held at it
+  // to reach the port after the resume. The second check keeps the first from passing on empty heaps.
+  task automatic check_quiet_pauses();
+    longint taken_at [logic [59:0]];
+    foreach (accepted_data[i]) begin
+      taken_at[accepted_data[i]] = accepted_cycle[i];
+    end
+
+    foreach (quiet_stop[p]) begin
+      int settling;
+      int early;
+      int first_early;
+      int held;
+      settling = 0;
+      early = 0;
+      first_early = -1;
+      held = 0;
+      foreach (seen_data[i]) begin
+        logic [59:0] first;
+        logic [59:0] second;
+        first = seen_data[i][59:0];
+        second = seen_data[i][119:60];
+        if (seen_cycle[i] >= quiet_stop[p] && seen_cycle[i] < quiet_stop[p] + PAUSE_ALLOWANCE) begin
+          settling++;
+        end else if (seen_cycle[i] >= quiet_stop[p] && seen_cycle[i] < quiet_resume[p]) begin
+          if (early == 0) begin
+            first_early = i;
+          end
+          early++;
+        end else if (seen_cycle[i] >= quiet_resume[p] && taken_at.exists(first) && taken_at.exists(second)
+                     && taken_at[first] < quiet_stop[p] && taken_at[second] < quiet_stop[p]) begin
+          held++;
+        end
+      end
+
+      $display("pause of %0d cycles: %0d events within the allowance, %0d after it, %0d events of held pairs after the resume",
+               quiet_resume[p] - quiet_stop[p], settling, early, held);
+      if (early != 0) begin
+        fail($sformatf("%0d events on the port during the pause, the first %0d cycles after run was cleared: %s",
+                       early, seen_cycle[first_early] - quiet_stop[p], describe_event(seen_data[first_early])));
+      end
+      if (held == 0) begin
+        fail("no event of a pair held at the pause reached the port after the resume");
+      end
+    end
+    quiet_stop.delete();
+    quiet_resume.delete();
+  endtask
+
   // SCHEDULED SINGLES
   // Scripted singles wait in key order and go to their module's link once their key is FEED_AGE cycles old.
   localparam int FEED_AGE = 6;
@@ -2343,6 +2412,8 @@ module budgie_cp_tb;
   endtask
 
   // RUN: AXI
+  localparam longint AXI_PAUSE_CYCLES = 5000;
+
   task automatic run_axi();
     logic [31:0] data;
     logic [31:0] first_time;
@@ -2352,6 +2423,7 @@ module budgie_cp_tb;
     logic [31:0] value;
     longint first_cycle;
     longint run_request_cycle;
+    longint pause_cycle;
     longint elapsed;
     longint difference;
     longint paused_total;
@@ -2565,6 +2637,7 @@ module budgie_cp_tb;
     // Pause with the counters held
     write_expect(ADDR_CTRL, 32'h0);
     settle();
+    pause_cycle = cycle;
     forbid_until = cycle + 1_000_000;
     wait_cycles(8);
     read_expect(ADDR_CTRL, CTRL_TIME_VALID);
@@ -2580,7 +2653,10 @@ module budgie_cp_tb;
                      response, read_edge, write_edge));
     end
     read_expect(counter_address(SINGLES_IN), 32'h0);
-    wait_cycles(200);
+
+    // Lanes that kept running slots would pass on all that their heaps hold within 2,047 slots (4,094 cycles),
+    // so the pause lasts longer than that plus the allowance.
+    wait_until(pause_cycle + AXI_PAUSE_CYCLES);
     if (accepted_total != paused_total) begin
       fail("links transferred while the lanes were stopped");
     end
@@ -2589,6 +2665,7 @@ module budgie_cp_tb;
 
     // Resume without a new init
     settle();
+    note_quiet_pause(pause_cycle, cycle);
     forbid_until = 0;
     watch_resume();
     start_lanes();
@@ -2600,6 +2677,7 @@ module budgie_cp_tb;
     wait_cycles(600);
     drain();
     check_segment(0, CHECK_FULL, paused_total);
+    check_quiet_pauses();
   endtask
 
   // RUN: TIME BASE LOAD
@@ -3323,11 +3401,13 @@ module budgie_cp_tb;
     for (int p = 0; p < 2; p++) begin
       pause_block(stop_cycle);
       wait_until(stop_cycle + longint'(stimulus.between(3000, 6000)));
+      note_quiet_pause(stop_cycle, cycle);
       resume_block(ready_cycle);
       wait_cycles(3000);
     end
     stop_paced();
     drain();
+    check_quiet_pauses();
 
     // The rule decides only singles that reach their lane within 4,094 running cycles of their key
     old_count = 0;
