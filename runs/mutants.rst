@@ -86,3 +86,21 @@ were not analysed: no bench run was written for them, and whether the ports can 
 Mutant 107 touches the flush capture argued above, but that argument was not checked again on the
 mended RTL. The final revision's sign-off of run M3 caught 28 of 30 and 18 of 20; its survivors were
 not recorded.
+
+On the entry reach
+------------------
+
+The final revision's whole sign-off of run M6 (commit 76ca204) and of run M9 (commit 76f929d)
+caught 28 of 30 and 18 of 20 in control; the survivors were 12, 15, 93 and 94. 12, 93 and 94 are
+the cases argued above. Mutant 15 holds ``|skid_valid`` at 1 in the logic of
+``u_time_base.skids_empty``, so the time base never leaves STOPPING and the lanes keep running
+slots through a pause, pushing out what their heaps hold. The interface specification (section Run
+control) has the lanes stop and the heaps keep their contents. The axi run of the sign-off bench
+now pauses for 5,000 cycles and requires a quiet port from 256 cycles after run is cleared until it
+is set again, and events of pairs held at the pause after the resume, and pause_backlog checks its
+pauses the same way (commit a963079). On RTL copies with the OR stuck at 1 both runs fail in both
+revisions. ``signoff run signoff/budgie_cp_final.toml --only bench,mutants -j 4`` at commit
+a963079 then caught 29 of 30 and 18 of 20, with survivors 12, 93 and 94. An earlier bench change
+(commit 5531414) had tested the opposite polarity, the skid buffers taken as always empty, which
+is not in the draw; its checks stay.
+
