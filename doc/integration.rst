@@ -12,10 +12,13 @@ Budgie-CP interface specification, section Registers).
 These notes collect what the chip needs from the block. Neither revision is
 signed off on the current RTL, whose lane entry has the reach of the
 interface specification (section Sector links). Both were laid out again in
-run M6 (run record "Layouts of the entry reach", commit 76ca204). The final
-revision's sign-off misses setup by 0.192 ns on 28 endpoints and passes every
-other check. The base's flow misses setup by 1.394 ns, and it was not signed
-off. The base's last signed-off layout is run M4 (run record "Layouts of the
+run M6 (run record "Layouts of the entry reach", commit 76ca204), and the ECO
+stage was then run again on M6's routed databases (run record "ECO stage on
+run M6's routed databases"). The final revision of run M9 misses setup at
+sign-off by 0.086 ns on 5 endpoints and passes every other check but the
+record, which failed only on a stale row of the open items. The base of run
+M10 misses setup at sign-off by 0.277 ns on 48 endpoints. The base's last
+signed-off layout is run M4 (run record "Layouts of the
 key and reset mends", ``SIGNOFF PASS`` with 29 checks at commit 434f226, and
 with 30 when rebuilt at commit a6ce890), on the RTL before the entry reach,
 which differs from the current RTL only in the lane arbiter and a comment.
@@ -650,13 +653,14 @@ What is open
 ============
 
 Neither revision is signed off on the current RTL. The final revision's
-layout of run M6 misses setup by 0.192 ns on 28 endpoints at sign-off, the
-level 10 banks' reads into their capture registers. The base's layout of run
-M6 misses setup by 1.394 ns in the flow, since its ECO stage undid its largest
-repair round for two shorts at a channel mouth, and it was not signed off.
-Run M4's base, signed off on the RTL before the entry reach, had 0.0003 ns of
-setup margin at the slow corner. The items below are in the sign-off list of
-open items unless marked otherwise.
+layout of run M9 misses setup by 0.086 ns on 5 endpoints at sign-off, bank
+reads into the next level's address, which only clocks moved together along a
+chain of banks could close. The base's layout of run M10 misses setup by
+0.277 ns on 48 endpoints at sign-off, bank reads into the next level's
+address and the heap's and window's logic, whose wires go round the banks and
+through the crowded window. Run M4's base, signed off on the RTL before the
+entry reach, had 0.0003 ns of setup margin at the slow corner. The items below
+are in the sign-off list of open items unless marked otherwise.
 
 * 21 of the final revision's 29 VSS straps on TopMetal1, which are also its
   supply pins, end 0.41 um short of the base's at both die edges (y 11.12 and
@@ -667,10 +671,11 @@ open items unless marked otherwise.
 * The final revision's global route ends with 2,375 gcell edges over their
   adjusted capacity in run M6 (4,233 in run M3), which detailed routing
   closes with no violation. The base's global route of run M6 has none.
-* The ECO stage can end differently when the machine is loaded otherwise,
-  likely because its repair rounds limit their routing by time. A rebuild of run M4's base beside other runs read
-  -0.072 ns and -0.031 ns in the flow against -0.074 ns and -0.032 ns, with
-  another finish DEF, which was not signed off, and a CI dry run read the same. Not in the list of open items.
+* The ECO stage does not repeat from one run to the next, since its repair
+  rounds take time-bounded turns. On run M6's routed base it ended at -0.520,
+  -0.500 and -0.331 ns in runs M8, M9 and M10, and a rebuild of run M4's base
+  read -0.072 ns against -0.074 ns. CI therefore gates the flow only up to
+  detailed routing, which repeats exactly. Not in the list of open items.
 * Some of the final revision's level 10 read registers stand up to 1,600 um
   from their macro pins and meet setup through later clocks (run record
   "Closure of the base"). Not in the list of open items.

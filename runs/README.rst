@@ -12,7 +12,7 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
 ``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
 ``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
 is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placement-final-m3.png``,
-``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL. ``placement-base-m6.png``, ``placement-final-m6.png`` and ``layout-final-m6.png`` are both revisions of run M6, on the RTL with the entry reach, and ``placement-base-m7.png`` is the base of run M7, not kept.
+``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL. ``placement-base-m6.png``, ``placement-final-m6.png`` and ``layout-final-m6.png`` are both revisions of run M6, on the RTL with the entry reach, and ``placement-base-m7.png`` is the base of run M7, not kept. ``layout-final-m9.png`` is the final revision of run M9 and ``layout-m10.png`` the base of run M10, both M6's routed databases after the ECO stage of ``eco-rounds.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +393,39 @@ is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placem
      - 0 (router)
      - not recorded
 
+   * - Base, M8: ECO stage with one full round (``eco-rounds.rst``, on M6's routed base)
+     - GDS
+     - -0.520 (flow)
+     - -16.90 (flow)
+     - -0.004 (flow, minimum RC)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - Base, M9: ECO stage of commit 76f929d (``eco-rounds.rst``)
+     - GDS
+     - -0.500 (flow)
+     - -17.73 (flow)
+     - +0.040 (flow, minimum RC)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - Final revision, M9: ECO stage of commit 76f929d (``eco-rounds.rst``, on M6's routed final revision)
+     - GDS, whole sign-off
+     - -0.097 (flow), -0.086 (sign-off)
+     - -1.16 (flow), -0.142 (sign-off)
+     - +0.007 (flow, minimum RC), +0.040 (sign-off)
+     - 2,375 over adjusted capacity (M6)
+     - 0 (router), DRC and LVS clean
+     - 3.27 (sign-off)
+   * - Base, M10: ECO stage of commit 7e68ac7 (``eco-rounds.rst``)
+     - GDS, whole sign-off
+     - -0.331 (flow), -0.277 (sign-off)
+     - -8.19 (flow), -3.607 (sign-off)
+     - +0.078 (flow, minimum RC), +0.076 (sign-off)
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 2.64 (sign-off)
+
 Records
 -------
 
@@ -418,3 +451,6 @@ Records
 * ``entry-reach.rst``: both revisions laid out again with the lane entry's reach (M6), the base's
   ECO stage that undid its largest round for two shorts at a channel mouth, and the trials on it
   (M7).
+* ``eco-rounds.rst``: the ECO stage's full rounds, the capture step's hold bound at the fast corner
+  and the bank clocks' fanout, run on M6's routed databases (M8 to M10), with the final revision's
+  and the base's whole sign-off runs and why the base's late paths are wire-bound.

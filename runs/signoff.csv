@@ -2,32 +2,32 @@ name,figure,value
 budgie_cp,bench_cycles,12314
 budgie_cp,bench_singles_per_kcycle,1000
 budgie_cp,bench_window_port_latency_max,5
-budgie_cp,cell_area_um2,2.65524e+06
+budgie_cp,cell_area_um2,2.63638e+06
 budgie_cp,core_area_um2,6.62909e+06
 budgie_cp,die_area_um2,6.74031e+06
-budgie_cp,excepted_endpoints,24
+budgie_cp,excepted_endpoints,22
 budgie_cp,exceptions,7
-budgie_cp,hold_slack_ns,0.045241
+budgie_cp,hold_slack_ns,0.075671
 budgie_cp,max_delays_ns,4
 budgie_cp,period_ns,8
-budgie_cp,power_mw,256.014
-budgie_cp,setup_slack_ns,0.000302
-budgie_cp,synth_cells,117092
-budgie_cp,timed_endpoints,89061
-budgie_cp,wire_length_um,1.28128e+07
+budgie_cp,power_mw,254.933
+budgie_cp,setup_slack_ns,-0.276595
+budgie_cp,synth_cells,117211
+budgie_cp,timed_endpoints,89172
+budgie_cp,wire_length_um,1.25552e+07
 budgie_cp_final,bench_cycles,12314
 budgie_cp_final,bench_singles_per_kcycle,1000
 budgie_cp_final,bench_window_port_latency_max,5
-budgie_cp_final,cell_area_um2,3.26689e+06
+budgie_cp_final,cell_area_um2,3.26601e+06
 budgie_cp_final,core_area_um2,6.62909e+06
 budgie_cp_final,die_area_um2,6.74031e+06
 budgie_cp_final,excepted_endpoints,38
 budgie_cp_final,exceptions,7
-budgie_cp_final,hold_slack_ns,-0.053591
+budgie_cp_final,hold_slack_ns,0.040491
 budgie_cp_final,max_delays_ns,4
 budgie_cp_final,period_ns,8
-budgie_cp_final,power_mw,293.512
-budgie_cp_final,setup_slack_ns,-0.755862
-budgie_cp_final,synth_cells,153292
-budgie_cp_final,timed_endpoints,110049
-budgie_cp_final,wire_length_um,1.59489e+07
+budgie_cp_final,power_mw,290.91
+budgie_cp_final,setup_slack_ns,-0.08618
+budgie_cp_final,synth_cells,153761
+budgie_cp_final,timed_endpoints,110041
+budgie_cp_final,wire_length_um,1.48115e+07

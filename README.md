@@ -8,25 +8,27 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Routed final revision of run M6, on the current RTL](runs/layout-final-m6.png)
+![Routed final revision of run M9, on the current RTL](runs/layout-final-m9.png)
 
 **Status: neither revision is signed off on the current RTL.** The lane entry's reach (a single
 is late when its key is before its lane's last emitted key, or its coarse key lies more than 256
 cycles ahead of the time base or more than 2^23 + 16,384 cycles behind it, 2^22 before the lane's
 first emitted key, judged on the staged single in its slot) changes the arbiter of both
 revisions, so both were laid out again in run M6 (`runs/entry-reach.rst`, commit 76ca204). The
-final revision comes within 0.192 ns of setup at sign-off on 28 endpoints, the level 10 banks'
-reads into their capture registers, and every other check passes but two that read the project's
-lists (`signoff run signoff/budgie_cp_final.toml -j 8` on M6, `runs/entry-reach.rst`). The base
-meets global route's timing with no edge over
-capacity, but its ECO stage ends at -1.394 ns, since the routing of its largest repair round
-left two shorts and the round was undone; the trials on it (run M7 among them) did not close it
-either. Each miss is listed in `signoff/pending` with its figure and cause. The base's last
-signed-off layout is run M4 (`runs/key-mends.rst`, sign-off at commit 434f226), on the RTL before
-the entry reach, and the final revision's is release 1.2 (`runs/release.rst`, commit c135904), on
-the RTL before the key mends. `runs/closure.rst` records the closure of both revisions up to
-release 1.2, and `doc/integration.rst` is the hand-off note for chip integration, written for the
-base of run M4.
+ECO stage was then reworked and run again on M6's routed databases (`runs/eco-rounds.rst`). The
+final revision of run M9 misses setup at sign-off by 0.086 ns on 5 of 53,825 endpoints, bank
+reads into the next level's address, and passes every other check (`signoff run
+signoff/budgie_cp_final.toml -j 8 --record` at commit 76f929d; its record check failed only on a
+stale row of `signoff/pending`, since removed). The base of run M10 misses setup at sign-off by
+0.277 ns on 48 of 43,689 endpoints, and its clock slew is over the limit on 12 clock pins, where
+the ECO stage hung two banks' clock buffers on one leaf net; every other check passes (`signoff
+run signoff/budgie_cp.toml -j 8 --record` at commit a963079). Its late paths' wires go round the
+banks and through the crowded window, which only a new placement can change. Each miss is listed in `signoff/pending` with its
+figure and cause. The base's last signed-off layout is run M4 (`runs/key-mends.rst`, sign-off at
+commit 434f226), on the RTL before the entry reach, and the final revision's is release 1.2
+(`runs/release.rst`, commit c135904), on the RTL before the key mends. `runs/closure.rst` records
+the closure of both revisions up to release 1.2, and `doc/integration.rst` is the hand-off note
+for chip integration, written for the base of run M4.
 
 ## RTL freeze
 
@@ -47,24 +49,23 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. The first table gives the current RTL's layouts of run M6
-(`runs/entry-reach.rst`, commit 76ca204, flow at 7 threads): the final revision with its whole
-sign-off (`signoff run signoff/budgie_cp_final.toml -j 8`), and the base from the flow alone,
-since it was not signed off.
+uncertainty unless a row says otherwise. The first table gives the current RTL's layouts: run M6's
+routed databases (`runs/entry-reach.rst`, commit 76ca204, flow at 7 threads) after the ECO stage
+of `runs/eco-rounds.rst`, the final revision of run M9 (commit 76f929d) and the base of run M10
+(commit 7e68ac7), each with its whole sign-off (`signoff run ... -j 8 --record`).
 
 | target | requirement | measured on the current RTL | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | final revision -0.192 ns at slow on 28 endpoints (listed; the flow reads -0.205 ns); base -1.394 ns in the flow (listed) | M6, final sign-off |
-| hold | >= 0 at slow and fast | final revision met at every corner (the flow reads -0.008 ns at minimum RC, listed); base -0.033 ns in the flow at minimum RC (listed) | M6, final sign-off |
-| electrical limits | slew, capacitance, fanout | final revision 20 of 20; base not judged | M6, final sign-off |
-| recovery and removal | >= 0 | final revision met; base -0.10 ns in the flow (listed) | M6 |
-| routing | no overflow, no DRC | final revision: 2,375 gcell edges over adjusted capacity at global route (listed), detailed routing clean in about 35 minutes, DRC, LVS and antennas clean; base: no edge over capacity, 0 router violations, DRC and LVS not run | M6 |
-| static IR drop | <= 3% per rail | final revision 0.07% on VDD, 0.10% on VSS | M6, final sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision passes both (four survivors, 12, 15, 93 and 94, not analysed) | M6, final sign-off |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | final revision -0.086 ns at slow on 5 endpoints (listed; the flow reads -0.097 ns); base -0.277 ns on 48 endpoints (listed; the flow reads -0.331 ns) | M9, M10, sign-off |
+| hold | >= 0 at slow and fast | met at every corner in both revisions (final revision +0.040 ns, base +0.076 ns) | M9, M10, sign-off |
+| electrical limits | slew, capacitance, fanout | 19 of 19 in both revisions | M9, M10, sign-off |
+| routing | no overflow, no DRC | final revision: 2,375 gcell edges over adjusted capacity at global route (listed), detailed routing clean, DRC, LVS, routing and antennas clean; base: no edge over capacity, detailed routing clean, DRC, LVS, routing and antennas clean | M6, M9, M10 |
+| static IR drop | <= 3% per rail | final revision 0.067% on VDD, 0.095% on VSS at 290.9 mW; base 0.079% on VDD, 0.070% on VSS at 254.9 mW | M9, M10, sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision 29 of 30 and 18 of 20 with the bench of commit a963079 (survivors 12, 93 and 94, argued in `runs/mutants.rst`), lines 99.7%, branches 99.2%; base 29 of 30 and 16 of 20 (survivors 26, 93 and 94, argued, and 105 and 107, not analysed), lines 99.6%, branches 98.9% | M9 (`--only bench,mutants` at a963079), M10 |
 | utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.4% (listed), 117,211 synthesised standard cells; final revision 63.5%, within its band of 63 to 65%, 153,761 cells | M6, `make utilization` |
 | pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M6, `make pin-map` |
 | hand-off views | models within 20 ps of the flat block | not written on the current RTL | |
-| sign-off | SIGNOFF PASS | final revision: `SIGNOFF FAIL`, 28 checks pass (power 290.6 mW), slack open (listed), electrical failed only on its pending row, since removed, and record on the figures of run M3, which the run did not record anew (listed); base: not run | M6 |
+| sign-off | SIGNOFF PASS | final revision: `SIGNOFF FAIL`, 29 checks pass, slack open (listed), record failed only on its stale pending row, since removed; base: `SIGNOFF FAIL`, 27 checks pass (record not applicable, its figures recorded), slack open (listed), clocks failed on the clock slew of 12 pins (listed) | M9, M10 |
 
 The base of run M4 (`runs/key-mends.rst`), on the RTL before the entry reach, gave `SIGNOFF PASS`
 with 29 checks (setup +0.0003 ns, hold +0.045 ns, IR 0.140% at 256.0 mW; `signoff run
@@ -126,21 +127,22 @@ keeps two lanes.
 
 `make test` is the test command that CI runs. CI (`.ci/run`) also runs sign-off's checks that need
 no layout (lock, design, bench, coverage and mutants) on the base and on the final revision's
-patched sources, where they took 13 minutes at 4 cores for commit 69e8033. A dry run of `.ci/run`
-on a clean clone of commit 9004b37 with an empty HOME took 40 minutes (2,385 s) up to the scan
-shift's planted failure, which then stopped on a fault of its own swap (mended in commit b2d8534),
-and the last two steps took 1.5 minutes more, so CI now runs past its 30-minute aim: the final
-revision's checks add about 10 minutes and the new bench runs about 5. The last dry run, on a
-clean clone of commit 3b249c8 with an empty HOME, passed in 95 minutes beside the final
-revision's detailed routing; its ECO stage read -0.072 ns and -0.031 ns, within the gate. The
-runs slot_wait, pause_backlog, marker_lag and stuck_link were added after it, in four builds
-each: stuck_link took 2 to 3 minutes a build and the others a few seconds when run one at a
-time, so CI should take about 10 minutes more; no dry run was made since. Beside the installed
+patched sources, then the base flow at full size through detailed routing (`make route`), gated
+by `tools/check_stage.py` on global route's and route's slack, overflow and router violations
+against `signoff/pending`, with the gate's planted failures, the floorplan check, the early
+sign-off of the placed design, the layout checks, the scan shift and the equivalence of the route
+stage's netlist. The ECO stage and finish are left to `make signoff`: the ECO stage's repair
+rounds take time-bounded turns and do not repeat from run to run (`runs/eco-rounds.rst`), while
+detailed routing does (a byte-identical DEF at commit 76f929d). The last CI run that still ran the
+base's ECO stage and finish took 118 minutes (commit e7d7c33); no dry run of the present CI was
+made, and its parts were run one by one at commits 76f929d to a963079 (route, both route gates,
+the planted route reports, scan shift and equivalence on the route netlist, `make bench` and
+`make bench-final`). Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
 `/var/cache`, so that results outlive the work tree. The flow runs with 7 threads
-(`THREADS`), and a stage repeats exactly at the same count.
+(`THREADS`), and every stage but the ECO stage repeats exactly at the same count.
 
 The tools that the flow runs, their versions and which step each one takes are described in
 `tools/README.rst`. Sign-off is the installed `signoff` command, configured in
