@@ -231,8 +231,8 @@ proc delay_captures {margin reserve max_stages {hold {}} {hold_reserve 0.0} {bal
         if {[dict exists $hold $name]} {
             set hold_budget [expr {[dict get $hold $name] - $hold_reserve}]
         }
-        # Setup counts the shift at the slow corner and hold at the fast one, where a buffer is
-        # about half as slow; the fast step is taken as the slow one until one has been measured.
+        # Setup counts the shift at the slow corner and hold at the fast one, where a buffer takes
+        # about a third of its slow delay; the fast step is the largest measured so far.
         set before_fast [get_property $clock_pin arrival_min_rise]
         set fast_delay 0.0
         set fast_step $fast_first
