@@ -203,6 +203,9 @@ module budgie_cp
   logic [LANES-1:0] lane_init_busy;
   logic [LANES*KEY_W-1:0] heap_last_key;
   logic [LANES-1:0] heap_last_key_valid;
+  logic [LANES-1:0] arbiter_token_valid;
+  logic [LANES*TOKEN_W-1:0] arbiter_token;
+  logic [LANES*COARSE_W-1:0] arbiter_token_time;
   logic [SECTORS-1:0] skid_valid;
 
   time_base #(
@@ -218,6 +221,8 @@ module budgie_cp
     .lane_init_busy(lane_init_busy),
     .lane_last_key (heap_last_key),
     .lane_last_valid(heap_last_key_valid),
+    .lane_entry_valid(arbiter_token_valid),
+    .lane_entry_time(arbiter_token_time),
     .skids_empty   (!(|skid_valid)),
     .time_base     (time_base),
     .time_valid    (time_valid),
@@ -261,8 +266,6 @@ module budgie_cp
   // HEAP LANES
   logic [LANES-1:0]         merge_nearly_full;
   logic [LANES-1:0]         lane_slot;
-  logic [LANES-1:0]         arbiter_token_valid;
-  logic [LANES*TOKEN_W-1:0] arbiter_token;
   logic [LANES-1:0]         arbiter_late;
   logic [LANES-1:0]         heap_out_valid;
   logic [LANES*TOKEN_W-1:0] heap_out_token;
@@ -270,6 +273,8 @@ module budgie_cp
   logic [LANES-1:0][11:0]   heap_held;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign arbiter_token_time[l*COARSE_W +: COARSE_W] = arbiter_token[l*TOKEN_W + KEY_LSB + FINE_W +: COARSE_W];
+
     lane_arbiter #(
       .SECTORS(SECTORS_PER_LANE)
     ) u_arbiter (

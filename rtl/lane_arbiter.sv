@@ -25,7 +25,6 @@ module lane_arbiter
   localparam int INDEX_W = $clog2(SECTORS);
   localparam int REACH_AHEAD = 256;                // cycles, for a time base loaded up to 2 us late
   localparam int REACH_BEHIND = (1 << 23) + 16384; // cycles, a stopped lane's refresh interval and two refreshes
-  localparam int REACH_FIRST = 1 << 22;            // cycles behind, while the lane has emitted no key
 
   logic [INDEX_W-1:0]  last_pick;
   logic                staged;
@@ -104,9 +103,8 @@ module lane_arbiter
   // A single is late when its key is before the lane's last emitted key, or when its coarse key lies
   // outside the reach of the time base, modulo 2^25. The reach keeps every key that the lane holds
   // well inside half a wrap of every other, so no comparison goes the wrong way round, and it is wide
-  // enough that a lane standing still until its refresh loses no single that it could sort. Before
-  // its first emitted key after INIT the lane takes nothing older than 2^22 cycles, so that what it
-  // holds is still in reach when a refresh comes 2^23 cycles after that INIT. The check is made on
+  // enough that a lane standing still until its refresh loses no single that it could sort. The
+  // reach is the same before and after the lane's first emitted key since INIT. The check is made on
   // the staged single in its slot, away from the sector select.
   logic                staged_single;
   logic                staged_before;
@@ -117,8 +115,7 @@ module lane_arbiter
   assign staged_single = token_kind(staged_token) == KIND_SINGLE;
   assign staged_before = last_key_valid && key_before(token_key(staged_token), last_key);
   assign span = time_base + COARSE_W'(REACH_AHEAD) - staged_token[KEY_LSB+FINE_W +: COARSE_W];
-  assign staged_far = last_key_valid ? span > COARSE_W'(REACH_AHEAD + REACH_BEHIND)
-                                     : span > COARSE_W'(REACH_AHEAD + REACH_FIRST);
+  assign staged_far = span > COARSE_W'(REACH_AHEAD + REACH_BEHIND);
   assign staged_late = staged_single && (staged_before || staged_far);
 
   assign token_valid = consume;

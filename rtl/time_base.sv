@@ -15,6 +15,8 @@ module time_base #(
   input  logic [LANES-1:0] lane_init_busy,
   input  logic [LANES*34-1:0] lane_last_key,
   input  logic [LANES-1:0] lane_last_valid,
+  input  logic [LANES-1:0] lane_entry_valid,  // a token enters the lane
+  input  logic [LANES*25-1:0] lane_entry_time, // its coarse key
   input  logic             skids_empty,
 
   output logic [24:0]      time_base,
@@ -52,7 +54,8 @@ module time_base #(
   logic flush_done;
   logic [24:0] time_base_next;
   logic [24:0] marker_coarse;
-  logic [24:0] init_time;
+  logic [LANES-1:0] entry_q;
+  logic [LANES*25-1:0] entry_time_q;
   logic [LANES-1:0] lane_due;
   logic refresh_due;
 
@@ -124,7 +127,6 @@ module time_base #(
       state <= STOPPED;
       step_timer <= '0;
       lanes_initialised <= 1'b0;
-      init_time <= '0;
     end else begin
       state <= next_state;
 
@@ -143,25 +145,53 @@ module time_base #(
       end else if (init_done) begin
         lanes_initialised <= 1'b1;
       end
-
-      if (init_done) begin
-        init_time <= time_base;
-      end
     end
   end
 
   // REFRESH WHILE STOPPED
   // Keys are compared modulo 2^34, so nothing the lanes hold may fall half a wrap (2^24 cycles)
-  // behind the time base. A lane's oldest token is at or after its last emitted key, or at most
-  // 2^22 cycles before its last INIT if it has emitted none. Once that key or INIT lies 2^23 cycles
-  // back, the stopped lanes run marker slots until they have emitted a marker of the present time.
-  // A floor up to 8,192 cycles ahead of the time base comes from a single keyed ahead of it and is
-  // not due.
+  // behind the time base. A lane's floor is its last emitted key or, until it has emitted one since
+  // INIT, the oldest coarse key that has entered it since INIT, or the time base at the end of INIT
+  // if none is older. Once the floor lies 2^23 cycles back, the stopped lanes run marker slots until
+  // they have emitted a marker of the present time. A floor up to 8,192 cycles ahead of the time
+  // base comes from a single keyed ahead of it and is not due. Entering keys are registered first
+  // and compared in the next cycle, which is before any stop can start a refresh.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+    end else begin
+      entry_q <= lane_entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_time_q <= lane_entry_time;
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_due
+    logic [24:0] entry_floor;
+    logic [24:0] entry_time;
+    logic [24:0] entry_lead;
     logic [24:0] floor;
     logic [24:0] age;
 
-    assign floor = lane_last_valid[l] ? lane_last_key[l*34+9 +: 25] : init_time;
+    // While the floor is in use it lies less than 2^23 + 32,768 cycles behind the time base, and an
+    // entering key at most 2^23 + 16,384 behind or 256 ahead, so their difference is less than half
+    // a wrap (2^24) and its sign decides which is older.
+    assign entry_time = entry_time_q[l*25 +: 25];
+    assign entry_lead = entry_floor - entry_time;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_floor <= '0;
+      end else if (init_done) begin
+        entry_floor <= time_base;
+      end else if (entry_q[l] && entry_lead != '0 && !entry_lead[24]) begin
+        entry_floor <= entry_time;
+      end
+    end
+
+    assign floor = lane_last_valid[l] ? lane_last_key[l*34+9 +: 25] : entry_floor;
     assign age = time_base - floor;
     assign lane_due[l] = (age[24] || age[23]) && !(&age[24:13]);
   end

@@ -2945,8 +2945,8 @@ module budgie_cp_tb;
         if (accepted_tag[i] == TAG_LATE) begin
           far_accepted++;
         end
-        outside = outside_entry_span(single_key(accepted_data[i]), time_base - ENTRY_MARGIN, 1'b1);
-        if (outside != outside_entry_span(single_key(accepted_data[i]), time_base + ENTRY_MARGIN, 1'b1)
+        outside = outside_entry_span(single_key(accepted_data[i]), time_base - ENTRY_MARGIN);
+        if (outside != outside_entry_span(single_key(accepted_data[i]), time_base + ENTRY_MARGIN)
             || outside != (accepted_tag[i] == TAG_LATE)) begin
           fail($sformatf("single of link %0d taken at cycle %0d lies %0d cycles from the time base, against the bench's expectation for it",
                          accepted_sector[i], accepted_cycle[i], offset));
@@ -3485,9 +3485,9 @@ module budgie_cp_tb;
     lane = lane_of(sector);
     single = aged_single(sector, age, 500);
     time_base = time_modulo(cycle + 1 + time_offset);
-    late = outside_entry_span(single_key(single), time_base, emitted);
-    if (outside_entry_span(single_key(single), time_base - ENTRY_MARGIN, emitted)
-        != outside_entry_span(single_key(single), time_base + ENTRY_MARGIN, emitted)) begin
+    late = outside_entry_span(single_key(single), time_base);
+    if (outside_entry_span(single_key(single), time_base - ENTRY_MARGIN)
+        != outside_entry_span(single_key(single), time_base + ENTRY_MARGIN)) begin
       fail($sformatf("single keyed %0d cycles before its offer lies too near a bound of the entry span", age));
     end
     if (emitted && !late) begin
@@ -3529,7 +3529,7 @@ module budgie_cp_tb;
     end
 
     // Lanes that have emitted no key since INIT: each single follows a load that initialises them again
-    ages = '{5000, ENTRY_FIRST - 50_000, ENTRY_FIRST + 50_000};
+    ages = '{5000, (1 << 22) + 50_000, ENTRY_BEHIND - 50_000, ENTRY_BEHIND + 50_000};
     foreach (ages[i]) begin
       load_time_base(time_offset);
       wait_lanes_ready();

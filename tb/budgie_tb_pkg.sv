@@ -101,11 +101,10 @@ package budgie_tb_pkg;
 
   // LANE ENTRY
   // A single is late at entry when its coarse time lies more than 256 cycles ahead of the time base, or more than
-  // 2^23 + 16,384 cycles behind it (2^22 while its lane has emitted no key since INIT), taken modulo 2^25. Within
+  // 2^23 + 16,384 cycles behind it, taken modulo 2^25, whether or not its lane has emitted a key since INIT. Within
   // that reach only the lane's last emitted key bounds it from behind, and that bound is left to the runs.
   localparam longint ENTRY_AHEAD = 256;
   localparam longint ENTRY_BEHIND = 64'h80_4000;  // 2^23 + 16,384 cycles
-  localparam longint ENTRY_FIRST = 64'h40_0000;   // 2^22 cycles, before the lane's first emitted key
 
   // Signed distance in cycles from a time base to the coarse time of a key.
   function automatic longint coarse_offset(logic [33:0] key, longint time_base);
@@ -120,10 +119,10 @@ package budgie_tb_pkg;
     return difference;
   endfunction
 
-  function automatic bit outside_entry_span(logic [33:0] key, longint time_base, bit emitted);
+  function automatic bit outside_entry_span(logic [33:0] key, longint time_base);
     longint offset;
     offset = coarse_offset(key, time_base);
-    return offset > ENTRY_AHEAD || offset < -(emitted ? ENTRY_BEHIND : ENTRY_FIRST);
+    return offset > ENTRY_AHEAD || offset < -ENTRY_BEHIND;
   endfunction
 
   function automatic int ring_separation(int a, int b);

@@ -41,7 +41,6 @@ module lane_arbiter_tb #(
   int expect_sector;
   bit expect_late;
   localparam longint REACH_BEHIND = (1 << 23) + 16384;
-  localparam longint REACH_FIRST = 1 << 22;
   int errors = 0;
   int singles = 0;
   int markers = 0;
@@ -62,15 +61,15 @@ module lane_arbiter_tb #(
       consume = expect_token && slot;
 
       // A staged single is judged in its slot: late when it is before the last key, or when its coarse key
-      // lies more than 256 cycles ahead of the time base, or more than 2^23 + 16,384 cycles behind it (2^22
-      // without a last key)
+      // lies more than 256 cycles ahead of the time base, or more than 2^23 + 16,384 cycles behind it, with or
+      // without a last key
       if (consume && expect_sector >= 0) begin
         logic [KEY_W-1:0] key;
         logic [COARSE_W-1:0] behind;
         longint reach;
         key = expect_value[KEY_LSB +: KEY_W];
         behind = time_base - key[KEY_W-1:FINE_W];
-        reach = last_key_valid ? REACH_BEHIND : REACH_FIRST;
+        reach = REACH_BEHIND;
         expect_late = 1'b1;
         if (last_key_valid && key != last_key && KEY_W'(last_key - key) < 34'h2_0000_0000) begin
           last_late++;
@@ -170,8 +169,8 @@ module lane_arbiter_tb #(
         1: time_base = last_key[KEY_W-1:FINE_W] - COARSE_W'($urandom_range(250, 262));
         2: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom);
         3, 4: begin
-          time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(REACH_FIRST) + COARSE_W'($urandom_range(0, 48)) - 24;
-          last_key_valid = $urandom_range(0, 1) != 0;
+          time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'(REACH_BEHIND) + COARSE_W'($urandom_range(0, 48)) - 24;
+          last_key_valid = 1'b0;
         end
         default: time_base = last_key[KEY_W-1:FINE_W] + COARSE_W'($urandom_range(0, 4000));
       endcase
@@ -182,11 +181,11 @@ module lane_arbiter_tb #(
         key_time = expect_value[KEY_LSB+FINE_W +: COARSE_W];
         case ($urandom_range(0, 5))
           0: begin
-            time_base = key_time + COARSE_W'(REACH_FIRST);
+            time_base = key_time + COARSE_W'(REACH_BEHIND);
             last_key_valid = 1'b0;
           end
           1: begin
-            time_base = key_time + COARSE_W'(REACH_FIRST + 1);
+            time_base = key_time + COARSE_W'(REACH_BEHIND + 1);
             last_key_valid = 1'b0;
           end
           2: time_base = key_time + COARSE_W'(REACH_BEHIND);
