@@ -18,7 +18,10 @@ set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [
 # and twice over, so that a later clock passes on down a chain of reads and addresses: in run M3
 # lane 0's level 7 bank 0 missed its inputs by 0.115 ns with 0.061 ns on its reads, and no net
 # within reach arrived later by less than what those reads could give.
-proc balance_sram_clocks {margin reach sizes passes {hold_limits {}}} {
+# A choice that leaves a sink of its net with more clock slew than the limit is refused. In run
+# M10's base two banks' buffers joined one sg13g2_buf_4 leaf with six registers, whose slew read
+# 0.370 ns here and 0.198 ns at sign-off's typical corner, against 0.150 ns allowed there.
+proc balance_sram_clocks {margin reach sizes passes slew_limit {hold_limits {}}} {
     global clock_cluster_size
     set block [ord::get_db_block]
     set tree_nets {}
@@ -87,6 +90,7 @@ proc balance_sram_clocks {margin reach sizes passes {hold_limits {}}} {
                         [expr {[get_property $clock_pin arrival_max_rise] - [dict get $first_arrival $macro]}]]} {
                         continue
                     }
+                    if {[worst_sink_slew $net] > $slew_limit} continue
                     lassign [bank_sides $macro] reads inputs
                     set worst [expr {min($reads, $inputs)}]
                     if {$worst > [lindex $best 0] + 0.005} {
@@ -108,6 +112,16 @@ proc balance_sram_clocks {margin reach sizes passes {hold_limits {}}} {
         }
     }
     return [lsort -unique $changed]
+}
+
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
 }
 
 # Whether a bank's clock may move by a shift (ns, at the slow corner, later if positive) from where
@@ -417,7 +431,7 @@ if {$hold_reserve ne ""} {
 extract_for_timing [dict get $rc_rules max]
 global_route -start_incremental
 set moved_clock_nets [balance_sram_clocks 0.03 200.0 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} 2 \
-    $bank_limits]
+    0.27 $bank_limits]
 if {$hold_reserve ne ""} {
     set candidates [capture_candidates 0.05]
     extract_for_timing [dict get $rc_rules min]
