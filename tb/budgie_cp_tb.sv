@@ -3317,21 +3317,62 @@ module budgie_cp_tb;
     return 1'b0;
   endfunction
 
+  // A pair for two links to hold offered while the block is stopped, pushed from a drive point. The modules lie at
+  // least the separation apart, and the keys 50 bins apart, the first 8 to 60 cycles before the next cycle.
+  function automatic void hold_pair(input int crystal, output int first_sector, output int second_sector,
+                                    output logic [59:0] first, output logic [59:0] second);
+    int first_module;
+    int second_module;
+    logic [33:0] first_key;
+    first_sector = stimulus.below(SECTOR_COUNT);
+    first_module = 2 * first_sector + stimulus.below(2);
+    do begin
+      second_sector = (first_sector + stimulus.between(4, 12)) % SECTOR_COUNT;
+      second_module = 2 * second_sector + stimulus.below(2);
+    end while (ring_separation(first_module, second_module) < int'(DEFAULT_SETTINGS.separation));
+    first_key = {25'(time_modulo(cycle + 1 + time_offset - longint'(stimulus.between(8, 60)))),
+                 9'(stimulus.below(FINE_BINS))};
+    first = pack_single(claim_key(first_key), 500, crystal, first_module);
+    second = pack_single(claim_key(first_key + 34'd50), 500, crystal + 1, second_module);
+    push_script(first_sector, first, TAG_NORMAL);
+    push_script(second_sector, second, TAG_NORMAL);
+  endfunction
+
+  // Sets run again and requires the held pair to move in the first cycle with sl_ready high. Once the lanes have
+  // drained, the pair's event must be in the segment and the counters as the window model gives them.
+  task automatic take_held_pair(int first_sector, int second_sector, logic [59:0] first, logic [59:0] second,
+                                longint held);
+    longint ready_cycle;
+    longint first_taken;
+    longint second_taken;
+    logic [127:0] expected;
+    resume_block(ready_cycle);
+    wait_cycles(4);
+    first_taken = taken_cycle(first);
+    second_taken = taken_cycle(second);
+    $display("pair on links %0d and %0d offered %0d cycles before the run write, taken %0d cycles after the first key",
+             first_sector, second_sector, held, taken_age(first, first_taken));
+    if (first_taken != ready_cycle || second_taken != ready_cycle) begin
+      fail($sformatf("pair taken in cycles %0d and %0d, sl_ready rose in cycle %0d", first_taken, second_taken,
+                     ready_cycle));
+    end
+    drain();
+    expected = make_event(first, second, int'(DEFAULT_SETTINGS.tof_shift));
+    if (!event_in_segment(expected, segment)) begin
+      fail($sformatf("event of the pair offered while stopped not seen: %s", describe_event(expected)));
+    end
+    check_segment(segment, CHECK_FULL);
+  endtask
+
   task automatic run_pause_backlog();
     longint pause_lengths[$];
     longint stop_cycle;
     longint offer_cycle;
     longint ready_cycle;
-    longint first_taken;
-    longint second_taken;
     int first_sector;
     int second_sector;
-    int first_module;
-    int second_module;
-    logic [33:0] first_key;
     logic [59:0] first;
     logic [59:0] second;
-    logic [127:0] expected;
     int first_index;
     int old_count;
     longint age;
@@ -3357,35 +3398,9 @@ module budgie_cp_tb;
       wait_until(stop_cycle + 100);
       settle();
       offer_cycle = cycle + 1;
-      first_sector = stimulus.below(SECTOR_COUNT);
-      first_module = 2 * first_sector + stimulus.below(2);
-      do begin
-        second_sector = (first_sector + stimulus.between(4, 12)) % SECTOR_COUNT;
-        second_module = 2 * second_sector + stimulus.below(2);
-      end while (ring_separation(first_module, second_module) < int'(DEFAULT_SETTINGS.separation));
-      first_key = {25'(time_modulo(offer_cycle + time_offset - longint'(stimulus.between(8, 60)))),
-                   9'(stimulus.below(FINE_BINS))};
-      first = pack_single(claim_key(first_key), 500, 2 * p, first_module);
-      second = pack_single(claim_key(first_key + 34'd50), 500, 2 * p + 1, second_module);
-      push_script(first_sector, first, TAG_NORMAL);
-      push_script(second_sector, second, TAG_NORMAL);
+      hold_pair(2 * p, first_sector, second_sector, first, second);
       wait_until(offer_cycle + pause_lengths[p]);
-      resume_block(ready_cycle);
-      wait_cycles(4);
-      first_taken = taken_cycle(first);
-      second_taken = taken_cycle(second);
-      $display("pair on links %0d and %0d offered %0d cycles before the run write, taken %0d cycles after the first key",
-               first_sector, second_sector, pause_lengths[p], taken_age(first, first_taken));
-      if (first_taken != ready_cycle || second_taken != ready_cycle) begin
-        fail($sformatf("pair taken in cycles %0d and %0d, sl_ready rose in cycle %0d", first_taken, second_taken,
-                       ready_cycle));
-      end
-      drain();
-      expected = make_event(first, second, int'(DEFAULT_SETTINGS.tof_shift));
-      if (!event_in_segment(expected, segment)) begin
-        fail($sformatf("event of the pair offered while stopped not seen: %s", describe_event(expected)));
-      end
-      check_segment(segment, CHECK_FULL);
+      take_held_pair(first_sector, second_sector, first, second, pause_lengths[p]);
     end
 
     // Traffic through two pauses, at 0.35 singles per cycle (half that with one lane)
@@ -3762,6 +3777,245 @@ module budgie_cp_tb;
     end
     check_segment(0, CHECK_FULL, -repeat_taken, copies_evicted(passed) + longint'(pushed_out),
                   (stuck_lane == 0) ? late : 0, (stuck_lane == 1) ? late : 0);
+  endtask
+
+  // RUN: STOPPED START
+  // The lanes initialise with run clear and stay stopped, with no key emitted, while two links hold a pair offered
+  // about 200 cycles after INIT. Run is set 2^22 + 2,000 to 2^22 + 300,000 cycles after the offer, and after a
+  // second INIT with run clear 30,000 cycles short of the stopped lanes' first refresh, which comes 2^23 cycles
+  // after INIT. The pair lies inside the reach behind the time base and the lanes hold no later token, so it must
+  // be taken at once, sorted and sent.
+  localparam int HOLD_SHORTEST = (1 << 22) + 2_000;
+  localparam int HOLD_LONGEST = (1 << 22) + 300_000;
+  localparam longint OFFER_AFTER_INIT = 200;
+  localparam longint REFRESH_CLEARANCE = 30_000;
+
+  // Polls CTRL after a TIME_BASE load with run clear until INIT has ended, and returns the cycle of the read that
+  // shows time_valid alone.
+  task automatic wait_stopped_init(output longint init_end);
+    logic [31:0] data;
+    bit initialising_seen;
+    int polls;
+    initialising_seen = 1'b0;
+    polls = 0;
+    do begin
+      read_value(ADDR_CTRL, data);
+      if (data[3]) begin
+        initialising_seen = 1'b1;
+      end
+      polls++;
+    end while ((data & 32'hF) !== CTRL_TIME_VALID && polls < 200);
+    init_end = cycle;
+    if ((data & 32'hF) !== CTRL_TIME_VALID) begin
+      fail($sformatf("CTRL %h after the TIME_BASE load with run clear, expected time_valid alone", data));
+    end
+    if (!initialising_seen) begin
+      fail("CTRL never showed the lanes initialising after the TIME_BASE load");
+    end
+    if (init_end - load_cycle > longint'(INIT_CYCLES + READY_MARGIN)) begin
+      fail($sformatf("INIT seen ended %0d cycles after the TIME_BASE load", init_end - load_cycle));
+    end
+  endtask
+
+  task automatic run_stopped_start();
+    longint hold;
+    longint init_end;
+    longint stop_cycle;
+    longint offer_cycle;
+    longint run_cycle;
+    int first_sector;
+    int second_sector;
+    logic [59:0] first;
+    logic [59:0] second;
+    hold = longint'(stimulus.between(HOLD_SHORTEST, HOLD_LONGEST));
+    watchdog_limit = hold + REFRESH_AGE + 100000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+
+    for (int round = 0; round < 2; round++) begin
+      // Lanes initialised with run clear
+      if (round != 0) begin
+        pause_block(stop_cycle);
+      end
+      load_time_base(longint'(32'h10_0000) - cycle - 6);
+      settle();
+      stopped_from = cycle;
+      stopped_until = cycle + 1_000_000;
+      wait_stopped_init(init_end);
+      if (round != 0) begin
+        clear_counters();
+        settle();
+        segment++;
+        event_segment++;
+      end
+
+      // Pair held until run is set
+      wait_until(init_end + OFFER_AFTER_INIT);
+      settle();
+      offer_cycle = cycle + 1;
+      hold_pair(2 * round, first_sector, second_sector, first, second);
+      if (round == 0) begin
+        run_cycle = offer_cycle + hold;
+      end else begin
+        run_cycle = init_end + REFRESH_AGE - REFRESH_CLEARANCE;
+      end
+      forbid_until = run_cycle + 1000;
+      stopped_until = forbid_until;
+      $display("INIT with run clear seen ended in cycle %0d, pair offered %0d cycles later, run set %0d cycles after INIT",
+               init_end, offer_cycle - init_end, run_cycle - init_end);
+      wait_until(run_cycle);
+      accept_forbidden = 1'b0;
+      take_held_pair(first_sector, second_sector, first, second, run_cycle - offer_cycle);
+    end
+  endtask
+
+  // RUN: FIRST KEY PAUSE
+  // The block starts on quiet links and is paused within the lanes' first 2,047 slots, so they have emitted no key.
+  // A pair offered 50 cycles into the pause is held for 2^22 + 2,000 to 2^22 + 300,000 cycles, less than the 2^23
+  // cycles to the first refresh, and must be taken at once when run is set again, sorted and sent.
+  localparam int PAUSE_START_LOW = 200;
+  localparam int PAUSE_START_HIGH = 3000;
+  localparam longint OFFER_AFTER_STOP = 50;
+  localparam longint FIRST_KEY_MARGIN = 64;
+
+  // The lanes emit their first key 2,047 slots after they start, 4,094 cycles after sl_ready rises, and slots go on
+  // for a few cycles in STOPPING.
+  function automatic void expect_no_key_yet(longint ready_cycle, longint stop_cycle);
+    if (stop_cycle + FIRST_KEY_MARGIN >= ready_cycle + 2 * HEAP_SLOTS) begin
+      fail($sformatf("the block stopped %0d cycles after sl_ready rose, when the lanes may have emitted their first key",
+                     stop_cycle - ready_cycle));
+    end
+  endfunction
+
+  task automatic run_first_key_pause();
+    longint hold;
+    longint ready_cycle;
+    longint stop_cycle;
+    longint offer_cycle;
+    int first_sector;
+    int second_sector;
+    logic [59:0] first;
+    logic [59:0] second;
+    hold = longint'(stimulus.between(HOLD_SHORTEST, HOLD_LONGEST));
+    watchdog_limit = hold + 60000;
+    epoch_settings = '{DEFAULT_SETTINGS};
+    power_on();
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    watch_resume();
+    start_lanes();
+    expect_links_ready_together();
+    ready_cycle = resume_ready_cycle;
+
+    // Pause before the first emitted key
+    wait_until(ready_cycle + longint'(stimulus.between(PAUSE_START_LOW, PAUSE_START_HIGH)));
+    pause_block(stop_cycle);
+    expect_no_key_yet(ready_cycle, stop_cycle);
+    wait_until(stop_cycle + OFFER_AFTER_STOP);
+    settle();
+    offer_cycle = cycle + 1;
+    hold_pair(0, first_sector, second_sector, first, second);
+    forbid_until = offer_cycle + hold + 1000;
+    stopped_until = forbid_until;
+    $display("sl_ready rose in cycle %0d, run cleared %0d cycles later, pair offered %0d cycles after the stop",
+             ready_cycle, stop_cycle - ready_cycle, offer_cycle - stop_cycle);
+
+    // Resume with the pair
+    wait_until(offer_cycle + hold);
+    take_held_pair(first_sector, second_sector, first, second, hold);
+  endtask
+
+  // RUN: FIRST KEY REFRESH
+  // Within the lanes' first 2,047 slots a single keyed 2^23 + 8,000 cycles back enters, outside the energy bounds,
+  // and run is cleared at once. Its key becomes its lane's floor, so the stopped lanes must refresh at once and pass
+  // it on to ENERGY_REJECT. The block then stays stopped for more than 2^23 + 100,000 cycles with every link
+  // offering, which covers the refresh that a floor kept at the end of INIT would start, and the port must stay
+  // quiet. Traffic after the resume must be sorted as usual.
+  localparam longint OLD_SINGLE_AGE = REFRESH_AGE + 8_000;
+  localparam int OLD_SINGLE_ENERGY = 1020;
+
+  // A refresh runs up to about 4,096 slots with two lanes, and the window takes what it passes on soon after.
+  localparam longint REFRESH_SPAN = 2 * 4096 + LAG_RESET + DRAIN_MARGIN;
+
+  task automatic run_first_key_refresh();
+    settings_t settings;
+    longint pause_cycles;
+    longint ready_cycle;
+    longint stop_cycle;
+    longint taken;
+    longint rejected;
+    int sector;
+    int events_before;
+    logic [59:0] single;
+    logic [31:0] data;
+    pause_cycles = REFRESH_AGE + longint'(stimulus.between(100_000, 150_000));
+    watchdog_limit = pause_cycles + 80000;
+    settings = make_settings(256, 16, 1008, 8, 4);
+    epoch_settings = '{settings};
+    power_on();
+    configure(settings);
+    load_time_base(longint'(32'h10_0000) - cycle - 6);
+    watch_resume();
+    start_lanes();
+    expect_links_ready_together();
+    ready_cycle = resume_ready_cycle;
+
+    // Old single, then the stop
+    wait_until(ready_cycle + longint'(stimulus.between(PAUSE_START_LOW, PAUSE_START_HIGH / 2)));
+    settle();
+    sector = stimulus.below(SECTOR_COUNT);
+    single = aged_single(sector, OLD_SINGLE_AGE, OLD_SINGLE_ENERGY);
+    offer_at_once(sector, single, TAG_NORMAL, taken);
+    pause_block(stop_cycle);
+    expect_no_key_yet(ready_cycle, stop_cycle);
+    forbid_until = stop_cycle + pause_cycles + 1000;
+    stopped_until = forbid_until;
+    events_before = seen_data.size();
+    for (int k = 0; k < SECTOR_COUNT; k++) begin
+      push_script(k, pack_single(fresh_key(8), 500, k, 2 * k), TAG_NORMAL);
+    end
+    $display("single keyed %0d cycles before its offer on link %0d, lane %0d, taken %0d cycles after sl_ready rose; run cleared %0d cycles later, for %0d cycles",
+             OLD_SINGLE_AGE, sector, lane_of(sector), taken - ready_cycle, stop_cycle - taken, pause_cycles);
+
+    // Refresh right after the stop
+    rejected = -1;
+    while (rejected < 0 && cycle < stop_cycle + REFRESH_SPAN) begin
+      read_value(counter_address(ENERGY_REJECT), data);
+      if (data != 0) begin
+        rejected = cycle;
+      end
+    end
+    if (rejected < 0) begin
+      fail($sformatf("the single was not counted in ENERGY_REJECT within %0d cycles of the stop", REFRESH_SPAN));
+    end else begin
+      $display("single counted in ENERGY_REJECT by cycle %0d, %0d cycles after the stop", rejected,
+               rejected - stop_cycle);
+    end
+    wait_until(stop_cycle + REFRESH_SPAN);
+    check_segment(0, CHECK_FULL);
+    clear_counters();
+
+    // Rest of the pause
+    settle();
+    segment = 1;
+    event_segment = 1;
+    wait_until(stop_cycle + pause_cycles);
+    withdraw_links();
+    if (seen_data.size() != events_before) begin
+      fail($sformatf("%0d events on the port while stopped with no pair held", seen_data.size() - events_before));
+    end
+    read_expect(ADDR_CTRL, CTRL_TIME_VALID);
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_expect(counter_address(i), 32'h0);
+    end
+
+    // Traffic after the resume
+    resume_block(ready_cycle);
+    read_expect(ADDR_CTRL, CTRL_RUN | CTRL_TIME_VALID | CTRL_LANES_READY);
+    start_paced(16'hFFFF, 300, 8, 1500);
+    wait_cycles(6000);
+    stop_paced();
+    drain();
+    check_segment(1, CHECK_FULL);
   endtask
 
   // RUN: CFG RESET AFTER A WRITE
@@ -4697,6 +4951,9 @@ module budgie_cp_tb;
       "pause_backlog": run_pause_backlog();
       "marker_lag": run_marker_lag();
       "stuck_link": run_stuck_link();
+      "stopped_start": run_stopped_start();
+      "first_key_pause": run_first_key_pause();
+      "first_key_refresh": run_first_key_refresh();
       "delayed_offsets": run_delayed_offsets();
       "delayed_port": run_delayed_port();
       "delayed_latency": run_delayed_latency();

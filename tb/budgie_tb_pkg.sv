@@ -106,6 +106,11 @@ package budgie_tb_pkg;
   localparam longint ENTRY_AHEAD = 256;
   localparam longint ENTRY_BEHIND = 64'h80_4000;  // 2^23 + 16,384 cycles
 
+  // A stopped block refreshes its lanes once the floor of either lies 2^23 cycles behind the time base. The floor is
+  // the lane's last emitted key or, until it has emitted one since INIT, the oldest coarse key that entered it since
+  // INIT, or the time base at the end of INIT if none is older.
+  localparam longint REFRESH_AGE = 64'h80_0000;  // 2^23 cycles
+
   // Signed distance in cycles from a time base to the coarse time of a key.
   function automatic longint coarse_offset(logic [33:0] key, longint time_base);
     longint difference;

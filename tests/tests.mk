@@ -19,11 +19,12 @@ UNIT_RUNS := \
 
 BENCH_RUNS := workload core_reset cfg_reset common_reset idle_half disorder wrap window_cases axi \
   time_base_load late_sector event_queue far_behind long_pause cfg_reset_write slot_wait pause_backlog marker_lag \
-  stuck_link
+  stuck_link stopped_start first_key_pause first_key_refresh
 
 # Runs repeated with LANES = 1. Sign-off takes no parameter override in the bench, so the one-lane bench is a copy
 # of it made under the build folder, with the block's parameter set there.
-BENCH_ONE_LANE_RUNS := far_behind slot_wait pause_backlog marker_lag stuck_link
+BENCH_ONE_LANE_RUNS := far_behind slot_wait pause_backlog marker_lag stuck_link stopped_start first_key_pause \
+  first_key_refresh
 BENCH_ONE_LANE := $(BUILD)/tests/lanes_1
 
 .PHONY: test unit bench reset-xcheck
@@ -59,7 +60,8 @@ bench:
 
 # The key and reset runs also on the final revision's patched sources, with the file list of its
 # sign-off configuration, whose bench already holds twelve runs.
-BENCH_FINAL_RUNS := far_behind long_pause cfg_reset_write slot_wait pause_backlog marker_lag stuck_link
+BENCH_FINAL_RUNS := far_behind long_pause cfg_reset_write slot_wait pause_backlog marker_lag stuck_link stopped_start \
+  first_key_pause first_key_refresh
 BENCH_FINAL := build/final_revision/tests
 BENCH_FINAL_LIST = python3 -c 'import json, sys; kit = [l for l in open("tb/bench.f").read().split() if not l.startswith(("rtl/", "tb/"))]; \
   design = json.load(open("design_final.json")); print("\n".join(kit + design["files"] + design["bench"]["files"]))'
@@ -76,7 +78,7 @@ bench-final:
 	done
 
 # The lane entry runs on the final revision with LANES = 1, from a copy of the bench made as for the base.
-BENCH_FINAL_ONE_LANE_RUNS := slot_wait pause_backlog marker_lag stuck_link
+BENCH_FINAL_ONE_LANE_RUNS := slot_wait pause_backlog marker_lag stuck_link stopped_start first_key_pause first_key_refresh
 BENCH_FINAL_ONE_LANE := $(BENCH_FINAL)/lanes_1
 
 .PHONY: bench-final-one-lane
