@@ -324,13 +324,19 @@ cycles ahead of the time base, so TIME_BASE must be loaded no more than 256
 cycles (2 us) behind the scanner's time. Singles keyed ahead of the time base
 shorten the 32.75 us that a single may take to arrive by as much. Behind the
 time base a single is late when it arrives too late for its lane, or when it
-lies more than 2^23 + 16,384 cycles (67.2 ms) behind, or 2^22 cycles (33.6 ms)
-until its lane has emitted a key after initialising (interface
-specification, section Sector links).
+lies more than 2^23 + 16,384 cycles (67.2 ms) behind, whether or not its lane
+has emitted a key since initialising (interface specification, section Sector
+links).
 
 Clearing run pauses the block. 2^23 cycles after the lanes' last emitted keys,
 about 33 us less than 2^23 cycles of pause, the lanes pass on what they held,
-so its events reach the port while the block is stopped (interface
+so its events reach the port while the block is stopped. Before a lane's first
+emitted key since initialising, the oldest key it has taken stands for the
+last emitted key, or the end of the initialisation if that is older. Singles
+that the links hold while run is clear after a TIME_BASE load, or through a
+pause begun in the first 4,094 cycles of running, are therefore sorted when
+run is set before the lanes' first refresh, which comes 2^23 cycles (67.1 ms)
+after that initialisation unless a lane took an older key (interface
 specification, section Run control).
 
 A reset of one domain leaves the other working. The table summarises the

@@ -689,14 +689,11 @@ arrives too late is dropped and counted in LATE_LANE0 (links 0 to 7) or
 LATE_LANE1 (links 8 to 15). With ``LANES = 1`` all links feed lane 0 and
 LATE_LANE0. A single is late too when its coarse key, at the time it reaches
 its lane, lies more than 256 cycles ahead of the time base or more than
-2^23 + 16,384 cycles (67.2 ms) behind it, modulo the 2^25-cycle wrap, or, until
-its lane has emitted a key since the lanes last initialised, more than 2^22
-cycles (33.6 ms) behind it. A single that the rule above sorts is dropped by
-these bounds in three cases only: in a lane that has been taking singles
-nearly 2^23 cycles old, such as those of a link that repeats one old single;
-in the other lane, whose links wait at the merge behind such a lane for as
-long; and before its lane's first emitted key, when it is more than 2^22
-cycles old, for example after a pause that began before that key. The guarantee of 32.75 us
+2^23 + 16,384 cycles (67.2 ms) behind it, modulo the 2^25-cycle wrap. A single
+that the rule above sorts is dropped by these bounds in two cases only: in a
+lane that has been taking singles nearly 2^23 cycles old, such as those of a
+link that repeats one old single, and in the other lane, whose links wait at
+the merge behind such a lane for as long. The guarantee of 32.75 us
 holds while no single is keyed ahead of the time base. Singles keyed up to 256
 cycles ahead (a TIME_BASE load up to 2 us behind the scanner's time) are
 sorted, and shorten it by as much.
@@ -945,13 +942,19 @@ Clearing run pauses the block. ``sl_ready`` falls, the lanes take the singles
 still held in the skid buffers and then stop, and the heaps, FIFOs and window
 keep their contents. Tokens already in the merge FIFOs go on as far as the
 merge rules allow. Setting run again resumes at once without a new
-initialisation, after a pause of any length. Once a lane's last emitted key,
-or the time base at the end of its last initialisation if it has emitted
-nothing since, lies 2^23 cycles (67.1 ms) behind the time base while the block
-is paused, the lanes refresh. For 2,048 slots (33 us) with one lane, and up to
-about 4,096 slots (66 us) with two, they pass markers keyed from the time base,
-and what they held leaves in key order, so events of singles held at the pause
-reach the port then. A refresh repeats each 2^23 cycles while run stays clear.
+initialisation, after a pause of any length. Once a lane's floor lies 2^23
+cycles (67.1 ms) behind the time base while the block is paused, the lanes
+refresh. The floor is the lane's last emitted key or, until the lane has
+emitted a key since its last initialisation, the older of the time base at the
+end of that initialisation and the oldest key that has entered the lane since.
+A refresh runs slots that carry markers keyed from the time base, with
+``sl_ready`` low, until every lane's floor is less than 2^23 cycles behind. It
+lasts up to 2,048 slots (33 us) with one lane and up to about 4,096 slots
+(66 us) with two. What the lanes hold leaves in key order, each token by about
+2^23 cycles after its key time, so events of singles held at a pause reach the
+port while the block is stopped. Singles that the links hold through a pause
+begun before the lanes' first emitted key, or while run is clear after a
+TIME_BASE write, are sorted if run is set before the first refresh.
 
 A TIME_BASE write in any state flushes the block. Skid buffers, heaps, merge
 FIFOs and window are emptied, the singles they held are added to FLUSHED, and

@@ -111,8 +111,8 @@ Every single carries a 34-bit key, its timestamp in 15.625 ps bins. The upper
 2^34 bins (268.4 ms), so they are compared modulo 2^34. Key a is before key b
 when (b - a) mod 2^34 lies in [1, 2^33). Equal keys are equal. This order is
 right only for keys less than half a wrap (134.2 ms) apart. Three rules keep
-every key inside the sorter less than 2^23 + 2^22 cycles (100.7 ms) and a
-refresh behind the time base, and at most 256 cycles ahead of it:
+every key inside the sorter less than 2^23 + 2^15 cycles (67.4 ms) behind the
+time base, and at most 256 cycles ahead of it:
 
 * The lane entry drops as late any single whose key is before the lane's last
   emitted key or whose coarse key lies outside its reach of the time base
@@ -121,10 +121,10 @@ refresh behind the time base, and at most 256 cycles ahead of it:
   wrong way round.
 * Clearing run lets the lanes take what the skid buffers hold before they
   stop, so no single waits there through a pause.
-* A stopped block refreshes its lanes once a lane's last emitted key, or the
-  end of its last INIT if it has emitted nothing since, lies 2^23 cycles
-  behind the time base (section Time base and run control), so a pause of any
-  length leaves no old key to be compared with fresh ones.
+* A stopped block refreshes its lanes once a lane's floor, its last emitted
+  key or, before its first one since INIT, the oldest key it took since then,
+  lies 2^23 cycles behind the time base (section Time base and run control),
+  so a pause of any length leaves no old key to be compared with fresh ones.
 
 Inside a lane a token has 62 bits, a 2-bit kind and a 60-bit payload:
 
@@ -461,8 +461,8 @@ picked last) that holds a single, and stages it for the slot. In the slot the
 single is late if its key is before the last key the lane emitted, or if its
 coarse key (key bits 33 to 9) lies outside the reach of the time base, modulo
 2^25. The reach runs from 256 cycles ahead of the time base to 2^23 + 16,384
-cycles behind it, or to 2^22 cycles behind it while the lane has emitted no
-key since INIT. A late single is dropped, counted as late and replaced by a
+cycles behind it, whether or not the lane has emitted a key since INIT. A late
+single is dropped, counted as late and replaced by a
 marker in the same slot. Otherwise the single is sent. If no sector holds a
 single, a marker is sent.
 
@@ -484,10 +484,13 @@ key. The reach keeps every key that the lane takes well inside that:
   single, or has stood still that long behind such a lane at the merge. The
   reach cuts such a link off before markers keyed from the time base meet its
   singles half a wrap away, and the lane then drains them in 2,047 slots.
-* Before its first emitted key after INIT the lane has no last key. The reach
-  of 2^22 cycles keeps what it takes meanwhile less than 2^23 + 2^22 cycles
-  and a refresh behind the markers of a refresh, which comes 2^23 cycles
-  after that INIT.
+* Before its first emitted key after INIT the lane has no last key, and by
+  the capacity rule it sorts every single it takes, since fewer than 2,047
+  tokens have entered it. The same reach applies. The refresh then follows
+  the oldest key the lane took (section Time base and run control), so a
+  single taken 2^23 + 16,384 cycles old is emitted in a refresh that starts
+  as soon as the block stops, about 2^23 + 32,768 cycles at most after its
+  key time.
 
 The check is made on the staged single in its slot, against that cycle's
 last emitted key, so the sector select feeds no comparison.
@@ -555,20 +558,23 @@ run bit. Loading TIME_BASE sets the time-valid flag.
 
 A stopped block with initialised lanes refreshes them once the floor of
 either lane lies 2^23 cycles (67.1 ms) behind the time base. The floor is the
-lane's last emitted key, or the time base at the end of its last INIT if it
-has emitted nothing since. Every token that the lane holds is at or after its
-last emitted key, or keyed at most 2^22 cycles before the end of its INIT. In
-a refresh the lanes run slots that carry markers keyed from the time base as
-usual, with ``sl_ready`` low, until each lane has emitted one of them. That
-takes 2,048 slots (33 us) with one lane and up to about 4,096 slots (66 us)
+lane's last emitted key. Until the lane has emitted a key since its last INIT,
+the floor is the older of the time base at the end of that INIT and the oldest
+coarse key that has entered the lane since. Every token that the lane holds is
+at or after its floor, apart from markers taken while its last emitted key lay
+ahead of the time base. The time base registers each entering key and compares
+it with the floor in the next cycle, before a stop can start a refresh. In a
+refresh the lanes run slots that carry markers keyed from the time base as
+usual, with ``sl_ready`` low, until the floor of each lane is less than 2^23
+cycles behind. The heaps pass on what they hold in key order, so each token
+leaves through the merge and the window by about 2^23 cycles after its key
+time, and events can reach the port while the block is stopped. A refresh takes
+up to 2,048 slots (33 us) with one lane and up to about 4,096 slots (66 us)
 with two, since a lane whose merge FIFO is nearly full gets no slot until the
-other lane's first refresh marker is out. In that time what the heaps held
-leaves in key order through the merge and the window, so events can reach the
-port while the block is stopped. The refresh then ends, and another follows
-each 2^23 cycles for as long as the block stays stopped. Setting run ends a
-refresh at once, since nothing held is then more than 2^23 + 2^22 cycles and
-a refresh behind the time base. A floor up to 8,192 cycles ahead of the time
-base comes from singles keyed ahead of it and does not start a refresh.
+other lane's first refresh marker is out. Setting run ends a refresh at once,
+since nothing held is then more than 2^23 + 2^15 cycles behind the time base.
+A floor up to 8,192 cycles ahead of the time base comes from singles keyed
+ahead of it and does not start a refresh.
 
 A single that the flush removes is counted once in FLUSHED, wherever it was
 held between the ports and the window entries (registers between the units

@@ -152,9 +152,9 @@ module time_base #(
   // Keys are compared modulo 2^34, so nothing the lanes hold may fall half a wrap (2^24 cycles)
   // behind the time base. A lane's floor is its last emitted key or, until it has emitted one since
   // INIT, the oldest coarse key that has entered it since INIT, or the time base at the end of INIT
-  // if none is older. Once the floor lies 2^23 cycles back, the stopped lanes run marker slots until
-  // they have emitted a marker of the present time. A floor up to 8,192 cycles ahead of the time
-  // base comes from a single keyed ahead of it and is not due. Entering keys are registered first
+  // if none is older. While a floor lies 2^23 cycles back, the stopped lanes run marker slots, so
+  // each held token leaves about 2^23 cycles after its key. A floor up to 8,192 cycles ahead of the
+  // time base comes from a single keyed ahead of it and is not due. Entering keys are registered first
   // and compared in the next cycle, which is before any stop can start a refresh.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
