@@ -16,6 +16,9 @@ banks by child (T2, T7) are part of the Budgie-CP specification. Rows D1 to D9
 come from the review of the redesigned delayed window (section Review of the
 redesigned delayed window), and rows K1 to K7 from the review of the entry
 bound, the stopped-lane refresh and the reset entry (section of that name).
+Rows E1 to E9 come from the review of the lane entry's reach, and rows F1 to F7
+from the review of the reach and the refresh floor before a lane's first
+emitted key (sections of those names).
 
 The last column gives the state of the test or run that covers a row. "Passed"
 names the runs that were made and passed; "planned" means the covering run has
@@ -789,3 +792,119 @@ from -2^24 to +25,000,000 cycles; and traffic with disorder up to 4,000
 cycles across the wrap, in which the last emitted key trailed the time base
 by at most 8,550 cycles and, single by single in runs of 11,000 to 41,000
 singles, no single with 2,047 or fewer later tokens ahead of it was late.
+
+Review of the reach and the refresh floor before a lane's first emitted key
+===========================================================================
+
+Before its first emitted key since INIT a lane held singles to 2^22 cycles
+behind the time base, because its refresh was timed from the end of INIT, and
+so dropped a backlog that its links held through a long wait for run. Now the
+same reach of 2^23 + 16,384 cycles applies before and after that key, and
+until then the lane's refresh floor is the older of the end of INIT and the
+oldest key that has entered it (plan, sections Lane entry and Time base and
+run control). The change had a review on the requirements, the changed plan
+and the interface specification alone. It modelled one and two lanes cycle by
+cycle in small scripts (links, skid buffers, arbiter with both entry checks,
+heaps of 2,047 entries, lane output, merge FIFOs with marker collapse, the
+window's comparisons, run states, refresh, the 25-bit time base and 34-bit
+keys), gave every token its true time and logged every comparison and every
+dropped single against the sorting rule. It left out the heap's pipeline, the
+FLUSH and INIT timing, window pairing, resets and the AXI port. The model
+showed the old rules dropping 768 and 936 sortable singles in the two backlog
+cases, and the new reach with the old floor comparing keys up to 2^23 +
+8,452,260 cycles apart the wrong way round after a stop, so both parts of the
+change are needed. Row F7 was found while writing the bench run
+``first_key_refresh``, not by the review, whose model refreshed as the plan
+then said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - F1
+     - A single held in its link from 20,000 cycles before a TIME_BASE write
+       with run clear, taken when run is set 4 cycles before the first
+       refresh, is the lane's first token and sorted by the rule, but 2^23 +
+       20,524 cycles old and dropped by the reach. The interface said that
+       such a backlog is sorted up to that refresh, and that the bounds drop a
+       sortable single in two cases only.
+     - medium
+     - The interface limits the backlog's promise to singles no more than
+       2^23 + 16,384 cycles old when run is set, and says that a held single
+       older than that is dropped whatever the rule says.
+     - fixed in the interface
+   * - F2
+     - The plan gave a single taken at the edge of the reach in a lane's first
+       slot as leaving about 2^23 + 32,768 cycles after its key, the bound
+       that Keys and tokens says is never reached; the model gave 2^23 +
+       20,462 to 20,474, and 2^23 + 24,537 at most in any case. It also said
+       that 2^23 cycles is as far as a stopped lane's last key falls before
+       its refresh, which fails for a floor already older at the stop.
+     - low
+     - Lane entry gives about 2^23 + 20,500 cycles, Keys and tokens derives
+       the bound (about 2^23 + 24,700 cycles), and the 2^23 sentence is
+       limited to a floor less than 2^23 cycles behind at the stop.
+     - fixed in the plan
+   * - F3
+     - The floor was stated four times in different words, and "took" or
+       "entered" left open whether markers count (126 cycles apart at LAG
+       127).
+     - low
+     - Time base and run control states it, with markers counted as the
+       time base keeps them, and the other places refer to it.
+     - fixed in the plan and the interface
+   * - F4
+     - The plan said that a floor up to 8,192 cycles ahead of the time base
+       comes from singles keyed ahead of it, which the reach bounds at 256
+       cycles (201 at most in the model).
+     - low
+     - The plan gives 8,192 cycles as a margin of the due test.
+     - fixed in the plan and the time base's comment
+   * - F5
+     - "Fewer than 2,047 tokens have entered it" before the first emitted key
+       fails by one: 2,048 had entered when lane 0 first emitted a key.
+     - low
+     - "At most 2,047 tokens have entered it ahead of any single it takes".
+     - fixed in the plan
+   * - F6
+     - A single more than 2^23 cycles old taken before the first emitted key
+       now starts a refresh as soon as the block stops. In the model 407 of
+       768 singles then held in the links through a pause of 10,000 cycles
+       were late, none of them sortable by the rule, where before only the
+       old single was lost. The documents did not say so.
+     - low
+     - The interface says it in Run control.
+     - fixed in the interface
+   * - F7
+     - The plan and the interface said that a refresh runs until each lane has
+       emitted a marker of the present time, and the time base's comment the
+       same. The refresh ends once every floor is less than 2^23 cycles
+       behind, so what a lane holds leaves one token after another, each about
+       2^23 cycles after its key: a pair held at a stop reached the port 2^23
+       cycles after the stop.
+     - low
+     - The documents and the comment describe the refresh as built, which
+       keeps every key less than half a wrap behind.
+     - fixed in the plan, the interface and the comment; bench runs
+       ``long_pause`` and ``first_key_refresh`` pass
+
+The review found no fault in these cases: backlogs after a TIME_BASE load with
+run clear and through a pause begun after 200 or 2,000 slots, with run set
+2^22 cycles after INIT, 4,096 and 4 cycles before the first refresh, 1,000
+cycles into it, 5,000 after it and past it, in one and two lanes (largest
+comparison 2^23 + 4,071 cycles); 1 to 2,100 singles a lane at the edge of the
+reach in the first slots and a stop at once, with LAG 0, 32 and 127 (the
+refresh began 3 cycles after STOPPED each time, largest comparison 2^23 +
+20,478); run toggled every 1, 50, 700 or 3,000 cycles during a refresh; LAG
+written during a refresh; a link repeating one single 2^23 - 20,000 or 2^23 +
+16,000 cycles old, from the first slot and after pauses; TIME_BASE loads
+during a refresh, a pause and INIT; the time base wrapping during a pause of
+3.5 x 2^23 cycles; run set 2 to 7,500 cycles into a refresh; and 180 random
+sequences with 880 refreshes, with no comparison half a wrap or more apart.
+The bench runs ``stopped_start``, ``first_key_pause`` and
+``first_key_refresh`` cover the change in both revisions and lane counts.

@@ -693,7 +693,9 @@ its lane, lies more than 256 cycles ahead of the time base or more than
 that the rule above sorts is dropped by these bounds in two cases only: in a
 lane that has been taking singles nearly 2^23 cycles old, such as those of a
 link that repeats one old single, and in the other lane, whose links wait at
-the merge behind such a lane for as long. The guarantee of 32.75 us
+the merge behind such a lane for as long. A single that its link holds while
+the block is stopped is dropped too if it is more than 2^23 + 16,384 cycles
+old when run is set, whatever the rule says. The guarantee of 32.75 us
 holds while no single is keyed ahead of the time base. Singles keyed up to 256
 cycles ahead (a TIME_BASE load up to 2 us behind the scanner's time) are
 sorted, and shorten it by as much.
@@ -946,15 +948,18 @@ initialisation, after a pause of any length. Once a lane's floor lies 2^23
 cycles (67.1 ms) behind the time base while the block is paused, the lanes
 refresh. The floor is the lane's last emitted key or, until the lane has
 emitted a key since its last initialisation, the older of the time base at the
-end of that initialisation and the oldest key that has entered the lane since.
-A refresh runs slots that carry markers keyed from the time base, with
+end of that initialisation and the oldest key, of a single or a marker, that
+has entered the lane since. A single more than 2^23 cycles old that a lane
+takes before its first emitted key therefore starts a refresh as soon as the
+block stops. A refresh runs slots that carry markers keyed from the time base, with
 ``sl_ready`` low, until every lane's floor is less than 2^23 cycles behind. It
 lasts up to 2,048 slots (33 us) with one lane and up to about 4,096 slots
 (66 us) with two. What the lanes hold leaves in key order, each token by about
 2^23 cycles after its key time, so events of singles held at a pause reach the
 port while the block is stopped. Singles that the links hold through a pause
 begun before the lanes' first emitted key, or while run is clear after a
-TIME_BASE write, are sorted if run is set before the first refresh.
+TIME_BASE write, are sorted if run is set before the first refresh and they
+are then no more than 2^23 + 16,384 cycles old.
 
 A TIME_BASE write in any state flushes the block. Skid buffers, heaps, merge
 FIFOs and window are emptied, the singles they held are added to FLUSHED, and

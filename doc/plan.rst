@@ -121,10 +121,13 @@ time base, and at most 256 cycles ahead of it:
   wrong way round.
 * Clearing run lets the lanes take what the skid buffers hold before they
   stop, so no single waits there through a pause.
-* A stopped block refreshes its lanes once a lane's floor, its last emitted
-  key or, before its first one since INIT, the oldest key it took since then,
-  lies 2^23 cycles behind the time base (section Time base and run control),
-  so a pause of any length leaves no old key to be compared with fresh ones.
+* A stopped block refreshes its lanes once a lane's floor lies 2^23 cycles
+  behind the time base (section Time base and run control), so a pause of any
+  length leaves no old key to be compared with fresh ones. A key is at most
+  2^23 + 16,384 cycles old when it enters. It leaves its lane within about
+  two drains of a heap (4,100 cycles each, the second in a refresh that a
+  stop starts at once), and the merge FIFOs add a few hundred cycles, which
+  gives about 2^23 + 24,700 cycles.
 
 Inside a lane a token has 62 bits, a 2-bit kind and a 60-bit payload:
 
@@ -474,10 +477,11 @@ key. The reach keeps every key that the lane takes well inside that:
   scanner's time. Capacity assumes no key ahead of the time base, and singles
   keyed ahead shorten the 2,047 slots by as much, so the reach ahead is kept
   short.
-* Behind, 2^23 cycles is as far as the last emitted key of a stopped lane
-  falls before its refresh, and the 16,384 cycles more are twice the longest
-  refresh (about 4,096 slots), so that run set during a refresh loses nothing
-  (section Time base and run control). A single that the lane could still
+* Behind, 2^23 cycles is as far as the floor of a stopped lane falls before
+  its refresh, when the floor is less than 2^23 cycles behind at the stop, and
+  the 16,384 cycles more are twice the longest refresh (about 4,096 slots), so
+  that run set during a refresh loses nothing (section Time base and run
+  control). A single that the lane could still
   sort is not before the last emitted key, so the reach drops one only when
   that key lies further behind. That happens only when the lane has been
   taking singles nearly that old, for example from a link that repeats one old
@@ -485,12 +489,12 @@ key. The reach keeps every key that the lane takes well inside that:
   reach cuts such a link off before markers keyed from the time base meet its
   singles half a wrap away, and the lane then drains them in 2,047 slots.
 * Before its first emitted key after INIT the lane has no last key, and by
-  the capacity rule it sorts every single it takes, since fewer than 2,047
-  tokens have entered it. The same reach applies. The refresh then follows
-  the oldest key the lane took (section Time base and run control), so a
-  single taken 2^23 + 16,384 cycles old is emitted in a refresh that starts
-  as soon as the block stops, about 2^23 + 32,768 cycles at most after its
-  key time.
+  the capacity rule it sorts every single it takes, since at most 2,047
+  tokens have entered it ahead of any single it takes until then. The same
+  reach applies. The lane's floor covers what it took (section Time base and
+  run control), so a single taken 2^23 + 16,384 cycles old is emitted in a
+  refresh that starts as soon as the block stops, about 2^23 + 20,500 cycles
+  after its key time.
 
 The check is made on the staged single in its slot, against that cycle's
 last emitted key, so the sector select feeds no comparison.
@@ -560,7 +564,7 @@ A stopped block with initialised lanes refreshes them once the floor of
 either lane lies 2^23 cycles (67.1 ms) behind the time base. The floor is the
 lane's last emitted key. Until the lane has emitted a key since its last INIT,
 the floor is the older of the time base at the end of that INIT and the oldest
-coarse key that has entered the lane since. Every token that the lane holds is
+coarse key that has entered the lane since, of a single or a marker. Every token that the lane holds is
 at or after its floor, apart from markers taken while its last emitted key lay
 ahead of the time base. The time base registers each entering key and compares
 it with the floor in the next cycle, before a stop can start a refresh. In a
@@ -573,8 +577,9 @@ up to 2,048 slots (33 us) with one lane and up to about 4,096 slots (66 us)
 with two, since a lane whose merge FIFO is nearly full gets no slot until the
 other lane's first refresh marker is out. Setting run ends a refresh at once,
 since nothing held is then more than 2^23 + 2^15 cycles behind the time base.
-A floor up to 8,192 cycles ahead of the time base comes from singles keyed
-ahead of it and does not start a refresh.
+A last emitted key can lead the time base by at most 256 cycles, that of a
+single keyed ahead of it. The due test leaves out floors up to 8,192 cycles
+ahead as a margin, so such a key does not start a refresh.
 
 A single that the flush removes is counted once in FLUSHED, wherever it was
 held between the ports and the window entries (registers between the units

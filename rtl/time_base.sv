@@ -153,9 +153,10 @@ module time_base #(
   // behind the time base. A lane's floor is its last emitted key or, until it has emitted one since
   // INIT, the oldest coarse key that has entered it since INIT, or the time base at the end of INIT
   // if none is older. While a floor lies 2^23 cycles back, the stopped lanes run marker slots, so
-  // each held token leaves about 2^23 cycles after its key. A floor up to 8,192 cycles ahead of the
-  // time base comes from a single keyed ahead of it and is not due. Entering keys are registered first
-  // and compared in the next cycle, which is before any stop can start a refresh.
+  // each held token leaves about 2^23 cycles after its key. Floors up to 8,192 cycles ahead are not
+  // due, a margin over the 256 cycles by which a single's key can lead the time base. Entering keys
+  // are registered first and compared in the next cycle, which is before any stop can start a
+  // refresh.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_q <= '0;
