@@ -132,6 +132,12 @@ for {set sector 0} {$sector < 16} {incr sector} {
     lappend skid_groups $members
     set skid_area [expr {max($skid_area, [scan_area $members])}]
 }
+set arbiter_groups {}
+if {$revision eq "base"} {
+    foreach lane {0 1} {
+        lappend arbiter_groups [claim_group [format {^g_lane\\?\[%d\\?\]\.u_arbiter\.} $lane]]
+    }
+}
 set band_group [claim_group {^(u_(merge|event_out|cfg_regs|core_regs|time_base)|u_window(?!\.u_delayed\.))\.}]
 set band_area [scan_area $band_group]
 puts [format "groups: skid %.0f um2 at most, band %.0f um2 in %d cells" $skid_area $band_area [llength $band_group]]
@@ -306,6 +312,24 @@ proc sector_top {sector} {
 for {set sector 0} {$sector < 16} {incr sector} {
     set top_y [sector_top $sector]
     fence skid_$sector [list $core_x0 [expr {$top_y - $sector_span}] $band_x0 $top_y] [lindex $skid_groups $sector]
+}
+
+# ARBITERS
+# In the base each lane's arbiter stands in the spine, halfway along its lane's rows of banks. Its
+# skid buffers' singles cross the banks on Metal5 and run up or down the spine. At the west end of
+# a channel, where the placer put it, every skid's singles ran up or down the skid column, the only
+# way past the banks west of the spine: in run M11's base the column's vertical edges beside
+# lane 1's level 7 banks were over their capacity by up to a third at global route, and detailed
+# routing took a skid's nets round the banks through the spine (2.3 to 2.8 mm for 0.2 to 0.5 mm,
+# -11.3 ns). The final revision, laid out without the regions in run M11, keeps the placer's choice.
+set arbiter_density 0.5
+set lane 0
+foreach members $arbiter_groups {
+    set height [expr {ceil([scan_area $members] / $arbiter_density / $spine_width / $row_height) * $row_height}]
+    set middle [expr {($band_height / 2.0 + $root_height + $core_height / 2.0 - $outer_margin) / 2.0}]
+    set y0 [expr {$lane == 0 ? $centre_y + $middle - $height / 2.0 : $centre_y - $middle - $height / 2.0}]
+    fence arbiter_$lane [list $spine_x0 $y0 $spine_x1 [expr {$y0 + $height}]] $members
+    incr lane
 }
 set band_y0 [expr {$centre_y - $band_height / 2.0}]
 set band_y1 [expr {$centre_y + $band_height / 2.0}]
