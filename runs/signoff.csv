@@ -2,19 +2,19 @@ name,figure,value
 budgie_cp,bench_cycles,12314
 budgie_cp,bench_singles_per_kcycle,1000
 budgie_cp,bench_window_port_latency_max,5
-budgie_cp,cell_area_um2,2.63638e+06
+budgie_cp,cell_area_um2,2.67614e+06
 budgie_cp,core_area_um2,6.62909e+06
 budgie_cp,die_area_um2,6.74031e+06
-budgie_cp,excepted_endpoints,22
+budgie_cp,excepted_endpoints,24
 budgie_cp,exceptions,7
-budgie_cp,hold_slack_ns,0.075671
+budgie_cp,hold_slack_ns,0.001853
 budgie_cp,max_delays_ns,4
 budgie_cp,period_ns,8
-budgie_cp,power_mw,254.933
-budgie_cp,setup_slack_ns,-0.276595
-budgie_cp,synth_cells,117211
-budgie_cp,timed_endpoints,89172
-budgie_cp,wire_length_um,1.25552e+07
+budgie_cp,power_mw,261.138
+budgie_cp,setup_slack_ns,-0.413604
+budgie_cp,synth_cells,117923
+budgie_cp,timed_endpoints,89460
+budgie_cp,wire_length_um,1.38902e+07
 budgie_cp_final,bench_cycles,12314
 budgie_cp_final,bench_singles_per_kcycle,1000
 budgie_cp_final,bench_window_port_latency_max,5
