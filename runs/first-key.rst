@@ -111,6 +111,6 @@ The clock slew is the bank clock balance's again. Commit 6c3fec1 made it refuse 
 a sink of the leaf over 0.27 ns at the slow corner, but it measures the slew with the new pin's
 load before the wire to it is routed. In the second pass it hung lane 0's level 5 bank 0 clock
 buffer (sg13g2_buf_4) on clknet_leaf_2918, whose sg13g2_buf_4 drives seven of the merge's
-registers; once routed the leaf's sinks read 0.316 to 0.363 ns at the slow corner and 181 ps at
-the typical one. The balance also put the level 6 and level 7 bank 0 buffers of lane 0 on one
-leaf (clknet_leaf_2965), as in M10, which stayed under the limit.
+registers; once routed the leaf's eight sinks read 0.316 to 0.363 ns at the slow corner, and
+sign-off's worst pin, 181 ps at the typical corner, is one of them. The other five pins over the
+limit were not traced.
