@@ -81,6 +81,18 @@ bank clock balance, 372 registers clocked later and the hold rounds, the last pa
 ended at -0.523 ns (TNS -22.86 ns), hold +0.010 ns. The worst paths are lane 0's leaf_take_left_q
 into the level 10 banks' addresses (-0.52 and -0.49 ns), dir_q[3] into stay_q[2] (-0.46 ns) and
 lane 1's right_q[5] into stay_q[4] (-0.40 ns). M10 had ended at -0.331 ns on run M6's routed base.
+The layout tool's report of failing paths on M12's finished base (slow corner, maximum RC) lists
+40 registers; on the worst 14 the wires take 0.5 to 2.2 ns where the best wires would take 2 to 66
+ps, routed 1.1 to 31 times the distance of their ends:
+
+::
+
+   slack   wire   best  distance  length  detour  path (ps, um)
+   -523.1  2128.8  20.1   657.0   3799.6   5.8   lane 0 leaf_take_left_q -> level 10 bank 1 A_ADDR
+   -463.6  1915.1  25.2   585.9   2115.3   3.6   lane 0 dir_q -> stay_q
+   -404.5  1681.7   2.0    65.9   2049.9  31.1   lane 1 right_q[5] -> stay_q
+   -354.3  1557.4  37.7   333.8   2928.6   8.8   lane 0 right_q[6] -> level 6 bank 0
+   -332.1  1002.8  23.8   143.9   1218.7   8.5   window older[3] -> pending
 
 Tried and not kept: loading the placement's wire estimates before the route stage's global route,
 so that it weighs nets by a slack with wires. The routed timing of M12 came out byte-identical.
@@ -114,3 +126,59 @@ buffer (sg13g2_buf_4) on clknet_leaf_2918, whose sg13g2_buf_4 drives seven of th
 registers; once routed the leaf's eight sinks read 0.316 to 0.363 ns at the slow corner, and
 sign-off's worst pin, 181 ps at the typical corner, is one of them. The other five pins over the
 limit were not traced.
+
+Final revision, run M11: ECO stage and sign-off
+-----------------------------------------------
+
+The ECO stage (commit 0ce3c08's, with the slew bound of the bank clock balance) took the routed
+final revision from -0.677 ns to -0.173 ns in its first pass, so no full round ran. After the bank
+clock balance, the capture step and the hold rounds, its last rounds at maximum RC were all undone,
+since most of their cells did not route, and the stage ended at -0.054 ns (TNS -0.14 ns), hold
++0.036 ns, with 67 pins over the slew or load limits in the flow's report.
+
+``signoff run signoff/budgie_cp_final.toml -j 8 --record --out build/signoff/final_m11`` in a
+worktree of commit 0ce3c08 (78 minutes):
+
+::
+
+   FAIL  electrical   7 of 19 items passed, 1315 s
+           fail slew/func/slow_1p08V_125C: 48 pins over; worst _149778_/A1 3.779 ns (at most 2.507), _166008_/A2 3.629 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 14 pins over; worst g_lane[1].u_heap.g_node[5].node_q[1]$_DFFE_PP_/Q_N 521.9 fF (at most 300), g_lane[1].u_heap.g_node[5].node_q[0]$_DFFE_PP_/Q 515.8 fF (at most 300)
+   OPEN  slack        35 of 36 items passed, 1325 s
+           fail setup/func/slow_1p08V_125C: -0.047147 ns (at least 0), g_lane[1].u_heap.g_level[8].g_bank[0].g_medium.u_sram.u_macro/A_DOUT[49] to g_lane[1].u_heap.g_level[9].g_bank[1].g_medium.u_sram.u_macro/A_ADDR[0]; 4 of 53967 endpoints miss, by 0.1027 ns in all
+   SIGNOFF FAIL budgie_cp_final (not signed off): 27 passed; failed: frozen, electrical; open: slack; not applicable: rebuilt, levels, faults, record
+
+The frozen check failed because the worktree held no base layout to compare with; run alone
+against M12's base (``--only frozen``) it passes. Hold is met at every corner (+0.001 ns at fast),
+clocks pass (61.5 ps of clock slew), DRC, LVS, routing, antennas, equivalence, gatesim (24 of 24)
+pass, IR drop is 0.077% on VDD and 0.135% on VSS at 293.4 mW, mutants 29 of 30 and 18 of 20
+(survivors 12, 93 and 94), coverage 99.7% of lines and 99.2% of branches. The worst setup path
+leaves level 8 bank 0's output through a sg13g2_buf_2 that drives 206 fF (0.66 ns of slew into
+the next gate, 0.5 ns each in the buffer and the gate). Neither the limits nor these four paths
+were taken up again: an ECO on the routed database and a second sign-off did not fit in the time
+left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off (commit 0ce3c08)
+     - Final revision, M11
+     - Base, M12
+   * - Setup at slow, maximum RC
+     - -0.047 ns on 4 endpoints
+     - -0.414 ns on 108 endpoints
+   * - Hold
+     - +0.001 ns
+     - +0.002 ns
+   * - Electrical limits
+     - 7 of 19 (slew 48 pins, load 14)
+     - 19 of 19
+   * - Clock slew at typical
+     - 61.5 ps
+     - 181.16 ps on 13 pins
+   * - IR drop (VDD, VSS), power
+     - 0.077%, 0.135%, 293.4 mW
+     - 0.102%, 0.095%, 261.1 mW
+   * - Verdict
+     - SIGNOFF FAIL (27 passed)
+     - SIGNOFF OPEN (27 passed)

@@ -8,27 +8,31 @@ level, `budgie_cp`, on IHP SG13G2 at 125 MHz with 24 single-port SRAMs, and has 
 register port on a forwarded 62.5 MHz clock. The final revision adds a delayed-coincidence window
 for randoms estimation in the same outline and pins.
 
-![Routed final revision of run M9, on the current RTL](runs/layout-final-m9.png)
+![Routed base of run M12, on the current RTL](runs/layout-base-m12.png)
 
-**Status: neither revision is signed off on the current RTL.** The lane entry's reach (a single
-is late when its key is before its lane's last emitted key, or its coarse key lies more than 256
-cycles ahead of the time base or more than 2^23 + 16,384 cycles behind it, 2^22 before the lane's
-first emitted key, judged on the staged single in its slot) changes the arbiter of both
-revisions, so both were laid out again in run M6 (`runs/entry-reach.rst`, commit 76ca204). The
-ECO stage was then reworked and run again on M6's routed databases (`runs/eco-rounds.rst`). The
-final revision of run M9 misses setup at sign-off by 0.086 ns on 5 of 53,825 endpoints, bank
-reads into the next level's address, and passes every other check (`signoff run
-signoff/budgie_cp_final.toml -j 8 --record` at commit 76f929d; its record check failed only on a
-stale row of `signoff/pending`, since removed). The base of run M10 misses setup at sign-off by
-0.277 ns on 48 of 43,689 endpoints, and its clock slew is over the limit on 12 clock pins, where
-the ECO stage hung two banks' clock buffers on one leaf net; every other check passes (`signoff
-run signoff/budgie_cp.toml -j 8 --record` at commit a963079). Its late paths' wires go round the
-banks and through the crowded window, which only a new placement can change. Each miss is listed in `signoff/pending` with its
-figure and cause. The base's last signed-off layout is run M4 (`runs/key-mends.rst`, sign-off at
-commit 434f226), on the RTL before the entry reach, and the final revision's is release 1.2
-(`runs/release.rst`, commit c135904), on the RTL before the key mends. `runs/closure.rst` records
-the closure of both revisions up to release 1.2, and `doc/integration.rst` is the hand-off note
-for chip integration, written for the base of run M4.
+**Status: neither revision is signed off on the current RTL.** The lane entry judges a single
+late when its key is before its lane's last emitted key, or its coarse key lies more than 256
+cycles ahead of the time base or more than 2^23 + 16,384 cycles behind it, before and after the
+lane's first emitted key; until that key the lane's refresh floor is the older of the end of INIT
+and the oldest key that has entered it. That changes the arbiter and the time base of both
+revisions, so both were laid out again from synthesis (`runs/first-key.rst`): the final revision
+in run M11 (flow of commit 5e6f9f6, the same floorplan as the committed flow) and the base in run
+M12 (commit 0ce3c08, which gives the lanes' arbiters regions in the spine). The final revision of
+M11 misses setup at sign-off by 0.047 ns on 4 of 53,967 endpoints, bank reads into the next
+level's address, and the electrical limits on 48 pins of slew and 14 of load, which the ECO
+stage's last repair rounds could not route (`signoff run signoff/budgie_cp_final.toml -j 8
+--record` at commit 0ce3c08). The base of M12 misses setup at sign-off by 0.414 ns on 108 of
+43,820 endpoints, on heap paths whose wires run 2 to 31 times the distance of their ends, and the
+clock slew limit on 13 pins, where the ECO stage's bank clock balance hung a bank's clock buffer on
+a leaf of seven registers; every other check passes (`signoff run signoff/budgie_cp.toml -j 8
+--record` at commit 0ce3c08). Each miss is listed in `signoff/pending` with its figure and cause.
+The base's last signed-off layout is run M4 (`runs/key-mends.rst`, sign-off at commit 434f226), on
+the RTL before the entry reach, and the final revision's is release 1.2 (`runs/release.rst`,
+commit c135904), on the RTL before the key mends. `runs/closure.rst` records the closure of both
+revisions up to release 1.2, and `doc/integration.rst` is the hand-off note for chip integration,
+written for the base of run M4. No ECO script or metal patch outside the flow is needed or kept:
+every layout above comes from `make` on the committed files, though the ECO stage does not
+repeat exactly from run to run.
 
 ## RTL freeze
 
@@ -49,23 +53,23 @@ only through `eco/final/`.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) with maximum RC, 5% derates and 240 ps setup
-uncertainty unless a row says otherwise. The first table gives the current RTL's layouts: run M6's
-routed databases (`runs/entry-reach.rst`, commit 76ca204, flow at 7 threads) after the ECO stage
-of `runs/eco-rounds.rst`, the final revision of run M9 (commit 76f929d) and the base of run M10
-(commit 7e68ac7), each with its whole sign-off (`signoff run ... -j 8 --record`).
+uncertainty unless a row says otherwise. The first table gives the current RTL's layouts
+(`runs/first-key.rst`, flow at 7 threads): the final revision of run M11 and the base of run M12,
+each with its whole sign-off (`signoff run ... -j 8 --record` at commit 0ce3c08).
 
 | target | requirement | measured on the current RTL | run |
 |---|---|---|---|
-| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | final revision -0.086 ns at slow on 5 endpoints (listed; the flow reads -0.097 ns); base -0.277 ns on 48 endpoints (listed; the flow reads -0.331 ns) | M9, M10, sign-off |
-| hold | >= 0 at slow and fast | met at every corner in both revisions (final revision +0.040 ns, base +0.076 ns) | M9, M10, sign-off |
-| electrical limits | slew, capacitance, fanout | 19 of 19 in both revisions | M9, M10, sign-off |
-| routing | no overflow, no DRC | final revision: 2,375 gcell edges over adjusted capacity at global route (listed), detailed routing clean, DRC, LVS, routing and antennas clean; base: no edge over capacity, detailed routing clean, DRC, LVS, routing and antennas clean | M6, M9, M10 |
-| static IR drop | <= 3% per rail | final revision 0.067% on VDD, 0.095% on VSS at 290.9 mW; base 0.079% on VDD, 0.070% on VSS at 254.9 mW | M9, M10, sign-off |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision 29 of 30 and 18 of 20 with the bench of commit a963079 (survivors 12, 93 and 94, argued in `runs/mutants.rst`), lines 99.7%, branches 99.2%; base 29 of 30 and 16 of 20 (survivors 26, 93 and 94, argued, and 105 and 107, not analysed), lines 99.6%, branches 98.9% | M9 (`--only bench,mutants` at a963079), M10 |
-| utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.4% (listed), 117,211 synthesised standard cells; final revision 63.5%, within its band of 63 to 65%, 153,761 cells | M6, `make utilization` |
-| pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal | M6, `make pin-map` |
+| clk_core setup | 125 MHz (8.0 ns), WNS >= 0 | final revision -0.047 ns at slow on 4 endpoints (listed; the flow reads -0.054 ns); base -0.414 ns on 108 endpoints (listed; the flow reads -0.523 ns) | M11, M12, sign-off |
+| hold | >= 0 at slow and fast | final revision met at every corner (+0.001 ns at fast); base met at every corner (+0.002 ns at fast) | M11, M12, sign-off |
+| electrical limits | slew, capacitance, fanout | final revision 7 of 19 items: slew over on 48 pins at slow (3.78 ns against 2.51), load on 14 (522 fF against 300) (listed); base 19 of 19 | M11, M12, sign-off |
+| clock slew | 150 ps at typical | final revision passes (61.5 ps); base 181.16 ps on 13 pins (listed) | M11, M12, sign-off |
+| routing | no overflow, no DRC | final revision: 3,062 gcell edges over adjusted capacity at global route (listed), detailed routing clean, DRC, LVS, routing and antennas clean; base: no edge short of free tracks, 2 router violations after detailed routing (listed), none after the ECO stage, DRC, LVS, routing and antennas clean | M11, M12 |
+| static IR drop | <= 3% per rail | final revision 0.077% on VDD, 0.135% on VSS at 293.4 mW; base 0.102% on VDD, 0.095% on VSS at 261.1 mW | M11, M12, sign-off |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | final revision 29 of 30 and 18 of 20 (survivors 12, 93 and 94, argued in `runs/mutants.rst`), lines 99.7%, branches 99.2%; base 29 of 30 and 16 of 20 (survivors 26, 93 and 94, argued in `runs/mutants.rst`, and 105 and 107, not analysed), lines 99.6%, branches 98.9% | M11, M12, sign-off |
+| utilization, size | final 64%, base about 59%; about 100,000 cells | base 49.8% (listed), 117,923 synthesised standard cells; final revision 63.2%, within its band of 63 to 65%, 153,421 synthesised cells | M11, M12, `make utilization` |
+| pins | final revision's pins equal the base's | 21 of the final revision's 29 VSS straps still end 0.41 um short of the base's at the die edges (listed); signal pins equal, and sign-off's frozen check passes against M12's base | M11, M12, `make pin-map` |
 | hand-off views | models within 20 ps of the flat block | not written on the current RTL | |
-| sign-off | SIGNOFF PASS | final revision: `SIGNOFF FAIL`, 29 checks pass, slack open (listed), record failed only on its stale pending row, since removed; base: `SIGNOFF FAIL`, 27 checks pass (record not applicable, its figures recorded), slack open (listed), clocks failed on the clock slew of 12 pins (listed) | M9, M10 |
+| sign-off | SIGNOFF PASS | final revision: `SIGNOFF FAIL`, 27 checks pass, slack open (listed), electrical failed (listed), frozen failed only because the run's worktree held no base layout and passes when run alone against M12's base (`--only frozen`); base: `SIGNOFF OPEN`, 27 checks pass, slack and clocks open (listed), record not applicable (its figures recorded in `runs/signoff.csv`) | M11, M12 |
 
 The base of run M4 (`runs/key-mends.rst`), on the RTL before the entry reach, gave `SIGNOFF PASS`
 with 29 checks (setup +0.0003 ns, hold +0.045 ns, IR 0.140% at 256.0 mW; `signoff run
@@ -133,11 +137,9 @@ against `signoff/pending`, with the gate's planted failures, the floorplan check
 sign-off of the placed design, the layout checks, the scan shift and the equivalence of the route
 stage's netlist. The ECO stage and finish are left to `make signoff`: the ECO stage's repair
 rounds take time-bounded turns and do not repeat from run to run (`runs/eco-rounds.rst`), while
-detailed routing does (a byte-identical DEF at commit 76f929d). The last CI run that still ran the
-base's ECO stage and finish took 118 minutes (commit e7d7c33); no dry run of the present CI was
-made, and its parts were run one by one at commits 76f929d to a963079 (route, both route gates,
-the planted route reports, scan shift and equivalence on the route netlist, `make bench` and
-`make bench-final`). Beside the installed
+detailed routing does (a byte-identical DEF at commit 76f929d). CI at commit e945c10 passed in 66
+minutes; the three bench runs added since (`stopped_start`, `first_key_pause`,
+`first_key_refresh`, in four builds each) bring `make test` to 53 minutes (commit 31232f3). Beside the installed
 tools it needs GNU make, patch and Python 3 with pytest, which runs the model tests
 (`apt-get install make patch python3-pip`, then `python3 -m pip install pytest`, as `.ci/run`
 does). `build/` should be a link to a folder under
