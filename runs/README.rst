@@ -12,7 +12,7 @@ the gcells over capacity marked: ``placement-base.png`` is the base of releases 
 ``placement-final-f8.png``, ``placement-final-f15.png``, ``placement-final-f19.png`` and
 ``placement-final-f24.png`` its runs F8, F15, F19 and F24 (release 1.1). ``layout-release-final.png``
 is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placement-final-m3.png``,
-``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL. ``placement-base-m6.png``, ``placement-final-m6.png`` and ``layout-final-m6.png`` are both revisions of run M6, on the RTL with the entry reach, and ``placement-base-m7.png`` is the base of run M7, not kept. ``layout-final-m9.png`` is the final revision of run M9 and ``layout-m10.png`` the base of run M10, both M6's routed databases after the ECO stage of ``eco-rounds.rst``.
+``layout-m3.png`` and ``layout-final-m3.png`` are both revisions of run M3, on the mended RTL. ``placement-final-m5.png`` is the final revision of run M5, not kept. ``layout-m4.png`` is the base of run M4, signed off on the mended RTL. ``placement-base-m6.png``, ``placement-final-m6.png`` and ``layout-final-m6.png`` are both revisions of run M6, on the RTL with the entry reach, and ``placement-base-m7.png`` is the base of run M7, not kept. ``layout-final-m9.png`` is the final revision of run M9 and ``layout-m10.png`` the base of run M10, both M6's routed databases after the ECO stage of ``eco-rounds.rst``. ``layout-final-m11.png`` is the final revision of run M11 and ``layout-base-m12.png`` the base of run M12, on the RTL with the refresh floor before the first emitted key (``first-key.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +425,30 @@ is the routed final revision of release 1.2. ``placement-base-m3.png``, ``placem
      - 0
      - 0 (router), DRC and LVS clean
      - 2.64 (sign-off)
+   * - Base, M11: flow of commit 5e6f9f6 (``first-key.rst``)
+     - detailed routing
+     - -11.336
+     - -253.27
+     - -0.069
+     - 0 (668 over adjusted capacity)
+     - 0 (router)
+     - not recorded
+   * - Final revision, M11: flow of commit 5e6f9f6, ECO stage of 0ce3c08 (``first-key.rst``)
+     - GDS, whole sign-off
+     - -0.054 (flow), -0.047 (sign-off)
+     - -0.14 (flow), -0.103 (sign-off)
+     - +0.036 (flow, minimum RC), +0.001 (sign-off)
+     - 3,062 (adjusted capacity)
+     - 0 (router), DRC and LVS clean
+     - 3.28 (sign-off)
+   * - Base, M12: arbiters in the spine, commit 0ce3c08 (``first-key.rst``)
+     - GDS, whole sign-off
+     - -0.523 (flow), -0.414 (sign-off)
+     - -22.86 (flow), -15.87 (sign-off)
+     - +0.010 (flow, minimum RC), +0.002 (sign-off)
+     - 0 (1,385 over adjusted capacity)
+     - 2 (router, before the ECO stage), DRC and LVS clean
+     - 2.68 (sign-off)
 
 Records
 -------
@@ -454,3 +478,6 @@ Records
 * ``eco-rounds.rst``: the ECO stage's full rounds, the capture step's hold bound at the fast corner
   and the bank clocks' fanout, run on M6's routed databases (M8 to M10), with the final revision's
   and the base's whole sign-off runs and why the base's late paths are wire-bound.
+* ``first-key.rst``: both revisions laid out again with the reach and refresh floor before a lane's
+  first emitted key (M11), the skid column's overflow in the base and the arbiters' regions in the
+  spine (M12), with both whole sign-off runs.
