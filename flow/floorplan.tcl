@@ -315,13 +315,14 @@ for {set sector 0} {$sector < 16} {incr sector} {
 }
 
 # ARBITERS
-# In the base each lane's arbiter stands in the spine, halfway along its lane's rows of banks. Its
-# skid buffers' singles cross the banks on Metal5 and run up or down the spine. At the west end of
-# a channel, where the placer put it, every skid's singles ran up or down the skid column, the only
-# way past the banks west of the spine: in run M11's base the column's vertical edges beside
-# lane 1's level 7 banks were over their capacity by up to a third at global route, and detailed
-# routing took a skid's nets round the banks through the spine (2.3 to 2.8 mm for 0.2 to 0.5 mm,
-# -11.3 ns). The final revision, laid out without the regions in run M11, keeps the placer's choice.
+# In the base each lane's arbiter stands in the spine, halfway along its lane's rows of banks, and
+# its skid buffers' singles cross the banks on Metal5. West of the spine the skid column is the
+# only way past the banks. With the arbiter where the placer put it, at the west ends of a channel
+# and of the root strip, the column's vertical edges beside lane 1's level 7 banks were over their
+# capacity by up to a third at global route in run M11's base, and detailed routing took a skid's
+# own nets round the banks (2.3 to 2.8 mm for 0.2 to 0.5 mm, -11.3 ns). With the regions (run M12)
+# the column cleared and the spine's edges beside the arbiters took the overflow instead. The
+# final revision, laid out without the regions in run M11, keeps the placer's choice.
 set arbiter_density 0.5
 set lane 0
 foreach members $arbiter_groups {
