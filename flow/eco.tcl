@@ -20,7 +20,9 @@ set rc_rules [dict create max [rc_corner_rules 1.12 $reports/max_rc.rules] min [
 # within reach arrived later by less than what those reads could give.
 # A choice that leaves a sink of its net with more clock slew than the limit is refused. In run
 # M10's base two banks' buffers joined one sg13g2_buf_4 leaf with six registers, whose slew read
-# 0.370 ns here and 0.198 ns at sign-off's typical corner, against 0.150 ns allowed there.
+# 0.370 ns here and 0.198 ns at sign-off's typical corner, against 0.150 ns allowed there. The
+# slew is judged with the new pin's load before its wire is routed, so it reads low: in run M12 a
+# leaf passed here and read 0.363 ns once routed.
 proc balance_sram_clocks {margin reach sizes passes slew_limit {hold_limits {}}} {
     global clock_cluster_size
     set block [ord::get_db_block]
