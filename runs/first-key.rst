@@ -22,8 +22,9 @@ Base. Global route read +0.059 ns with no gcell edge short of free tracks (668 o
 capacity), but detailed routing ended at -11.336 ns (TNS -253.27 ns). The congestion report put
 642 of the overflow at the skid column's vertical edges beside lane 1's level 7 banks (x 0 to
 121 um, y 648 to 741 um), where the column was over its adjusted capacity by up to a third. The
-route stage routes globally again around the fill, and that route sent the nets that crossed there
-round the banks through the spine:
+route stage routes globally again around the fill (329 edges over adjusted capacity were left
+there), and the routed wires of nets that crossed the column went round the banks through the
+spine (make detours):
 
 ::
 
